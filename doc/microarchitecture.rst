@@ -1,0 +1,396 @@
+Hampi-PNA microarchitecture
+===========================
+
+The top level ``hampi_pna`` holds the reset synchronizers, the eight
+memories and the units below, and steers each memory port to its user. This
+guide gives each unit's ports, so that units can be built and tested alone. Every unit, ``hostif`` too, has the input ``test_en``.
+Every unit but ``hostif`` runs on ``samp_clk`` (``clk``) with the
+synchronized sample reset ``rst_n``, asserted asynchronously. ``test_en``
+is ``scan_en``, the test enable of the unit's clock gates. ``NCOS`` is
+``2 * TONE_SLOTS``. Per-NCO vectors are flat, NCO ``k`` at
+``[k*W +: W]``. Per-bank ports are packed arrays ``[1:0]``, bank 0 first.
+
+Memory timing
+-------------
+
+A port request (enable, write enable, address, write data) is presented
+during cycle ``t`` from registers of the unit. The macro takes it at the
+rising edge that ends cycle ``t``. Read data is valid in the wrapper's
+output register during cycle ``t + 2``. A write presented in cycle ``t`` is
+seen by a read presented in cycle ``t + 1`` or later.
+
+mixdec
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``s_tdata``, ``s_tvalid``, ``s_tready``
+     - in, in, out
+     - 64, 1, 1
+     - sample stream, ``s_tready`` from a register
+   * - ``zw_en``
+     - out
+     - 1
+     - zoom write, filling half, port 0
+   * - ``zw_half``, ``zw_bank``
+     - out
+     - 1, 1
+     - half and bank of the write
+   * - ``zw_addr``, ``zw_data``
+     - out
+     - 9, 32
+     - address ``{k[3:0], d[5:1]}`` and point ``{zq, zr}``
+   * - ``blk_done``
+     - out
+     - 1
+     - one-cycle pulse after the block's last zoom write was presented
+   * - ``blk_done_index``, ``blk_done_half``
+     - out
+     - 16, 1
+     - index and half of that block, valid with ``blk_done``
+   * - ``cur_index``
+     - out
+     - 16
+     - index of the block being filled
+   * - ``tt_we``, ``tt_nco``, ``tt_word``
+     - in
+     - 1, 4, 32
+     - tone table write, loaded at the next block boundary
+   * - ``rt_valid``, ``rt_nco``, ``rt_word``, ``rt_epoch``
+     - in
+     - 1, 4, 32, 2
+     - retune, accepted if ``rt_epoch`` equals the NCO's current epoch
+   * - ``word_p1``, ``epoch_p1``
+     - out
+     - NCOS x 32, NCOS x 2
+     - word and epoch that mixed block ``cur_index - 1``
+   * - ``word_p2``, ``epoch_p2``
+     - out
+     - NCOS x 32, NCOS x 2
+     - word and epoch that mixed block ``cur_index - 2``
+
+bfly
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``blk_done``, ``blk_done_index``, ``blk_done_half``
+     - in
+     - 1, 16, 1
+     - from ``mixdec``: starts a window on that half
+   * - ``proc_half``
+     - out
+     - 1
+     - half being processed, steers the zoom ports
+   * - ``zp0_en``, ``zp0_addr``, ``zp0_wdata``
+     - out
+     - [1:0], [1:0][8:0], [1:0][31:0]
+     - zoom writes, port 0 of the processing half
+   * - ``zp1_en``, ``zp1_addr``
+     - out
+     - [1:0], [1:0][8:0]
+     - zoom reads, port 1 of the processing half, estimator requests
+       merged in with priority
+   * - ``zp1_rdata``
+     - in
+     - [1:0][31:0]
+     - zoom read data of the processing half
+   * - ``er_en``, ``er_addr``
+     - in
+     - [1:0], [1:0][8:0]
+     - estimator read requests
+   * - ``pp0_en``, ``pp0_addr``, ``pp0_wdata``
+     - out
+     - [1:0], [1:0][8:0], [1:0][31:0]
+     - phase history writes during the phase transforms
+   * - ``pp1_en``, ``pp1_addr``
+     - out
+     - [1:0], [1:0][8:0]
+     - phase history reads during the phase transforms
+   * - ``pp1_rdata``
+     - in
+     - [1:0][31:0]
+     - phase history read data
+   * - ``series_done``
+     - in
+     - 1
+     - from ``unwrap``: entry 127 of every tone is written
+   * - ``slope``
+     - in
+     - TONE_SLOTS x 2 x 24
+     - detrend slopes, tone ``t`` channel ``c`` at ``[(2t+c)*24 +: 24]``
+   * - ``phfft_busy``
+     - out
+     - 1
+     - phase transforms pending or running
+   * - ``phfft_done``
+     - out
+     - 1
+     - pulse when the last phase transform's last write is presented
+   * - ``sn_valid``, ``sn_last``
+     - out
+     - 1, 1
+     - last-stage writeback of a zoom transform, and its final pair
+   * - ``sn_nco``, ``sn_index``
+     - out
+     - 4, 16
+     - NCO and block index of that transform
+   * - ``sn_pos``, ``sn_data``
+     - out
+     - [1:0][5:0], [1:0][31:0]
+     - positions and points written to banks 0 and 1
+   * - ``est_busy``
+     - in
+     - 1
+     - estimator busy, part of the window
+   * - ``win_busy``
+     - out
+     - 1
+     - processing window active
+   * - ``overrun``
+     - out
+     - 1
+     - pulse when a block ends while the window is still busy
+
+toneest
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``sn_*``
+     - in
+     -
+     - snoop from ``bfly``
+   * - ``search_dist``
+     - in
+     - 5
+     - peak search distance ``D``
+   * - ``er_en``, ``er_addr``
+     - out
+     - [1:0], [1:0][8:0]
+     - read-back requests, port 1 of the processing half
+   * - ``zp1_rdata``
+     - in
+     - [1:0][31:0]
+     - zoom read data
+   * - ``est_valid``
+     - out
+     - 1
+     - one-cycle pulse
+   * - ``est_nco``, ``est_index``
+     - out
+     - 4, 16
+     - NCO and block index
+   * - ``est_bin``, ``est_frac``, ``est_phase``
+     - out
+     - 6, 13, 16
+     - peak bin ``m`` (signed), fraction ``q`` (signed) and corrected phase
+   * - ``est_busy``
+     - out
+     - 1
+     - a job is in progress
+
+unwrap
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``est_*``
+     - in
+     -
+     - from ``toneest``
+   * - ``cur_index``, ``word_p1``, ``epoch_p1``, ``word_p2``,
+       ``epoch_p2``
+     - in
+     -
+     - from ``mixdec``
+   * - ``rt_valid``, ``rt_nco``, ``rt_word``, ``rt_epoch``
+     - out
+     - 1, 4, 32, 2
+     - retune
+   * - ``pw_valid``, ``pw_data``
+     - out
+     - 1, 48
+     - phase word to ``phout``
+   * - ``uw_en``, ``uw_bank``, ``uw_addr``, ``uw_data``
+     - out
+     - 1, 1, 9, 32
+     - phase history write, port 0
+   * - ``phist_hold``
+     - in
+     - 1
+     - hold writes in the holding register
+   * - ``slope``
+     - out
+     - TONE_SLOTS x 2 x 24
+     - detrend slopes, latched at entry 127
+   * - ``series_done``
+     - out
+     - 1
+     - pulse once entry 127 of every tone is written
+   * - ``unlock``
+     - out
+     - TONE_SLOTS
+     - one-cycle pulse per slot on loss of lock
+
+phout
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``pw_valid``, ``pw_data``
+     - in
+     - 1, 48
+     - phase words
+   * - ``ph_data``, ``ph_valid``, ``ph_ready``
+     - out, out, in
+     - 48, 1, 1
+     - phase stream port, registered both ways
+   * - ``lost``
+     - out
+     - 1
+     - pulse when a word is dropped at the full FIFO
+
+xspec
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``start``
+     - in
+     - 1
+     - ``phfft_done``: begin a pass
+   * - ``start_cmd``
+     - in
+     - 1
+     - start command pulse from the registers
+   * - ``xr_en``, ``xr_addr``
+     - out
+     - [1:0], [1:0][8:0]
+     - phase history reads, port 1
+   * - ``pp1_rdata``
+     - in
+     - [1:0][31:0]
+     - phase history read data
+   * - ``xs0_en``, ``xs0_we``, ``xs0_addr``
+     - out
+     - 1, 1, 9
+     - port 0 of both sum memories
+   * - ``xs0_wdata_re``, ``xs0_wdata_im``
+     - out
+     - 32, 32
+     - new sums
+   * - ``xs0_rdata_re``, ``xs0_rdata_im``
+     - in
+     - 32, 32
+     - old sums
+   * - ``xs1_en``, ``xs1_addr``
+     - out
+     - 1, 9
+     - port 1 of both sum memories, host readout
+   * - ``xs1_rdata_re``, ``xs1_rdata_im``
+     - in
+     - 32, 32
+     - host readout data
+   * - ``hr_req``, ``hr_addr``
+     - in
+     - 1, 10
+     - host read request, ``{imaginary, t[2:0], k - 1}``
+   * - ``hr_ack``, ``hr_data``
+     - out
+     - 1, 32
+     - host read answer
+   * - ``busy``, ``done``
+     - out
+     - 1, 1
+     - pass busy, and a pulse when a pass ends
+   * - ``series``, ``start_pending``
+     - out
+     - 16, 1
+     - ``SERIES`` and the pending start command
+
+hostif
+------
+
+``hostif`` holds the AHB-Lite slave and the bridge's fabric half on
+``fab_clk``, and the bridge's sample half, the registers and the interrupt
+logic on ``samp_clk``. It takes both synchronized resets and synchronizes
+each into the other domain itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``fab_clk``, ``fab_rst_n``
+     - in
+     - 1, 1
+     - fabric clock and synchronized fabric reset
+   * - ``samp_clk``, ``samp_rst_n``
+     - in
+     - 1, 1
+     - sample clock and synchronized sample reset
+   * - AHB-Lite ports, ``irq``
+     -
+     -
+     - as at the top level
+   * - ``tt_we``, ``tt_nco``, ``tt_word``
+     - out
+     - 1, 4, 32
+     - tone table write to ``mixdec``
+   * - ``search_dist``
+     - out
+     - 5
+     - ``CONFIG`` [4:0], clamped to 30
+   * - ``start_cmd``
+     - out
+     - 1
+     - start command pulse
+   * - ``pass_busy``, ``start_pending``, ``series``
+     - in
+     - 1, 1, 16
+     - from ``xspec``
+   * - ``pass_done``, ``overrun``, ``lost``, ``unlock``
+     - in
+     - 1, 1, 1, TONE_SLOTS
+     - event pulses
+   * - ``blocks``
+     - in
+     - 16
+     - ``cur_index`` from ``mixdec``
+   * - ``hr_req``, ``hr_addr``, ``hr_ack``, ``hr_data``
+     - out, out, in, in
+     - 1, 10, 1, 32
+     - sum readout through ``xspec``

@@ -1,0 +1,449 @@
+Hampi-PNA specification
+=======================
+
+Hampi-PNA measures the phase noise of up to eight tones at once in both
+channels of the analyzer's cross-correlation measurement. For every block of
+512 input samples it gives a frequency and phase estimate for each tone slot
+in each channel. The phases of 128 blocks form one series per tone. The
+series' spectrum is cross-correlated between the DUT and reference channels
+and accumulated into saturating sums, which you read over AHB-Lite.
+
+The block is implemented flat as one level, ``hampi_pna``. The number of
+tone slots is the parameter ``TONE_SLOTS`` (8, allowed range 4 to 8). Every
+size in this document that names 8 slots or 16 NCOs scales with it.
+
+The ports, registers and word formats are given in the interface
+description (doc/interface.rst). The floorplan is derived in the floorplan
+guide (doc/floorplan.rst). This document gives the data path, its exact
+arithmetic and the block schedule. The reference model in ``model/``
+computes exactly what is written here, so that the testbench can compare
+every phase word and every sum bit for bit.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - Sample clock
+     - ``samp_clk``
+     - 81.92 MHz
+     - 12.207 ns
+     - 0.35 ns
+     - 0.04 ns
+   * - Fabric clock
+     - ``fab_clk``
+     - 50 MHz
+     - 20 ns
+     - 0.6 ns
+     - 0.04 ns
+
+The two clocks are asynchronous. Each clock has its own active-low reset
+(``samp_rst_n``, ``fab_rst_n``), asserted asynchronously and released
+through a reset synchronizer in its own domain. Each reset also reaches the
+other domain through a two-flop synchronizer and one more flop, where it
+acts as a synchronous clear of that domain's half of the clock-domain
+bridge. No flop is cleared asynchronously by the other domain's reset. The
+minimum reset lengths and the behaviour of each reset alone are given in
+the interface description.
+
+No clock is divided. Work at a lower rate uses clock enables and clock
+gates (the wrapper ``clock_gate`` around the kit's ``sdlclkp`` cell, whose
+test enable is ``scan_en``).
+
+Timing modes
+~~~~~~~~~~~~
+
+``func`` holds ``scan_en`` and ``scan_mode`` at 0. ``shift`` holds only
+``scan_mode`` at 1, runs both clocks at 20 MHz, and times ``scan_en``,
+``scan_in`` and the reset pins as inputs on both clocks, so that the switch
+into and out of shift is timed. With ``scan_mode`` at 1 each reset
+synchronizer passes its reset pin straight through.
+
+Data flow
+---------
+
+Samples enter on the notch edge, pass the mixer into the zoom buffer, and
+are transformed by the butterfly engine. The tone estimator reads the
+transformed zoom spectra, and the unwrap unit turns its estimates into the
+phase stream and the phase history. Every 128 blocks the butterfly engine
+transforms the phase history and the cross-spectrum accumulator adds the
+result into the spectrum memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work per block at 8 slots
+   * - Mixer and decimator
+     - ``mixdec``
+     - 16 NCOs, one complex multiply a cycle, 8 to 1 integrate-and-dump,
+       1,024 zoom buffer writes
+   * - Butterfly engine
+     - ``bfly``
+     - 16 in-place 64-point FFTs (3,072 butterflies), and every 128th block
+       8 128-point FFTs (3,584 butterflies)
+   * - Tone estimator
+     - ``toneest``
+     - 16 peak searches, three-bin interpolations, divisions and CORDIC
+       phase calculations
+   * - Unwrap and tracking
+     - ``unwrap``
+     - 16 predictions and residuals, 16 NCO retunes, 8 phase history
+       writes, loss-of-lock flags
+   * - Cross-spectrum accumulator
+     - ``xspec``
+     - every 128th block, 8 tones by 64 offset bins of X times conjugate Y
+   * - Host port
+     - ``hostif``
+     - AHB-Lite slave, bridge, registers, interrupt
+   * - Phase stream port
+     - ``phout``
+     - 32-word FIFO
+
+Blocks and NCOs
+~~~~~~~~~~~~~~~
+
+A block is 512 consecutive input beats. Block 0 starts with the first beat
+accepted after the sample domain leaves reset, and the block index ``b``
+counts from there. NCO ``k`` (0 to 2 x ``TONE_SLOTS`` - 1) serves slot
+``k mod TONE_SLOTS`` of channel ``k div TONE_SLOTS`` (0 is the DUT
+channel, 1 the reference channel). Each NCO has a 32-bit frequency word
+``W``. One unit of ``W`` is 5.12 MHz / 2^32, so one zoom bin (10 kHz) is
+2^23 units.
+
+Number formats
+--------------
+
+All values are two's complement unless called unsigned. ``x >> n`` is an
+arithmetic shift right, which rounds toward minus infinity.
+``wrap16(x)`` is ``x`` modulo 2^16, read as a signed 16-bit number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Input sample, zoom point, spectrum bin
+     - complex, 16-bit I (low half of the word) and Q (high half)
+   * - Frequency word
+     - unsigned 32 bits, 2^32 units = 5.12 MHz
+   * - Phase
+     - unsigned 16 bits, 2^16 units = one turn
+   * - Interpolation fraction ``q``
+     - signed, 4,096 units = one zoom bin, range -2,048 to 2,048
+   * - Phase history entry
+     - complex, DUT value in bits 15:0, reference value in bits 31:16,
+       each 2^16 units = one turn
+   * - Spectrum sum
+     - signed 32 bits, saturating
+
+Mixer and decimator
+-------------------
+
+Each input beat carries one sample of each channel: the DUT channel's I and
+Q in ``s_axis_tdata[15:0]`` and ``[31:16]``, the reference channel's in
+``[47:32]`` and ``[63:48]``. A four-beat FIFO absorbs beats that arrive
+early.
+
+Sample ``n`` of a block (0 to 511) is mixed by NCO ``k`` at phase
+``p = (n * W_k) mod 2^32``. Every NCO phase therefore starts at 0 at each
+block boundary, and the measured phase is the tone's phase at the first
+sample of the block. The sine and cosine come from a quarter-wave table of
+257 entries, ``Q[j] = floor(32767 * sin(2 * pi * j / 1024) + 0.5)`` for ``j``
+from 0 to 256. With ``i = p[31:22]``, quadrant ``i[9:8]`` and ``j = i[7:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quadrant
+     - sin
+     - cos
+   * - 0
+     - ``Q[j]``
+     - ``Q[256 - j]``
+   * - 1
+     - ``Q[256 - j]``
+     - ``-Q[j]``
+   * - 2
+     - ``-Q[j]``
+     - ``-Q[256 - j]``
+   * - 3
+     - ``-Q[256 - j]``
+     - ``Q[j]``
+
+The product is ``x`` times ``cos - j sin``:
+``yr = xi * cos + xq * sin`` and ``yq = xq * cos - xi * sin``. The sums of
+the 8 products of samples ``8d`` to ``8d + 7`` give decimated point ``d``
+(0 to 63): ``zr = (sum yr + 2^18) >> 19`` and likewise ``zq``. Because the
+rotation preserves the modulus, every decimated point has a modulus of at
+most 23,170, which fits 16 bits and bounds the FFT below.
+
+Point ``d`` of NCO ``k`` is written to the filling half of the zoom buffer,
+bank ``parity(d)`` (the XOR of all six bits of ``d``), address
+``{k[3:0], d[5:1]}``. The two operands of every radix-2 butterfly then lie
+in different banks. Half 0 is ``u_zoom_0`` (bank 0) and ``u_zoom_1``
+(bank 1), half 1 is ``u_zoom_2`` and ``u_zoom_3``. Block ``b`` fills half
+``b mod 2``.
+
+Frequency words and retunes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate of block ``b`` is made during block ``b + 1`` and retunes NCO
+``k`` from block ``b + 2``. Each NCO keeps the word that mixes the current
+block and the words that mixed the two blocks before it, each with a 2-bit
+epoch. The estimator and the unwrap unit use the word that mixed the block
+that they work on.
+
+A tone table write is loaded into the NCO at the next block boundary, and
+the NCO's epoch is then incremented. A pending retune of that NCO is
+discarded at that boundary. A retune computed from block ``b`` is accepted
+only if block ``b`` was mixed with the epoch that the NCO holds when the
+retune arrives, so estimates still in the two-block loop cannot undo a
+table write. The first estimate from a block mixed with the new word
+restarts phase prediction (see Unwrap and tracking).
+
+Butterfly engine
+----------------
+
+One radix-2 decimation-in-frequency butterfly serves both FFT sizes. The
+transforms run in place in natural input order, so bin ``k`` of an
+``N``-point transform ends at position ``bitrev(k)``. In stage ``s`` (0 to
+``log2 N - 1``) the span is ``h = N / 2^(s + 1)``, and the butterfly on
+positions ``p`` and ``p + h``, with ``j = p mod h``, uses the twiddle
+``w = wr + j wi`` of index ``e = j * 2^s * 128 / N`` from a 64-entry table:
+
+* ``wr = floor(32767 * cos(2 * pi * e / 128) + 0.5)``
+* ``wi = -floor(32767 * sin(2 * pi * e / 128) + 0.5)``
+
+With ``a`` and ``b`` the points at ``p`` and ``p + h``:
+
+* ``A = ((ar + br + 1) >> 1, (aq + bq + 1) >> 1)`` is written to ``p``
+* ``d = a - b`` (17 bits), ``t = d * w``, ``tr = dr * wr - dq * wi`` and
+  ``tq = dr * wi + dq * wr``
+* ``B = ((tr + 2^15) >> 16, (tq + 2^15) >> 16)`` is written to ``p + h``
+
+Every stage divides by 2, so a 64-point transform is scaled by 1/64 and a
+128-point transform by 1/128. No overflow can occur: for inputs of modulus
+``M`` both outputs have a modulus of at most ``M + 1``, and every input
+to the engine has a modulus below 32,600.
+
+The engine's read-to-writeback latency is at most 7 cycles. It waits for
+its pipeline to empty at each stage turnaround, at most 8 cycles, so a
+stage never reads a point that the stage before has not written.
+
+Zoom transforms
+~~~~~~~~~~~~~~~
+
+The half filled during block ``b`` is processed during block ``b + 1``: one
+64-point transform per NCO, in NCO order. It must be finished before the
+mixer writes that half again, 128 cycles into block ``b + 2``. If a block is
+finished by the mixer while the engine or the estimator is still busy with
+the previous window, the sticky overrun status is set, the interrupt is
+raised and the new block is not processed (it gives no estimates).
+
+Phase transforms and detrending
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the unwrap unit has written entry 127 of every tone, the next window
+starts with the 8 128-point transforms of the phase history, in tone order,
+before its zoom transforms. Stage 0 of each detrends its input. For tone
+``t`` and channel ``c`` the unwrap unit gives the slope
+``g = ((S * 129) >> 6) mod 2^24``, where ``S`` is that channel's unwrapped
+phase at entry 127 (32-bit signed, see below). Entry ``n`` with stored
+value ``v`` enters the transform as
+
+* ``term = ((n * g + 128) mod 2^24) >> 8`` (16 bits, unsigned)
+* ``D = clamp(wrap16(v - term), -23000, 23000)``
+
+The DUT value is the real part and the reference value the imaginary part.
+The clamp keeps the input modulus below 32,600 and changes only deviations
+beyond a third of a turn from the line through the series' end points.
+
+Tone estimator
+--------------
+
+The estimator takes the last stage's writebacks of each zoom transform as
+they are written. Bin ``m`` (-32 to 31) is at position
+``bitrev6(m mod 64)``. With ``D`` the search distance (the ``SEARCH``
+register, at most 30), the peak ``m`` is the bin of largest power
+``P = re^2 + im^2`` (unsigned 32 bits) among ``-D <= m <= D``. Among equal
+powers the lowest ``m`` wins. The search stays within ``D`` bins so that a
+stronger neighbouring tone cannot take over a slot's estimate. You must set
+``D`` below the spacing, in zoom bins, to the nearest other tone.
+
+The estimator then reads bins ``m - 1``, ``m`` and ``m + 1`` (modulo 64)
+back through port 1 of the zoom banks. It has priority on that port, so the
+butterfly engine stalls for two cycles in each transform.
+
+Interpolation
+~~~~~~~~~~~~~
+
+With ``Pl``, ``Pc`` and ``Pu`` the powers of bins ``m - 1``, ``m`` and
+``m + 1``:
+
+* ``num = Pu - Pl`` and ``den = 2 * (2 * Pc - Pl - Pu)``
+* if ``den <= 0``, ``q = 0``
+* otherwise ``q = sign(num) * min(floor(|num| * 4096 / den), 2048)``
+
+An iterative divider gives one quotient bit a cycle.
+
+Phase
+~~~~~
+
+A CORDIC in vectoring mode gives the angle of the peak bin
+``X = (xr, xq)``:
+
+* if ``xr < 0``: ``x = -xr``, ``y = -xq``, ``z = 32768``; otherwise
+  ``x = xr``, ``y = xq``, ``z = 0``
+* for ``i`` from 0 to 15, with the old ``x`` and ``y`` on the right: if
+  ``y >= 0``, ``x = x + (y >> i)``, ``y = y - (x >> i)``, ``z = z + A[i]``;
+  otherwise ``x = x - (y >> i)``, ``y = y + (x >> i)``, ``z = z - A[i]``
+* ``A[i] = floor(atan(2^-i) * 65536 / (2 * pi) + 0.5)``, that is 8192,
+  4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0
+
+The estimate's phase removes the rectangular window's phase slope at the
+interpolated offset: ``phase = (z - ((q * 63) >> 3)) mod 2^16``.
+
+Frequency
+~~~~~~~~~
+
+``f = (W + m * 2^23 + q * 2^11) mod 2^32``, where ``W`` is the word that
+mixed the block.
+
+Unwrap and tracking
+-------------------
+
+For each NCO the unit keeps the last estimate's block index, epoch,
+frequency ``f'`` and phase ``phase'``. An estimate continues the track if
+the unit has an earlier estimate of that NCO from the block just before,
+with the same epoch.
+
+* Loss of lock: on a continued track, the estimate is flagged if
+  ``|f - f'|`` (as a signed 32-bit difference) exceeds 2^22, half a zoom
+  bin. The slot's sticky loss-of-lock bit is then set and the lock
+  interrupt raised.
+* Residual: on a continued track ``r = wrap16(phase - phase' - f'[22:7])``,
+  since ``f'[22:7]`` is the phase advance over 512 samples at ``f'``.
+  Otherwise ``r = 0``, which restarts prediction.
+* Retune: the estimate's ``f`` is sent to the NCO for block ``b + 2``,
+  subject to the epoch rule above.
+
+Each NCO also keeps an unwrapped phase ``U`` (32-bit signed) and a ramp
+frequency ``F``. The estimate of block ``b`` belongs to entry
+``e = b mod 128`` of the phase series.
+
+* At ``e = 0``: ``U = 0`` and ``F = f``.
+* Otherwise, on a continued track:
+  ``U = U + ((f' - F) >> 7) + r``, with ``f' - F`` as a signed 32-bit
+  difference. On a track that does not continue, ``U`` is kept.
+* At ``e = 127`` the slope ``g`` of the phase transform is latched from
+  ``U`` (see Phase transforms and detrending).
+
+``U`` is therefore the unwrapped phase less a ramp at ``F``, held constant
+for the whole series. The phase history stores ``U[15:0]``, one turn
+modulo, and the detrending before the transform removes the line through
+the series' end points, so a tone some way off ``F`` neither wraps the
+stored values nor leaks into every offset bin.
+
+The DUT and reference values of tone ``t`` form one complex phase history
+word at entry ``e``, written once the reference channel's estimate of that
+slot is made. The phase history is two banks of 8 tones by 128 entries,
+bank ``parity(e)``, address ``{t[2:0], e[6:1]}``, as in the zoom buffer.
+While the phase transforms are pending or running, or an accumulator pass
+is busy, the unit holds its writes in an 8-word holding register, one word
+per tone, and writes them in tone order once both are done.
+
+Cross-spectrum accumulator
+--------------------------
+
+After the phase transforms, the accumulator makes one pass over every tone
+``t`` and offset bin ``k`` from 1 to 64. With ``Z[k] = a + j b`` and
+``Z[128 - k] = c + j d`` (``Z[64]`` serves as both at ``k = 64``):
+
+* ``X[k] = (Z[k] + conj(Z[128 - k])) / 2`` is the DUT spectrum and
+  ``Y[k] = (Z[k] - conj(Z[128 - k])) / 2j`` the reference spectrum
+* ``xr = a + c``, ``xq = b - d``, ``yr = b + d``, ``yq = c - a``
+* ``pr = xr * yr + xq * yq`` and ``pq = xq * yr - xr * yq``, so that
+  ``(pr + j pq) / 4`` is ``X[k]`` times the conjugate of ``Y[k]``
+* each of ``pr >> 2`` and ``pq >> 2`` is clamped to 32 bits and added to
+  its sum with saturation at -2^31 and 2^31 - 1
+
+The sums lie at address ``{t[2:0], (k - 1)[5:0]}``, the real parts in
+``u_xspec_0`` and the imaginary parts in ``u_xspec_1``. The SRAMs are never
+reset. After a start command the next pass writes its products in place of
+adding them (a fresh pass), and the series counter restarts at 1. After
+reset a start command is pending, so the first pass is fresh. Every pass
+raises the done interrupt when it ends and increments the series counter.
+
+Block schedule
+--------------
+
+A block takes 8,192 cycles (512 beats at one beat per 16 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work in the processing window
+     - Butterflies
+     - Cycles
+   * - 16 zoom transforms of 64 points, 6 stages each
+     - 3,072
+     - 3,072
+   * - 8 phase transforms of 128 points, 7 stages each, every 128th block
+     - 3,584
+     - 3,584
+   * - Stage turnarounds, 152 stages at up to 8 cycles
+     -
+     - 1,216
+   * - Estimator read-backs, 2 stall cycles in each of 16 zoom transforms
+     -
+     - 32
+   * - Estimator tail after the last transform
+     -
+     - about 60
+   * - Worst window
+     - 6,656
+     - about 7,964
+
+The window must end within 8,192 + 128 cycles. The engine raises the
+sticky overrun status if it does not.
+
+Memories
+--------
+
+All eight memories are ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind the
+wrapper ``sram_512x32``. Both ports are clocked by ``samp_clk``. The macro
+registers its inputs on the rising edge and drives read data after the
+falling edge. The wrapper registers the read data beside the macro on the
+next rising edge, so read data is available two cycles after the address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Role
+     - Port 0
+     - Port 1
+   * - ``u_zoom_0`` to ``u_zoom_3``
+     - zoom buffer, half 0 is banks 0 and 1
+     - mixer writes (filling half) or butterfly writes (processing half)
+     - butterfly and estimator reads
+   * - ``u_phist_0``, ``u_phist_1``
+     - phase history banks
+     - unwrap or butterfly writes
+     - butterfly and accumulator reads
+   * - ``u_xspec_0``, ``u_xspec_1``
+     - spectrum sums, real and imaginary
+     - accumulator reads and writes
+     - AHB-Lite readout through the bridge
+
+Each port has at most one requester in any cycle. The testbench asserts
+this at every SRAM port.
