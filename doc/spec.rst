@@ -203,7 +203,9 @@ epoch. The estimator and the unwrap unit use the word that mixed the block
 that they work on.
 
 A tone table write is loaded into the NCO at the next block boundary, and
-the NCO's epoch is then incremented. A pending retune of that NCO is
+the NCO's epoch is then incremented. Until the first beat after reset is
+taken, a write is loaded at once, so that words written before the stream
+starts mix block 0. A pending retune of that NCO is
 discarded at that boundary. A retune computed from block ``b`` is accepted
 only if block ``b`` was mixed with the epoch that the NCO holds when the
 retune arrives, so estimates still in the two-block loop cannot undo a
@@ -286,11 +288,14 @@ butterfly engine stalls for two cycles in each transform.
 Interpolation
 ~~~~~~~~~~~~~
 
-With ``Pl``, ``Pc`` and ``Pu`` the powers of bins ``m - 1``, ``m`` and
-``m + 1``:
+The fraction comes from the three complex bins (a three-bin estimator that
+is exact for a single tone and an unwindowed transform). With ``L``, ``C``
+and ``U`` the bins ``m - 1``, ``m`` and ``m + 1``:
 
-* ``num = Pu - Pl`` and ``den = 2 * (2 * Pc - Pl - Pu)``
-* if ``den <= 0``, ``q = 0``
+* ``n = L - U`` and ``d = 2C - L - U`` (complex)
+* ``num = nr * dr + nq * dq`` and ``den = dr^2 + dq^2``, so that
+  ``num / den`` is the real part of ``n / d``
+* if ``den = 0``, ``q = 0``
 * otherwise ``q = sign(num) * min(floor(|num| * 4096 / den), 2048)``
 
 An iterative divider gives one quotient bit a cycle.
@@ -299,18 +304,22 @@ Phase
 ~~~~~
 
 A CORDIC in vectoring mode gives the angle of the peak bin
-``X = (xr, xq)``:
+``X = (xr, xq)``, with four guard bits on the vector and the angle:
 
-* if ``xr < 0``: ``x = -xr``, ``y = -xq``, ``z = 32768``; otherwise
-  ``x = xr``, ``y = xq``, ``z = 0``
+* if ``xr < 0``: ``x = -16 xr``, ``y = -16 xq``, ``z = 2^19``; otherwise
+  ``x = 16 xr``, ``y = 16 xq``, ``z = 0``
 * for ``i`` from 0 to 15, with the old ``x`` and ``y`` on the right: if
   ``y >= 0``, ``x = x + (y >> i)``, ``y = y - (x >> i)``, ``z = z + A[i]``;
   otherwise ``x = x - (y >> i)``, ``y = y + (x >> i)``, ``z = z - A[i]``
-* ``A[i] = floor(atan(2^-i) * 65536 / (2 * pi) + 0.5)``, that is 8192,
-  4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0
+* ``A[i] = floor(atan(2^-i) * 2^20 / (2 * pi) + 0.5)``, that is 131072,
+  77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20,
+  10, 5
+* the angle is ``((z + 8) >> 4) mod 2^16``
 
-The estimate's phase removes the rectangular window's phase slope at the
-interpolated offset: ``phase = (z - ((q * 63) >> 3)) mod 2^16``.
+The estimate's phase refers to the block's first sample. It removes the
+transform's own phase slope, ``(N - 1) / 2N`` of a turn per bin, and the
+decimator's delay of 3.5 samples, ``448`` phase units per bin:
+``phase = (angle - 448 * m - ((511 * q) >> 6)) mod 2^16``.
 
 Frequency
 ~~~~~~~~~
@@ -341,9 +350,10 @@ frequency ``F``. The estimate of block ``b`` belongs to entry
 ``e = b mod 128`` of the phase series.
 
 * At ``e = 0``: ``U = 0`` and ``F = f``.
-* Otherwise, on a continued track:
-  ``U = U + ((f' - F) >> 7) + r``, with ``f' - F`` as a signed 32-bit
-  difference. On a track that does not continue, ``U`` is kept.
+* Otherwise, on a continued track: ``U = U + s + r``, where
+  ``s = f'[31:7] - F[31:7]`` taken modulo 2^25 as a signed 25-bit number.
+  The prediction uses the same bits of ``f'``, so ``U`` follows the
+  measured phase exactly. On a track that does not continue, ``U`` is kept.
 * At ``e = 127`` the slope ``g`` of the phase transform is latched from
   ``U`` (see Phase transforms and detrending).
 

@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed in two rounds against the requirements, by working
+concrete cases through it. Each row gives the failing case, its severity,
+the fix now in the specification, and the test or run that covers it. A
+bench run is named by its plusargs (``test=workload``). The status column
+says whether that test exists and passes at the commit named in the README.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 26 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - OP-1
+     - The phase history held the block-to-block prediction error, whose
+       spectrum is the phase spectrum times 4 sin^2(pi k / 128), so a
+       1 mrad tone at offset bin 1 fell to half an LSB.
+     - high
+     - The history stores the unwrapped phase less a ramp held for the
+       series, detrended before the transform.
+     - ``test=workload`` (modulation at offset bins 1, 8 and 64, sums
+       compared with the model)
+   * - OP-2
+     - The estimate used the NCO word after its retune, so a steady tone
+       3 kHz off its table entry gave estimates that cycled forever.
+     - high
+     - Each NCO keeps the words of the two previous blocks, and the
+       estimator and unwrap unit use the word that mixed their block.
+     - ``test=tracking`` (steady offsets of 3 and 6 kHz, a ramp and a
+       step)
+   * - OP-3
+     - The sums only added, so random SRAM contents at power-up spoiled
+       the first readout.
+     - high
+     - A start command makes the next pass write in place of adding, with
+       a series counter, a pass-busy bit and a done interrupt.
+     - ``test=workload`` from random memory contents in gate simulation,
+       ``test=fresh``
+   * - OP-4
+     - A host read could meet an accumulator write on the same word.
+     - medium
+     - The read is delayed one cycle, and the status lets software detect
+       a read across a pass.
+     - ``test=workload`` (reads aimed at words being written)
+   * - OP-5
+     - The estimator's read-back had no free port.
+     - medium
+     - The estimator has priority on port 1, and the engine stalls two
+       cycles per transform.
+     - assertions in ``hampi_pna`` and ``bfly``, ``FIGURE block_cycles``
+       in ``test=workload``
+   * - OP-6
+     - The SRAM pin map was wrong, so a macro against the core edge left
+       port nets unroutable.
+     - medium
+     - Every macro has a channel on all four sides and none touches the
+       core edge.
+     - floorplan check in CI, global route with no unconnected macro pin
+   * - LM-1
+     - After a bridge timeout the request and acknowledge toggles went
+       out of step, so a later read ended at once with stale data.
+     - high
+     - After a timeout every sample-domain access ends with ERROR until
+       the late acknowledge returns or a reset clears both halves.
+     - ``test=clockstop``
+   * - LM-2
+     - A reset of one domain cleared the other domain's live logic at an
+       arbitrary phase.
+     - high
+     - Each foreign reset passes a synchronizer and acts as a synchronous
+       clear, and a pending access ends with ERROR.
+     - ``test=resets``
+   * - LM-3
+     - ``scan_en`` held one value in every mode, so the switch out of
+       shift was never timed.
+     - medium
+     - ``shift`` holds only ``scan_mode``, and ``scan_en`` and the resets
+       are timed as inputs.
+     - sign-off's constrained check, shift-mode timing at both corners
+   * - LM-4
+     - The NCO mapping only worked at 8 slots.
+     - medium
+     - Every mapping and size is written in terms of ``TONE_SLOTS``.
+     - simulation and synthesis at 4 slots (``make slots4``)
+   * - LM-5
+     - Sample-domain events had no path to ``irq``.
+     - medium
+     - The interrupt status lives in the sample domain and the masked
+       level crosses through a synchronizer.
+     - crossings check, ``test=irq``
+   * - BU-1
+     - The SRAM address and mask pins' 0.04 ns transition limit can't be
+       met.
+     - high
+     - The pins are listed as macro pins held to the SDC's limit, with
+       their drivers beside them.
+     - ss slew report in sign-off
+   * - BU-2
+     - The zoom grid did not fit under the notch, and a turned macro can't
+       be fed.
+     - medium
+     - Only R0, MX, MY and R180, with the zoom grid spanning about
+       x = 1,180 to 2,620 um.
+     - floorplan check in CI, sign-off's grid and macros checks
+   * - BU-3
+     - The ECO's 3% cap had no hold or slew margin behind it.
+     - medium
+     - The first routed base counts the endpoints and nets at risk, and
+       the base repair takes margin if they exceed 2% of instances.
+     - count in runs/ after the first route
+   * - BU-4
+     - A slot count chosen by cell count can cut tones.
+     - medium
+     - No change. The slot count stays at 8 unless 8 slots exceed the
+       planned size.
+     - first synthesis's cell count in runs/
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 26 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - A tone table write was undone by estimates still in the two-block
+       retune loop, so even and odd blocks followed different tones.
+     - high
+     - A table write loads at a block boundary, and retunes from blocks
+       mixed with an older epoch are discarded. Prediction restarts at the
+       first estimate of the new epoch.
+     - ``test=tracking`` (table rewritten from 1.0 to 1.5 MHz mid-stream)
+   * - 2
+     - A tone 100 Hz off the series ramp grew the stored phase past one
+       turn, so it wrapped and the step leaked into every offset bin.
+     - high
+     - Phases are stored modulo one turn, and stage 0 of the phase
+       transform removes the line through the series' end points.
+     - ``test=workload`` (one tone off its table entry)
+   * - 3
+     - A full-band peak search moved a weak tone's slot to a stronger
+       neighbour 100 kHz away.
+     - high
+     - The search covers only bins within the host-set distance ``D``,
+       which must be below the spacing to the nearest other tone.
+     - ``test=tracking`` (tones 10 dB apart and 10 bins apart, ``D`` = 4)
+   * - 4
+     - A reset of one domain could look like a bridge request or
+       acknowledge in the other, because the toggle and the reset cross
+       through separate synchronizers.
+     - high
+     - Each synchronized toggle passes one more flop before its change is
+       used, and the synchronized foreign reset blocks that use in the
+       same cycle.
+     - ``test=resets`` (resets after an odd number of accesses, and a
+       start command followed by a fabric reset)

@@ -1,0 +1,292 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import filecmp
+import math
+import os
+import random
+import sys
+import tempfile
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import hampi_model as model  # noqa: E402
+
+SAMPLE_RATE = 5.12e6
+BIN_HZ = 10e3
+BLOCK = model.SAMPLES_PER_BLOCK
+SERIES_SAMPLES = BLOCK * model.SERIES_LENGTH
+SEED = 20240611
+CASE_FILES = ("stim.hex", "host.txt", "phase.hex", "sums.hex", "case.txt")
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_FOLDER = os.path.join(REPOSITORY, "tests", "cases")
+TRACE_FOLDER = "/var/cache/hampi/model/trace"
+
+
+def frequency_word(hertz):
+    return round(hertz * (1 << 32) / SAMPLE_RATE) % (1 << 32)
+
+
+class Tone:
+    """One spectral line in both channels, phases in turns."""
+
+    def __init__(self, hertz, amplitudes, phases=(0.0, 0.0)):
+        self.hertz = hertz
+        self.amplitudes = amplitudes
+        self.phases = phases
+        self.ramp_per_block = 0.0
+        self.steps = []
+        self.modulation = None
+        self.noise_units = 0.0
+        self.pulses = {}
+
+    def frequency(self, sample):
+        block = sample // BLOCK
+        offset = self.ramp_per_block * sample / BLOCK
+        for first_block, hertz in self.steps:
+            if block >= first_block:
+                offset += hertz
+        return self.hertz + offset
+
+    def phase_tracks(self, samples, rng):
+        # Draw the block-rate phase noise first so that every tone uses the generator in turn
+        blocks = samples // BLOCK + 1
+        noise = [rng.gauss(0.0, self.noise_units) / 65536 for _ in range(blocks + 1)]
+        tracks = ([], [])
+        carrier = 0.0
+        for n in range(samples):
+            block, within = divmod(n, BLOCK)
+            common = carrier + noise[block] + (noise[block + 1] - noise[block]) * within / BLOCK
+            common += self.pulses.get(block, 0.0)
+            for channel in range(2):
+                value = common + self.phases[channel]
+                if self.modulation:
+                    offset_bin, units, angles = self.modulation
+                    value += units[channel] / 65536 * math.cos(
+                        2 * math.pi * offset_bin * n / SERIES_SAMPLES + angles[channel])
+                tracks[channel].append(value)
+            carrier += self.frequency(n) / SAMPLE_RATE
+            carrier -= math.floor(carrier)
+        return tracks
+
+
+def synthesize(tones, samples, noise_lsb, rng):
+    signal = [[0.0] * samples for _ in range(4)]
+    for tone in tones:
+        tracks = tone.phase_tracks(samples, rng)
+        for channel in range(2):
+            amplitude = tone.amplitudes[channel]
+            if amplitude == 0:
+                continue
+            real = signal[2 * channel]
+            imag = signal[2 * channel + 1]
+            for n, turns in enumerate(tracks[channel]):
+                angle = 2 * math.pi * turns
+                real[n] += amplitude * math.cos(angle)
+                imag[n] += amplitude * math.sin(angle)
+
+    # Quantize with additive noise
+    beats = []
+    peak = 0
+    for n in range(samples):
+        beat = 0
+        for lane in range(4):
+            value = round(signal[lane][n] + rng.gauss(0.0, noise_lsb))
+            if not -32768 <= value <= 32767:
+                raise ValueError(f"sample {n} clips")
+            peak = max(peak, abs(value))
+            beat |= (value & 0xFFFF) << (16 * lane)
+        beats.append(beat)
+    return beats, peak
+
+
+def check_aliases(tones, table, tone_slots, margin=7):
+    # Every other line must land at least margin bins from the slot's centre after decimation
+    for slot, hertz in enumerate(table[:tone_slots]):
+        for tone in tones:
+            if abs(tone.hertz - hertz) < 50e3:
+                continue
+            offset = round((tone.hertz - hertz) / BIN_HZ) % 64
+            offset = offset - 64 if offset >= 32 else offset
+            if abs(offset) < margin:
+                raise ValueError(f"tone {tone.hertz} aliases {offset} bins from slot {slot}")
+
+
+def table_writes(table_dut, table_ref, beat=0):
+    writes = []
+    for slot, hertz in enumerate(table_dut):
+        writes.append((beat, model.HOST_TONE_DUT + 4 * slot, frequency_word(hertz)))
+    for slot, hertz in enumerate(table_ref):
+        writes.append((beat, model.HOST_TONE_REF + 4 * slot, frequency_word(hertz)))
+    return writes
+
+
+# Cases
+WORKLOAD_TABLE = [-2210e3, -1490e3, -770e3, -50e3, 270e3, 670e3, 1390e3, 2110e3]
+
+
+def case_workload(rng):
+    table = WORKLOAD_TABLE
+    dut = [6700, 6200, 5600, 7300, 5300, 5000, 4800, 4300]
+    ref = [4200, 3800, 4500, 5200, 2200, 1200, 2600, 2000]
+    tones = [Tone(hertz, (dut[slot], ref[slot]), (rng.random(), rng.random()))
+             for slot, hertz in enumerate(table)]
+    for tone in tones:
+        tone.noise_units = 3.0
+
+    # Modulate at offset bins 1, 8 and 64, and at 1 mrad on bin 1
+    tones[0].modulation = (1, (300.0, 180.0), (0.3, 1.2))
+    tones[1].modulation = (8, (200.0, 350.0), (2.0, 0.5))
+    tones[2].modulation = (64, (250.0, 400.0), (0.7, -0.4))
+    milliradian = 65536 / (2 * math.pi * 1000)
+    tones[3].modulation = (1, (milliradian, milliradian), (1.0, 1.0))
+
+    # Start 40 Hz off the table and drift another 120 Hz over the series
+    tones[4].hertz += 40.0
+    tones[4].ramp_per_block = 120.0 / model.SERIES_LENGTH
+
+    # Hit one tone with a phase pulse beyond the detrend clamp
+    tones[5].pulses = {70: 0.45, 71: 0.45}
+
+    check_aliases(tones, table, 8)
+    blocks = model.SERIES_LENGTH + 1
+    beats, peak = synthesize(tones, blocks * BLOCK, 20.0, rng)
+    writes = table_writes(table, table)
+    description = ("eight tones in both channels for one accumulator pass, phase modulation "
+                   "at offset bins 1, 8 and 64 and 1 mrad at bin 1, a drifting tone off its "
+                   "table entry, a phase pulse beyond the detrend clamp, DUT channel near full "
+                   f"scale (peak {peak})")
+    return 8, beats, writes, description
+
+
+def case_tracking(rng):
+    table = [-1300e3, -990e3, -500e3, 690e3, 1000e3, 1500e3, -2130e3, -2030e3]
+    amplitude = 2500
+    tones = []
+    for slot, hertz in enumerate(table):
+        tones.append(Tone(hertz, (amplitude, 0.6 * amplitude), (rng.random(), rng.random())))
+
+    # Offsets, ramp, step and jump
+    tones[0].hertz += 3e3
+    tones[1].hertz += 6e3
+    tones[2].ramp_per_block = 1e3
+    tones[3].steps = [(5, 4e3), (11, 8e3)]
+
+    # Weak slot beside a strong line
+    tones[6].amplitudes = (amplitude / math.sqrt(10), 0.6 * amplitude / math.sqrt(10))
+    tones[7].amplitudes = (amplitude, 0.6 * amplitude)
+    for tone in tones:
+        tone.noise_units = 3.0
+
+    check_aliases(tones, table, 8, margin=5)
+    blocks = 16
+    beats, _ = synthesize(tones, blocks * BLOCK, 20.0, rng)
+    writes = [(0, model.HOST_CONFIG, 4)] + table_writes(table, table)
+    rewrite_beat = 7 * BLOCK + 256
+    writes += [(rewrite_beat - 16, model.HOST_TONE_REF + 16, frequency_word(1200e3)),
+               (rewrite_beat, model.HOST_TONE_DUT + 16, frequency_word(1500e3)),
+               (rewrite_beat, model.HOST_TONE_REF + 16, frequency_word(1500e3))]
+    description = ("tracking: slots 0 and 1 steady 3 and 6 kHz off the table, slot 2 ramps "
+                   "1 kHz a block, slot 3 steps 4 kHz at block 5 and jumps 8 kHz at block 11 "
+                   "(loss of lock), slot 4 rewritten from 1.0 to 1.5 MHz (the line of slot 5) "
+                   "in block 7, slot 6 10 dB below slot 7 and 100 kHz from it with CONFIG D = 4")
+    return 8, beats, writes, description
+
+
+def case_short(rng, tone_slots=8):
+    table = WORKLOAD_TABLE[:tone_slots]
+    if tone_slots == 4:
+        table = [-1570e3, -450e3, 670e3, 1790e3]
+    tones = [Tone(hertz, (3000, 2000), (rng.random(), rng.random())) for hertz in table]
+    tones[1].hertz += 2e3
+    check_aliases(tones, table, tone_slots)
+    beats, _ = synthesize(tones, 4 * BLOCK, 20.0, rng)
+    writes = table_writes(table, table)
+    if tone_slots == 4:
+        writes.insert(0, (0, model.HOST_CONFIG, 0x1F))
+        description = ("four blocks of four tones in both channels at TONE_SLOTS = 4, "
+                       "slot 1 2 kHz off its table entry, CONFIG D written as 31 (acts as 30)")
+    else:
+        description = ("four blocks of eight tones in both channels, slot 1 2 kHz off its "
+                       "table entry")
+    return tone_slots, beats, writes, description
+
+
+CASES = {
+    "workload": case_workload,
+    "tracking": case_tracking,
+    "short": case_short,
+    "slots4": lambda rng: case_short(rng, 4),
+}
+
+
+def write_case(name, folder, trace):
+    start = time.time()
+    rng = random.Random(f"{SEED}-{name}")
+    tone_slots, beats, writes, description = CASES[name](rng)
+    trace_folder = os.path.join(TRACE_FOLDER, name) if trace else None
+    reference = model.HampiModel(tone_slots, trace_folder)
+    words = reference.run(beats, writes)
+
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "stim.hex"), "w") as handle:
+        handle.write("".join(f"{beat:016x}\n" for beat in beats))
+    with open(os.path.join(folder, "host.txt"), "w") as handle:
+        handle.write("# Generated by model/gen_cases.py\n# beat address data\n")
+        handle.write("".join(f"{beat} {address:04x} {data:08x}\n" for beat, address, data in writes))
+    with open(os.path.join(folder, "phase.hex"), "w") as handle:
+        handle.write(model.format_words(words))
+    sums_path = os.path.join(folder, "sums.hex")
+    if reference.passes:
+        with open(sums_path, "w") as handle:
+            handle.write(model.format_sums(reference.sums))
+    elif os.path.exists(sums_path):
+        os.remove(sums_path)
+    with open(os.path.join(folder, "case.txt"), "w") as handle:
+        handle.write(f"beats={len(beats)}\ntone_slots={tone_slots}\nwords={len(words)}\n"
+                     f"passes={reference.passes}\ndescription={description}\n")
+    print(f"gen_cases: {name}: {len(beats)} beats, {len(words)} words, "
+          f"{reference.passes} passes, {time.time() - start:.1f} s")
+
+
+def compare(name, expected, actual):
+    differences = 0
+    for file_name in CASE_FILES:
+        left = os.path.join(expected, file_name)
+        right = os.path.join(actual, file_name)
+        if os.path.exists(left) != os.path.exists(right):
+            print(f"gen_cases: {name}/{file_name} present in only one of the two")
+            differences += 1
+        elif os.path.exists(left) and not filecmp.cmp(left, right, shallow=False):
+            print(f"gen_cases: {name}/{file_name} differs from the regenerated file")
+            differences += 1
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the test cases with the reference model.")
+    parser.add_argument("names", nargs="*", default=list(CASES), help="cases to generate")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare with tests/cases")
+    parser.add_argument("--trace", action="store_true", help=f"write model traces under {TRACE_FOLDER}")
+    parser.add_argument("--cases", default=CASES_FOLDER, help="case folder (default tests/cases)")
+    args = parser.parse_args()
+
+    if not args.check:
+        for name in args.names:
+            write_case(name, os.path.join(args.cases, name), args.trace)
+        return 0
+
+    # Regenerate and compare
+    differences = 0
+    with tempfile.TemporaryDirectory() as scratch:
+        for name in args.names:
+            write_case(name, os.path.join(scratch, name), args.trace)
+            differences += compare(name, os.path.join(args.cases, name), os.path.join(scratch, name))
+    print("gen_cases: check " + ("PASS" if differences == 0 else f"FAIL ({differences} files differ)"))
+    return 1 if differences else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
