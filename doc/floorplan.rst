@@ -1,0 +1,315 @@
+Hampi-PNA floorplan
+===================
+
+Hampi-PNA is laid out as one flat L-shaped block: a 2,710 um square die with
+a notch cut from its northeast corner, 1,084 um wide (40% of the width) and
+948.5 um high (35% of the height). The acquisition block sits in the notch,
+so the sample stream enters on the notch's north-facing inner edge. The
+eight SRAMs stand in three groups, and the logic fills the space between
+them.
+
+.. image:: placement.png
+   :alt: placement density of hampi_pna with its eight SRAMs
+
+The picture shows the placed design as a density map, with the SRAMs in red.
+It is made by ``make picture`` (``flow/image.tcl``) from the placed DEF and
+committed as ``doc/placement.png``.
+
+The layout tools accept a polygon as die and core, so the die and the core
+are true L shapes. The rows follow the core polygon and no row or pin lies
+in the notch. Every coordinate below is in um from the die's lower-left
+corner. The flow's sizes are set in ``flow/settings.tcl``, and the scripts
+derive every macro and pin position from them and from the macro size.
+
+Outline
+-------
+
+The outline is sized so that the standard cells with scan flops, the taps
+and the eight macros fill 46% of the L-shaped core at the start of
+placement. The core is inset by 10 um on every edge, the notch edges
+included. For a die of width ``W`` and height ``H`` with the notch corner at
+``(0.6 W, 0.65 H)`` and a margin ``m``, the core area is
+
+.. math::
+
+   A_{core} = (W - 2m)(0.65 H - 2m) + (0.6 W - 2m)(0.35 H)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Eight SRAMs, 683.1 x 416.54 um each
+     - 2,276,308
+   * - Standard cells after the scan swap
+     - 518,167
+   * - 46,646 taps
+     - 58,364
+   * - Total
+     - 2,852,839
+   * - Core at W = H = 2,710 um
+     - 6,207,926
+   * - Utilization
+     - 45.95%
+
+The taps grow with the core, so ``W`` was solved with the tap count scaled
+by the row area. A square die leaves the same room under the notch and in
+the upper arm as the macro groups need. The cell area comes from the synthesis of the
+current RTL. The outline is frozen at RTL freeze, and until then
+``make check-floorplan`` fails if the utilization moves more than one point
+from 46%. If it does, set ``die_width`` and ``die_height`` in
+``flow/settings.tcl`` again from the table above.
+
+Macros
+------
+
+All eight memories are ``sky130_sram_2kbyte_1rw1r_32x512_8``. The
+floorplan script finds them by master name, takes their role from the
+instance name, and places them on the site grid in x. Each macro's top edge
+lies 0.8 um above a multiple of the 6.9 um global routing grid, which routed
+cleanly on sky130 before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Role
+     - Lower-left corner
+     - Orientation
+   * - ``u_zoom_0.u_macro``
+     - zoom half 0, bank 0
+     - 1,233.26, 1,178.16
+     - R0
+   * - ``u_zoom_1.u_macro``
+     - zoom half 0, bank 1
+     - 1,976.62, 1,178.16
+     - MY
+   * - ``u_zoom_2.u_macro``
+     - zoom half 1, bank 0
+     - 1,233.26, 591.66
+     - MX
+   * - ``u_zoom_3.u_macro``
+     - zoom half 1, bank 1
+     - 1,976.62, 591.66
+     - R180
+   * - ``u_xspec_0.u_macro``
+     - real sums
+     - 50.14, 1,178.16
+     - MY
+   * - ``u_xspec_1.u_macro``
+     - imaginary sums
+     - 50.14, 591.66
+     - R180
+   * - ``u_phist_0.u_macro``
+     - phase history bank 0
+     - 149.50, 1,854.36
+     - R0
+   * - ``u_phist_1.u_macro``
+     - phase history bank 1
+     - 892.86, 1,854.36
+     - MY
+
+The zoom banks form two rows of two under the notch, west of the die's east
+edge, with half 0 on top. The spectrum sums take the same two rows at the
+west edge, and the phase history pair stands side by side in the upper arm,
+against the notch. Only R0, MX, MY and R180 are used, so the met5 straps
+cross each macro's met4 supply stripes.
+
+The orientations face port 0's long edge (write data, and read data for
+the spectrum sums) of each stacked pair into the channel between its two
+rows. The spectrum sums are mirrored so that their port 1 address pins face
+the west edge and the AHB-Lite slave, and their port 0 control pins face the
+accumulator. The zoom and phase history pairs are mirrored about the channel
+between their columns.
+
+Channels
+~~~~~~~~
+
+Every macro edge carries pins, so every macro has a channel on all four
+sides and none touches the core edge. Cells keep 20 um off every macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+     - Derivation
+   * - Macro to core edge
+     - 40
+     - 20 um halo and 20 um for the 10 met3 pins of a short edge
+   * - Between short edges
+     - 60
+     - the pins of two short edges and the buses that pass north; about 130 met2 and 65 met4 tracks
+   * - Between the two macro rows
+     - 170
+     - two 32-bit buses on each long edge and their read registers need 140 um; the rows in it must also see a VPWR and a VGND met5 strap, which moves the lower row down to 170 um
+   * - Upper macro row to the notch edge
+     - 150
+     - mixer, input FIFO and the upper zoom row's read registers
+   * - Notch edge level to the phase history row
+     - 100
+     - butterfly engine at the notch's inner corner
+
+Rows are cut 20 um around each macro, and row pieces shorter than 40 um
+are dropped. The channels along the short edges therefore hold no cells and
+serve routing only, and no short row is left without a tap.
+
+Regions
+~~~~~~~
+
+The logic is not fenced. The placer puts it where the macros and pins draw
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Median cell position
+   * - Input FIFO (``u_mixdec.u_input``)
+     - 1,874, 1,716, at the notch edge
+   * - Mixer and decimator (``u_mixdec.u_cmul``, ``u_decimator``)
+     - 1,300 to 1,418, about 1,710, along the notch edge
+   * - Butterfly datapath (``u_bfly.u_datapath``)
+     - 1,005, 1,678, south of the phase history, west of the inner corner
+   * - Accumulator product (``u_xspec.u_product``)
+     - 828, 1,172, between the spectrum sums and the zoom banks
+   * - Unwrap (``u_unwrap``)
+     - 1,082, 827, centre
+   * - Phase stream FIFO (``u_phout``)
+     - 1,304, 275, at the south pins
+   * - AHB-Lite slave and bridge (``u_hostif``)
+     - 42 to 414, about 480, at the west pins
+
+The NCO bank and the block history of the NCO words (``u_mixdec.u_ncos``,
+``u_mixdec.u_words``) sit south of the centre, beside the unwrap unit that
+reads all 1,024 bits of the word history.
+
+Pins
+----
+
+Pins are placed by port name on the routing tracks, half a pin inside
+their edge, and every group is spread evenly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Order
+     - Edge
+     - Layer
+     - Pitch (um)
+   * - Sample stream and clock
+     - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``samp_rst_n``, ``samp_clk``, ``s_axis_tready``, ``s_axis_tdata[63:32]``, west to east
+     - notch north-facing edge, x = 1,676 to 2,660
+     - met2
+     - 14.69
+   * - AHB-Lite, fabric clock and interrupt
+     - ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hready``, ``haddr``, ``hwdata``, ``fab_clk``, ``fab_rst_n``, ``hrdata``, ``hreadyout``, ``hresp``, ``irq``, north to south
+     - west, from y = 572 down
+     - met3
+     - 4.08
+   * - Scan
+     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - west, south of the AHB-Lite group
+     - met3
+     - 4.08
+   * - Phase stream
+     - ``ph_data[47:0]``, ``ph_valid``, ``ph_ready``, west to east
+     - south, centred
+     - met2
+     - 10
+
+The outer north and east edges and the notch's east-facing edge carry no
+signal pin. The west groups start below the lower spectrum SRAM's halo so
+that their wires do not run along the macro.
+
+Taps and power grid
+-------------------
+
+Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed in a checkerboard at
+14 um. The grid joins ``VPWR`` and ``VGND``, the SRAMs' ``vccd1`` and
+``vssd1`` included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Place
+   * - met1
+     - horizontal
+     - 0.48
+     - 2.72
+     - cell rails along every row
+   * - met4
+     - vertical
+     - 1.6
+     - 55.2
+     - over the standard cells, VPWR and VGND 27.6 um apart, stopped at the macro halos
+   * - met5
+     - horizontal
+     - 3.2
+     - 180
+     - VPWR centred at y = 45 + 180k, VGND at y = 135 + 180k, across the SRAMs; these straps are the block's supply pins
+
+The met5 straps end at the die edge, and in the upper arm at the notch.
+Each SRAM's met4 supply stripes along its short edges connect to every met5
+strap that crosses them, two or three of each net for a macro.
+
+With the slow library, the SRAMs' typical model and default switching, the
+placed design draws 110 mW, 36 mW of it in the SRAMs. Fed at its met5 pins,
+the static drop is 0.22% on VPWR and 0.21% on VGND. This is an estimate
+before routing and extraction, and leaves most of the 3% for the levels
+above.
+
+Scan
+----
+
+After the floorplan every flop is swapped for its ``sdf`` twin under the
+same name, with its scan enable on ``scan_en`` and its scan input on its
+own output. After the first global placement the chains are stitched by
+location: the flops of each clock are ordered along 40 um strips in
+alternate directions and cut into chains of equal length. A synchronizer's
+first stage is always followed by its own second stage, so no chain ends on
+it. The port buffer of each ``scan_out`` is driven from the chain's last
+flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 6
+     - ``samp_clk``
+     - 1,708 or 1,709
+   * - 7
+     - ``fab_clk``
+     - 102
+
+``scan_en`` reaches all 12,061 scan flops and 136 clock gates through a
+buffer tree, 14 levels deep, with no net over 20 loads.
+
+Checks
+------
+
+``make check-floorplan`` holds the placed design and the flow settings to
+the floorplan and scan targets. It fails on any of the following:
+
+* a starting utilization more than one point from 46%,
+* a die that is not an L with the notch of the stated size,
+* a macro outside R0, MX, MY and R180, off the manufacturing grid, outside
+  its region, or less than 14 um from the core edge or another macro,
+* a cell within 20 um of a macro,
+* a signal pin on another edge than its group's, or on a layer above met4,
+* scan pins north of the AHB-Lite group,
+* signal routing layers other than met1 to met4,
+* a met5 strap off the 180 um pitch or the 3.2 um width,
+* a chain that does not run from ``scan_in[i]`` to ``scan_out[i]`` on one
+  clock, a count other than seven chains on ``samp_clk`` and one on
+  ``fab_clk``, a scan flop in no chain, or a first synchronizer stage
+  without its second stage behind it,
+* a scan flop or clock gate that ``scan_en`` does not reach, or a net of
+  that tree over 20 loads.

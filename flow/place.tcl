@@ -1,0 +1,58 @@
+# Placement
+
+set start_from pdn
+source flow/setup.tcl
+set block [ord::get_db_block]
+
+# Give each tie load its own tie cell
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+
+# Spread the cells once to find where the flops lie
+global_placement -density $place_density
+source flow/scan_stitch.tcl
+
+# Place again with the chains and timing
+buffer_ports
+global_placement -incremental -timing_driven -density $place_density
+
+# Repair slew, load and fanout on the placed wires. Release scan_en and
+# scan_mode first, because the repair leaves nets under case analysis
+# unbuffered, and hold them again for the functional reports.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Repair setup with ideal clocks
+repair_timing -setup
+
+# Legalize, then mend the nets that legalizing stretched
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+detailed_placement
+check_placement -verbose
+
+# Report timing at the slow corner with ideal clocks
+estimate_parasitics -placement
+set report $build_dir/place_timing.rpt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $report
+report_checks -path_delay min -group_path_count 2 >> $report
+report_design_area
+stage_end place
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+
+# Route globally once, after the database is written, to see room for
+# wires and the slack on routed lengths
+global_route -allow_congestion -congestion_report_file $build_dir/place_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max > $build_dir/place_global_route.rpt
+report_tns >> $build_dir/place_global_route.rpt

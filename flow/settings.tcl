@@ -1,0 +1,70 @@
+# Flow settings
+
+# Libraries
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set build_dir $::env(FLOW_BUILD)
+set sram_lef $build_dir/sram_512x32.lef
+set sram_lib $build_dir/sram_512x32_tt.lib
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set site unithd
+set threads 4
+set signal_layers met1-met4
+set clock_layers met3-met4
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__sdfbb*
+    sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
+}
+
+# Floorplan: outline, frozen with the RTL
+set die_width 2710.0
+set die_height 2710.0
+set notch_width_share 0.40
+set notch_height_share 0.35
+set core_margin 10.0
+set utilization_target 46.0
+set utilization_tolerance 1.0
+
+# Floorplan: macro keep-outs and channels
+set macro_halo 20.0
+set minimum_channel 14.0
+set edge_channel 40.0
+set column_channel 60.0
+set row_channel 140.0
+set row_min_width 40.0
+set mixer_band 150.0
+set phase_band 100.0
+
+# Floorplan: global routing grid that SRAM top edges keep in step with
+set gcell_pitch 6.9
+set gcell_offset 0.8
+
+# Floorplan: pins
+set pin_edge_clearance 50.0
+set phase_pin_pitch 10.0
+
+# Floorplan: taps
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14.0
+
+# Power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 55.2
+set strap5_width 3.2
+set strap5_pitch 180.0
+set vpwr_strap5_y 45.0
+set vgnd_strap5_y 135.0
+
+# Scan
+set scan_chains_samp 7
+set scan_chains_fab 1
+set scan_strip 40.0
+
+# Placement
+set place_density 0.55
+set repair_margin 10
+set fanout_limit 20

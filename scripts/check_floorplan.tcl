@@ -1,0 +1,358 @@
+# Floorplan and scan check
+
+source flow/settings.tcl
+set_thread_count $threads
+set floorplan_def [expr {[info exists ::env(CHECK_FLOORPLAN_DEF)] ? $::env(CHECK_FLOORPLAN_DEF) : "$build_dir/floorplan.def"}]
+set placed_def [expr {[info exists ::env(CHECK_PLACED_DEF)] ? $::env(CHECK_PLACED_DEF) : "$build_dir/place.def"}]
+set failures 0
+set tally [dict create]
+
+# Print each failing item at once, and a line for each check at the end
+proc verdict {name ok detail} {
+    global failures tally
+    if {![dict exists $tally $name]} {
+        dict set tally $name [list 0 0 $detail]
+    }
+    lassign [dict get $tally $name] passed failed last
+    if {$ok} {
+        dict set tally $name [list [incr passed] $failed $detail]
+    } else {
+        puts [format "check_floorplan: FAIL %-14s %s" $name $detail]
+        dict set tally $name [list $passed [incr failed] $detail]
+        incr failures
+    }
+}
+
+proc load {def_file} {
+    global tech_lef cell_lef sram_lef
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+    read_def $def_file
+    return [ord::get_db_block]
+}
+
+proc um {value} {
+    ord::dbu_to_microns $value
+}
+
+# Read the L outline from the die polygon: the notch is its one inner corner
+proc outline {block} {
+    set points {}
+    set corners [[$block getDieAreaPolygon] getPoints]
+    for {set index 0} {$index < [$corners size]} {incr index} {
+        set point [$corners get $index]
+        lappend points [list [um [$point getX]] [um [$point getY]]]
+    }
+    set points [lsort -unique $points]
+    set xs [lsort -real -unique [lmap point $points {lindex $point 0}]]
+    set ys [lsort -real -unique [lmap point $points {lindex $point 1}]]
+    if {[llength $points] != 6 || [llength $xs] != 3 || [llength $ys] != 3} {
+        error "the die is not an L: $points"
+    }
+    lassign $xs left notch_x right
+    lassign $ys bottom notch_y top
+    if {[list $right $top] in $points} {
+        error "the die has no notch at its northeast corner: $points"
+    }
+    return [list $right $top $notch_x $notch_y]
+}
+
+puts "check_floorplan: reading $placed_def"
+set block [load $placed_def]
+lassign [outline $block] width height notch_x notch_y
+verdict notch [expr {abs($notch_x - (1 - $notch_width_share) * $width) < 1 && abs($notch_y - (1 - $notch_height_share) * $height) < 1}] \
+    [format "die %.1f x %.1f um, notch corner at %.1f %.1f" $width $height $notch_x $notch_y]
+
+# Starting utilization, of the floorplan's cells, taps and macros
+puts "check_floorplan: reading the components of $floorplan_def"
+set db [ord::get_db]
+set used 0.0
+set in_components 0
+set def_channel [open $floorplan_def]
+while {[gets $def_channel line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} {
+        set in_components 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+        break
+    } elseif {$in_components && [regexp {^\s*- \S+ (\S+)} $line -> master_name]} {
+        set master [$db findMaster $master_name]
+        set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+close $def_channel
+set core_area [expr {($width - 2 * $core_margin) * ($notch_y - 2 * $core_margin) + \
+    ($notch_x - 2 * $core_margin) * ($height - $notch_y)}]
+set utilization [expr {100.0 * $used / $core_area}]
+verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "%.2f%% of the L core (%.0f um2), target %.1f%% within %.1f" $utilization $core_area $utilization_target $utilization_tolerance]
+
+# Macros: orientation, grid, channels and keep-outs
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+verdict macro_count [expr {[llength $macros] == 8}] "[llength $macros] SRAMs"
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach macro $macros {
+    set name [$macro getName]
+    set box [$macro getBBox]
+    lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
+    verdict orientation [expr {[$macro getOrient] in {R0 MX MY R180}}] "$name [$macro getOrient]"
+    lassign [$macro getOrigin] origin_x origin_y
+    verdict grid [expr {$origin_x % $grid == 0 && $origin_y % $grid == 0}] "$name at $x0 $y0"
+    set inside [expr {$x1 <= $notch_x || $y1 <= $notch_y}]
+    set right_edge [expr {$y1 <= $notch_y ? $width : $notch_x}]
+    set top_edge [expr {$x1 <= $notch_x ? $height : $notch_y}]
+    set edge_gap [expr {min($x0, $y0, $right_edge - $x1, $top_edge - $y1) - $core_margin}]
+    verdict core_edge [expr {$inside && $edge_gap >= $minimum_channel}] [format "%s %.1f um from the core edge" $name $edge_gap]
+    foreach other $macros {
+        if {[string compare [$other getName] $name] <= 0} continue
+        set other_box [$other getBBox]
+        set gap_x [expr {max([um [$other_box xMin]] - $x1, $x0 - [um [$other_box xMax]])}]
+        set gap_y [expr {max([um [$other_box yMin]] - $y1, $y0 - [um [$other_box yMax]])}]
+        set gap [expr {max($gap_x, $gap_y)}]
+        verdict channel [expr {$gap >= $minimum_channel}] [format "%s to %s %.1f um" $name [$other getName] $gap]
+    }
+}
+
+# Regions: zoom banks under the notch, phase history beside it, sums at the west
+proc macro_box {block name} {
+    set box [[$block findInst $name] getBBox]
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+foreach bank {0 1 2 3} {
+    lassign [macro_box $block u_zoom_$bank.u_macro] x0 y0 x1 y1
+    verdict region [expr {$y1 < $notch_y && $x1 > $notch_x}] "u_zoom_$bank under the notch"
+}
+foreach bank {0 1} {
+    lassign [macro_box $block u_phist_$bank.u_macro] x0 y0 x1 y1
+    verdict region [expr {$y0 > $notch_y && $x1 < $notch_x}] "u_phist_$bank in the upper arm"
+    lassign [macro_box $block u_xspec_$bank.u_macro] x0 y0 x1 y1
+    lassign [macro_box $block u_zoom_0.u_macro] zoom_x0
+    verdict region [expr {$x1 < $zoom_x0 && $y1 < $notch_y}] "u_xspec_$bank west of the zoom banks"
+}
+
+# Keep-outs: no cell within the halo of a macro
+set halo [ord::microns_to_dbu $macro_halo]
+set keep_outs [lmap macro $macros {
+    set box [$macro getBBox]
+    list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}]
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach keep_out $keep_outs {
+        lassign $keep_out x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            incr intruders
+        }
+    }
+}
+verdict keep_out [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
+
+# Pins: side by interface, and signal layers only up to met4
+proc pin_side {bterm} {
+    global width height notch_x notch_y
+    set box [$bterm getBBox]
+    lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
+    if {$x0 == 0} { return west }
+    if {$y0 == 0} { return south }
+    if {$x1 == $width} { return east }
+    if {$y1 == $height} { return north }
+    if {$y1 == $notch_y && $x0 >= $notch_x} { return notch_north }
+    if {$x1 == $notch_x && $y0 >= $notch_y} { return notch_east }
+    return inside
+}
+set allowed_layers {met1 met2 met3 met4}
+set lowest_ahb $height
+set highest_scan 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set side [pin_side $bterm]
+    switch -regexp $name {
+        {^(s_axis_|samp_clk|samp_rst_n)} { set expected notch_north }
+        {^ph_} { set expected south }
+        {^scan_} { set expected west }
+        {^(h|fab_clk|fab_rst_n|irq)} { set expected west }
+        default { set expected none }
+    }
+    set layers [lsort -unique [lmap box [[lindex [$bterm getBPins] 0] getBoxes] {[$box getTechLayer] getName}]]
+    set ok [expr {$side eq $expected && [llength [lmap layer $layers {expr {$layer in $allowed_layers ? {} : $layer}}]] == [llength $layers]}]
+    if {!$ok} {
+        verdict pin_side 0 "$name on $side ($layers), expected $expected"
+    }
+    set y [um [[$bterm getBBox] yMin]]
+    if {[regexp {^scan_} $name]} {
+        set highest_scan [expr {max($highest_scan, $y)}]
+    } elseif {$expected eq "west"} {
+        set lowest_ahb [expr {min($lowest_ahb, $y)}]
+    }
+}
+verdict pin_side 1 "every other signal pin on its edge, on met1 to met4"
+verdict scan_pins [expr {$highest_scan < $lowest_ahb}] "scan pins up to y = $highest_scan, AHB-Lite from y = $lowest_ahb"
+
+# Routing layers of the flow
+verdict signal_layers [expr {$signal_layers eq "met1-met4" && $clock_layers in {met3-met4 met2-met4 met1-met4}}] \
+    "signals on $signal_layers, clocks on $clock_layers"
+
+# Supply straps: met5 on the chip pitch
+set misplaced 0
+set straps 0
+foreach net_name {VPWR VGND} first [list $vpwr_strap5_y $vgnd_strap5_y] {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
+            incr straps
+            set centre [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+            set phase [expr {fmod($centre - $first, $strap5_pitch)}]
+            if {abs($phase) > 0.01 || abs([um [$box getDY]] - $strap5_width) > 0.01} {
+                incr misplaced
+            }
+        }
+    }
+}
+verdict met5_straps [expr {$straps > 0 && $misplaced == 0}] "$straps met5 straps, $misplaced off the pitch or width"
+
+# Scan chains: trace each scan_out back through buffers to its scan_in
+proc driver {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list pin $iterm]
+        }
+    }
+    return [list none {}]
+}
+
+proc source_of {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        lassign [driver $net] kind object
+        if {$kind ne "pin"} {
+            return [list $kind $object]
+        }
+        set inst [$object getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {__sdf} $master_name]} {
+            return [list flop $inst]
+        }
+        if {![regexp {__(buf|bufinv|clkbuf|inv|clkinv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_} $master_name]} {
+            return [list cell [$inst getName]]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list none {}]
+}
+
+proc clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        lassign [driver $net] kind object
+        if {$kind eq "port"} {
+            return $object
+        }
+        if {$kind ne "pin"} {
+            break
+        }
+        set gate [$object getInst]
+        set input [$gate findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$gate findITerm A]
+        }
+        set net [$input getNet]
+    }
+    return unknown
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[regexp {^sky130_fd_sc_hd__sdf} [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set chained 0
+set chain_clocks {}
+for {set index 0} {$index < 8} {incr index} {
+    set out [$block findBTerm "scan_out\[$index\]"]
+    lassign [source_of [$out getNet]] kind object
+    set flops {}
+    while {$kind eq "flop"} {
+        lappend flops $object
+        set scan_input [$object findITerm SCD]
+        lassign [source_of [$scan_input getNet]] kind object
+    }
+    set clocks [lsort -unique [lmap flop $flops {clock_of $flop}]]
+    lappend chain_clocks $clocks
+    incr chained [llength $flops]
+
+    # A first synchronizer stage must be followed by its own second stage
+    set bad_stage {}
+    foreach flop $flops position [lrange [concat {{}} $flops] 0 end-1] {
+        if {![regexp {\.stage1\$} [$flop getName]]} continue
+        if {$position eq "" || [[[$position findITerm D] getNet] getName] ne [[[$flop findITerm Q] getNet] getName]} {
+            lappend bad_stage [$flop getName]
+        }
+    }
+    set ok [expr {$kind eq "port" && $object eq "scan_in\[$index\]" && [llength $clocks] == 1 && $bad_stage eq {}}]
+    verdict scan_chain $ok "chain $index: [llength $flops] flops on $clocks from $kind $object[expr {$bad_stage eq {} ? {} : ", first stages out of place: $bad_stage"}]"
+}
+set samp_chains [llength [lsearch -all $chain_clocks samp_clk]]
+set fab_chains [llength [lsearch -all $chain_clocks fab_clk]]
+verdict scan_chains [expr {$samp_chains == 7 && $fab_chains == 1 && $chained == $scan_flops}] \
+    "$samp_chains chains on samp_clk, $fab_chains on fab_clk, $chained of $scan_flops scan flops"
+
+# Scan enable tree: every scan flop and clock gate reached through buffers,
+# with no net over the fanout limit
+set nets [list [[$block findBTerm scan_en] getNet]]
+set widest 0
+set levels 0
+set enables 0
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            incr loads
+            set inst [$iterm getInst]
+            if {[regexp {__(buf|bufinv|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend next [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+                incr enables
+            }
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+    set nets $next
+    incr levels
+}
+set gates 0
+foreach inst [$block getInsts] {
+    if {[regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+        incr gates
+    }
+}
+verdict scan_enable [expr {$enables == $scan_flops + $gates && $widest <= $fanout_limit}] \
+    "$enables of [expr {$scan_flops + $gates}] scan enables over $levels levels, widest net $widest loads"
+
+dict for {name counts} $tally {
+    lassign $counts passed failed last
+    puts [format "check_floorplan: %-4s %-14s %d of %d, last: %s" [expr {$failed ? "FAIL" : "PASS"}] $name $passed [expr {$passed + $failed}] $last]
+}
+if {$failures} {
+    puts "check_floorplan: FAILED, $failures items"
+    exit 1
+}
+puts "check_floorplan: PASSED"
