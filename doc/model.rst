@@ -216,7 +216,7 @@ the detrend removes along with the ramp.
 Model test results
 ------------------
 
-``model/test_model.py`` ends with ``test_model: PASS, 3 unmet``. The
+``model/test_model.py`` ends with ``test_model: PASS``. The
 tolerance of each check is derived in a comment beside it.
 
 .. list-table::
@@ -269,19 +269,19 @@ tolerance of each check is derived in a comment beside it.
    * - ``workload`` bin 1, 300 and 180 units
      - cross-spectrum through the response and detrend
      - 15%
-     - 11%
+     - 3%
    * - ``workload`` bin 8, 200 and 350 units
      - as above
      - 15%
-     - unmet, 21%
+     - 2%
    * - ``workload`` bin 64, 250 and 400 units
      - as above
      - 15%
-     - 1%
+     - 9%
    * - ``workload`` bin 1, 1 mrad in both channels
      - as above, 27 units
      - 35%
-     - unmet, -15 - 30j
+     - 28%, 24 + 7j
    * - accumulator
      - saturation after six passes, fresh pass after a start command
      -
@@ -291,34 +291,18 @@ tolerance of each check is derived in a comment beside it.
      -
      - met
 
-The three unmet checks share one cause, described under Open questions.
-With the mixer's table replaced by an exact sine and cosine of ``n W``, the
-same ``workload`` stimulus gives 720 + 16,406j at bin 8 (7% from the
-expectation) and 31 - 6j on the 1 mrad line (27%), both within tolerance.
-The tolerances were not widened to hide this.
+The mixer uses only the top 10 bits of each word (a 5 kHz grid), so its
+table index is exact and no estimate depends on the word's low bits. Before
+that rule, the truncated index cost the bin 8 line 21% and turned the 1 mrad
+line into noise.
 
 Open questions
 --------------
 
 The revised specification settled the earlier doubts about the power
-parabola, the CORDIC's missing guard bits, the decimator's phase delay and
-the unwrap's bit widths. These remain.
+parabola, the CORDIC's missing guard bits, the decimator's phase delay, the
+unwrap's bit widths and the truncated table index. These remain.
 
-* The mixer's table index ``p[31:22]`` is truncated, so the estimate's
-  phase depends on the low bits of the word. When ``W mod 2^22`` is below
-  2^22 / 511, the NCO runs at the word rounded down to a multiple of 2^22
-  for the whole block, and the estimate's frequency is high by the
-  difference (at most 2^22 / 512 units, 10 Hz). With the word just below a
-  multiple of 2^22, every sample after the first is mixed one table step
-  low and the phase rises by 64 units. For a tone on a multiple of 2^22
-  (every 5 kHz) with amplitude 7,000 and phase 0.2 turn, mixed with its
-  exact word, the phase error is -0.2 units, and mixed with that word less
-  2,048 it is +62.8 units. The tracking loop holds the word within a few
-  hertz of such a tone, so the sign of its error selects the bias block by
-  block. This costs the ``workload`` lines above up to 21% and turns the
-  1 mrad line into noise. Rounding the index only moves the jump to
-  ``n W mod 2^22`` near 2^21. A finer index or a correction computed from
-  the word would be needed.
 * The specification calls the three-bin estimator exact for a single tone.
   It is low by the factor ``(pi/64) / tan(pi/64)``, 0.08%, which gives
   9 phase units at 0.4 bin. Scaling ``q`` by ``tan(pi/64) / (pi/64)``

@@ -153,6 +153,9 @@ Q in ``s_axis_tdata[15:0]`` and ``[31:16]``, the reference channel's in
 ``[47:32]`` and ``[63:48]``. A four-beat FIFO absorbs beats that arrive
 early.
 
+The mixer uses only bits 31:22 of each word, a grid of 5 kHz, so the sine
+table index below is exact and the mixer adds no error that depends on the
+word's low bits. ``W`` below means the word as mixed, ``{W[31:22], 22'b0}``.
 Sample ``n`` of a block (0 to 511) is mixed by NCO ``k`` at phase
 ``p = (n * W_k) mod 2^32``. Every NCO phase therefore starts at 0 at each
 block boundary, and the measured phase is the tone's phase at the first
@@ -288,8 +291,8 @@ butterfly engine stalls for two cycles in each transform.
 Interpolation
 ~~~~~~~~~~~~~
 
-The fraction comes from the three complex bins (a three-bin estimator that
-is exact for a single tone and an unwindowed transform). With ``L``, ``C``
+The fraction comes from the three complex bins, a three-bin estimator that
+is exact for a single tone and an unwindowed transform to within 0.08%. With ``L``, ``C``
 and ``U`` the bins ``m - 1``, ``m`` and ``m + 1``:
 
 * ``n = L - U`` and ``d = 2C - L - U`` (complex)
@@ -342,8 +345,8 @@ with the same epoch.
 * Residual: on a continued track ``r = wrap16(phase - phase' - f'[22:7])``,
   since ``f'[22:7]`` is the phase advance over 512 samples at ``f'``.
   Otherwise ``r = 0``, which restarts prediction.
-* Retune: the estimate's ``f`` is sent to the NCO for block ``b + 2``,
-  subject to the epoch rule above.
+* Retune: ``f + 2^21`` is sent to the NCO for block ``b + 2``, subject to
+  the epoch rule above, so the NCO moves to the grid point nearest ``f``.
 
 Each NCO also keeps an unwrapped phase ``U`` (32-bit signed) and a ramp
 frequency ``F``. The estimate of block ``b`` belongs to entry

@@ -15,6 +15,7 @@ HOST_TONE_DUT = 0x0040
 HOST_TONE_REF = 0x0060
 CONFIG_RESET = 4
 MASK32 = 0xFFFFFFFF
+GRID_MASK = 0xFFC00000
 
 
 def wrap(value, bits):
@@ -259,11 +260,11 @@ class HampiModel:
     def block_boundary(self):
         for nco in self.ncos:
             if nco.table_pending is not None:
-                nco.word = nco.table_pending
+                nco.word = nco.table_pending & GRID_MASK
                 nco.epoch = (nco.epoch + 1) & 3
                 nco.table_pending = None
             elif nco.retune_pending is not None:
-                nco.word = nco.retune_pending
+                nco.word = nco.retune_pending & GRID_MASK
             nco.retune_pending = None
 
     def log(self, text):
@@ -354,7 +355,7 @@ class HampiModel:
 
             # Retune two blocks on if the epoch still holds
             if epoch == nco.epoch:
-                nco.retune_pending = frequency
+                nco.retune_pending = (frequency + (1 << 21)) & MASK32
 
             nco.last_block = block
             nco.last_epoch = epoch

@@ -17,12 +17,13 @@ module mixdec_nco_bank #(
   // uses 0 without reading the word, so a word loaded at the boundary is first
   // read one beat later.
   logic [NCOS-1:0][31:0] word;
-  logic [NCOS-1:0][31:0] ring;
-  logic [31:0]           phase;
+  logic [NCOS-1:0][9:0]  ring;
+  logic [9:0]            phase;
   logic                  ring_clk;
 
+  // Words lie on the table's grid, so the ring needs only the index bits
   assign word  = word_now;
-  assign phase = first ? '0 : ring[0] + word[nco];
+  assign phase = first ? '0 : ring[0] + word[nco][31:22];
 
   clock_gate u_ring_gate (
     .clk         (clk),
@@ -36,6 +37,6 @@ module mixdec_nco_bank #(
   end
 
   // Read the table index from the tail, which holds the phase just stepped
-  assign phase_index = ring[NCOS-1][31:22];
+  assign phase_index = ring[NCOS-1];
 
 endmodule

@@ -22,7 +22,10 @@ module mixdec_words #(
   output logic [NCOS*2-1:0]  epoch_p2
 );
 
-  logic [NCOS-1:0][31:0] word;
+  // Only the top bits of a word reach the mixer, on a 5 kHz grid
+  localparam int GRID_BITS = 10;
+
+  logic [NCOS-1:0][GRID_BITS-1:0] word;
   logic [NCOS-1:0][1:0]  epoch;
   logic [NCOS-1:0]       pending_valid;
   logic [NCOS-1:0]       pending_table;
@@ -32,8 +35,8 @@ module mixdec_words #(
     logic        retune_hit;
     logic        pending_clk;
     logic        word_clk;
-    logic [31:0] pending_value;
-    logic [31:0] word_value;
+    logic [GRID_BITS-1:0] pending_value;
+    logic [GRID_BITS-1:0] word_value;
     logic [1:0]  epoch_value;
 
     // Hold a table write, or a retune of the current epoch. A pending table
@@ -49,7 +52,7 @@ module mixdec_words #(
     );
 
     always_ff @(posedge pending_clk) begin
-      pending_value <= table_hit ? tt_word : rt_word;
+      pending_value <= table_hit ? tt_word[31:32-GRID_BITS] : rt_word[31:32-GRID_BITS];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -86,8 +89,8 @@ module mixdec_words #(
 
   // Shift the history at the block boundary
   logic                  history_clk;
-  logic [NCOS-1:0][31:0] history_word_1;
-  logic [NCOS-1:0][31:0] history_word_2;
+  logic [NCOS-1:0][GRID_BITS-1:0] history_word_1;
+  logic [NCOS-1:0][GRID_BITS-1:0] history_word_2;
   logic [NCOS-1:0][1:0]  history_epoch_1;
   logic [NCOS-1:0][1:0]  history_epoch_2;
 
@@ -112,10 +115,14 @@ module mixdec_words #(
     end
   end
 
-  assign word_now = word;
-  assign word_p1  = history_word_1;
+  // Widen the words to full frequency words
+  for (genvar k = 0; k < NCOS; k++) begin : g_widen
+    assign word_now[k*32 +: 32] = {word[k], {(32-GRID_BITS){1'b0}}};
+    assign word_p1[k*32 +: 32]  = {history_word_1[k], {(32-GRID_BITS){1'b0}}};
+    assign word_p2[k*32 +: 32]  = {history_word_2[k], {(32-GRID_BITS){1'b0}}};
+  end
+
   assign epoch_p1 = history_epoch_1;
-  assign word_p2  = history_word_2;
   assign epoch_p2 = history_epoch_2;
 
 endmodule

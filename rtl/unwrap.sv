@@ -48,6 +48,7 @@ module unwrap #(
   assign frequency   = block_word + {{3{est_bin[5]}}, est_bin, 23'd0} + {{8{est_frac[12]}}, est_frac, 11'd0};
 
   // Capture the estimate
+  logic [31:0] estimate_freq;
   logic [3:0]  nco;
   logic [15:0] index;
   logic [15:0] phase;
@@ -59,7 +60,7 @@ module unwrap #(
       index   <= est_index;
       phase   <= est_phase;
       epoch   <= block_epoch;
-      rt_word <= frequency;
+      estimate_freq <= frequency;
     end
   end
 
@@ -138,11 +139,11 @@ module unwrap #(
     always_ff @(posedge track_clk) begin
       index_q     <= index;
       epoch_q     <= epoch;
-      freq_q      <= rt_word;
+      freq_q      <= estimate_freq;
       phase_q     <= phase;
       unwrapped_q <= next_unwrapped;
       if (entry == 7'd0)
-        ramp_q <= rt_word[31:7];
+        ramp_q <= estimate_freq[31:7];
     end
 
     always_ff @(posedge slope_clk) begin
@@ -169,7 +170,7 @@ module unwrap #(
   logic [31:0] freq_change;
   logic [24:0] ramp_offset;
 
-  assign freq_change = rt_word - track_freq[nco];
+  assign freq_change = estimate_freq - track_freq[nco];
   assign ramp_offset = track_freq[nco][31:7] - ramp_freq[nco];
 
   always_ff @(posedge clk) begin
@@ -201,9 +202,12 @@ module unwrap #(
   assign flagged  = continued && lost;
   assign rt_valid = step_output;
   assign rt_nco   = nco;
+
+  // Retune to the grid point nearest the estimate
+  assign rt_word  = estimate_freq + 32'h0020_0000;
   assign rt_epoch = epoch;
   assign pw_valid = step_output;
-  assign pw_data  = {index[2:0], flagged, channel, slot, rt_word[31:8], phase};
+  assign pw_data  = {index[2:0], flagged, channel, slot, estimate_freq[31:8], phase};
 
   for (genvar t = 0; t < TONE_SLOTS; t++) begin : g_unlock
     assign unlock[t] = step_output && flagged && (slot == 3'(t));
