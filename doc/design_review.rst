@@ -42,8 +42,9 @@ First round
      - high
      - A start command makes the next pass write in place of adding, with
        a series counter, a pass-busy bit and a done interrupt.
-     - ``test=workload`` from random memory contents in gate simulation,
-       ``test=fresh``
+     - ``test=workload`` (a second pass after a sample reset starts over
+       the first pass's sums), and gate simulation from random memory
+       contents
    * - OP-4
      - A host read could meet an accumulator write on the same word.
      - medium
@@ -95,7 +96,8 @@ First round
      - medium
      - The interrupt status lives in the sample domain and the masked
        level crosses through a synchronizer.
-     - crossings check, ``test=irq``
+     - crossings check, ``test=tracking`` (every interrupt source raised
+       and cleared)
    * - BU-1
      - The SRAM address and mask pins' 0.04 ns transition limit can't be
        met.

@@ -458,5 +458,5 @@ next rising edge, so read data is available two cycles after the address.
      - accumulator reads and writes
      - AHB-Lite readout through the bridge
 
-Each port has at most one requester in any cycle. The testbench asserts
-this at every SRAM port.
+Each port has at most one requester in any cycle. Assertions in the RTL
+check this at every SRAM port.

@@ -1,0 +1,393 @@
+Verification
+============
+
+The top-level testbench ``hampi_pna_tb`` drives ``hampi_pna`` only through
+its ports. It streams the reference model's input beats, plays the host
+writes that go with them, takes the phase stream and compares every word
+with the model, reads the spectrum sums over AHB-Lite and compares every
+sum. Around that it checks the register map, the bridge between the clock
+domains, the resets, a stopped sample clock and the interrupt. Every
+number that it checks against is taken from the specification and the
+interface description, or from the model's vectors.
+
+The design stands once, as ``dut``, with its default ``TONE_SLOTS`` of 8.
+The testbench never overrides a parameter, never reaches inside the design,
+uses no DPI and writes no file.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/hampi_tb_pkg.sv``
+     - register offsets, reset values, block figures, the shared failure
+       count
+   * - ``tb/hampi_pna_tb.sv``
+     - clocks, resets, the design, the case loader and every run
+   * - ``tb/ahb_master.sv``
+     - AHB-Lite master: single, pipelined, burst, idle and busy transfers,
+       and wait states from another slave
+   * - ``tb/ahb_checker.sv``
+     - the two-cycle ERROR response, and ``hreadyout``, ``hresp``,
+       ``hrdata`` and ``irq`` moving only on ``fab_clk`` edges
+   * - ``tb/stream_driver.sv``
+     - one input beat every 16 cycles, held while ``s_axis_tready`` is low
+   * - ``tb/stream_checker.sv``
+     - ``s_axis_tready``, ``ph_valid`` and ``ph_data`` moving only on
+       ``samp_clk`` edges
+   * - ``tb/phase_monitor.sv``
+     - ``ph_ready`` (always, random or held), word comparison, block times
+   * - ``tb/pending``
+     - the open misses
+
+Running it
+----------
+
+The sign-off command builds the testbench with Verilator and runs it once
+for each entry below, from the repository's root, with ``+period_ns`` of
+the sample clock added last. Each run prints its progress, ends with
+``BENCH PASS`` only when every check passed, and otherwise with
+``BENCH FAIL`` and the first failure. A watchdog ends every run.
+
+.. code-block:: none
+
+   +test=workload  +test=regs  +test=tracking
+   +test=holdoff   +test=resets  +test=clockstop
+
+The commands that run the same testbench in the project's own simulator
+are kept in ``tools/``.
+
+Each run takes its vectors from a fixed case. ``+case=NAME`` replaces that
+case with another one from ``tests/cases/``. You can build the testbench
+for a four-slot design with the define ``HAMPI_TB_TONE_SLOTS=4``, which
+sets the parameter of ``dut`` in that build alone, and run it with
+``+case=slots4``. The runs read ``tone_slots`` from the case and adapt the
+words per block and the tone table. At four slots the ``short`` and
+``slots4`` cases are too short for ``test=holdoff`` to overflow the FIFO,
+and ``slots4`` loses no lock, so that run and ``test=tracking`` fail there
+by design. ``test=regs``, ``test=resets`` and ``test=clockstop`` serve.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+``samp_clk`` runs at ``+period_ns`` (12.207 ns unless given) from 1.7 ns,
+and ``fab_clk`` at 20 ns from 3.3 ns, so the two have a non-integer ratio
+and no common edge. Both resets are low from time zero, so no output is
+judged before a reset has acted. Inputs are driven at falling edges and
+outputs are sampled at falling edges, which keeps the testbench valid on a
+netlist without delays. ``scan_en``, ``scan_mode`` and ``scan_in`` are held
+at 0.
+
+The minimum reset length is 8 cycles of each clock. The testbench holds a
+reset for 8 times the longer period plus 0.25 ns, which is 160.25 ns at the
+nominal clocks.
+
+Vectors
+~~~~~~~
+
+The model writes each case into ``tests/cases/NAME/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``case.txt``
+     - ``beats``, ``tone_slots``, ``words``, ``passes`` and a description
+   * - ``stim.hex``
+     - one beat of ``s_axis_tdata`` a line
+   * - ``host.txt``
+     - ``BEAT ADDR DATA`` a line: the write is issued when beat ``BEAT`` is
+       next, and writes at beat 0 end before the first beat
+   * - ``phase.hex``
+     - the phase words in output order
+   * - ``sums.hex``
+     - ``RE IM`` of each sum after the last pass, in index order
+
+A beat that the testbench must hold past its slot counts as dropped.
+
+Runs
+----
+
+Times are processor seconds of each run in Verilator on the RTL. All six
+take 31 to 36 s together, depending on the load of the machine, and the
+workload run takes most of that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 24 8
+
+   * - Run
+     - What it checks
+     - Covers
+     - Time
+   * - ``test=workload``
+     - The ``workload`` case at full input rate: 129 blocks, a whole series
+       and the window that runs its phase transforms. Every phase word and
+       every sum is compared. Before the pass it reads every sum, and during
+       the pass it reads sums at the words that the accumulator is reaching,
+       each of which must equal its old or its new value, and it looks for
+       the pass-busy bit. It checks the done interrupt, ``SERIES``,
+       ``STATUS``, ``BLOCKS``, ``LOST``, and that a start command sets
+       start pending. A start command followed by a fabric reset must leave
+       one start pending. A sample reset must keep every sum. The same
+       stream then runs again, and its pass must write the sums, not add to
+       them. The run prints ``block_cycles``, ``samples_dropped`` and
+       ``transform_window_cycles``, and its activity serves for power.
+     - OP-1, OP-3, OP-4, OP-5, second review case 2
+     - 26.9 s
+   * - ``test=regs``
+     - ``ID`` without wait states, every reset value, tone table
+       readback, ``CONFIG`` and ``IRQ_ENABLE`` fields, writes to read-only
+       and write-one-to-clear registers and to the sums, 13 unmapped
+       offsets, ignored address bits 1:0, ERROR for byte, halfword and
+       doubleword sizes with no effect, back-to-back transfers, an INCR4
+       burst with a busy cycle, an idle transfer, an address phase held
+       while another slave stalls the bus, and ``BLOCKS`` after two
+       blocks.
+     - register map
+     - 0.2 s
+   * - ``test=tracking``
+     - The ``tracking`` case with ``ph_ready`` low 40% of the time: steady
+       tones 3 and 6 kHz off their table entries, a ramp, a step, a jump
+       that loses lock, a table rewrite in mid-stream and a weak tone beside
+       a strong one. Every word is compared, the unlock bit among them. Late
+       in the case the stream is held off until one block is lost, and the
+       words must then skip exactly ``LOST`` words. With every enable clear
+       ``irq`` must stay low. ``STATUS`` loss-of-lock bits must equal the
+       slots that the words flag. Then ``irq`` must follow each enable
+       alone, stay high while any enabled source remains, ignore a write of
+       zeros, and fall when the last source is cleared. ``LOST`` and its
+       status bit clear apart.
+     - OP-2, LM-5, second review cases 1 and 3
+     - 1.6 s
+   * - ``test=holdoff``
+     - The ``short`` case with ``ph_ready`` held low until the block after
+       the phase FIFO overflows. The words that come out must be the first
+       32 and then the rest in order, with exactly one gap as long as
+       ``LOST`` (16). ``STATUS``, ``IRQ_STATUS`` and ``irq`` are checked
+       and cleared.
+     - phase stream
+     - 0.5 s
+   * - ``test=resets``
+     - With the stream running and words taken at random, each reset
+       alone at its minimum length in every cycle of a bridge read and of a
+       bridge write and a few cycles beyond, asserted in both halves of a
+       fabric cycle, after odd and even access counts. A sample reset must
+       end a waiting access with ERROR (or OKAY with the right data if the
+       acknowledge was already on its way) and return every register to its
+       reset value. A fabric reset must leave ``CONFIG`` and the tone table
+       as they were, but for the write in flight, which may be old or new.
+       Each is followed by an access in the first fabric cycle after the
+       reset ends, or in the second when the reset ends in the low half of
+       a fabric cycle. Then both resets together, accesses during a sample
+       reset (``ID`` OKAY, others ERROR), a ``LOST`` clear and an
+       ``IRQ_STATUS`` clear followed by a fabric reset (a repeated write
+       would clear them again), ``irq`` low in fabric reset and back after
+       it, and finally the ``short`` case word for word after both resets.
+     - LM-2, second review case 4
+     - 1.8 s
+   * - ``test=clockstop``
+     - The ``short`` case with ``samp_clk`` stopped for 200 fabric cycles
+       in its second block. A write must wait 64 cycles and end with
+       ERROR, then a read and a write must end with ERROR at once while
+       ``ID`` answers. The clock restarts at an eighth of its rate, and
+       accesses must end with ERROR until the late acknowledge returns. The
+       timed-out write may have landed, the refused one must not have. A
+       write, a read and a write on the slow clock must end OKAY, then the
+       tone table must hold the case's words and every phase word must
+       match.
+     - LM-1
+     - 0.5 s
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+* An ERROR response takes two cycles, the first with ``hreadyout`` low.
+* ``hreadyout``, ``hresp``, ``hrdata`` and ``irq`` move only on a rising
+  ``fab_clk`` edge or at the assertion of ``fab_rst_n``. A sample reset
+  must never move them between edges.
+* ``s_axis_tready``, ``ph_valid`` and ``ph_data`` move only on a rising
+  ``samp_clk`` edge or at the assertion of ``samp_rst_n``.
+* ``s_axis_tready`` and ``ph_valid`` are low during sample reset, after the
+  first half cycle.
+* A phase word offered with ``ph_ready`` low stays until it is taken.
+* Every AHB-Lite transfer gets a response within 200 cycles.
+
+Figures
+~~~~~~~
+
+The block rate is taken over the 128 blocks of the series, whose windows
+are alike. The last block's window runs the phase transforms ahead of its
+zoom transforms, which delays that block's estimates once without slowing
+the blocks after it. That delay is checked as ``transform_window_cycles``,
+from the last beat of the block to its last phase word, against the
+window's deadline of 8,192 + 128 cycles plus 64 cycles for the mixer's
+pipeline and the stream. Over all 129 blocks the mean would be 8,223.1
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value on the RTL
+     - Bound
+   * - ``block_cycles``
+     - 8,192.0
+     - 8,192
+   * - ``samples_dropped``
+     - 0
+     - 0
+   * - ``transform_window_cycles``
+     - 7,820
+     - 8,384
+
+Results
+-------
+
+Every run passes on the current RTL in Verilator and in the project's
+simulator, which starts from unknown values in four states. The netlist
+runs of the sign-off command have not been made on a current netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator
+     - Four-state simulator
+   * - ``test=workload``
+     - pass
+     - pass
+   * - ``test=regs``
+     - pass
+     - pass
+   * - ``test=tracking``
+     - pass
+     - pass
+   * - ``test=holdoff``
+     - pass
+     - pass
+   * - ``test=resets``
+     - pass
+     - pass
+   * - ``test=clockstop``
+     - pass
+     - pass
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the testbench reads it as
+follows.
+
+* An access whose address phase is on the first ``fab_clk`` edge after a
+  fabric reset ends must be served normally.
+* After a sample reset, an access to a sample-domain register in the first
+  fabric cycle may end with ERROR, since the bridge learns of the release
+  through its synchronizer, but never with OKAY and wrong data. A register
+  access must end OKAY within 40 attempts.
+* An access still waiting when ``samp_rst_n`` falls may end OKAY only with
+  the right data and only within 4 fabric cycles of the fall, when its
+  acknowledge was already crossing.
+* ``hreadyout`` and ``irq`` may move at the fall of ``fab_rst_n``, since
+  that reset is asserted asynchronously in their own domain.
+* ``CONFIG`` written with 31 may read back as 30 or 31. Reserved register
+  bits are not checked.
+* The phase FIFO holds exactly 32 words. No output register adds a 33rd.
+* ``BLOCKS`` counts from the first beat after the sample domain leaves
+  reset and reads 0 until 512 beats have been taken.
+
+Not checked
+-----------
+
+* The overrun status and interrupt can't be raised through the ports,
+  because the mixer takes one beat per 16 cycles and the worst window ends
+  within its deadline. They are only seen to stay clear.
+* ``LOST`` saturating at 0xFFFF would take 4,096 blocks.
+* That each SRAM port has one requester per cycle can't be seen from the
+  ports. It is asserted in the RTL.
+* Whether a sum read during the pass met the accumulator's write in the
+  very same cycle can't be seen from the ports. The workload run reads each
+  word until it changes and then jumps ahead to where the accumulator is
+  expected, so reads fall within one bridge access of the writes, and each
+  must give the old or the new value.
+* On the RTL the spectrum SRAMs start at zero, so the first pass can't
+  tell writing from adding. The second pass of the workload run starts
+  over the first pass's sums and does. Its fresh start comes from the
+  start that a sample reset leaves pending. The start command itself is
+  only seen to set the start-pending bit, because a series that follows
+  a command without a reset would need a case of 257 blocks and another
+  13 s of run time. In gate simulation every memory starts random, so the
+  first pass is also a fresh pass over random contents.
+* A repeated start command would not show until the next pass, so the
+  repeat of a write after a fabric reset is checked on ``LOST`` and
+  ``IRQ_STATUS`` instead.
+* Scan is not exercised. The four-slot design is run from the ``slots4``
+  case by a separate build.
+
+Checks seen to fail
+-------------------
+
+Each checker was seen to fail once on a bad input, in a copy of the
+testbench or of the vectors kept outside the repository. The failures that
+the RTL itself shows (see ``tb/pending``) are not repeated here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Checker
+     - Bad input
+     - Failure printed
+   * - phase words
+     - bit 0 of word 5 of the ``short`` case flipped
+     - ``phase word 5 at cycle 9942: expected 05217ff0564d ... seen
+       05217ff0564c``
+   * - spectrum sums
+     - bit 4 of ``SUM_RE[100]`` of the ``workload`` case flipped
+     - ``after the pass: SUM_RE[100] (tone 1, bin 37) expected ffffffef,
+       seen ffffffff``
+   * - sums read during the pass
+     - the recorded old sums changed in bit 0
+     - ``SUM_RE[0] read during the pass is 00000000, neither old 00000001
+       nor new 000021ba``
+   * - loss-of-lock bits
+     - unlock flag set on word 0 of the ``tracking`` case
+     - ``STATUS loss-of-lock bits are 08, the phase words flag slots 09``
+   * - register values
+     - ``ID`` expected as 0x4850_0101
+     - ``ID reads 48500100 with 0 wait states``
+   * - ``LOST`` and the gap
+     - the FIFO depth taken as 31 words
+     - ``LOST reads 0, expected 1``
+   * - bridge timeout
+     - the timeout taken as 60 cycles
+     - ``write timed out after 65 wait states, expected 60``
+   * - ``irq`` against the enables
+     - the expected level inverted
+     - ``irq is 0, expected 1 with only source 0 enabled``
+   * - repeated write after a fabric reset
+     - a second ``LOST`` clear after the reset
+     - ``LOST reads 0 after a fabric reset that followed its clearing``
+   * - block rate
+     - the bound moved to 8,193 to 8,194 cycles
+     - ``mean of 8192.0 cycles between blocks of estimates, expected 8192``
+   * - fabric output edges
+     - ``hreadyout`` delayed by 3 ns into the checker
+     - ``hreadyout moved at 636300, not on a fabric clock edge``
+   * - two-cycle ERROR
+     - ``hresp`` masked with ``hreadyout`` into the checker
+     - ``ERROR response without its first, waiting cycle``
+   * - sample output edges
+     - ``ph_valid`` delayed by 2 ns into the checker
+     - ``ph_valid moved at 138912428, not on a sample clock edge``
+   * - stream quiet in reset
+     - ``s_axis_tready`` and ``ph_valid`` forced high in sample reset
+     - ``s_axis_tready high during sample reset``, ``ph_valid high during
+       sample reset``
+   * - watchdog
+     - the ``tracking`` run given 3,000 cycles
+     - ``BENCH FAIL: watchdog expired after 36621 ns in test tracking``
