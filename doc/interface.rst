@@ -283,16 +283,22 @@ the reset ends.
      - the bridge's sample half is cleared: a request in flight is dropped
        or completed, and its acknowledge is never seen as a new one.
        Registers, tone table and data path keep running.
-     - the AHB-Lite slave returns to idle, ``hreadyout`` is high,
-       ``irq`` is low until the synchronizer passes the level again
+     - the AHB-Lite slave returns to idle, ``irq`` is low until the
+       synchronizer passes the level again
    * - both
      - as above
      - as above
 
 The bridge's held address, write data and read data registers have no
-reset. After a reset ends, an access in the first cycle is served
-normally: ``ID`` with OKAY, a sample-domain register once the sample
-domain is out of reset.
+reset. Each domain leaves reset two cycles of its own clock after its pin
+rises, through its reset synchronizer. ``s_axis_tready`` and ``ph_valid``
+stay low until then. ``hreadyout`` is low while the fabric domain is in
+reset and for one cycle after, so that no transfer is taken while the slave
+is still in reset. An access started in the first cycle after
+``fab_rst_n`` rises therefore waits until the slave leaves reset, and is
+then served normally. A sample-domain access also needs the sample domain
+out of reset, which the fabric half sees two to three fabric cycles after
+the sample domain's own release. Until then it ends with ERROR.
 
 Crossings
 ~~~~~~~~~

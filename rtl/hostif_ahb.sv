@@ -33,16 +33,30 @@ module hostif_ahb (
   assign bridge_access  = address_phase & word_size & ~id_access;
   assign bridge_capture = bridge_access & bridge_ready;
 
+  // Hold hreadyout low in reset and for one cycle after, so that no
+  // transfer is taken while the slave is still in reset
+  logic out_of_reset;
+
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      out_of_reset <= 1'b0;
+    end else begin
+      out_of_reset <= 1'b1;
+    end
+  end
+
   // Response state
   // An ERROR is two cycles: hreadyout low with hresp high, then both high.
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
-      hreadyout     <= 1'b1;
+      hreadyout     <= 1'b0;
       hresp         <= 1'b0;
       bridge_launch <= 1'b0;
     end else begin
       bridge_launch <= bridge_capture;
-      if (address_phase) begin
+      if (!out_of_reset) begin
+        hreadyout <= 1'b1;
+      end else if (address_phase) begin
         hreadyout <= word_size & id_access;
         hresp     <= ~word_size | (~id_access & ~bridge_ready);
       end else if (bridge_ok | bridge_error) begin

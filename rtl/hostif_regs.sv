@@ -137,8 +137,12 @@ module hostif_regs #(
       .gated_clk   (word_clk)
     );
 
-    always_ff @(posedge word_clk) begin
-      word <= wdata;
+    always_ff @(posedge word_clk or negedge samp_rst_n) begin
+      if (!samp_rst_n) begin
+        word <= '0;
+      end else begin
+        word <= wdata;
+      end
     end
 
     assign tone_word[index] = word;

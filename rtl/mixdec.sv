@@ -174,6 +174,10 @@ module mixdec #(
   // New words are loaded as the last point of a block is written. The next
   // block's first beat mixes at phase 0, and no NCO may read its word before
   // that load.
-  assert property (@(posedge clk) !last_write || beat == '0);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!last_write || beat == '0);
+    end
+  end
 
 endmodule
