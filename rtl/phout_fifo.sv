@@ -63,6 +63,14 @@ module phout_fifo #(
     assign entry[index] = entry_data;
   end
 
-  assign head_data = entry[read_pointer];
+  // Select the head with a mux over the entries that exist, so that no
+  // pointer value reads past the end
+  always_comb begin
+    head_data = entry[0];
+    for (int index = 1; index < DEPTH; index++) begin
+      if (read_pointer == POINTER_BITS'(index))
+        head_data = entry[index];
+    end
+  end
 
 endmodule
