@@ -1,0 +1,23 @@
+# Tool commands of the project checks
+
+CHECK_PNR := laypnr --no-guess --allow STA-9790 -exit
+CHECK_EQUIV := tools/check_equiv.sh
+CHECK_STAGES = gatesyn tools/check_stages.tcl $(1) $(CHECK_THREADS)
+CHECK_THREADS ?= 4
+CHECK_SIM_SEED ?= 1
+
+# The project's clock gate model comes first, because the kit's own races
+# in Verilator. The kit's files are libraries, so only the cells that the
+# netlist uses are taken from them.
+CELL_MODELS := tb/cells/sky130_fd_sc_hd__sdlclkp_1.sv \
+    -v $(CELL_VIEWS)/verilog/primitives.v -v $(CELL_VIEWS)/verilog/sky130_fd_sc_hd.v
+
+# Run one testbench in the simulator. It passes only on exit 0 and its own
+# PASS line.
+define check_sim
+	@mkdir -p $(2)
+	@echo "$(1): simulating, log in $(2)/sim.log"
+	@cd $(2) && poppy sim --top $(1) --seed $(CHECK_SIM_SEED) --threads $(CHECK_THREADS) \
+	    $(foreach word,$(3),$(if $(filter /% -% +%,$(word)),$(word),$(CURDIR)/$(word))) 2>&1 | tee sim.log
+	@grep -q '^$(1): PASS' $(2)/sim.log || { echo "$(1): FAIL"; exit 1; }
+endef
