@@ -1,0 +1,65 @@
+# Project checks: equivalence, scan shift and four-state simulations
+
+CHECK_DIR := $(B)/checks
+CELL_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SLOW_CELL_LIB := $(CELL_VIEWS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_MODEL := $(SRAM_VIEWS)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+include tools/check_tools.mk
+
+.PHONY: equiv scan-sim four-state checks
+
+checks: equiv scan-sim four-state
+
+# Netlist and chain polarity written from the placed database
+$(CHECK_DIR)/place.v $(CHECK_DIR)/scan_polarity.txt &: $(B)/place.odb checks/write_netlist.tcl
+	@mkdir -p $(CHECK_DIR)
+	@echo "netlist: writing $(CHECK_DIR)/place.v"
+	@CHECK_DIR=$(CHECK_DIR) $(CHECK_PNR) checks/write_netlist.tcl > $(CHECK_DIR)/write_netlist.log 2>&1 || \
+	    { tail -20 $(CHECK_DIR)/write_netlist.log; echo "netlist: FAILED"; exit 1; }
+	@grep '^trace:' $(CHECK_DIR)/write_netlist.log
+
+# Simulation copy of the SRAM model, quiet on every access
+$(CHECK_DIR)/sram_model.v: $(SRAM_MODEL)
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	grep -q 'parameter VERBOSE = 0 ;' $@
+
+# Synthesis again with its inner stages, which guide the equivalence
+# proof. The hints are used only if the netlist matches the flow's own.
+$(CHECK_DIR)/stages/synth.v: $(B)/synth.v tools/check_stages.tcl
+	@mkdir -p $(@D)
+	@echo "stages: synthesizing again into $(@D)"
+	@$(call CHECK_STAGES,$(@D)) constraints/func.sdc $(B)/sram_512x32_tt.lib $(RTL) > $(@D)/synth.log 2>&1 || \
+	    { tail -20 $(@D)/synth.log; echo "stages: FAILED"; exit 1; }
+	@cmp -s $@ $(B)/synth.v || { echo "stages: FAIL, the netlist differs from $(B)/synth.v"; rm -f $@; exit 1; }
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_NETLIST ?= $(CHECK_DIR)/place.v
+
+equiv: $(EQUIV_NETLIST) $(CHECK_DIR)/stages/synth.v $(B)/sram_512x32_tt.lib $(RTL)
+	EQUIV_THREADS=$(CHECK_THREADS) $(CHECK_EQUIV) $(EQUIV_NETLIST) $(CHECK_DIR)/stages/stages $(CHECK_DIR)/equiv \
+	    $(SLOW_CELL_LIB) $(B)/sram_512x32_tt.lib $(RTL)
+
+# Scan shift through every chain of the final netlist. The flops switch
+# 1 ns after the clock edge, so flops behind a clock gate, whose edge comes
+# later in the same time step, still see the old value.
+SCAN_NETLIST ?= $(CHECK_DIR)/place.v
+SCAN_CHAINS ?= $(B)/scan_chains.txt
+SCAN_POLARITY ?= $(CHECK_DIR)/scan_polarity.txt
+
+$(B)/scan_chains.txt: $(B)/place.odb
+
+$(CHECK_DIR)/scan_chains.svh: $(SCAN_CHAINS) $(SCAN_POLARITY) checks/scan_chain_table.py
+	python3 checks/scan_chain_table.py $(SCAN_CHAINS) $(SCAN_POLARITY) $@
+
+scan-sim: $(SCAN_NETLIST) $(CHECK_DIR)/scan_chains.svh $(CHECK_DIR)/sram_model.v checks/scan_shift_tb.sv
+	$(call check_sim,scan_shift_tb,$(CHECK_DIR)/scan_sim,-DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify \
+	    +incdir+$(CHECK_DIR) $(CELL_MODELS) $(CHECK_DIR)/sram_model.v $(SCAN_NETLIST) checks/scan_shift_tb.sv)
+
+# Four-state run of the RTL from unknown flops and memories
+FOUR_STATE_RTL ?= $(RTL)
+
+four-state: $(FOUR_STATE_RTL) $(CHECK_DIR)/sram_model.v checks/four_state_tb.sv
+	$(call check_sim,four_state_tb,$(CHECK_DIR)/four_state,tb/cells/sky130_fd_sc_hd__sdlclkp_1.sv \
+	    $(CHECK_DIR)/sram_model.v $(FOUR_STATE_RTL) checks/four_state_tb.sv)

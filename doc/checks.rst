@@ -1,0 +1,125 @@
+Project checks
+==============
+
+Three checks of the project's own cover what the sign-off command does not:
+a proof that the last netlist of the CI flow implements the RTL, a scan
+shift simulation through every chain, and a four-state simulation in which
+no control output is unknown after reset. Each is a make target in
+``checks.mk``, which the Makefile includes, and each builds what it needs
+through placement first. The tool commands behind them are in ``tools/``
+(``check_tools.mk``, ``check_equiv.sh`` and ``check_stages.tcl``), and
+``tools/README.rst`` says which tool runs each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Design checked
+     - Passes when
+     - Time
+   * - ``make equiv``
+     - placed netlist with stitched chains against the RTL
+     - the equivalence checker exits 0
+     - about a minute
+   * - ``make scan-sim``
+     - placed netlist, or ``SCAN_NETLIST``
+     - every chain has the length of the chain report, the polarity of its
+       inverters, and passes the pattern unchanged
+     - under a minute
+   * - ``make four-state``
+     - RTL, or ``FOUR_STATE_RTL``
+     - no control output is unknown from the end of reset on
+     - seconds
+
+``make checks`` runs all three. Every target stops with a non-zero exit on
+a failure, on a missing input or report, and when a tool can't run. Set
+``BUILD`` as for the flow, and ``CHECK_THREADS`` (4 unless given) to bound
+the threads of each tool. The outputs go to ``$(BUILD)/hampi_pna/checks``.
+
+Placed netlist
+--------------
+
+The placed database is written out as a Verilog netlist
+(``checks/write_netlist.tcl``) without tap cells, which hold no logic. The
+same script follows each chain back from its ``scan_out`` port through
+buffers, inverters and scan flops to its ``scan_in`` port, and writes the
+count of flops and inverters of each chain to ``scan_polarity.txt``. A
+chain that passes any other cell, or leaves a flop by a pin other than
+``Q``, stops the script.
+
+Equivalence
+-----------
+
+The RTL is written out as a flat reference, and the netlist is proved
+against it with both clocks listed, ``scan_en`` held at 0 and both resets
+named. ``scan_out`` is taken off the reference, where the RTL ties it to 0,
+and off a copy of the netlist, where the chains drive it. The synthesis
+script is run a second time with its inner stages written out, and these
+guide the proof. That run must give the flow's netlist byte for byte, or
+the check fails. Where the reference holds an x, such as a read past the
+end of an array, the netlist may give any value there, and the check lists
+each such place. The proof
+has a wall-clock budget of 30 minutes
+(``EQUIV_WALL_S``), and a run that ends without an answer fails.
+
+Because two clocks are listed, the checker's rule against new pulses on
+clocks and clears is off, so glitches and clock-domain crossings are not
+judged here. Crossings are left to the sign-off command's own check. The
+check proves the functional mode only, since ``scan_en`` is held at 0.
+
+``EQUIV_NETLIST`` names another netlist in the same format, such as the
+routed netlist once the flow writes it.
+
+Scan shift
+----------
+
+The testbench ``checks/scan_shift_tb.sv`` runs the netlist with the kit's
+cell models, the project's clock gate model and a quiet copy of the SRAM
+model, with ``scan_mode`` and ``scan_en`` at 1, both resets released, and
+both clock pins on one 50 ns (20 MHz) clock. Every flop starts unknown.
+Each chain gets its own pseudo-random pattern, longer than the longest
+chain by 256 bits, so that a crossed chain shows as well as a short one.
+``scan_out`` is sampled at each falling edge.
+
+The first known bit at a ``scan_out`` gives the chain's length, and that
+bit against the first bit in gives its polarity. The length must equal the
+count in the stitcher's chain report (``scan_chains.txt``), the polarity
+must match the parity of the inverters on the chain, and every later bit
+must equal the pattern. ``checks/scan_chain_table.py`` turns the report
+and the inverter counts into parameters for the testbench, and fails when
+a line of the report can't be parsed or a chain's count disagrees with its
+list of flops.
+
+The flop models switch 1 ns after the clock edge. The clock gates add no
+delay, so a flop behind a clock gate captures the value from before the
+edge, as in the layout. The clock starts high, so that every clock gate's
+latch loads ``scan_en`` before the first rising edge.
+
+The check covers shift only. It does not check capture, the timing of the
+chains, or the switch between shift and capture, which the shift mode's
+constraints time.
+
+Four-state reset
+----------------
+
+The testbench ``checks/four_state_tb.sv`` runs the RTL from unknown flops
+and memories with the project's clock gate model and a quiet copy of the
+SRAM model. Both resets are held for 10 fabric cycles (200 ns), which is
+longer than the specification's minimum, while the inputs are idle and
+``scan_en`` and ``scan_mode`` are 0. From the release on, it samples
+``s_axis_tready``, ``ph_valid``, ``hreadyout``, ``hresp`` and ``irq`` at
+every falling edge of both clocks. After 400 idle sample clock cycles it
+reads ``CONFIG`` across the bridge and waits for the response. Any unknown
+sample, or a read that does not end within 100 fabric cycles, fails the
+run.
+
+The run does not check the data outputs (``ph_data``, ``hrdata``,
+``scan_out``), the behaviour of one reset alone, or the netlist. The
+testbench of the design covers the resets.
+
+Testing the checks
+------------------
+
+Each check was seen to fail on a bad input: a netlist with one gate
+changed, a chain with one flop bypassed, and an RTL file with one reset
+removed. The commands and results are in the run records.
