@@ -221,7 +221,10 @@ their edge, and every group is spread evenly.
 
 The outer north and east edges and the notch's east-facing edge carry no
 signal pin. The west groups start below the lower spectrum SRAM's halo so
-that their wires do not run along the macro.
+that their wires do not run along the macro. The notch pins end exactly on
+the notch edge, so that the acquisition block's wires meet them. The
+router reports each of them as a short against the notch, which sign-off's
+routing check does not find (see the back-end document).
 
 Taps and power grid
 -------------------
@@ -289,8 +292,10 @@ flop.
      - ``fab_clk``
      - 102
 
-``scan_en`` reaches all 12,061 scan flops and 136 clock gates through a
-buffer tree, 14 levels deep, with no net over 20 loads.
+``scan_en`` reaches every scan flop and clock gate through a buffer tree
+with no net over 20 loads. The port buffering skips inputs under case
+analysis, so ``scan_en`` and ``scan_mode`` get their port buffers by hand
+before the second placement, 20 um inside their pins.
 
 Checks
 ------

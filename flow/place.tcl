@@ -12,8 +12,14 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 global_placement -density $place_density
 source flow/scan_stitch.tcl
 
-# Place again with the chains and timing
+# Place again with the chains and timing. Port buffers skip the inputs
+# under case analysis, so the scan controls get theirs by hand.
 buffer_ports
+foreach name {scan_en scan_mode} {
+    set location [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $name -buffer_name ${name}_port -net_name ${name}_port \
+        -location [list [ord::dbu_to_microns [expr {[$location xMax] + 20000}]] [ord::dbu_to_microns [$location yMin]]]
+}
 global_placement -incremental -timing_driven -density $place_density
 
 # Repair slew, load and fanout on the placed wires. Release scan_en and

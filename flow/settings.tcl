@@ -4,10 +4,15 @@
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$slow_corner.lib
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$fast_corner.lib
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set build_dir $::env(FLOW_BUILD)
 set sram_lef $build_dir/sram_512x32.lef
 set sram_lib $build_dir/sram_512x32_tt.lib
+set sram_fast_lib $build_dir/sram_512x32_tt_fast.lib
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set site unithd
 set threads 4
@@ -68,3 +73,29 @@ set scan_strip 40.0
 set place_density 0.55
 set repair_margin 10
 set fanout_limit 20
+
+# Clock trees
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_tree_slew 0.21
+set clock_tree_skew 0.15
+set clock_cluster_size 20
+set clock_cluster_diameter 60
+set clock_ndr none
+set sram_clock_cell sky130_fd_sc_hd__clkbuf_4
+set sram_wire_cell sky130_fd_sc_hd__clkbuf_16
+
+# Repair after the clock tree
+set setup_margin 0.05
+set hold_margin 0.03
+
+# Routing
+set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set route_time_limit 3600
+set route_seed 1
+
+# Final layout
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set physical_cells [concat $fill_cells $tap_cell]

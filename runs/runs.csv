@@ -3,3 +3,9 @@ run,record,outline_um,stage,samp_wns_ns,tns_ns,hold_ns,global_route,drc,std_cell
 2,scan-order.rst,2710 x 2710,place,0.62,0.00,0.30,24% of the die over capacity; WNS -2.80,not run,581376,2916048
 3,scan-order.rst,2710 x 2710,place,0.40,0.00,0.28,no congestion; WNS -0.12,not run,540987,2875659
 4,place-repair.rst,2710 x 2710,place,1.28,0.00,0.29,no congestion; WNS 0.86,not run,542749,2877421
+5,cts-sram-clocks.rst,2710 x 2710,cts,0.53,0.00,0.03,not run,not run,not measured,not measured
+6,cts-sram-clocks.rst,2710 x 2710,cts,1.11,0.00,0.03,not run,not run,not measured,2908579
+7,route-notch-pins.rst,2710 x 2710,final,0.73,0.00,-0.60,no overflow,router 68 on the notch line; sign-off routing 0,not measured,2851050
+8,shift-removal.rst,2710 x 2710,final,0.97,0.00,0.04,no overflow,router 68 on the notch line; sign-off routing 0,514475,not measured
+9,clock-slew.rst,2710 x 2710,final,1.03,0.00,0.03,no overflow,0 (sign-off drc 3 of 3); router 68 on the notch line,521994,2856666
+10,signoff-layout.rst,2710 x 2710,final,0.85,0.00,0.03,no overflow,0 (sign-off drc 3 of 3); router 68 on the notch line,521236,2855907

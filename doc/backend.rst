@@ -1,0 +1,181 @@
+Hampi-PNA back end
+==================
+
+The back end takes the placed design through the clock trees, timing
+repair at two corners, routing on met1 to met4 and fill to a final
+database, a GDS and the hand-off views. Each stage is one Tcl script in
+``flow/`` that starts from the database of the stage before and writes its
+own database and DEF into the build folder. The layout tool and OpenROAD
+can't share a database, so every other tool reads the DEF.
+
+Clock trees
+-----------
+
+The sample clock enters on the notch edge and is buffered once into a
+trunk buffer (``clkbuf_16``), which the script places at the centroid of
+the butterfly engine's registers. The tree builder grows the rest of the
+tree from that trunk net, so the branches to the zoom buffer, the phase
+history and the spectrum sums all start at the butterfly engine. The
+fabric clock tree is built from its own pin on the west edge and stays
+among the host interface's registers there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Clock cells
+     - ``clkbuf_4``, ``clkbuf_8``, ``clkbuf_16``
+     - sized by load, root ``clkbuf_16``
+   * - Slew aim at the register pins
+     - 0.21 ns at ss
+     - the typical corner runs at about two thirds of that, under the
+       150 ps that sign-off holds the clock pins to at that corner, and
+       well inside the 0.75 ns clock limit
+   * - Skew aim
+     - 0.15 ns
+     -
+   * - Sinks per leaf
+     - 20, within 60 um
+     - the fanout limit of 20 holds on clock nets too
+   * - Non-default rules
+     - none
+     - the repairs after the tree stop on ruled clock nets
+
+The tree builder would put the 16 SRAM clock pins on a macro tree of their
+own, clocked ahead of the registers that capture the read data. The
+script therefore takes the pins off the clock net before the tree is
+built and hangs each one on the sample tree afterwards. For every pin it
+finds the leaf buffer nearest to the pin among those that clock the
+wrapper's registers, goes two stages up from that leaf, and drives the pin
+through two new buffers: a ``clkbuf_16`` beside the branch buffer, which
+drives the long wire, and a ``clkbuf_4`` 30 um outside the pin's macro
+edge. The pin then sees as many stages as the registers do, and the leaf
+and branch nets keep their loads. Hanging a pin on a leaf net directly
+gave clock-pin slews of up to 2 ns.
+
+After the tree, the SDC is read again with ``::clock_tree_built`` set, so
+that the port budgets count from the mean clock arrival that the tree
+gives. ``scripts/clock_tree_report.tcl`` then measures, one corner per
+session as sign-off does, the earliest, mean and latest arrival of each
+clock at its register pins, and each SRAM clock pin's arrival against the
+registers that capture its data. ``make cts`` prints the first lines, and
+the full tables are in ``cts_clock_CORNER.rpt`` in the build folder.
+
+Timing repair
+-------------
+
+Timing is repaired with the slow corner (``ss_100C_1v60``) and the fast
+corner (``ff_n40C_1v95``) loaded together. The SRAM has a typical view
+only, which serves at both corners with the 10% derate of the
+constraints, so every SRAM path is an estimate. Wires are estimated from
+placement until the tree is built, from the global routes after that, and
+from extraction with the kit's ``rules.openrcx.sky130A.max.calibre`` and
+``min.calibre`` rules at the final stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Value
+   * - Setup
+     - 0.05 ns
+   * - Hold
+     - 0.03 ns
+   * - Slew and capacitance
+     - 10% of each limit
+
+Each repair runs three times. Setup is repaired in the functional mode with
+``scan_en`` and ``scan_mode`` held at 0. Hold is repaired with both
+released, so that the shift paths from each flop into the next one's scan
+input are padded too. Last, the session switches to the shift constraints,
+where the reset pins are timed as inputs, and repairs hold once more,
+because the removal checks at the reset synchronizers bind there. The
+functional constraints are dropped by that switch, so the functional
+reports are written before it. Port buffers are kept out of the repairs,
+since the setup repair would remove the buffers of AHB-Lite inputs that
+the slave does not read.
+
+Routing
+-------
+
+Signals route on met1 to met4, clocks on met3 and met4, and met5 carries
+only the supply straps. The global router runs with its capacity cut by
+45% on met1, 35% on met2 and 10% on met3 and met4, to leave room for pin
+access and the SRAM channels, and it stops the stage on any overflow. The
+repairs above run again on the global routes, and the changed nets are
+routed again incrementally.
+
+Antenna repair follows on the global routes, with a 30% margin on the
+ratios, against a run-time copy of the SRAM LEF in which every input pin
+has a gate area (``ANTENNAGATEAREA 0.06``). Without that copy the nets into
+the SRAMs are not checked at all. The detailed router then runs with a
+one-hour limit, and the stage fails on any marker the router leaves,
+except one kind. The router counts the die's notch as an obstruction and
+reports every sample-stream pin on the notch edge as a short against it.
+No wire can mend those, and sign-off's own routing check finds no marker
+there, so the stage lets them pass and fails on any other.
+
+Fill and final layout
+---------------------
+
+The final stage fills the rows with ``fill_1`` to ``fill_8``, connects
+them to the rails, writes the database, the DEF and the netlist (without
+fill and taps), extracts each corner with its own rules into SPEF, and
+reports both corners in both modes. The GDS is merged by KLayout from the
+DEF, the kit's cell GDS and the SRAM's GDS (``flow/gds.py``). The SRAM LEF
+names no foreign cell, so every cell is taken from GDS by name, and the
+merge fails if any cell is left without a layout. The block's pin shapes
+are copied from datatype 16 to the drawing datatype 20, so that wires of
+the level above join them.
+
+Power
+-----
+
+The power grid is built before placement (see the floorplan document).
+Sign-off feeds each net at one point on every met5 strap, at the strap's
+west end, where the chip's straps continue into the block. Every strap
+reaches the west edge, and a strap fed at one end only is the harder case
+for IR drop. Each SRAM counts 4 mW.
+
+Running the stages
+------------------
+
+Each stage runs again only when the content of its inputs changes: the
+previous database, its scripts, the settings, the constraints and the
+tool's version.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it makes
+   * - ``make cts``
+     - ``cts.odb`` and ``cts.def``, the clock tree tables at both corners
+   * - ``make route``
+     - ``route.odb`` and ``route.def``, the global route report
+       ``route_global.rpt`` and the router's markers in ``route_drc.rpt``
+   * - ``make final``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds`` and
+       ``final_CORNER.spef``, with ``final_timing.rpt`` and
+       ``final_shift.rpt``
+   * - ``make views``
+     - ``views/``: LEF, Liberty and SPEF at each corner, the functional
+       SDC, the netlist and the GDS
+   * - ``make signoff-layout``
+     - the sign-off checks that judge the layout, into ``signoff_layout/``
+
+Every Liberty view is written in a session that holds only its own
+corner, because with both loaded the fast view takes the slow
+clock-to-output delays. The views are written without the input drivers
+of the constraints, which a view would count into every arc. They leave
+out the exceptions written with ``-to`` (the bounds between the clocks),
+so they are tighter than the block.
+
+``make signoff-layout`` runs the configuration named by ``SIGNOFF_CONFIG``
+(``signoff/hampi_pna.toml`` unless you give another). To judge a build in
+a folder of your own, copy that file, point ``[files]`` at your build and
+pass the copy. The margin that the late change needs is counted on the
+routed base by ``scripts/eco_margin_count.tcl``: endpoints under 20 ps of
+hold slack and data nets over 1.0 ns of transition, at both corners.

@@ -1,0 +1,202 @@
+# Clock trees
+
+set start_from place
+set both_corners 1
+source flow/setup.tcl
+set block [ord::get_db_block]
+
+proc instance_centre {inst} {
+    set box [$inst getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc register_centroid {pattern} {
+    global block
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        lassign [instance_centre $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count == 0} {
+        error "cts: no register matches $pattern"
+    }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count
+}
+
+keep_port_buffers
+
+# Take the SRAM clock pins off the tree. The tree builder would put them on
+# a macro tree of their own, clocked ahead of the registers that capture
+# their read data, so they are hung on the register tree below.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach pin {clk0 clk1} {
+        set iterm [$inst findITerm $pin]
+        lappend sram_clock_pins [list $inst $pin [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Put the sample clock trunk at the butterfly engine, so that the tree
+# branches from there to the zoom, phase history and spectrum regions
+lassign [register_centroid u_bfly.*] trunk_x trunk_y bfly_registers
+puts [format "cts: sample clock trunk at %.1f %.1f, centroid of %d butterfly registers" \
+    $trunk_x $trunk_y $bfly_registers]
+set trunk [insert_buffer -buffer_cell $clock_root_cell -net samp_clk \
+    -location [list $trunk_x $trunk_y] -buffer_name samp_clk_trunk -net_name samp_clk_trunk]
+
+# Build both trees on the register clock pins and the clock gates
+set_cts_config -apply_ndr $clock_ndr
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells \
+    -max_slew $clock_tree_slew -max_skew $clock_tree_skew \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+report_cts -out_file $build_dir/cts_tree.rpt
+
+# Hang each SRAM clock pin on the sample clock tree beside the capture
+# registers of its wrapper. Take the leaf buffer nearest to the pin, and
+# start two stages above it. One buffer stands by that leaf's branch
+# buffer and drives the long wire, the other stands beside the pin, so the
+# pin sees as many stages as the registers and the branch keeps its load.
+proc wrapper_leaves {wrapper} {
+    global block
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match "${wrapper}.*" [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        dict set leaves [[$clock_pin getNet] getName] [$clock_pin getNet]
+    }
+    dict values $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "cts: [$net getName] has no driver"
+}
+
+# Place the buffer outside the halo, opposite the pin's macro edge
+proc beside_pin {inst iterm} {
+    global macro_halo
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns $pin_x]
+    set y [ord::dbu_to_microns $pin_y]
+    set reach [expr {$macro_halo + 10.0}]
+    set distances [list \
+        [list west [expr {$x - [ord::dbu_to_microns [$box xMin]]}]] \
+        [list east [expr {[ord::dbu_to_microns [$box xMax]] - $x}]] \
+        [list south [expr {$y - [ord::dbu_to_microns [$box yMin]]}]] \
+        [list north [expr {[ord::dbu_to_microns [$box yMax]] - $y}]]]
+    switch [lindex [lsort -real -index 1 $distances] 0 0] {
+        west { set x [expr {[ord::dbu_to_microns [$box xMin]] - $reach}] }
+        east { set x [expr {[ord::dbu_to_microns [$box xMax]] + $reach}] }
+        south { set y [expr {[ord::dbu_to_microns [$box yMin]] - $reach}] }
+        north { set y [expr {[ord::dbu_to_microns [$box yMax]] + $reach}] }
+    }
+    list $x $y
+}
+
+proc distance_to {inst x y} {
+    lassign [instance_centre $inst] inst_x inst_y
+    expr {abs($inst_x - $x) + abs($inst_y - $y)}
+}
+
+foreach entry $sram_clock_pins {
+    lassign $entry inst pin old_net
+    regsub {\.u_macro$} [$inst getName] {} wrapper
+    set iterm [$inst findITerm $pin]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pin_x [ord::dbu_to_microns $pin_x]
+    set pin_y [ord::dbu_to_microns $pin_y]
+
+    # Take the wrapper's leaf whose buffer lies nearest the pin
+    set nearest ""
+    foreach leaf [wrapper_leaves $wrapper] {
+        set leaf_buffer [[net_driver $leaf] getInst]
+        set distance [distance_to $leaf_buffer $pin_x $pin_y]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $leaf $leaf_buffer]
+        }
+    }
+    if {$nearest eq ""} {
+        error "cts: no capture register clock for [$inst getName]/$pin"
+    }
+    lassign $nearest distance leaf leaf_buffer
+
+    set branch_buffer [[net_driver [[$leaf_buffer findITerm A] getNet]] getInst]
+    set source [[$branch_buffer findITerm A] getNet]
+    $iterm connect $source
+    set name [string map {. _} $wrapper]_$pin
+    set pin_buffer [insert_buffer -buffer_cell $sram_clock_cell -load_pins [get_pins [$inst getName]/$pin] \
+        -location [beside_pin $inst $iterm] -buffer_name ${name}_pin -net_name ${name}_pin]
+    insert_buffer -buffer_cell $sram_wire_cell -load_pins [get_pins [get_full_name $pin_buffer]/A] \
+        -location [instance_centre $branch_buffer] -buffer_name ${name}_wire -net_name ${name}_wire
+    puts [format "cts: %s/%s from %s, beside the leaf %s at %.0f um" \
+        [$inst getName] $pin [$source getName] [$leaf getName] $distance]
+}
+
+# Time the trees with the port budgets that follow them
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+# Even out the trees with the SRAM branches in them
+repair_clock_tree -max_slew $clock_tree_slew -max_skew $clock_tree_skew
+report_clock_skew -setup -digits 3 > $build_dir/cts_skew.rpt
+report_clock_skew -hold -digits 3 >> $build_dir/cts_skew.rpt
+
+# Repair slew, load and fanout, then setup at both corners
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin $setup_margin
+
+# Repair hold with the scan enable free, so that the shift paths from each
+# flop into the next one's scan input get their hold padding too
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Report both corners
+estimate_parasitics -placement
+set report $build_dir/cts_timing.rpt
+report_worst_slack -max -digits 3 > $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -digits 3 >> $report
+foreach corner [list $slow_corner $fast_corner] {
+    report_check_types -max_delay -min_delay -corner $corner -digits 3 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $report
+report_checks -path_delay min -group_path_count 3 >> $report
+
+# Repair hold in shift mode too, where the reset pins are timed as inputs
+# and their removal checks at the synchronizers bind
+enter_shift_mode
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+report_check_types -min_delay -removal -digits 3 > $build_dir/cts_shift.rpt
+
+# Legalize and check. A tie cell abutting some cells breaks the kit's
+# npc.2 rule, so tie cells keep a site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+report_design_area
+stage_end cts
+
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def
