@@ -1,9 +1,9 @@
 Hampi-PNA floorplan
 ===================
 
-Hampi-PNA is laid out as one flat L-shaped block: a 2,710 um square die with
-a notch cut from its northeast corner, 1,084 um wide (40% of the width) and
-948.5 um high (35% of the height). The acquisition block sits in the notch,
+Hampi-PNA is laid out as one flat L-shaped block: a die of 2,660 by 2,720 um
+with a notch cut from its northeast corner, 1,064 um wide (40% of the width)
+and 952 um high (35% of the height). The acquisition block sits in the notch,
 so the sample stream enters on the notch's north-facing inner edge. The
 eight SRAMs stand in three groups, and the logic fills the space between
 them.
@@ -42,23 +42,26 @@ included. For a die of width ``W`` and height ``H`` with the notch corner at
    * - Eight SRAMs, 683.1 x 416.54 um each
      - 2,276,308
    * - Standard cells after the scan swap
-     - 518,167
-   * - 46,646 taps
-     - 58,364
+     - 458,901
+   * - 45,503 taps
+     - 56,933
    * - Total
-     - 2,852,839
-   * - Core at W = H = 2,710 um
-     - 6,207,926
+     - 2,792,142
+   * - Core at W = 2,660 um, H = 2,720 um
+     - 6,115,072
    * - Utilization
-     - 45.95%
+     - 45.66%
 
-The taps grow with the core, so ``W`` was solved with the tap count scaled
-by the row area. A square die leaves the same room under the notch and in
-the upper arm as the macro groups need. The cell area comes from the synthesis of the
-current RTL. The outline is frozen at RTL freeze, and until then
-``make check-floorplan`` fails if the utilization moves more than one point
-from 46%. If it does, set ``die_width`` and ``die_height`` in
-``flow/settings.tcl`` again from the table above.
+The taps grow with the core, so the outline was solved with the tap count
+scaled by the row area. The cell area is that of the frozen RTL (35,643
+cells from synthesis). The die is 60 um taller than wide for a reason of
+the grid: the notch's inner edge must clear a whole pair of met5 straps.
+With the core's notch edge between the VPWR strap at y = 1,665 um and the
+VGND strap at y = 1,755 um, the grid generator adds a met5 strap off the
+chip's pitch below the notch (seen on square dies of 2,680 to 2,700 um). At
+a height of 2,720 um the core's notch edge lies at 1,758 um, above both.
+The outline is frozen with the RTL, and ``make check-floorplan`` fails if
+the utilization moves more than one point from 46%.
 
 Macros
 ------
@@ -78,23 +81,23 @@ cleanly on sky130 before.
      - Orientation
    * - ``u_zoom_0.u_macro``
      - zoom half 0, bank 0
-     - 1,233.26, 1,178.16
+     - 1,183.12, 1,185.06
      - R0
    * - ``u_zoom_1.u_macro``
      - zoom half 0, bank 1
-     - 1,976.62, 1,178.16
+     - 1,926.48, 1,185.06
      - MY
    * - ``u_zoom_2.u_macro``
      - zoom half 1, bank 0
-     - 1,233.26, 591.66
+     - 1,183.12, 591.66
      - MX
    * - ``u_zoom_3.u_macro``
      - zoom half 1, bank 1
-     - 1,976.62, 591.66
+     - 1,926.48, 591.66
      - R180
    * - ``u_xspec_0.u_macro``
      - real sums
-     - 50.14, 1,178.16
+     - 50.14, 1,185.06
      - MY
    * - ``u_xspec_1.u_macro``
      - imaginary sums
@@ -102,11 +105,11 @@ cleanly on sky130 before.
      - R180
    * - ``u_phist_0.u_macro``
      - phase history bank 0
-     - 149.50, 1,854.36
+     - 119.14, 1,861.26
      - R0
    * - ``u_phist_1.u_macro``
      - phase history bank 1
-     - 892.86, 1,854.36
+     - 862.50, 1,861.26
      - MY
 
 The zoom banks form two rows of two under the notch, west of the die's east

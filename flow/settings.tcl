@@ -25,8 +25,8 @@ set dont_use_cells {
 }
 
 # Floorplan: outline, frozen with the RTL
-set die_width 2710.0
-set die_height 2710.0
+set die_width 2660.0
+set die_height 2720.0
 set notch_width_share 0.40
 set notch_height_share 0.35
 set core_margin 10.0
