@@ -26,8 +26,13 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Read the design and its functional constraints
-read_rtl -top hampi_pna $rtl_files
+# Read the design and its functional constraints, at another slot count
+# where TONE_SLOTS is set
+if {[info exists ::env(TONE_SLOTS)]} {
+    read_rtl -top hampi_pna -parameter TONE_SLOTS=$::env(TONE_SLOTS) $rtl_files
+} else {
+    read_rtl -top hampi_pna $rtl_files
+}
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize
