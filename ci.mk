@@ -31,3 +31,31 @@ signoff:
 	$(MAKE) check-floorplan equiv four-state scan-sim hold-share eco-margin || status=1; \
 	$(SIGNOFF) run signoff/hampi_pna.toml -j $(CI_CORES) --out $(BUILD)/signoff/hampi_pna || status=1; \
 	exit $$status
+
+include tools/bench_sim.mk
+
+SLOTS4_DIR := $(BUILD)/slots4
+SLOTS4_RUNS := regs resets clockstop
+TB_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+.PHONY: slots4
+
+# Synthesis and the bench at four tone slots, the smallest slot count
+# allowed. Sign-off's bench can't override a parameter, so this run is the
+# project's own.
+slots4: $(B)/sram_512x32_tt.lib
+	@mkdir -p $(SLOTS4_DIR)
+	@echo "slots4: synthesis at TONE_SLOTS = 4"
+	@TONE_SLOTS=4 $(SYNTH) $(SLOTS4_DIR) constraints/func.sdc $(B)/sram_512x32_tt.lib $(RTL) \
+	    > $(SLOTS4_DIR)/synth.log 2>&1 || { tail -20 $(SLOTS4_DIR)/synth.log; echo "slots4: synthesis FAILED"; exit 1; }
+	@grep -i "cells" $(SLOTS4_DIR)/synth_results.txt | head -2
+	@sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' \
+	    $(SRAM_VIEWS)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v > $(SLOTS4_DIR)/sram_model.v
+	@printf '%s\n' $(RTL) $(SLOTS4_DIR)/sram_model.v tb/cells/sky130_fd_sc_hd__sdlclkp_1.sv $(TB_FILES) > $(SLOTS4_DIR)/files.f
+	@status=0; for run in $(SLOTS4_RUNS); do \
+	    echo "slots4: bench run $$run"; \
+	    $(call SIM_BENCH,$(SLOTS4_DIR)/files.f,-DHAMPI_TB_TONE_SLOTS=4 +test=$$run +case=slots4 +period_ns=12.207) \
+	        > $(SLOTS4_DIR)/$$run.log 2>&1 || status=1; \
+	    tail -1 $(SLOTS4_DIR)/$$run.log; \
+	    grep -q '^BENCH PASS' $(SLOTS4_DIR)/$$run.log || status=1; \
+	done; exit $$status
