@@ -1,6 +1,6 @@
 # Continuous integration and the full sign-off
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
 CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
@@ -28,8 +28,8 @@ hold-share: $(B)/final.gds
 signoff:
 	@status=0; \
 	$(MAKE) final views || status=1; \
-	$(MAKE) check-floorplan equiv four-state scan-sim hold-share eco-margin || status=1; \
-	$(SIGNOFF) run signoff/hampi_pna.toml -j $(CI_CORES) --out $(BUILD)/signoff/hampi_pna || status=1; \
+	$(MAKE) check-floorplan equiv four-state scan-sim hold-share eco-margin slots4 || status=1; \
+	$(SIGNOFF) run signoff/hampi_pna.toml -j $(CI_CORES) --record --out $(BUILD)/signoff/hampi_pna || status=1; \
 	exit $$status
 
 include tools/bench_sim.mk
