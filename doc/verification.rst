@@ -31,13 +31,14 @@ Files
      - AHB-Lite master: single, pipelined, burst, idle and busy transfers,
        and wait states from another slave
    * - ``tb/ahb_checker.sv``
-     - the two-cycle ERROR response, and ``hreadyout``, ``hresp``,
-       ``hrdata`` and ``irq`` moving only on ``fab_clk`` edges
+     - the two-cycle ERROR response, ``hreadyout``, ``hresp``, ``hrdata``
+       and ``irq`` moving only on ``fab_clk`` edges, and the fabric
+       domain's reset and release
    * - ``tb/stream_driver.sv``
      - one input beat every 16 cycles, held while ``s_axis_tready`` is low
    * - ``tb/stream_checker.sv``
      - ``s_axis_tready``, ``ph_valid`` and ``ph_data`` moving only on
-       ``samp_clk`` edges
+       ``samp_clk`` edges, and the sample domain's release
    * - ``tb/phase_monitor.sv``
      - ``ph_ready`` (always, random or held), word comparison, block times
    * - ``tb/pending``
@@ -59,6 +60,13 @@ the sample clock added last. Each run prints its progress, ends with
 
 The commands that run the same testbench in the project's own simulator
 are kept in ``tools/``.
+
+Verilator inlines every task call, and a task that waits can't be split
+into smaller C++ functions. The register accesses, the AHB-Lite transfer
+loop and the printing of failures therefore each run in one process of
+their own, and a call only posts its request and waits. This keeps the
+largest generated file at 1.6 MB and the build at about 20 s, where one
+inlined copy per call took a 10.5 MB file and about 7 minutes.
 
 Each run takes its vectors from a fixed case. ``+case=NAME`` replaces that
 case with another one from ``tests/cases/``. You can build the testbench
@@ -104,6 +112,9 @@ The model writes each case into ``tests/cases/NAME/``.
        next, and writes at beat 0 end before the first beat
    * - ``phase.hex``
      - the phase words in output order
+   * - ``sums1.hex``
+     - ``RE IM`` of each sum after the first pass, in index order, for a
+       case with more than one pass
    * - ``sums.hex``
      - ``RE IM`` of each sum after the last pass, in index order
 
@@ -112,8 +123,8 @@ A beat that the testbench must hold past its slot counts as dropped.
 Runs
 ----
 
-Times are processor seconds of each run in Verilator on the RTL. All six
-take 31 to 36 s together, depending on the load of the machine, and the
+Times are processor seconds of each run in Verilator on the RTL, from the
+sign-off command's bench check. All six take 34 s together, and the
 workload run takes most of that.
 
 .. list-table::
@@ -125,31 +136,44 @@ workload run takes most of that.
      - Covers
      - Time
    * - ``test=workload``
-     - The ``workload`` case at full input rate: 129 blocks, a whole series
-       and the window that runs its phase transforms. Every phase word and
-       every sum is compared. Before the pass it reads every sum, and during
-       the pass it reads sums at the words that the accumulator is reaching,
-       each of which must equal its old or its new value, and it looks for
-       the pass-busy bit. It checks the done interrupt, ``SERIES``,
-       ``STATUS``, ``BLOCKS``, ``LOST``, and that a start command sets
-       start pending. A start command followed by a fabric reset must leave
-       one start pending. A sample reset must keep every sum. The same
-       stream then runs again, and its pass must write the sums, not add to
-       them. The run prints ``block_cycles``, ``samples_dropped`` and
+     - The ``workload`` case at full input rate: 257 blocks, two whole
+       series in one stream and the windows that run their phase
+       transforms. Every phase word is compared. Before the first pass it
+       reads every sum, and during each pass it reads sums at the words
+       that the accumulator is reaching, each of which must equal its old
+       or its new value, and it looks for the pass-busy bit. After the
+       first pass, while the second series runs, every sum must equal the
+       model's sums after one pass and ``SERIES`` must read 1. The second
+       series' first phase history entry arrives while the first series'
+       transforms run, so it waits in the holding registers. The second
+       pass adds to the first one's sums, and afterwards every sum must
+       equal the model's sums after two passes and ``SERIES`` must read 2. It checks the done
+       interrupt, ``STATUS``, ``BLOCKS``, ``LOST``, and that a start
+       command sets start pending. A start command followed by a fabric
+       reset must leave one start pending. A sample reset must keep every
+       sum. The run prints ``block_cycles``, ``samples_dropped`` and
        ``transform_window_cycles``, and its activity serves for power.
      - OP-1, OP-3, OP-4, OP-5, second review case 2
-     - 26.9 s
+     - 27.3 s
    * - ``test=regs``
      - ``ID`` without wait states, every reset value, tone table
        readback, ``CONFIG`` and ``IRQ_ENABLE`` fields, writes to read-only
        and write-one-to-clear registers and to the sums, 13 unmapped
        offsets, ignored address bits 1:0, ERROR for byte, halfword and
        doubleword sizes with no effect, back-to-back transfers, an INCR4
-       burst with a busy cycle, an idle transfer, an address phase held
-       while another slave stalls the bus, and ``BLOCKS`` after two
-       blocks.
-     - register map
-     - 0.2 s
+       burst with a busy cycle, an idle transfer and an address phase held
+       while another slave stalls the bus. Then a sample reset, which must
+       discard the tone table writes still pending, and the ``constant``
+       case, word for word, and ``BLOCKS`` after its four blocks. With
+       every tone word at its reset value 0, its DUT input puts the real
+       part of each zoom point exactly 8 below a rounding step, so the
+       peak bin lies on the imaginary axis, and its reference input brings
+       each point's sum near a rounding step with a pattern of eight
+       samples. A one added to each mixer
+       product, a changed bit of the decimator's sums or a CORDIC that
+       folds a real part of 0 then changes the phase words.
+     - register map, mixer and CORDIC rounding
+     - 0.5 s
    * - ``test=tracking``
      - The ``tracking`` case with ``ph_ready`` low 40% of the time: steady
        tones 3 and 6 kHz off their table entries, a ramp, a step, a jump
@@ -163,15 +187,24 @@ workload run takes most of that.
        zeros, and fall when the last source is cleared. ``LOST`` and its
        status bit clear apart.
      - OP-2, LM-5, second review cases 1 and 3
-     - 1.6 s
+     - 1.8 s
    * - ``test=holdoff``
      - The ``short`` case with ``ph_ready`` held low until the block after
        the phase FIFO overflows. The words that come out must be the first
        32 and then the rest in order, with exactly one gap as long as
        ``LOST`` (16). ``STATUS``, ``IRQ_STATUS`` and ``irq`` are checked
-       and cleared.
-     - phase stream
-     - 0.5 s
+       and cleared. Then, with the ``short`` stream repeating, it writes
+       ``TONE_REF[2]`` (NCO 10) by turns with the words of reference slots
+       3 and 2, each time with ``samp_clk`` stopped on a chosen cycle
+       around a block boundary, so that the write crosses the bridge on a
+       fixed edge after the restart. The frequency in NCO 10's word for
+       that block shows which boundary loaded the write, and a bisection
+       over stop cycles -5 to 4 from the block's first beat slot finds the
+       last cycle that the boundary still takes. NCO 10 has a pending
+       retune when the write arrives. No word may carry the unlock flag,
+       since a block first mixed with a new table word starts a new track.
+     - phase stream, tone table writes at a block boundary
+     - 1.5 s
    * - ``test=resets``
      - With the stream running and words taken at random, each reset
        alone at its minimum length in every cycle of a bridge read and of a
@@ -186,10 +219,12 @@ workload run takes most of that.
        a fabric cycle. Then both resets together, accesses during a sample
        reset (``ID`` OKAY, others ERROR), a ``LOST`` clear and an
        ``IRQ_STATUS`` clear followed by a fabric reset (a repeated write
-       would clear them again), ``irq`` low in fabric reset and back after
-       it, and finally the ``short`` case word for word after both resets.
+       would clear them again), each with ``irq`` high as the reset falls,
+       so that ``irq`` must fall with it and return on the fourth fabric
+       edge after the release. Finally the ``short`` case word for word
+       after both resets.
      - LM-2, second review case 4
-     - 1.8 s
+     - 2.4 s
    * - ``test=clockstop``
      - The ``short`` case with ``samp_clk`` stopped for 200 fabric cycles
        in its second block. A write must wait 64 cycles and end with
@@ -212,22 +247,30 @@ Checks in every run
   must never move them between edges.
 * ``s_axis_tready``, ``ph_valid`` and ``ph_data`` move only on a rising
   ``samp_clk`` edge or at the assertion of ``samp_rst_n``.
-* ``s_axis_tready`` and ``ph_valid`` are low during sample reset, after the
-  first half cycle.
+* ``s_axis_tready`` and ``ph_valid`` are low during sample reset, and
+  ``hreadyout`` and ``irq`` during fabric reset, after the first half
+  cycle. ``irq`` must be low 0.1 ns after ``fab_rst_n`` falls.
+* After every release of a reset, ``s_axis_tready`` must rise on the third
+  ``samp_clk`` edge and ``hreadyout`` on the third ``fab_clk`` edge after
+  the pin rises. Each domain leaves reset on the second edge of its own
+  clock, and both outputs are registers, so they follow on the next edge
+  (``hreadyout`` stays low for that one cycle). ``irq`` passes two more
+  flops and returns on the fourth edge. A release in the same time step
+  as an edge is not judged.
 * A phase word offered with ``ph_ready`` low stays until it is taken.
 * Every AHB-Lite transfer gets a response within 200 cycles.
 
 Figures
 ~~~~~~~
 
-The block rate is taken over the 128 blocks of the series, whose windows
-are alike. The last block's window runs the phase transforms ahead of its
-zoom transforms, which delays that block's estimates once without slowing
-the blocks after it. That delay is checked as ``transform_window_cycles``,
-from the last beat of the block to its last phase word, against the
-window's deadline of 8,192 + 128 cycles plus 64 cycles for the mixer's
-pipeline and the stream. Over all 129 blocks the mean would be 8,223.1
-cycles.
+The block rate is taken from the first block's estimates to those of the
+last block but one. The window of the block after each series runs the
+phase transforms ahead of its zoom transforms, which delays that block's
+estimates once without slowing the blocks after it. That delay is checked
+as ``transform_window_cycles``, the larger of the two windows, from the
+last beat of the block to its last phase word, against the window's
+deadline of 8,192 + 128 cycles plus 64 cycles for the mixer's pipeline and
+the stream.
 
 .. list-table::
    :header-rows: 1
@@ -248,9 +291,10 @@ cycles.
 Results
 -------
 
-Every run passes on the current RTL in Verilator and in the project's
-simulator, which starts from unknown values in four states. The netlist
-runs of the sign-off command have not been made on a current netlist.
+Every run passes on the current RTL in Verilator, in the sign-off
+command's bench check, and in the project's simulator, which starts from
+unknown values in four states. The netlist runs of the sign-off command
+have not been made on a current netlist.
 
 .. list-table::
    :header-rows: 1
@@ -276,6 +320,62 @@ runs of the sign-off command have not been made on a current netlist.
    * - ``test=clockstop``
      - pass
      - pass
+
+Mutants
+~~~~~~~
+
+The sign-off command's mutants check, with its default draw, gives the
+following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+     - Survivors
+   * - all modules
+     - 26 of 30 (one more proved equivalent and replaced)
+     - 26
+     - 4
+   * - control logic
+     - 18 of 20
+     - 14
+     - 2
+
+No test through the ports can catch the survivors below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Reason
+   * - ``u_bfly.write_phase`` never reset
+     - The flop follows its input again on the first edge in reset, so at
+       most one phase history write of the transform in flight still lands.
+       The series restarts after a sample reset and rewrites every entry
+       before the next transform reads it.
+   * - ``clear[1]`` of ``irq_status`` inverted
+     - Bit 1 is the overrun, which the ports can't raise (see below), so
+       the bit stays 0 with or without its clear.
+   * - ``real_part < 0`` tested as ``real_part < 1`` for the CORDIC's
+       ``x``
+     - The two differ only at ``real_part`` = 0, where both arms load
+       ``x`` with 0. The ``constant`` case drives exactly that value.
+   * - ``u_xspec_1.p0_read_q`` stuck at 1
+     - The read data register then also loads in cycles after writes and
+       idle cycles, but the accumulator takes the old sum only in the cycle
+       after its read. The second pass of the workload run adds to every
+       sum and passes with it.
+   * - control: ``slot == 4`` stuck at 1 in the enable of hold register 4
+     - Only the first block of a series can go through the holding
+       registers, and every slot writes 0 there, because the unwrapped
+       phase restarts at 0 with each series.
+   * - control: ``win_busy`` never set in ``bfly``
+     - The flag only keeps a new window from starting while the last one
+       runs and raises the overrun, and every window ends within its
+       deadline at the specified input rate.
 
 Readings of the specification
 -----------------------------
@@ -314,14 +414,13 @@ Not checked
   word until it changes and then jumps ahead to where the accumulator is
   expected, so reads fall within one bridge access of the writes, and each
   must give the old or the new value.
-* On the RTL the spectrum SRAMs start at zero, so the first pass can't
-  tell writing from adding. The second pass of the workload run starts
-  over the first pass's sums and does. Its fresh start comes from the
-  start that a sample reset leaves pending. The start command itself is
-  only seen to set the start-pending bit, because a series that follows
-  a command without a reset would need a case of 257 blocks and another
-  13 s of run time. In gate simulation every memory starts random, so the
-  first pass is also a fresh pass over random contents.
+* In the plain RTL run the spectrum SRAMs start at zero, so the first,
+  fresh pass can't tell writing from adding there. The mutant runs start
+  every memory at all ones and gate simulation at random values, so in
+  those the first pass is a fresh pass over old contents. A fresh pass
+  over a previous pass's sums would need a third series, another 13 s of
+  run time. The start command itself is only seen to set the
+  start-pending bit.
 * A repeated start command would not show until the next pass, so the
   repeat of a write after a fabric reset is checked on ``LOST`` and
   ``IRQ_STATUS`` instead.
@@ -388,6 +487,28 @@ the RTL itself shows (see ``tb/pending``) are not repeated here.
      - ``s_axis_tready`` and ``ph_valid`` forced high in sample reset
      - ``s_axis_tready high during sample reset``, ``ph_valid high during
        sample reset``
+   * - reset release edges
+     - the expected edges taken as 2 for ``s_axis_tready`` and 4 for
+       ``hreadyout``
+     - ``s_axis_tready rose on sample edge 3 after the reset pin, expected
+       2``, ``hreadyout rose on fabric edge 3 after the reset pin, expected
+       4``
+   * - ``irq`` in fabric reset
+     - ``irq`` delayed by one ``fab_clk`` edge, without reset, into the
+       checker
+     - ``irq still high 0.1 ns after fab_rst_n fell``
+   * - ``irq`` after fabric reset
+     - the expected edge taken as 5
+     - ``irq returned on fabric edge 4 after the reset pin, expected 5``
+   * - table write sweep range
+     - the sweep's last stop cycle taken as -2
+     - ``table writes between cycles -5 and -2 of a block are loaded at
+       one boundary``
+   * - unlock flag after table writes
+     - the RTL with NCO 10's pending word clocked on the falling edge, a
+       mutant of the sign-off command
+     - ``1 words flagged unlocked after table writes near a block
+       boundary``
    * - watchdog
      - the ``tracking`` run given 3,000 cycles
      - ``BENCH FAIL: watchdog expired after 36621 ns in test tracking``

@@ -18,7 +18,7 @@ BIN_HZ = 10e3
 BLOCK = model.SAMPLES_PER_BLOCK
 SERIES_SAMPLES = BLOCK * model.SERIES_LENGTH
 SEED = 20240611
-CASE_FILES = ("stim.hex", "host.txt", "phase.hex", "sums.hex", "case.txt")
+CASE_FILES = ("stim.hex", "host.txt", "phase.hex", "sums1.hex", "sums.hex", "case.txt")
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_FOLDER = os.path.join(REPOSITORY, "tests", "cases")
 TRACE_FOLDER = "/var/cache/hampi/model/trace"
@@ -149,11 +149,12 @@ def case_workload(rng):
     # Hit one tone with a phase pulse beyond the detrend clamp
     tones[5].pulses = {70: 0.45, 71: 0.45}
 
+    # Run two series back to back, so that the second pass adds to the first
     check_aliases(tones, table, 8)
-    blocks = model.SERIES_LENGTH + 1
+    blocks = 2 * model.SERIES_LENGTH + 1
     beats, peak = synthesize(tones, blocks * BLOCK, 20.0, rng)
     writes = table_writes(table, table)
-    description = ("eight tones in both channels for one accumulator pass, phase modulation "
+    description = ("eight tones in both channels for two accumulator passes, phase modulation "
                    "at offset bins 1, 8 and 64 and 1 mrad at bin 1, a drifting tone off its "
                    "table entry, a phase pulse beyond the detrend clamp, DUT channel near full "
                    f"scale (peak {peak})")
@@ -213,12 +214,53 @@ def case_short(rng, tone_slots=8):
     return tone_slots, beats, writes, description
 
 
+# Patterns of eight reference Q samples, one for each block, that bring a
+# zoom point's 35-bit sum near a rounding step, with small constant DUT Q
+# values whose bin lies on the imaginary axis
+CONSTANT_REF_Q = [[10, -19, -19, 24, -11, -39, -15, 29], [-13, 32, -34, 23, 10, 4, 9, 25],
+                  [7, -28, 0, -35, -24, 28, -36, 16], [-19, 26, -8, 13, 28, -4, 23, 29]]
+CONSTANT_DUT_Q = [37, 61, 90, 143]
+
+
+def case_constant(rng):
+    # Mix constant inputs with every NCO word left at 0, so that each zoom
+    # point is the same exact sum. DUT I of 1 puts the sum 8 below the
+    # rounding step (real part 0) and reference I of 6 gives a real part of 3.
+    beats = []
+    for block, dut_q in enumerate(CONSTANT_DUT_Q):
+        ref_q = CONSTANT_REF_Q[block]
+        for n in range(BLOCK):
+            lanes = (1, dut_q, 6, ref_q[n % 8])
+            beats.append(sum((value & 0xFFFF) << (16 * lane) for lane, value in enumerate(lanes)))
+    # Leave the tone table at its reset value, so the case also checks that a
+    # sample reset discards table writes still pending
+    writes = []
+    description = ("constant inputs with every tone word at its reset value 0: DUT I of 1 "
+                   "leaves the real part of "
+                   "each zoom point 8 below rounding up, so the peak bin lies on the imaginary "
+                   "axis, and the reference Q repeats a pattern of eight per block")
+    return 8, beats, writes, description
+
+
 CASES = {
     "workload": case_workload,
     "tracking": case_tracking,
     "short": case_short,
     "slots4": lambda rng: case_short(rng, 4),
+    "constant": case_constant,
 }
+
+
+class RecordingModel(model.HampiModel):
+    """The reference model, keeping a copy of the sums after each pass."""
+
+    def __init__(self, tone_slots, trace_folder):
+        super().__init__(tone_slots, trace_folder)
+        self.pass_sums = []
+
+    def accumulate(self, last_block):
+        super().accumulate(last_block)
+        self.pass_sums.append([list(pair) for pair in self.sums])
 
 
 def write_case(name, folder, trace):
@@ -226,7 +268,7 @@ def write_case(name, folder, trace):
     rng = random.Random(f"{SEED}-{name}")
     tone_slots, beats, writes, description = CASES[name](rng)
     trace_folder = os.path.join(TRACE_FOLDER, name) if trace else None
-    reference = model.HampiModel(tone_slots, trace_folder)
+    reference = RecordingModel(tone_slots, trace_folder)
     words = reference.run(beats, writes)
 
     os.makedirs(folder, exist_ok=True)
@@ -237,6 +279,13 @@ def write_case(name, folder, trace):
         handle.write("".join(f"{beat} {address:04x} {data:08x}\n" for beat, address, data in writes))
     with open(os.path.join(folder, "phase.hex"), "w") as handle:
         handle.write(model.format_words(words))
+    # Keep the first pass's sums when a later pass adds to them
+    first_path = os.path.join(folder, "sums1.hex")
+    if reference.passes > 1:
+        with open(first_path, "w") as handle:
+            handle.write(model.format_sums(reference.pass_sums[0]))
+    elif os.path.exists(first_path):
+        os.remove(first_path)
     sums_path = os.path.join(folder, "sums.hex")
     if reference.passes:
         with open(sums_path, "w") as handle:
