@@ -42,9 +42,9 @@ First round
      - high
      - A start command makes the next pass write in place of adding, with
        a series counter, a pass-busy bit and a done interrupt.
-     - ``test=workload`` (a second pass after a sample reset starts over
-       the first pass's sums), and gate simulation from random memory
-       contents
+     - ``test=workload`` (the first pass is fresh after reset and the
+       second adds onto it, both checked against the model), and gate
+       simulation and mutant runs from random or all-ones memory contents
    * - OP-4
      - A host read could meet an accumulator write on the same word.
      - medium
