@@ -58,10 +58,10 @@ Every case runs at the specified input rate of one beat every 16 cycles.
      - Content
    * - ``workload``
      - 8
-     - 129
-     - 2,064
-     - 1
-     - eight tones in both channels, phase modulation at offset bins 1, 8
+     - 257
+     - 4,112
+     - 2
+     - two series of eight tones in both channels, phase modulation at offset bins 1, 8
        and 64 with different DUT and reference amplitudes, 1 mrad at bin 1,
        a tone 40 Hz off its table entry drifting 120 Hz over the series (its
        unwrapped phase reaches 0.77 turn), a 0.45 turn phase pulse that
@@ -89,12 +89,19 @@ Every case runs at the specified input rate of one beat every 16 cycles.
      - 0
      - four steady tones in both channels, ``CONFIG`` written as 31 (acts
        as 30)
+   * - ``constant``
+     - 8
+     - 4
+     - 64
+     - 0
+     - constant inputs with every word at its reset value 0, so that each
+       DUT zoom point's real part lies 8 below a rounding step
 
 A pass needs 128 blocks of phase history and the following block, whose
-window runs the phase transforms, so a second pass needs 257 blocks. Its
-stimulus would be 2.2 MB, so no case covers a second pass or the
-accumulation and saturation of an added pass. The model test covers those
-with synthetic phase histories.
+window runs the phase transforms, so the second pass of ``workload`` needs
+257 blocks. The first pass is fresh after reset and the second adds onto
+it. Saturation of an added pass is covered only by the model test, with
+synthetic phase histories.
 
 Case files
 ----------
@@ -111,6 +118,9 @@ Case files
        lines starting with ``#`` are comments
    * - ``phase.hex``
      - every phase word in output order, 12 hex digits a line
+   * - ``sums1.hex``
+     - the sums after the first pass, in the format of ``sums.hex``; only in
+       cases with two passes
    * - ``sums.hex``
      - after the last pass, ``SUM_RE[i]`` and ``SUM_IM[i]`` as two groups
        of 8 hex digits, one line for each ``i = 64 t + k - 1``; absent when
