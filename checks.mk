@@ -55,7 +55,7 @@ $(CHECK_DIR)/scan_chains.svh: $(SCAN_CHAINS) $(SCAN_POLARITY) checks/scan_chain_
 
 scan-sim: $(SCAN_NETLIST) $(CHECK_DIR)/scan_chains.svh $(CHECK_DIR)/sram_model.v checks/scan_shift_tb.sv
 	$(call check_sim,scan_shift_tb,$(CHECK_DIR)/scan_sim,-DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify \
-	    +incdir+$(CHECK_DIR) $(CELL_MODELS) $(CHECK_DIR)/sram_model.v $(SCAN_NETLIST) checks/scan_shift_tb.sv)
+	    +incdir+$(abspath $(CHECK_DIR)) $(CELL_MODELS) $(CHECK_DIR)/sram_model.v $(SCAN_NETLIST) checks/scan_shift_tb.sv)
 
 # Four-state run of the RTL from unknown flops and memories
 FOUR_STATE_RTL ?= $(RTL)
