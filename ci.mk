@@ -28,7 +28,8 @@ hold-share: $(B)/final.gds
 signoff:
 	@status=0; \
 	$(MAKE) final views || status=1; \
-	$(MAKE) check-floorplan equiv four-state scan-sim hold-share eco-margin slots4 || status=1; \
+	$(MAKE) check-floorplan equiv four-state hold-share eco-margin slots4 || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(B)/final.v || status=1; \
 	$(SIGNOFF) run signoff/hampi_pna.toml -j $(CI_CORES) --record --out $(BUILD)/signoff/hampi_pna || status=1; \
 	exit $$status
 
