@@ -4,8 +4,8 @@ Design review
 The plan was reviewed in two rounds against the requirements, by working
 concrete cases through it. Each row gives the failing case, its severity,
 the fix now in the specification, and the test or run that covers it. A
-bench run is named by its plusargs (``test=workload``). The status column
-says whether that test exists and passes at the commit named in the README.
+bench run is named by its plusargs (``test=workload``). Every test and run
+named here exists and passes at the commit named in the README.
 
 First round
 -----------
@@ -117,13 +117,15 @@ First round
      - medium
      - The first routed base counts the endpoints and nets at risk, and
        the base repair takes margin if they exceed 2% of instances.
-     - count in runs/ after the first route
+     - ``make eco-margin`` on the routed base: 0 endpoints under 20 ps,
+       16 nets over 1.0 ns (run record: late-change margin)
    * - BU-4
      - A slot count chosen by cell count can cut tones.
      - medium
      - No change. The slot count stays at 8 unless 8 slots exceed the
        planned size.
-     - first synthesis's cell count in runs/
+     - first synthesis: 38,679 cells at 8 slots, so 8 stays (run record:
+       slot count)
 
 Second round
 ------------
