@@ -42,3 +42,9 @@ toward the tighter limits. The count rests on the flow's own extraction
 and the SRAM's typical view, so it is an estimate, and the late change
 must count again on sign-off's parasitics. The same script gives the hold
 buffers' share of the standard cell area, 0.96% against the limit of 8%.
+
+On the frozen outline (2,660 by 2,720 um, ``make signoff`` on commit
+779751c) the same count gave 44,403 instances, 0 endpoints under 20 ps in
+either mode and 16 data nets over 1.0 ns (the slowest at 1.241 ns), again
+0.04% of the instances. The hold buffers there take 1.35% of the cell area
+(``make hold-share``).
