@@ -10,3 +10,4 @@ run,record,outline_um,stage,samp_wns_ns,tns_ns,hold_ns,global_route,drc,std_cell
 9,clock-slew.rst,2710 x 2710,final,1.03,0.00,0.03,no overflow,0 (sign-off drc 3 of 3); router 68 on the notch line,521994,2856666
 10,signoff-layout.rst,2710 x 2710,final,0.85,0.00,0.03,no overflow,0 (sign-off drc 3 of 3); router 68 on the notch line,521236,2855907
 11,outline-freeze.rst,2660 x 2720,final,0.856,0.00,0.049,no overflow,router 68 on the notch line,not measured,not measured
+12,signoff-full.rst,2660 x 2720,signoff,1.072,0.00,0.038,no overflow,0,519617,7235200

@@ -1,0 +1,17 @@
+name,figure,value
+hampi_pna,bench_block_cycles,8192
+hampi_pna,bench_samples_dropped,0
+hampi_pna,bench_transform_window_cycles,7820
+hampi_pna,cell_area_um2,519617
+hampi_pna,core_area_um2,7.12195e+06
+hampi_pna,die_area_um2,7.2352e+06
+hampi_pna,excepted_endpoints,26570
+hampi_pna,exceptions,9
+hampi_pna,hold_slack_ns,0.037929
+hampi_pna,max_delays_ns,68.3105
+hampi_pna,period_ns,12.207
+hampi_pna,power_mw,101.699
+hampi_pna,setup_slack_ns,1.07199
+hampi_pna,synth_cells,35635
+hampi_pna,timed_endpoints,55829
+hampi_pna,wire_length_um,2.62342e+06
