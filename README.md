@@ -15,56 +15,50 @@ corner.
 
 ## Status
 
-The RTL is frozen. The base revision passes every check of the sign-off
-command that has run on it, but it is **not signed off**: no single whole
-run with the current testbench has given SIGNOFF PASS yet (see Open items).
-The late change (ECO revision) is not started.
+The RTL is frozen and the base revision is **signed off**: `make signoff`
+on a clean clone of commit 1088e6c gave SIGNOFF PASS (29 checks passed,
+run S2, [runs/signoff-full.rst](runs/signoff-full.rst)). The late change
+(ECO revision) is not started.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sample clock setup, ss 1.60 V 100 C, func | slack >= 0 at 12.207 ns | +1.072 ns | S1 |
-| Hold, ss and ff, both modes, 40 ps uncertainty | slack >= 0 | +0.038 ns (ff) | S1 |
-| Shift mode, 20 MHz on both clocks | slack >= 0 | setup +21.78 ns, hold +0.038 ns | S1 |
-| Transition, fanout | 1.5 ns data, 0.75 ns clock, fanout 20 | electrical 19 of 19 | S1 |
-| Port budgets from mean clock arrival | 4.9, 6.1, 10 ns | sdc 23 of 23, clocks 16 of 16 | S1 |
-| Starting utilization | 46% of the L core | 45.66% | F1 |
-| Static IR drop, 4 mW per SRAM | 3% per rail | VPWR 2.20%, VGND 1.76% | G1 |
-| Hold buffers | under 8% of cell area | 1.35% | S1 |
-| Block rate at full input rate | 8,192 cycles | 8,192 | C1 |
-| Samples dropped | 0 | 0 | C1 |
-| Coverage | 90% lines and branches | pass | C1 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | C1 |
-| Gate simulation, synthesized and final netlists | every run passes | 12 of 12 | G1 |
-| Equivalence, final netlist to synthesis and RTL | proved | equiv 6 of 6, rtl 7 of 7 | S1 |
-| DRC, LVS, antenna, routing | clean | lvs 10 of 10, antenna, routing 0 markers | S1 |
-| Late-change margin (design review BU-3) | under 2% of instances | 0 endpoints under 20 ps, 16 nets over 1.0 ns (0.04%) | S1 |
+| Target | Limit | Measured (S2) |
+|---|---|---|
+| Sample clock setup, ss 1.60 V 100 C, func | slack >= 0 at 12.207 ns | +1.072 ns |
+| Hold, ss and ff, both modes, 40 ps uncertainty | slack >= 0 | +0.038 ns (ff) |
+| Shift mode, 20 MHz on both clocks | slack >= 0 | setup +21.78 ns, hold +0.038 ns |
+| Transition, fanout | 1.5 ns data, 0.75 ns clock, fanout 20 | electrical 19 of 19 |
+| Port budgets from mean clock arrival | 4.9, 6.1, 10 ns | sdc 23 of 23, port skew 0.230 ns |
+| Starting utilization | 46% of the L core | 45.66% |
+| Static IR drop, 4 mW per SRAM | 3% per rail | VPWR 2.20%, VGND 1.76% |
+| Hold buffers | under 8% of cell area | 1.35% |
+| Block rate at full input rate | 8,192 cycles | 8,192 |
+| Samples dropped | 0 | 0 |
+| Coverage | 90% of lines and branches | 99.6%, 99.2% |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 |
+| Gate simulation, synthesized and final netlists | every run passes | 12 of 12 |
+| Equivalence, final netlist to synthesis and RTL | proved | equiv 6 of 6, rtl 7 of 7 |
+| DRC, LVS, antenna, routing | clean | 0 markers, lvs 10 of 10 |
+| Late-change margin (design review BU-3) | under 2% of instances | 0 endpoints under 20 ps, 16 nets over 1.0 ns (0.04%) |
 
-Runs: S1 is `make signoff` on a clean clone of commit 779751c (RTL and
-layout equal to this commit's; its testbench was the one before the
-two-series workload). C1 is `.ci/run` on a clean clone of commit 86f30c5.
-G1 is the gatesim, power and ir checks of commit 254031b on the layout of
-S1. F1 is the floorplan check of S1. Every figure comes from the sign-off
-command's reports or the project's own checks in those runs. SRAM timing
-and power rest on the SRAM's typical-only Liberty and are estimates.
+S2 is the figures' run throughout; the utilization, hold-buffer share and
+late-change margin come from the project's own checks in the same run, the
+rest from the sign-off command's report. SRAM timing and power rest on the
+SRAM's typical-only Liberty and are estimates.
 
 ### Open items
 
-- One whole sign-off run with the current testbench. The S1 run used the
-  testbench from before the mutant-catching changes, and its DRC, coverage,
-  mutants, power and ir results stand in its report. `make signoff` is the
-  next run.
 - The locked planned size (76,000 cells) is twice the specification's
   estimate of 38,000 cells. It is listed in `tb/pending`, which holds every
   open miss of the project, with the six mutants that no test through the
-  ports can reach.
+  ports can reach (the overrun, for one, can't be caused at the specified
+  input rate).
 - The router reports the 68 pins on the notch edge as touching the notch
-  (DRT-9950), while sign-off's routing check finds nothing there. The flow
-  allows exactly these markers, with the reason, in `tools/`.
-- Sign-off reports utilization over the core's bounding box (39.5%). The
+  (DRT-9950), while sign-off's routing check and DRC find nothing there.
+  The flow allows exactly these markers, with the reason, in `tools/`.
+- Sign-off reports utilization over the core's bounding box (40.1%). The
   floorplan check reports it over the L-shaped core, as the specification
   states it.
 - The late change at 60 ps hold uncertainty and a 1.0 ns data transition
-  limit, and its hand-off views.
+  limit, and the hand-off of both revisions.
 
 ## RTL freeze and outline
 
