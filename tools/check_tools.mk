@@ -2,6 +2,7 @@
 
 CHECK_PNR := laypnr --no-guess --allow STA-9790 -exit
 CHECK_EQUIV := tools/check_equiv.sh
+CHECK_EQUIV_NETLISTS := tools/check_equiv_netlists.sh
 CHECK_STAGES = gatesyn tools/check_stages.tcl $(1) $(CHECK_THREADS)
 CHECK_THREADS ?= 4
 CHECK_SIM_SEED ?= 1

@@ -21,6 +21,10 @@ proc stage_end {stage} {
             check_run -allow STA-1556 {placement clocked routed antennas}
         }
         final { check_run -allow STA-1556 {placement power_grid routed antennas} }
+        eco {
+            notch_pin_markers_only $::eco_dir/eco_drc.rpt
+            check_run -allow STA-1556 {placement power_grid clocked routed antennas}
+        }
     }
 }
 

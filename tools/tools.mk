@@ -14,6 +14,10 @@ export FLOW_HOOKS := tools/pnr_hooks.tcl
 # and metal density (DRT-9890). Sign-off judges neither in the router.
 PNR_ROUTE := $(PNR) --allow DRT-9890
 
+# Timing reports of a finished layout change nothing, so they run without
+# the end-of-run layout checks
+PNR_REPORT := laypnr -exit
+
 # Versions, which count among each stage's inputs
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
