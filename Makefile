@@ -25,9 +25,9 @@ LAYOUT_CHECKS := slack,electrical,clocks,sdc,constrained,exceptions,corners,para
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_HOOKS) $(SDC) $(B)/sram_512x32_tt.lib $(B)/sram_512x32.lef
 LATE_COMMON := $(FLOW_COMMON) $(B)/sram_512x32_tt_fast.lib
 
-.PHONY: all synth floorplan pdn place picture early check-floorplan ci-flow cts route final views eco-margin signoff-layout clean FORCE
+.PHONY: all synth floorplan pdn place picture early check-floorplan ci-flow cts route final eco eco-measure clock-reports views commit-views eco-margin signoff-layout clean FORCE
 
-all: final views
+all: final eco views
 
 # Write each stage's inputs by content. The file changes, and the stage
 # runs again, only when one of them does, whatever the dates say.
@@ -157,18 +157,88 @@ $(B)/final.gds: $(B)/final.odb
 	$(call run_stage,gds,GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
 	    $(PYTHON) flow/gds.py $(B)/final.def $@ $(PLATFORM_DIR)/sky130hd.lyt)
 
-# Hand-off views: LEF, Liberty at each corner (one corner a session, so
-# that one corner's delays do not leak into the other's view), SPEF, SDC
-# and netlist
-views: $(B)/views/hampi_pna.lef $(foreach corner,$(CORNERS),$(B)/views/hampi_pna_$(corner).lib)
+# Second stepping: the late change on the routed base, which stays as
+# it is, into its own folder
+E := $(BUILD)/hampi_pna_eco
+ECO_SDC := eco/func.sdc eco/shift.sdc
+MODES := func shift
 
-$(B)/views/hampi_pna.lef: $(B)/final.gds flow/views.tcl
-	@mkdir -p $(@D)
-	$(call run_stage,views,$(PNR_VIEWS) flow/views.tcl)
+eco: $(E)/final.gds eco-measure
 
-$(B)/views/hampi_pna_%.lib: $(B)/final.odb flow/views.tcl
+$(E)/eco.inputs: $(B)/final.odb eco/eco.tcl $(ECO_SDC) $(LATE_COMMON) FORCE
+	$(call record_inputs,$(PNR_VERSION))
+
+$(E)/final.odb: $(E)/eco.inputs
+	@echo "eco: running, log in $(E)/eco.log"
+	@ECO_BUILD=$(E) $(PNR_ROUTE) eco/eco.tcl > $(E)/eco.log 2>&1 || { tail -40 $(E)/eco.log; echo "eco: FAILED"; exit 1; }
+	@grep '^eco: changed' $(E)/eco.log
+
+$(E)/final.gds: $(E)/final.odb
+	@echo "eco gds: running, log in $(E)/gds.log"
+	@GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+	    $(PYTHON) flow/gds.py $(E)/final.def $@ $(PLATFORM_DIR)/sky130hd.lyt > $(E)/gds.log 2>&1 \
+	    || { tail -20 $(E)/gds.log; echo "eco gds: FAILED"; exit 1; }
+
+# Timing of both revisions at the second stepping's limits, each mode in
+# a session of its own
+eco-measure: $(foreach rev,base eco,$(foreach mode,$(MODES),$(E)/measure/$(rev)_$(mode).rpt))
+
+$(E)/measure/base_%.rpt: $(B)/final.odb eco/measure.tcl $(ECO_SDC)
 	@mkdir -p $(@D)
-	$(call run_stage,views_$*,VIEW_CORNER=$* $(PNR_VIEWS) flow/views.tcl)
+	@MEASURE_MODE=$* MEASURE_LAYOUT=$(B) MEASURE_REPORT=$@ $(PNR_REPORT) eco/measure.tcl > $(@D)/base_$*.log 2>&1 \
+	    || { tail -20 $(@D)/base_$*.log; exit 1; }
+	@head -2 $@; grep -h 'slow_data_nets\|worst_data' $@
+
+$(E)/measure/eco_%.rpt: $(E)/final.odb eco/measure.tcl $(ECO_SDC)
+	@mkdir -p $(@D)
+	@MEASURE_MODE=$* MEASURE_LAYOUT=$(E) MEASURE_REPORT=$@ $(PNR_REPORT) eco/measure.tcl > $(@D)/eco_$*.log 2>&1 \
+	    || { tail -20 $(@D)/eco_$*.log; exit 1; }
+	@head -2 $@; grep -h 'slow_data_nets\|worst_data' $@
+
+# Clock tree figures of a routed revision at each corner, one corner a
+# session, on the revision's own extraction
+$(E)/clock_%.rpt: $(E)/final.odb scripts/routed_clock_report.tcl
+	@CLOCK_CORNER=$* CLOCK_LAYOUT=$(E) CLOCK_REPORT=$@ $(PNR_REPORT) scripts/routed_clock_report.tcl \
+	    > $(E)/clock_$*.log 2>&1 || { tail -20 $(E)/clock_$*.log; exit 1; }
+	@head -4 $@
+
+$(B)/clock_%.rpt: $(B)/final.odb scripts/routed_clock_report.tcl
+	@CLOCK_CORNER=$* CLOCK_LAYOUT=$(B) CLOCK_REPORT=$@ $(PNR_REPORT) scripts/routed_clock_report.tcl \
+	    > $(B)/clock_$*.log 2>&1 || { tail -20 $(B)/clock_$*.log; exit 1; }
+	@head -4 $@
+
+clock-reports: $(foreach dir,$(B) $(E),$(foreach corner,$(CORNERS),$(dir)/clock_$(corner).rpt))
+
+# Hand-off views of each revision: LEF, Liberty at each corner (one
+# corner a session, so that one corner's delays do not leak into the
+# other's view), SPEF, SDC of both modes, netlist and GDS
+define revision_views
+$(1)/views/$(2).lef: $(1)/final.gds flow/views.tcl $(3)/func.sdc $(3)/shift.sdc
+	@mkdir -p $$(@D)
+	@echo "views: $(2), log in $(1)/views.log"
+	@VIEW_LAYOUT=$(1) VIEW_NAME=$(2) VIEW_SDC=$(3) $$(PNR_VIEWS) flow/views.tcl > $(1)/views.log 2>&1 \
+	    || { tail -20 $(1)/views.log; echo "views: FAILED"; exit 1; }
+
+$(1)/views/$(2)_%.lib: $(1)/final.odb flow/views.tcl $(3)/func.sdc
+	@mkdir -p $$(@D)
+	@echo "views: $(2) at $$*, log in $(1)/views_$$*.log"
+	@VIEW_CORNER=$$* VIEW_LAYOUT=$(1) VIEW_NAME=$(2) VIEW_SDC=$(3) $$(PNR_VIEWS) flow/views.tcl > $(1)/views_$$*.log 2>&1 \
+	    || { tail -20 $(1)/views_$$*.log; echo "views: FAILED"; exit 1; }
+endef
+$(eval $(call revision_views,$(B),hampi_pna,constraints))
+$(eval $(call revision_views,$(E),hampi_pna_eco,eco))
+
+BUILT_VIEWS := $(foreach pair,$(B):hampi_pna $(E):hampi_pna_eco,\
+    $(word 1,$(subst :, ,$(pair)))/views/$(word 2,$(subst :, ,$(pair))).lef \
+    $(foreach corner,$(CORNERS),$(word 1,$(subst :, ,$(pair)))/views/$(word 2,$(subst :, ,$(pair)))_$(corner).lib))
+
+views: $(BUILT_VIEWS)
+
+# Copy the built LEF and Liberty views of both revisions into views/,
+# where they are committed
+commit-views: $(BUILT_VIEWS)
+	@mkdir -p views
+	cp $(BUILT_VIEWS) views/
 
 # Hold and slew margin that the late change will need, on the routed base
 eco-margin: $(B)/final.odb
@@ -187,7 +257,7 @@ signoff-layout: $(B)/final.gds
 	    --only $(LAYOUT_CHECKS)
 
 clean:
-	rm -rf $(B)
+	rm -rf $(B) $(E)
 
 include checks.mk
 include ci.mk

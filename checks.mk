@@ -7,7 +7,7 @@ SRAM_MODEL := $(SRAM_VIEWS)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
 include tools/check_tools.mk
 
-.PHONY: equiv scan-sim four-state checks
+.PHONY: equiv equiv-eco scan-sim four-state checks
 
 checks: equiv scan-sim four-state
 
@@ -36,10 +36,17 @@ $(CHECK_DIR)/stages/synth.v: $(B)/synth.v tools/check_stages.tcl
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_NETLIST ?= $(CHECK_DIR)/place.v
+EQUIV_OUT ?= $(CHECK_DIR)/equiv
 
 equiv: $(EQUIV_NETLIST) $(CHECK_DIR)/stages/synth.v $(B)/sram_512x32_tt.lib $(RTL)
-	EQUIV_THREADS=$(CHECK_THREADS) $(CHECK_EQUIV) $(EQUIV_NETLIST) $(CHECK_DIR)/stages/stages $(CHECK_DIR)/equiv \
+	EQUIV_THREADS=$(CHECK_THREADS) $(CHECK_EQUIV) $(EQUIV_NETLIST) $(CHECK_DIR)/stages/stages $(EQUIV_OUT) \
 	    $(SLOW_CELL_LIB) $(B)/sram_512x32_tt.lib $(RTL)
+
+# Equivalence of the late change's netlist with the base's, register by
+# register, with every input free
+equiv-eco: $(B)/final.odb $(E)/final.odb $(B)/sram_512x32_tt.lib
+	EQUIV_THREADS=$(CHECK_THREADS) $(CHECK_EQUIV_NETLISTS) $(B)/final.v $(E)/final.v $(E)/checks/equiv_netlists \
+	    $(SLOW_CELL_LIB) $(B)/sram_512x32_tt.lib
 
 # Scan shift through every chain of the final netlist. The flops switch
 # 1 ns after the clock edge, so flops behind a clock gate, whose edge comes
@@ -47,6 +54,7 @@ equiv: $(EQUIV_NETLIST) $(CHECK_DIR)/stages/synth.v $(B)/sram_512x32_tt.lib $(RT
 SCAN_NETLIST ?= $(CHECK_DIR)/place.v
 SCAN_CHAINS ?= $(B)/scan_chains.txt
 SCAN_POLARITY ?= $(CHECK_DIR)/scan_polarity.txt
+SCAN_OUT ?= $(CHECK_DIR)/scan_sim
 
 $(B)/scan_chains.txt: $(B)/place.odb
 
@@ -54,7 +62,7 @@ $(CHECK_DIR)/scan_chains.svh: $(SCAN_CHAINS) $(SCAN_POLARITY) checks/scan_chain_
 	python3 checks/scan_chain_table.py $(SCAN_CHAINS) $(SCAN_POLARITY) $@
 
 scan-sim: $(SCAN_NETLIST) $(CHECK_DIR)/scan_chains.svh $(CHECK_DIR)/sram_model.v checks/scan_shift_tb.sv
-	$(call check_sim,scan_shift_tb,$(CHECK_DIR)/scan_sim,-DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify \
+	$(call check_sim,scan_shift_tb,$(SCAN_OUT),-DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify \
 	    +incdir+$(abspath $(CHECK_DIR)) $(CELL_MODELS) $(CHECK_DIR)/sram_model.v $(SCAN_NETLIST) checks/scan_shift_tb.sv)
 
 # Four-state run of the RTL from unknown flops and memories

@@ -16,21 +16,41 @@ ci-bench:
 	$(SIGNOFF) run signoff/hampi_pna.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff-ci
 
 # Share of cell area taken by hold buffers on the routed design
-hold-share: $(B)/final.gds
-	@HOLD_DEF=$(B)/final.def HOLD_LEFS="$(TECH_LEF) $(CELL_LEF) $(B)/sram_512x32.lef" \
-	    HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) $(OPENROAD) -exit -no_init checks/hold_share.tcl \
-	    > $(B)/hold_share.log 2>&1 || { tail -5 $(B)/hold_share.log; exit 1; }
-	@grep '^hold_share:' $(B)/hold_share.log
+HOLD_LAYOUT ?= $(B)
 
-# Build every stage to GDS and the views, run the project's own checks,
-# then the whole sign-off run. Each step runs even if one before it fails,
-# and the target fails if any did.
+hold-share: $(HOLD_LAYOUT)/final.gds
+	@HOLD_DEF=$(HOLD_LAYOUT)/final.def HOLD_LEFS="$(TECH_LEF) $(CELL_LEF) $(B)/sram_512x32.lef" \
+	    HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) $(OPENROAD) -exit -no_init checks/hold_share.tcl \
+	    > $(HOLD_LAYOUT)/hold_share.log 2>&1 || { tail -5 $(HOLD_LAYOUT)/hold_share.log; exit 1; }
+	@grep '^hold_share:' $(HOLD_LAYOUT)/hold_share.log
+
+# Build both revisions to GDS with their views, run the project's own
+# checks on each, then the whole sign-off run of each, side by side. The
+# second run starts a minute later, so that the two never write the record
+# file at once. Each step runs even if one before it fails, and the target
+# fails if any did.
+SIGNOFF_CORES ?= 7
+
 signoff:
 	@status=0; \
-	$(MAKE) final views || status=1; \
+	$(MAKE) final eco views clock-reports || status=1; \
 	$(MAKE) check-floorplan equiv four-state hold-share eco-margin slots4 || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(B)/final.v || status=1; \
-	$(SIGNOFF) run signoff/hampi_pna.toml -j $(CI_CORES) --record --out $(BUILD)/signoff/hampi_pna || status=1; \
+	$(MAKE) check-floorplan CHECK_PLACED_DEF=$(E)/final.def || status=1; \
+	$(MAKE) equiv EQUIV_NETLIST=$(E)/final.v EQUIV_OUT=$(E)/checks/equiv || status=1; \
+	$(MAKE) equiv-eco || status=1; \
+	$(MAKE) hold-share HOLD_LAYOUT=$(E) || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(E)/final.v SCAN_OUT=$(E)/checks/scan_sim || status=1; \
+	$(SIGNOFF) run signoff/hampi_pna.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/hampi_pna \
+	    > $(BUILD)/signoff_hampi_pna.log 2>&1 & base_run=$$!; \
+	sleep 60; \
+	$(SIGNOFF) run signoff/hampi_pna_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/hampi_pna_eco \
+	    > $(BUILD)/signoff_hampi_pna_eco.log 2>&1 & eco_run=$$!; \
+	wait $$base_run || status=1; \
+	wait $$eco_run || status=1; \
+	for design in hampi_pna hampi_pna_eco; do \
+	    echo "signoff: $$design"; grep -E '^(PASS|FAIL|ERROR|N/A|OPEN)|^SIGNOFF' $(BUILD)/signoff_$$design.log; \
+	done; \
 	exit $$status
 
 include tools/bench_sim.mk

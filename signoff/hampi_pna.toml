@@ -95,3 +95,16 @@ reason = "held address, write data and direction, loaded before the request togg
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "hburst", "hprot", "htrans[0]"]
 reason = "the slave takes word transfers only and serves bursts as single transfers, so the byte address, burst type, protection and the SEQ/NONSEQ distinction are not needed (interface description, AHB-Lite slave)"
+
+# Committed hand-off views, equal to the ones just built
+[[rebuilt]]
+committed = "views/hampi_pna.lef"
+built = "build/hampi_pna/views/hampi_pna.lef"
+
+[[rebuilt]]
+committed = "views/hampi_pna_ss_100C_1v60.lib"
+built = "build/hampi_pna/views/hampi_pna_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/hampi_pna_ff_n40C_1v95.lib"
+built = "build/hampi_pna/views/hampi_pna_ff_n40C_1v95.lib"
