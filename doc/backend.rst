@@ -160,9 +160,15 @@ tool's version.
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds`` and
        ``final_CORNER.spef``, with ``final_timing.rpt`` and
        ``final_shift.rpt``
+   * - ``make eco``
+     - the second-stepping revision in ``build/hampi_pna_eco/``, and the
+       timing of both revisions at its limits in ``measure/``
    * - ``make views``
-     - ``views/``: LEF, Liberty and SPEF at each corner, the functional
-       SDC, the netlist and the GDS
+     - each revision's ``views/``: LEF, Liberty and SPEF at each corner,
+       the SDC of both modes, the netlist and the GDS
+   * - ``make commit-views``
+     - copies of both revisions' LEF and Liberty views in ``views/`` of
+       the repository
    * - ``make signoff-layout``
      - the sign-off checks that judge the layout, into ``signoff_layout/``
 
@@ -179,3 +185,56 @@ a folder of your own, copy that file, point ``[files]`` at your build and
 pass the copy. The margin that the late change needs is counted on the
 routed base by ``scripts/eco_margin_count.tcl``: endpoints under 20 ps of
 hold slack and data nets over 1.0 ns of transition, at both corners.
+
+The abstract's writer obstructs the whole bounding box, so the view script
+cuts each obstruction to the L, and the notch stays free for the
+neighbour. Each committed view begins with a line that names the script
+and the database it was written from.
+
+Second stepping
+---------------
+
+The second stepping raises the hold uncertainty to 60 ps at both corners
+and lowers the data transition limit to 1.0 ns. It is made as a late
+change on the routed base, which stays as it is: ``eco/eco.tcl`` starts
+from the base's ``final.odb`` and writes the revision's database, DEF,
+netlist, SPEF and GDS into ``build/hampi_pna_eco/``. The constraints of
+the revision are ``eco/func.sdc`` and ``eco/shift.sdc``, which source the
+base's and then set the two changed figures.
+
+The change may add, resize or move at most 3% of the base's standard-cell
+instances. The count is taken over the logic cells alone: the base holds
+456,340 instances, of which 366,426 are fill, 45,503 taps, 101 antenna
+diodes and 8 SRAMs, which leaves 44,302 logic cells and a cap of 1,329
+instances. The revision's sign-off configuration holds that cap as a goal
+on ``cells_added + cells_resized + cells_moved``, so that a resized cell
+that also moved counts twice.
+
+The stage works in this order:
+
+#. Read the base with its own extraction at both corners, under the
+   revision's functional constraints, with the case analysis on
+   ``scan_en`` and ``scan_mode`` lifted, so that the scan enable tree is
+   timed too.
+#. Lock every placed cell.
+#. Upsize the driver of each data net whose slowest load is over 0.93 ns
+   by one drive step of its own family, and repeat while nets remain, up
+   to four rounds. The target lies 7% under the limit, because sign-off's
+   extraction read the slowest base net 2.7% slower than the flow's.
+#. Buffer what resizing leaves, with the resizer's slew repair.
+#. Repair setup at ss and hold at 60 ps only where they fail. On the base
+   neither does, so no hold buffer is added, and the hold buffers of both
+   revisions are the base's, found by the same name rule.
+#. Unlock the resized and added cells, legalize them with the rest
+   locked, and remove the wires of every net on a cell that changed or
+   moved.
+#. Route those nets again, globally and in detail, check antennas, fill
+   the rows and extract both corners.
+
+The stage writes ``eco_changes.rpt``, which lists every added, resized,
+moved and removed cell against the base. ``make eco-measure`` times both
+revisions under the revision's constraints, each mode in a session of its
+own, and lists every failing hold check and every data net over 1.0 ns.
+The clock tree, the pins, the grid and the netlist function are held by
+sign-off's frozen check, and the netlist is proved equal to the base's,
+register by register with every input free (``make equiv-eco``).

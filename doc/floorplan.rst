@@ -203,9 +203,9 @@ their edge, and every group is spread evenly.
      - Pitch (um)
    * - Sample stream and clock
      - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``samp_rst_n``, ``samp_clk``, ``s_axis_tready``, ``s_axis_tdata[63:32]``, west to east
-     - notch north-facing edge, x = 1,676 to 2,660
+     - notch north-facing edge, x = 1,645.65 to 2,609.81
      - met2
-     - 14.69
+     - 14.26 or 14.72
    * - AHB-Lite, fabric clock and interrupt
      - ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hready``, ``haddr``, ``hwdata``, ``fab_clk``, ``fab_rst_n``, ``hrdata``, ``hreadyout``, ``hresp``, ``irq``, north to south
      - west, from y = 572 down
@@ -288,12 +288,15 @@ flop.
    * - Chains
      - Clock
      - Flops each
-   * - 0 to 6
+   * - 0
      - ``samp_clk``
-     - 1,708 or 1,709
+     - 1,453
+   * - 1 to 6
+     - ``samp_clk``
+     - 1,454
    * - 7
      - ``fab_clk``
-     - 102
+     - 103
 
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree
 with no net over 20 loads. The port buffering skips inputs under case

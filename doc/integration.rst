@@ -1,0 +1,540 @@
+Hampi-PNA integration
+=====================
+
+Hampi-PNA is delivered as one flat hard block, ``hampi_pna``, with eight
+SRAMs inside. It sits beside the acquisition block, which fills a notch
+cut from the block's northeast corner and feeds the sample stream and the
+sample clock across the notch edge. The host reaches the block over
+AHB-Lite on the west edge, and the phase stream leaves on the south edge.
+One supply, ``VPWR`` and ``VGND``, feeds the standard cells and the SRAMs.
+
+Two revisions are delivered. The base revision is signed off at the base
+limits and is the one for first silicon. The ECO revision is the same
+layout re-signed at a tighter hold uncertainty and transition limit. It
+keeps the outline, pins, clock tree and power grid of the base, and you can
+exchange the two without touching the floorplan of the chip. The figures
+below belong to the base revision unless they say otherwise.
+
+Outline
+-------
+
+The die is an L of 2,660 by 2,720 um. The notch is 1,064 um wide and
+952 um high, and its inner corner lies at (1,596, 1,768) um. Coordinates
+are in um from the block's lower-left corner, with the block placed
+unrotated (R0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Die (um)
+     - Core (um)
+   * - Lower left
+     - 0, 0
+     - 10.12, 10.88
+   * - Lower right
+     - 2,660, 0
+     - 2,649.60, 10.88
+   * - East end of the notch edge
+     - 2,660, 1,768
+     - 2,649.60, 1,757.12
+   * - Inner corner of the notch
+     - 1,596, 1,768
+     - 1,585.62, 1,757.12
+   * - North end of the notch's east-facing edge
+     - 1,596, 2,720
+     - 1,585.62, 2,709.12
+   * - Upper left
+     - 0, 2,720
+     - 10.12, 2,709.12
+
+The core is inset about 10 um from the die on all sides, the notch edges
+included, and snapped to the site and row grid. The layout holds no cell,
+wire or pin inside the notch.
+
+The abstract LEF gives the block's bounding rectangle as its size
+(``SIZE 2660 BY 2720``) and obstructs every layer up to met5 over the L
+alone, as two rectangles: (0, 0) to (2,660, 1,768) and (0, 1,768) to
+(1,596, 2,720). The notch is free in the LEF, as in the GDS and the DEF,
+so the acquisition block can be placed in it.
+
+Pins
+----
+
+The signal pins are on met2 and met3, each with one side on the die edge.
+A met2 pin is 0.28 um wide and 1.0 um deep, and a met3 pin is 1.0 um deep
+and 0.3 um wide. Each group is spread evenly on the routing tracks of its
+layer, which makes the pitch vary by one track. Bit 0 of a bus is its
+westernmost or northernmost pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Layer
+     - Span (um)
+     - Pitch (um)
+   * - Notch, north-facing, y = 1,768
+     - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``samp_rst_n``,
+       ``samp_clk``, ``s_axis_tready``, ``s_axis_tdata[63:32]``, west to
+       east (68 pins)
+     - met2
+     - x = 1,645.65 to 2,609.81
+     - 14.26 or 14.72
+   * - West, x = 0
+     - ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``,
+       ``hready``, ``haddr``, ``hwdata``, ``fab_clk``, ``fab_rst_n``,
+       ``hrdata``, ``hreadyout``, ``hresp``, ``irq``, north to south
+       (100 pins)
+     - met3
+     - y = 571.54 down to 167.62
+     - 4.08
+   * - West, x = 0
+     - ``scan_en``, ``scan_mode``, ``scan_in[0:7]``, ``scan_out[0:7]``,
+       north to south (18 pins)
+     - met3
+     - y = 163.54 down to 94.18
+     - 4.08
+   * - South, y = 0
+     - ``ph_data[47:0]``, ``ph_valid``, ``ph_ready``, west to east
+       (50 pins)
+     - met2
+     - x = 1,084.91 to 1,574.81
+     - 9.66 or 10.12
+
+The outer north and east edges and the notch's east-facing edge carry no
+signal pin. The notch pins end on the notch edge, where the acquisition
+block's met2 wires meet them from the north.
+
+The exact place of each pin is in the abstract LEF, ``views/hampi_pna.lef``
+for the base revision and ``views/hampi_pna_eco.lef`` for the ECO revision.
+Both hold the same pins. In the GDS each pin shape is drawn on its layer's
+drawing datatype as well as its pin datatype, so that your wires connect
+to it as drawn.
+
+Supply and routing over the block
+---------------------------------
+
+The block's supply pins are its met5 straps. They run east to west on the
+chip's 180 um pitch, 3.2 um wide, and alternate between the two nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Centre (um)
+     - Width (um)
+     - Extent
+   * - met5
+     - ``VPWR``
+     - y = 45 + 180 k, k = 0 to 14
+     - 3.2
+     - x = 0 to 2,660 up to y = 1,665, x = 0 to 1,594.4 above the notch
+       edge
+   * - met5
+     - ``VGND``
+     - y = 135 + 180 k, k = 0 to 14
+     - 3.2
+     - x = 0 to 2,660 up to y = 1,755, x = 0 to 1,594.4 above the notch
+       edge
+   * - met4
+     - ``VPWR``
+     - x = 37.72 + 55.2 k
+     - 1.6
+     - over the standard cells, stopped 20 um short of each SRAM
+   * - met4
+     - ``VGND``
+     - x = 65.32 + 55.2 k
+     - 1.6
+     - as ``VPWR``
+   * - met1
+     - both
+     - along each cell row
+     - 0.48
+     - cell rails
+
+Place the block so that its met5 straps fall on the chip's ``VPWR`` and
+``VGND`` straps, and join them at the west edge. The ten straps of each net
+below the notch also reach the east edge and can be fed there too.
+
+The block routes its signals and clocks on met1 to met4, and uses met5 for
+nothing but the supply straps. The top must not route any signal over the
+block, on any layer. On met5 the top may only continue its supply straps
+onto the block's straps at the same places. The LEF obstructs the rest of
+met5 over the block, and the space between the straps is not offered to
+the top's router.
+
+Clocks
+------
+
+``samp_clk`` (81.92 MHz) and ``fab_clk`` (50 MHz) are asynchronous to each
+other. Each enters at its pin and drives a separate tree inside the block.
+The table gives the arrival of the rising edge at the register clock
+pins, measured from the clock pin, from the project's clock-tree report
+of each routed revision (``make clock-reports``, run E1).
+The report reads one corner a session, with the revision's own extraction
+at that corner, and gives late arrivals with the 5% derate of the
+constraints. The skew is the latest arrival minus the earliest. The SRAM
+clock pins are not counted among the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Clock
+     - Corner
+     - Registers
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Skew (ns)
+   * - base
+     - ``samp_clk``
+     - ss_100C_1v60
+     - 10,177
+     - 4.495
+     - 4.747
+     - 4.972
+     - 0.477
+   * - base
+     - ``samp_clk``
+     - ff_n40C_1v95
+     - 10,177
+     - 1.608
+     - 1.693
+     - 1.753
+     - 0.145
+   * - base
+     - ``fab_clk``
+     - ss_100C_1v60
+     - 103
+     - 1.452
+     - 1.465
+     - 1.478
+     - 0.026
+   * - base
+     - ``fab_clk``
+     - ff_n40C_1v95
+     - 103
+     - 0.521
+     - 0.529
+     - 0.535
+     - 0.014
+   * - ECO
+     - ``samp_clk``
+     - ss_100C_1v60
+     - 10,177
+     - 4.488
+     - 4.744
+     - 4.968
+     - 0.480
+   * - ECO
+     - ``samp_clk``
+     - ff_n40C_1v95
+     - 10,177
+     - 1.607
+     - 1.692
+     - 1.752
+     - 0.145
+   * - ECO
+     - ``fab_clk``
+     - ss_100C_1v60
+     - 103
+     - 1.452
+     - 1.465
+     - 1.478
+     - 0.026
+   * - ECO
+     - ``fab_clk``
+     - ff_n40C_1v95
+     - 103
+     - 0.521
+     - 0.529
+     - 0.535
+     - 0.014
+
+The ECO revision keeps the base clock tree. Its arrivals differ from the
+base's by at most 7 ps, through the loads of the resized cells near the
+tree's leaves.
+
+The Liberty views are timed on the routed and extracted layout, and their
+arcs count from the clock pin with the insertion delay inside them. Where
+your timer reads the Liberty views, it needs no figure from this table.
+
+Port budgets
+------------
+
+Each interface has a budget, the time that the top may spend outside the
+block. For an input it runs from the launching clock edge to the block's
+port, and for an output from the port to the capturing edge. The block
+takes the rest of the period. All ports are registered, and no port path
+passes through an SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget, max (ns)
+     - Budget, min (ns)
+   * - AXI4-Stream sample input
+     - ``s_axis_tdata``, ``s_axis_tvalid`` in, ``s_axis_tready`` out
+     - ``samp_clk``
+     - 4.9
+     - 0
+   * - Phase stream
+     - ``ph_data``, ``ph_valid`` out, ``ph_ready`` in
+     - ``samp_clk``
+     - 6.1
+     - 0
+   * - AHB-Lite and interrupt
+     - ``h*`` in and out, ``irq`` out
+     - ``fab_clk``
+     - 10
+     - 0
+   * - Scan chains 0 to 6, functional mode
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``samp_clk``
+     - 2.441
+     - 0
+   * - Scan chain 7, functional mode
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``fab_clk``
+     - 2.441
+     - 0
+   * - All ports, shift mode
+     - ``scan_en``, ``scan_in``, ``samp_rst_n`` and ``fab_rst_n`` on both
+       clocks, the others on the clock of their domain
+     - both, at 50 ns
+     - 10
+     - 0
+
+The scan budgets are a fifth of the sample period in functional mode and
+a fifth of the 50 ns shift period in shift mode. The reset pins are
+asynchronous in functional mode. They have no budget and no hold check,
+and the block bounds the wire from each pin to its synchronizer to half a
+sample period.
+
+A budget counts from the block's mean register clock arrival, not from the
+edge at the clock pin. That is the moment at which the clock edge reaches
+the block's registers on average, one mean insertion delay after it enters
+``samp_clk`` or ``fab_clk``. For an input, data must reach the port no
+later than the budget after that moment, and must not change before it.
+For an output, the block drives the port one budget ahead of the next such
+moment, and the top captures it then.
+
+The top meets this when the registers on its side of each interface are
+clocked at the block's mean register arrival. When you build the chip's
+clock tree, give each clock pin of the block the mean insertion delay from
+the table above as the delay that lies behind the pin (4.747 ns at ss and
+1.693 ns at ff for ``samp_clk``, 1.465 ns and 0.529 ns for ``fab_clk``).
+The tree then balances your registers against the block's. The block keeps
+its port registers within 0.230 ns of the mean (sign-off run S2) and
+absorbs that spread in its part of the period.
+
+The block was timed with each input driven by a ``sky130_fd_sc_hd__buf_4``
+and each output loaded with 10 fF. The Liberty views are written without
+these input drivers, and your timer adds the delay of your drivers and
+loads.
+
+Resets
+------
+
+``samp_rst_n`` and ``fab_rst_n`` are active low and may be asserted at any
+time. A domain leaves reset through its synchronizer, two cycles of its
+clock after its pin rises. Hold each reset low for at least 8 cycles of
+``samp_clk`` and 8 cycles of ``fab_clk`` (160 ns at the nominal
+frequencies). Both clocks must therefore run while either reset is held.
+The interface description, section Resets, gives these lengths and what a
+reset of one domain alone does to the other.
+
+A start-up sequence is:
+
+#. Start both clocks, with ``scan_en`` and ``scan_mode`` at 0.
+#. Assert both resets and hold them for at least 160 ns.
+#. Release them, in either order.
+#. Send the first beat once ``s_axis_tready`` is high. It and ``ph_valid``
+   stay low until the sample domain has left reset.
+#. Start the first AHB-Lite transfer at any time after ``fab_rst_n``
+   rises. ``hreadyout`` stays low while the fabric domain is in reset and
+   for one cycle after.
+
+``ID`` answers as soon as the fabric domain is out of reset. An access to
+any other register ends with ERROR until the fabric side has seen the
+sample domain leave reset, two to three cycles of ``fab_clk`` after the
+sample domain's release. With the nominal clocks that is less than 85 ns
+after ``samp_rst_n`` rises.
+
+Scan
+----
+
+All flops are scan flops, on eight chains. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``, and each chain is clocked by one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0
+     - ``samp_clk``
+     - 1,453
+   * - 1 to 6
+     - ``samp_clk``
+     - 1,454
+   * - 7
+     - ``fab_clk``
+     - 103
+
+A full load or unload takes 1,454 shift cycles. The flops of each chain,
+from ``scan_in`` to ``scan_out``, are listed by instance name in
+``scan_chains.txt`` in the build folder.
+
+``scan_mode`` is static. Hold it at 1 for the whole scan test, so that
+each reset synchronizer passes its reset pin straight through and the
+tester controls the resets of the block. ``scan_en`` selects shift. It is
+also the test enable of the clock gates, which keeps all gated clocks
+running while it is high. Shift both clocks at up to 20 MHz. In functional
+operation hold ``scan_en`` and ``scan_mode`` at 0, since the functional
+timing assumes both at 0.
+
+Power and IR drop
+-----------------
+
+Sign-off run S2 gave the figures below for the base revision. Power is
+taken at the typical corner (1.80 V), with the activity of the testbench's
+workload on the final netlist at the 12.207 ns sample period. The SRAMs
+have a typical-only Liberty view, and each SRAM is counted with the
+specification's 4 mW added to the power of that view. The power and the IR
+drop therefore rest on the typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Specification's limit
+   * - Power
+     - 101.7 mW, 68.4 mW of it in the SRAMs (estimate)
+     -
+   * - Static IR drop on ``VPWR``
+     - 2.20%, 39.7 mV (estimate)
+     - 3%
+   * - Static IR drop on ``VGND``
+     - 1.76% (estimate)
+     - 3%
+
+The drop was computed with each net fed at one point on each met5 strap,
+at its west end. A strap fed at both ends drops less. The chip grid's drop
+up to the strap ends adds to the block's, and the chip's supply budget for
+the block must cover both.
+
+ECO revision
+------------
+
+The ECO revision, ``hampi_pna_eco``, is made from the routed base by
+resizing drivers, with a few cells moved or added. Its netlist function,
+macros, pins, clock tree and power grid are those of the base. The
+specification caps the changed instances at 3% of the standard cells and
+requires a setup slack of zero or more at ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Base
+     - ECO
+   * - Hold uncertainty, both clocks, ss and ff
+     - 40 ps
+     - 60 ps
+   * - Max transition, data nets
+     - 1.5 ns
+     - 1.0 ns
+
+The other limits and the port budgets are the same in both revisions.
+
+The change resizes 48 drivers, 27 of which moved by up to 13 um when they
+were legalized, and adds 3 buffers. That is 51 changed instances of the
+base's 44,302 logic cells (0.12%). Counted as sign-off's goal counts them,
+added plus resized plus moved, it is 78 against the cap of 1,329, which
+is 3% of those cells (run E1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ECO against base
+   * - LEF
+     - same outline, pins, supply straps and obstructions
+   * - Liberty
+     - same pins and arcs, new timing figures
+   * - Netlist
+     - resized and added cells, same function
+   * - SPEF
+     - new extraction
+   * - GDS
+     - changed cells and wires
+   * - DEF
+     - changed placement and routing, same outline and pins
+
+You can therefore keep the chip's floorplan, pin connections and supply
+connections when you exchange one revision for the other, and take the new
+Liberty, netlist, SPEF, SDC and GDS.
+
+Hand-off files
+--------------
+
+``make views`` writes the views of both revisions, those of the base into
+``build/hampi_pna/views/`` and those of the ECO revision into
+``build/hampi_pna_eco/views/``. In the table, ``NAME`` is ``hampi_pna`` for
+the base and ``hampi_pna_eco`` for the ECO revision. The LEF and Liberty
+views of both revisions are also committed under ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in the views folder
+     - Committed copy
+   * - Layout
+     - ``NAME.gds``
+     -
+   * - Abstract
+     - ``NAME.lef``
+     - ``views/NAME.lef``
+   * - Timing, slow corner
+     - ``NAME_ss_100C_1v60.lib``
+     - ``views/NAME_ss_100C_1v60.lib``
+   * - Timing, fast corner
+     - ``NAME_ff_n40C_1v95.lib``
+     - ``views/NAME_ff_n40C_1v95.lib``
+   * - Netlist
+     - ``NAME.v``
+     -
+   * - Parasitics
+     - ``NAME_ss_100C_1v60.spef``, ``NAME_ff_n40C_1v95.spef``
+     -
+   * - Constraints
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     -
+
+Each Liberty view is written in a session that holds its corner alone, and
+without the input drivers of the constraints. The Liberty views model the
+functional mode, with ``scan_en`` and ``scan_mode`` at 0. The netlist
+leaves out the fill and tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it builds
+   * - ``make views``
+     - the views folders of both revisions
+   * - ``make eco``
+     - the ECO revision, from the routed base
+   * - ``make signoff``
+     - both revisions from a clean checkout, and the sign-off of both
