@@ -232,7 +232,14 @@ BUILT_VIEWS := $(foreach pair,$(B):hampi_pna $(E):hampi_pna_eco,\
     $(word 1,$(subst :, ,$(pair)))/views/$(word 2,$(subst :, ,$(pair))).lef \
     $(foreach corner,$(CORNERS),$(word 1,$(subst :, ,$(pair)))/views/$(word 2,$(subst :, ,$(pair)))_$(corner).lib))
 
-views: $(BUILT_VIEWS)
+RUNS_TABLES := $(B)/views/runs.csv $(E)/views/runs.csv
+
+views: $(BUILT_VIEWS) $(RUNS_TABLES)
+
+# Hand the runs table over with each revision's views
+$(RUNS_TABLES): runs/runs.csv
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Copy the built LEF and Liberty views of both revisions into views/,
 # where they are committed

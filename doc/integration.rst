@@ -326,6 +326,13 @@ later than the budget after that moment, and must not change before it.
 For an output, the block drives the port one budget ahead of the next such
 moment, and the top captures it then.
 
+In the written constraints of the views folder, each budget is set
+against the clock pin of one register of the block whose arrival lies at
+the mean (``-reference_pin``), so your timer takes the same reference.
+Sign-off's clock check gives the mean arrivals without derate: 4.592 ns at
+ss and 1.663 ns at ff for ``samp_clk``, 1.391 ns and 0.506 ns for
+``fab_clk`` (run E1, equal to the base's within 5 ps).
+
 The top meets this when the registers on its side of each interface are
 clocked at the block's mean register arrival. When you build the chip's
 clock tree, give each clock pin of the block the mean insertion delay from
@@ -521,6 +528,9 @@ views of both revisions are also committed under ``views/``.
    * - Constraints
      - ``NAME_func.sdc``, ``NAME_shift.sdc``
      -
+   * - Runs table
+     - ``runs.csv``
+     - ``runs/runs.csv``
 
 Each Liberty view is written in a session that holds its corner alone, and
 without the input drivers of the constraints. The Liberty views model the

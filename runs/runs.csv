@@ -11,3 +11,8 @@ run,record,outline_um,stage,samp_wns_ns,tns_ns,hold_ns,global_route,drc,std_cell
 10,signoff-layout.rst,2710 x 2710,final,0.85,0.00,0.03,no overflow,0 (sign-off drc 3 of 3); router 68 on the notch line,521236,2855907
 11,outline-freeze.rst,2660 x 2720,final,0.856,0.00,0.049,no overflow,router 68 on the notch line,not measured,not measured
 12,signoff-full.rst,2660 x 2720,signoff,1.072,0.00,0.038,no overflow,0,519617,7235200
+13,eco-measure.rst,2660 x 2720,base at the second stepping's limits,1.072,0.00,0.018 (60 ps),not run,not run,519617,7235200
+14,eco-trials.rst,2660 x 2720,ECO trial T1: stopped in detailed route,not measured,not measured,not measured,incremental,not measured,not measured,not measured
+15,eco-trials.rst,2660 x 2720,ECO trial T2: routed; 27 unresized cells moved,not measured,not measured,not measured,incremental,router 68 on the notch line,not measured,not measured
+16,eco.rst,2660 x 2720,ECO E1 signoff (record missing),1.086,0.00,0.018 (60 ps),incremental; 25 edges one track over with free tracks,0 (sign-off drc 3 of 3); router 68 on the notch line,519782,7235200
+17,signoff-release.rst,2660 x 2720,signoff of base and ECO,1.072 / 1.086,0.00,0.038 / 0.018 (60 ps),no overflow / incremental,0 / 0,519617 / 519782,7235200

@@ -15,3 +15,20 @@ hampi_pna,setup_slack_ns,1.07199
 hampi_pna,synth_cells,35635
 hampi_pna,timed_endpoints,55829
 hampi_pna,wire_length_um,2.62342e+06
+hampi_pna_eco,bench_block_cycles,8192
+hampi_pna_eco,bench_samples_dropped,0
+hampi_pna_eco,bench_transform_window_cycles,7820
+hampi_pna_eco,cell_area_um2,519782
+hampi_pna_eco,core_area_um2,7.12195e+06
+hampi_pna_eco,die_area_um2,7.2352e+06
+hampi_pna_eco,eco_cells_changed,78
+hampi_pna_eco,excepted_endpoints,26570
+hampi_pna_eco,exceptions,9
+hampi_pna_eco,hold_slack_ns,0.017929
+hampi_pna_eco,max_delays_ns,68.3105
+hampi_pna_eco,period_ns,12.207
+hampi_pna_eco,power_mw,101.67
+hampi_pna_eco,setup_slack_ns,1.08612
+hampi_pna_eco,synth_cells,35635
+hampi_pna_eco,timed_endpoints,55829
+hampi_pna_eco,wire_length_um,2.61189e+06

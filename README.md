@@ -13,36 +13,66 @@ corner.
 
 ![placed hampi_pna](doc/placement.png)
 
-## Status
+## Status: release 1.0
 
-The RTL is frozen and the base revision is **signed off**: `make signoff`
-on a clean clone of commit 1088e6c gave SIGNOFF PASS (29 checks passed,
-run S2, [runs/signoff-full.rst](runs/signoff-full.rst)). The late change
-(ECO revision) is not started.
+Both revisions are **signed off**. `make signoff` on a clean clone of
+commit 5442d3d rebuilt both from the committed files and gave SIGNOFF PASS
+for `hampi_pna` (the base, for first silicon) and `hampi_pna_eco` (the
+second stepping, at 60 ps hold uncertainty and a 1.0 ns data transition
+limit), with the project's own checks passing on both. That run is S3,
+[runs/signoff-release.rst](runs/signoff-release.rst), and every figure
+below comes from it unless it names another run. Later commits change
+documents and the views' runs table only.
 
-| Target | Limit | Measured (S2) |
-|---|---|---|
-| Sample clock setup, ss 1.60 V 100 C, func | slack >= 0 at 12.207 ns | +1.072 ns |
-| Hold, ss and ff, both modes, 40 ps uncertainty | slack >= 0 | +0.038 ns (ff) |
-| Shift mode, 20 MHz on both clocks | slack >= 0 | setup +21.78 ns, hold +0.038 ns |
-| Transition, fanout | 1.5 ns data, 0.75 ns clock, fanout 20 | electrical 19 of 19 |
-| Port budgets from mean clock arrival | 4.9, 6.1, 10 ns | sdc 23 of 23, port skew 0.230 ns |
-| Starting utilization | 46% of the L core | 45.66% |
-| Static IR drop, 4 mW per SRAM | 3% per rail | VPWR 2.20%, VGND 1.76% |
-| Hold buffers | under 8% of cell area | 1.35% |
-| Block rate at full input rate | 8,192 cycles | 8,192 |
-| Samples dropped | 0 | 0 |
-| Coverage | 90% of lines and branches | 99.6%, 99.2% |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 |
-| Gate simulation, synthesized and final netlists | every run passes | 12 of 12 |
-| Equivalence, final netlist to synthesis and RTL | proved | equiv 6 of 6, rtl 7 of 7 |
-| DRC, LVS, antenna, routing | clean | 0 markers, lvs 10 of 10 |
-| Late-change margin (design review BU-3) | under 2% of instances | 0 endpoints under 20 ps, 16 nets over 1.0 ns (0.04%) |
+| Target | Limit, base / ECO | Base (S3) | ECO (S3) |
+|---|---|---|---|
+| Sample clock setup, ss 1.60 V 100 C, func | slack >= 0 at 12.207 ns | +1.072 ns | +1.086 ns |
+| Hold, ss and ff, both modes | slack >= 0 with 40 / 60 ps uncertainty | +0.038 ns (ff) | +0.018 ns (ff) |
+| Shift mode, 20 MHz on both clocks | slack >= 0 | setup +21.78 ns | setup +21.77 ns |
+| Data transition | 1.5 / 1.0 ns | worst pin 0.963 ns | worst pin 0.941 ns (base had 86 pins over 1.0 ns, run M1) |
+| Clock transition, fanout | 0.75 ns, 20 | electrical 19 of 19 | electrical 19 of 19 |
+| Port budgets from mean clock arrival | 4.9, 6.1, 10 ns | sdc 23 of 23, port skew 0.230 ns | sdc 23 of 23, port skew 0.234 ns |
+| Outline | 7,235,200 um2 (2,660 by 2,720 um) | goal met | goal met, frozen outline and pins |
+| Starting utilization | 46% of the L core | 45.66% | unchanged |
+| Static IR drop, 4 mW per SRAM | 3% per rail | VPWR 2.20%, VGND 1.76% | VPWR 2.20%, VGND 1.76% |
+| Hold buffers, base and ECO together | under 8% of cell area | 1.35% | 1.35% (no new hold buffer) |
+| Changed instances | 3% of 44,302 logic cells (1,329) | | 78: 3 added, 48 resized, 27 moved, 0 removed |
+| Netlist function, clock tree, grid | frozen in the ECO | | frozen 8 of 8; proved equal to the base's netlist |
+| Block rate at full input rate | 8,192 cycles | 8,192 | 8,192 |
+| Samples dropped | 0 | 0 | 0 |
+| Coverage | 90% of lines and branches | 99.6%, 99.2% | 99.6%, 99.2% |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+| Gate simulation, synthesized and final netlists | every run passes | 12 of 12 | 12 of 12 |
+| Equivalence to synthesis and RTL | proved | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 |
+| DRC, LVS, antenna, routing | clean | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 |
+| Committed LEF and Liberty views | equal to the rebuilt ones | rebuilt 3 of 3 | rebuilt 3 of 3 |
 
-S2 is the figures' run throughout; the utilization, hold-buffer share and
-late-change margin come from the project's own checks in the same run, the
-rest from the sign-off command's report. SRAM timing and power rest on the
-SRAM's typical-only Liberty and are estimates.
+The utilization, hold-buffer share, the ECO's netlist proof, the scan
+shift, four-state and floorplan checks are the project's own scripts in
+the same run; the rest comes from the sign-off command's reports. SRAM
+timing, power and IR drop rest on the SRAM's typical-only Liberty and are
+estimates.
+
+### The second stepping
+
+The ECO revision is one scripted stage on the routed base
+(`eco/eco.tcl`, `make eco`), with its own constraints (`eco/*.sdc`) and
+its own sign-off configuration (`signoff/hampi_pna_eco.toml` with
+`signoff/hampi_pna_eco.limits.toml`, the base's limits with the two
+changed figures). Measured first at the new limits, the base failed only
+the transition limit, on 16 data nets (run M1,
+[runs/eco-measure.rst](runs/eco-measure.rst)). The stage resized their
+drivers, added 3 buffers for what resizing left, and rerouted only the
+touched nets ([runs/eco.rst](runs/eco.rst); the failed trials before it
+are in [runs/eco-trials.rst](runs/eco-trials.rst)).
+
+| Class | Instances |
+|---|---|
+| Resized | 48 (27 inverters, 12 buffers, 4 clock buffers on data nets, 5 logic gates) |
+| Moved | 27, all among the resized, up to 13.2 um |
+| Added | 3 buffers |
+| Removed | 0 |
+| Counted against the cap (added + resized + moved) | 78 of 1,329 (0.18% of 44,302 logic cells; 51 distinct instances, 0.12%) |
 
 ### Open items
 
@@ -53,12 +83,15 @@ SRAM's typical-only Liberty and are estimates.
   input rate).
 - The router reports the 68 pins on the notch edge as touching the notch
   (DRT-9950), while sign-off's routing check and DRC find nothing there.
-  The flow allows exactly these markers, with the reason, in `tools/`.
+  The flow and the ECO stage allow exactly these markers, with the reason,
+  in `tools/`.
 - Sign-off reports utilization over the core's bounding box (40.1%). The
   floorplan check reports it over the L-shaped core, as the specification
   states it.
-- The late change at 60 ps hold uncertainty and a 1.0 ns data transition
-  limit, and the hand-off of both revisions.
+- Sign-off's frozen check can't read the layout tool's database, so the
+  ECO's frozen start is the base's DEF, which holds the same layout.
+- The ECO stage repairs hold in the functional mode only. Shift-mode hold
+  is measured afterwards (`make eco-measure`) and needed no repair.
 
 ## RTL freeze and outline
 
@@ -85,8 +118,11 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the sign-off bench, coverage and mutants checks, the flow through placement with its floorplan and early sign-off checks, and equivalence of the placed netlist with the RTL (about 10 minutes) |
-| `make final views` | every stage to GDS, and the hand-off views (LEF, Liberty at each corner, SPEF, SDC, netlist) |
-| `make signoff` | a rebuild from the committed files to GDS, the project's own checks, and the whole sign-off run |
+| `make final` | every stage of the base to GDS |
+| `make eco` | the ECO revision from the routed base, and the timing of both revisions at its limits |
+| `make views` | the hand-off views of both revisions (GDS, LEF, Liberty at each corner, SPEF, SDC of both modes, netlist, runs table) |
+| `make commit-views` | copies the built LEF and Liberty views into `views/`, where they are committed |
+| `make signoff` | a rebuild of both revisions from the committed files, the project's own checks on both, and the whole sign-off run of each |
 | `make slots4` | synthesis and three bench runs at `TONE_SLOTS` = 4 |
 
 The flow needs the tools listed in [tools/README.rst](tools/README.rst),
@@ -106,5 +142,6 @@ the sky130A PDK in `$PDK_ROOT`, OpenROAD, KLayout, Verilator and the
 | [doc/verification.rst](doc/verification.rst) | testbench runs |
 | [doc/checks.rst](doc/checks.rst) | the project's own checks |
 | [doc/floorplan.rst](doc/floorplan.rst) | outline, macros, pins, power grid |
-| [doc/backend.rst](doc/backend.rst) | clock trees, repair, routing, views |
+| [doc/backend.rst](doc/backend.rst) | clock trees, repair, routing, views, the second stepping |
+| [doc/integration.rst](doc/integration.rst) | integration notes: outline, pins, supply, clocks, budgets, resets, scan, hand-off files |
 | [runs/](runs/) | runs table and run records |
