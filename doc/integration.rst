@@ -483,6 +483,9 @@ is 3% of those cells (run E1).
      - resized and added cells, same function
    * - SPEF
      - new extraction
+   * - SDC
+     - hold uncertainty 0.06 ns and data transition limit 1.0 ns, the rest
+       the same
    * - GDS
      - changed cells and wires
    * - DEF
