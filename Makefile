@@ -5,7 +5,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD ?= build
-B := $(BUILD)/hampi_pna
+REVISION ?= hampi_pna
+B := $(BUILD)/$(REVISION)
 export FLOW_BUILD := $(B)
 
 OPENROAD ?= openroad
@@ -14,16 +15,24 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 
-RTL := $(filter-out rtl/hampi_pna.sv,$(sort $(wildcard rtl/*.sv))) rtl/hampi_pna.sv
+BASE_RTL := $(filter-out rtl/hampi_pna.sv,$(sort $(wildcard rtl/*.sv))) rtl/hampi_pna.sv
+RTL := $(BASE_RTL)
 SDC := $(wildcard constraints/*.sdc)
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 CORNERS := ss_100C_1v60 ff_n40C_1v95
 GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(B)/sram_512x32.lef
 GDS_CELLS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_VIEWS)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 LAYOUT_CHECKS := slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics,placement,macros,grid,routing,antenna,power,ir,drc,lvs
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_HOOKS) $(SDC) $(B)/sram_512x32_tt.lib $(B)/sram_512x32.lef
-LATE_COMMON := $(FLOW_COMMON) $(B)/sram_512x32_tt_fast.lib
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl $(FLOW_SETTINGS) $(FLOW_HOOKS) $(SDC) $(B)/sram_512x32_tt.lib $(B)/sram_512x32.lef
+LATE_COMMON = $(FLOW_COMMON) $(B)/sram_512x32_tt_fast.lib
+
+# The speed grade's RTL, constraints and settings
+include fast.mk
+export FLOW_FUNC_SDC := $(FUNC_SDC)
+export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 
 .PHONY: all synth floorplan pdn place picture early check-floorplan ci-flow cts route final eco eco-measure clock-reports views commit-views eco-margin signoff-layout clean FORCE
 
@@ -68,7 +77,7 @@ $(B)/synth.inputs: $(RTL) $(SDC) tools/synth.tcl $(B)/sram_512x32_tt.lib FORCE
 	$(call record_inputs,$(SYNTH_VERSION))
 
 $(B)/synth.v: $(B)/synth.inputs
-	$(call run_stage,synth,$(SYNTH) $(B) constraints/func.sdc $(B)/sram_512x32_tt.lib $(RTL))
+	$(call run_stage,synth,$(SYNTH) $(B) $(FUNC_SDC) $(B)/sram_512x32_tt.lib $(RTL))
 	@tail -9 $(B)/synth_results.txt | head -4
 
 # Floorplan, pins, taps and scan flops
@@ -109,7 +118,7 @@ doc/placement.png: $(B)/place.odb flow/image.tcl
 
 # Sign-off's early check of constraints and taps on the placed design
 early: $(B)/place.odb
-	$(SIGNOFF) run signoff/hampi_pna.toml -j 4 --out $(B)/signoff_early --early $(B)/place.def
+	$(SIGNOFF) run signoff/$(REVISION).toml -j 4 --out $(B)/signoff_early --early $(B)/place.def
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(B)/place.odb
@@ -207,32 +216,34 @@ $(B)/clock_%.rpt: $(B)/final.odb scripts/routed_clock_report.tcl
 	    > $(B)/clock_$*.log 2>&1 || { tail -20 $(B)/clock_$*.log; exit 1; }
 	@head -4 $@
 
-clock-reports: $(foreach dir,$(B) $(E),$(foreach corner,$(CORNERS),$(dir)/clock_$(corner).rpt))
+clock-reports: $(foreach dir,$(B) $(if $(filter hampi_pna,$(REVISION)),$(E)),$(foreach corner,$(CORNERS),$(dir)/clock_$(corner).rpt))
 
 # Hand-off views of each revision: LEF, Liberty at each corner (one
 # corner a session, so that one corner's delays do not leak into the
 # other's view), SPEF, SDC of both modes, netlist and GDS
 define revision_views
-$(1)/views/$(2).lef: $(1)/final.gds flow/views.tcl $(3)/func.sdc $(3)/shift.sdc
+$(1)/views/$(2).lef: $(1)/final.gds flow/views.tcl $(3) $(4)
 	@mkdir -p $$(@D)
 	@echo "views: $(2), log in $(1)/views.log"
-	@VIEW_LAYOUT=$(1) VIEW_NAME=$(2) VIEW_SDC=$(3) $$(PNR_VIEWS) flow/views.tcl > $(1)/views.log 2>&1 \
+	@VIEW_LAYOUT=$(1) VIEW_NAME=$(2) FLOW_FUNC_SDC=$(3) FLOW_SHIFT_SDC=$(4) $$(PNR_VIEWS) flow/views.tcl > $(1)/views.log 2>&1 \
 	    || { tail -20 $(1)/views.log; echo "views: FAILED"; exit 1; }
 
-$(1)/views/$(2)_%.lib: $(1)/final.odb flow/views.tcl $(3)/func.sdc
+$(1)/views/$(2)_%.lib: $(1)/final.odb flow/views.tcl $(3)
 	@mkdir -p $$(@D)
 	@echo "views: $(2) at $$*, log in $(1)/views_$$*.log"
-	@VIEW_CORNER=$$* VIEW_LAYOUT=$(1) VIEW_NAME=$(2) VIEW_SDC=$(3) $$(PNR_VIEWS) flow/views.tcl > $(1)/views_$$*.log 2>&1 \
+	@VIEW_CORNER=$$* VIEW_LAYOUT=$(1) VIEW_NAME=$(2) FLOW_FUNC_SDC=$(3) FLOW_SHIFT_SDC=$(4) $$(PNR_VIEWS) flow/views.tcl > $(1)/views_$$*.log 2>&1 \
 	    || { tail -20 $(1)/views_$$*.log; echo "views: FAILED"; exit 1; }
 endef
-$(eval $(call revision_views,$(B),hampi_pna,constraints))
-$(eval $(call revision_views,$(E),hampi_pna_eco,eco))
+$(eval $(call revision_views,$(B),$(REVISION),$(FUNC_SDC),$(SHIFT_SDC)))
+$(eval $(call revision_views,$(E),hampi_pna_eco,eco/func.sdc,eco/shift.sdc))
 
-BUILT_VIEWS := $(foreach pair,$(B):hampi_pna $(E):hampi_pna_eco,\
+# Views of this revision, and of the second stepping with the base
+VIEW_PAIRS := $(B):$(REVISION) $(if $(filter hampi_pna,$(REVISION)),$(E):hampi_pna_eco)
+BUILT_VIEWS := $(foreach pair,$(VIEW_PAIRS),\
     $(word 1,$(subst :, ,$(pair)))/views/$(word 2,$(subst :, ,$(pair))).lef \
     $(foreach corner,$(CORNERS),$(word 1,$(subst :, ,$(pair)))/views/$(word 2,$(subst :, ,$(pair)))_$(corner).lib))
 
-RUNS_TABLES := $(B)/views/runs.csv $(E)/views/runs.csv
+RUNS_TABLES := $(foreach pair,$(VIEW_PAIRS),$(word 1,$(subst :, ,$(pair)))/views/runs.csv)
 
 views: $(BUILT_VIEWS) $(RUNS_TABLES)
 
@@ -241,8 +252,9 @@ $(RUNS_TABLES): runs/runs.csv
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Copy the built LEF and Liberty views of both revisions into views/,
-# where they are committed
+# Copy the built LEF and Liberty views of the base and the second stepping
+# into views/, where they are committed. The speed grade has its own
+# target, fast-commit-views, so that neither overwrites the other.
 commit-views: $(BUILT_VIEWS)
 	@mkdir -p views
 	cp $(BUILT_VIEWS) views/

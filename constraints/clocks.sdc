@@ -7,7 +7,7 @@ create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
 # Set uncertainty
 set_clock_uncertainty -setup 0.35 [get_clocks samp_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks fab_clk]
-set_clock_uncertainty -hold 0.04 [get_clocks {samp_clk fab_clk}]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks {samp_clk fab_clk}]
 
 # Propagate clocks once the tree exists
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -25,6 +25,6 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # Limit transition and fanout
-set_max_transition 1.5 [current_design]
+set_max_transition $data_transition [current_design]
 set_max_transition -clock_path 0.75 [all_clocks]
 set_max_fanout 20 [current_design]

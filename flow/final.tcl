@@ -5,7 +5,7 @@ set both_corners 1
 source flow/setup.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 
 # Fill the rows and connect the fill to the rails
 filler_placement $fill_cells

@@ -5,7 +5,7 @@ set both_corners 1
 source flow/setup.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 
 keep_port_buffers
 

@@ -1,6 +1,10 @@
 # Stage setup
 
 source flow/settings.tcl
+
+# Constraints of the revision
+set func_sdc $::env(FLOW_FUNC_SDC)
+set shift_sdc $::env(FLOW_SHIFT_SDC)
 set_thread_count $threads
 
 # Stage checks, which the tool's own hooks may replace
@@ -34,7 +38,7 @@ if {$start_from eq "netlist"} {
 }
 
 # Read the functional constraints and the wire models
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 if {$start_from ne "netlist"} {
@@ -63,6 +67,7 @@ proc keep_port_buffers {} {
 # constraints are dropped, so this comes after its repairs and reports.
 proc enter_shift_mode {} {
     set_mode shift
-    read_sdc constraints/shift.sdc
+    global shift_sdc
+    read_sdc $shift_sdc
     puts "setup: timing in shift mode from here on"
 }

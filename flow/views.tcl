@@ -4,7 +4,6 @@ source flow/settings.tcl
 set_thread_count $threads
 set layout_dir $::env(VIEW_LAYOUT)
 set view_name $::env(VIEW_NAME)
-set sdc_dir $::env(VIEW_SDC)
 set view_dir $layout_dir/views
 
 # Read one corner for a timing view, or the slow one for the rest
@@ -38,7 +37,7 @@ proc write_title {file_name open_comment close_comment} {
 # every arc.
 set ::clock_tree_built 1
 set ::timing_view [info exists ::env(VIEW_CORNER)]
-read_sdc $sdc_dir/func.sdc
+read_sdc $::env(FLOW_FUNC_SDC)
 read_spef $layout_dir/final_$corner.spef
 
 if {[info exists ::env(VIEW_CORNER)]} {
@@ -74,7 +73,7 @@ puts "views: $cuts obstructions cut to the L, notch from ($notch_x, $notch_y)"
 # Write the constraints of both modes, the netlist and the GDS
 write_sdc -map_hpins $view_dir/${view_name}_func.sdc
 set_mode shift
-read_sdc $sdc_dir/shift.sdc
+read_sdc $::env(FLOW_SHIFT_SDC)
 write_sdc -map_hpins $view_dir/${view_name}_shift.sdc
 write_verilog -remove_cells $physical_cells $view_dir/$view_name.v
 file copy -force $layout_dir/final.gds $view_dir/$view_name.gds

@@ -16,7 +16,7 @@ read_liberty $corner_lib
 read_liberty $sram_lib
 read_def $def_file
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FLOW_FUNC_SDC)
 source $platform_dir/setRC.tcl
 
 # Time on routed wires where there are any

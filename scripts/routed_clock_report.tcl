@@ -12,7 +12,7 @@ read_liberty $corner_lib
 read_liberty $sram_lib
 read_db $layout_dir/final.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FLOW_FUNC_SDC)
 read_spef $layout_dir/final_$corner.spef
 puts "routed clock report: $layout_dir at $corner, extracted wires"
 
