@@ -46,6 +46,76 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
+# Split each clock gate with more sinks than the setting allows into
+# copies, one for each compact group of its registers, placed at the
+# group's centre. The gated branches then need no tree of their own
+# below the gate, which would set the insertion delay of the whole clock.
+proc split_sinks {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set groups [expr {int(ceil([llength $sinks] / double($limit)))}]
+    set half [expr {int(ceil($groups / 2.0)) * [llength $sinks] / $groups}]
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_sinks [lrange $sorted $half end] $limit]
+}
+
+proc group_centre {group} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    list [ord::microns_to_dbu [expr {$sum_x / [llength $group]}]] \
+        [ord::microns_to_dbu [expr {$sum_y / [llength $group]}]]
+}
+
+if {$clock_gate_split_sinks > 0} {
+    set copies 0
+    foreach gate [$block getInsts] {
+        if {![string match $clock_gate_cells [[$gate getMaster] getName]]} continue
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gated_net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        }
+        set groups [split_sinks $sinks $clock_gate_split_sinks]
+        if {[llength $groups] == 1} continue
+
+        # Keep the first group on the gate, and give each other one a copy
+        $gate setLocation {*}[group_centre [lindex $groups 0]]
+        set index 0
+        foreach group [lrange $groups 1 end] {
+            incr index
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set copy_net [odb::dbNet_create $block "[$gated_net getName]_$index"]
+            $copy_net setSigType [$gated_net getSigType]
+            [$copy findITerm GCLK] connect $copy_net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation {*}[group_centre $group]
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+    }
+    puts "cts: $copies clock gate copies added for gates of more than $clock_gate_split_sinks sinks"
+    detailed_placement
+}
+
 # Put the sample clock trunk at the butterfly engine, so that the tree
 # branches from there to the zoom, phase history and spectrum regions
 lassign [register_centroid u_bfly.*] trunk_x trunk_y bfly_registers
@@ -150,7 +220,7 @@ foreach entry $sram_clock_pins {
 
 # Time the trees with the port budgets that follow them
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 estimate_parasitics -placement
 
 # Even out the trees with the SRAM branches in them

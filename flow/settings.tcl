@@ -84,6 +84,8 @@ set clock_cluster_diameter 60
 set clock_ndr none
 set sram_clock_cell sky130_fd_sc_hd__clkbuf_4
 set sram_wire_cell sky130_fd_sc_hd__clkbuf_16
+set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
+set clock_gate_split_sinks 0
 
 # Repair after the clock tree
 set setup_margin 0.05
@@ -99,3 +101,8 @@ set route_seed 1
 # Final layout
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set physical_cells [concat $fill_cells $tap_cell]
+
+# Settings of the speed grade, where it is built
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}
