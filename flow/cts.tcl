@@ -118,11 +118,13 @@ if {$clock_gate_split_sinks > 0} {
 
 # Put the sample clock trunk at the butterfly engine, so that the tree
 # branches from there to the zoom, phase history and spectrum regions
-lassign [register_centroid u_bfly.*] trunk_x trunk_y bfly_registers
-puts [format "cts: sample clock trunk at %.1f %.1f, centroid of %d butterfly registers" \
-    $trunk_x $trunk_y $bfly_registers]
-set trunk [insert_buffer -buffer_cell $clock_root_cell -net samp_clk \
-    -location [list $trunk_x $trunk_y] -buffer_name samp_clk_trunk -net_name samp_clk_trunk]
+if {$clock_trunk_at_butterfly} {
+    lassign [register_centroid u_bfly.*] trunk_x trunk_y bfly_registers
+    puts [format "cts: sample clock trunk at %.1f %.1f, centroid of %d butterfly registers" \
+        $trunk_x $trunk_y $bfly_registers]
+    set trunk [insert_buffer -buffer_cell $clock_root_cell -net samp_clk \
+        -location [list $trunk_x $trunk_y] -buffer_name samp_clk_trunk -net_name samp_clk_trunk]
+}
 
 # Build both trees on the register clock pins and the clock gates
 set_cts_config -apply_ndr $clock_ndr

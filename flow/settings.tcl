@@ -76,6 +76,7 @@ set fanout_limit 20
 
 # Clock trees
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_at_butterfly 1
 set clock_tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_tree_slew 0.21
 set clock_tree_skew 0.15
