@@ -38,6 +38,11 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
 
+# Let copies of a clock gate stand for the gate where the layout made them
+if [ -n "${EQUIV_CLONED_GATES:-}" ]; then
+    echo "cloned_gates: ${EQUIV_CLONED_GATES}" >> "$run_dir/job.yaml"
+fi
+
 echo "equiv-netlists: proving $candidate equal to $golden, log in $run_dir/eqcheck.log"
 cd "$run_dir"
 status=0

@@ -7,6 +7,12 @@ CHECK_STAGES = gatesyn tools/check_stages.tcl $(1) $(CHECK_THREADS)
 CHECK_THREADS ?= 4
 CHECK_SIM_SEED ?= 1
 
+# The speed grade's layout splits clock gates into copies with the
+# inputs of the original, which the netlist proof pairs with the gate
+ifeq ($(REVISION),hampi_pna_fast)
+export EQUIV_CLONED_GATES := allow
+endif
+
 # The project's clock gate model comes first, because the kit's own races
 # in Verilator. The kit's files are libraries, so only the cells that the
 # netlist uses are taken from them.
