@@ -7,7 +7,7 @@ SRAM_MODEL := $(SRAM_VIEWS)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
 include tools/check_tools.mk
 
-.PHONY: equiv equiv-eco scan-sim four-state checks
+.PHONY: equiv equiv-layout equiv-eco scan-sim four-state checks
 
 checks: equiv scan-sim four-state
 
@@ -41,6 +41,14 @@ EQUIV_OUT ?= $(CHECK_DIR)/equiv
 equiv: $(EQUIV_NETLIST) $(CHECK_DIR)/stages/synth.v $(B)/sram_512x32_tt.lib $(RTL)
 	EQUIV_THREADS=$(CHECK_THREADS) $(CHECK_EQUIV) $(EQUIV_NETLIST) $(CHECK_DIR)/stages/stages $(EQUIV_OUT) \
 	    $(SLOW_CELL_LIB) $(B)/sram_512x32_tt.lib $(RTL)
+
+# Equivalence of the final netlist with the placed one, register by
+# register, with every input free. With equiv on the placed netlist it
+# proves the final netlist equal to the RTL in two steps, for a layout
+# whose clock tree splits the clock gates.
+equiv-layout: $(B)/final.odb $(CHECK_DIR)/place.v $(B)/sram_512x32_tt.lib
+	EQUIV_THREADS=$(CHECK_THREADS) $(CHECK_EQUIV_NETLISTS) $(CHECK_DIR)/place.v $(B)/final.v $(CHECK_DIR)/equiv_layout \
+	    $(SLOW_CELL_LIB) $(B)/sram_512x32_tt.lib
 
 # Equivalence of the late change's netlist with the base's, register by
 # register, with every input free

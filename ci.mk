@@ -9,11 +9,12 @@ HOLD_LIMIT_PCT ?= 8
 .PHONY: ci ci-bench hold-share signoff
 
 # Run the bench checks, the flow through placement with its own checks,
-# and the equivalence of the placed netlist with the RTL
-ci: ci-bench ci-flow equiv
+# and the equivalence of the placed netlist with the RTL, for the base and
+# for the speed grade
+ci: ci-bench ci-flow equiv fast-ci-bench fast-ci-flow fast-equiv
 
-ci-bench:
-	$(SIGNOFF) run signoff/hampi_pna.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff-ci
+ci-bench: $(RTL)
+	$(SIGNOFF) run signoff/$(REVISION).toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff-ci/$(REVISION)
 
 # Share of cell area taken by hold buffers on the routed design
 HOLD_LAYOUT ?= $(B)
@@ -24,16 +25,19 @@ hold-share: $(HOLD_LAYOUT)/final.gds
 	    > $(HOLD_LAYOUT)/hold_share.log 2>&1 || { tail -5 $(HOLD_LAYOUT)/hold_share.log; exit 1; }
 	@grep '^hold_share:' $(HOLD_LAYOUT)/hold_share.log
 
-# Build both revisions to GDS with their views, run the project's own
-# checks on each, then the whole sign-off run of each, side by side. The
-# second run starts a minute later, so that the two never write the record
+# Build the three revisions to GDS with their views, run the project's own
+# checks on each, then the whole sign-off run of each, side by side. Each
+# run starts a minute after the one before, so that no two write the record
 # file at once. Each step runs even if one before it fails, and the target
 # fails if any did.
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 5
+F := $(BUILD)/$(FAST)
+SIGNOFF_DESIGNS := hampi_pna hampi_pna_eco $(FAST)
 
 signoff:
 	@status=0; \
 	$(MAKE) final eco views clock-reports || status=1; \
+	$(MAKE) fast-final fast-views fast-clock-reports || status=1; \
 	$(MAKE) check-floorplan equiv four-state hold-share eco-margin slots4 || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(B)/final.v || status=1; \
 	$(MAKE) check-floorplan CHECK_PLACED_DEF=$(E)/final.def || status=1; \
@@ -41,14 +45,18 @@ signoff:
 	$(MAKE) equiv-eco || status=1; \
 	$(MAKE) hold-share HOLD_LAYOUT=$(E) || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(E)/final.v SCAN_OUT=$(E)/checks/scan_sim || status=1; \
-	$(SIGNOFF) run signoff/hampi_pna.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/hampi_pna \
-	    > $(BUILD)/signoff_hampi_pna.log 2>&1 & base_run=$$!; \
-	sleep 60; \
-	$(SIGNOFF) run signoff/hampi_pna_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/hampi_pna_eco \
-	    > $(BUILD)/signoff_hampi_pna_eco.log 2>&1 & eco_run=$$!; \
-	wait $$base_run || status=1; \
-	wait $$eco_run || status=1; \
-	for design in hampi_pna hampi_pna_eco; do \
+	$(MAKE) REVISION=$(FAST) check-floorplan CHECK_PLACED_DEF=$(F)/final.def || status=1; \
+	$(MAKE) REVISION=$(FAST) equiv equiv-layout || status=1; \
+	$(MAKE) REVISION=$(FAST) four-state hold-share || status=1; \
+	$(MAKE) REVISION=$(FAST) scan-sim SCAN_NETLIST=$(F)/final.v SCAN_OUT=$(F)/checks/scan_sim_final || status=1; \
+	runs=""; \
+	for design in $(SIGNOFF_DESIGNS); do \
+	    [ -z "$$runs" ] || sleep 60; \
+	    $(SIGNOFF) run signoff/$$design.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/$$design \
+	        > $(BUILD)/signoff_$$design.log 2>&1 & runs="$$runs $$!"; \
+	done; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	for design in $(SIGNOFF_DESIGNS); do \
 	    echo "signoff: $$design"; grep -E '^(PASS|FAIL|ERROR|N/A|OPEN)|^SIGNOFF' $(BUILD)/signoff_$$design.log; \
 	done; \
 	exit $$status
