@@ -34,7 +34,7 @@ include fast.mk
 export FLOW_FUNC_SDC := $(FUNC_SDC)
 export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 
-.PHONY: all synth floorplan pdn place picture early check-floorplan ci-flow cts route final eco eco-measure clock-reports views commit-views eco-margin signoff-layout clean FORCE
+.PHONY: all synth floorplan pdn place picture routed-picture early check-floorplan ci-flow cts route final eco eco-measure clock-reports views commit-views eco-margin signoff-layout clean FORCE
 
 all: final eco views
 
@@ -115,6 +115,13 @@ picture: doc/placement.png
 doc/placement.png: $(B)/place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/place.def PICTURE_FILE=$@ \
 	    $(OPENROAD) -no_init -exit flow/image.tcl > $(B)/picture.log 2>&1
+
+# Picture of the routed layout of this revision
+routed-picture: doc/$(REVISION)_routed.png
+
+doc/$(REVISION)_routed.png: $(B)/final.gds flow/image.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/final.def PICTURE_FILE=$@ PICTURE_DENSITY=false \
+	    $(OPENROAD) -no_init -exit flow/image.tcl > $(B)/routed_picture.log 2>&1
 
 # Sign-off's early check of constraints and taps on the placed design
 early: $(B)/place.odb

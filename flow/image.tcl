@@ -10,8 +10,10 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_def $def_file
 
-# Show cells, macros and pins without the supply wires
+# Show cells, macros, pins and signal wires without the supply wires, with
+# the placement density unless the picture is of a routed layout
+set density [expr {[info exists ::env(PICTURE_DENSITY)] ? $::env(PICTURE_DENSITY) : "true"}]
 save_image -resolution 5.0 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/* false} \
-    -display_option {{Heat Maps/Placement Density} true} $image_file
+    -display_option [list {Heat Maps/Placement Density} $density] $image_file
