@@ -162,6 +162,75 @@ bfly
      - 1
      - pulse when a block ends while the window is still busy
 
+Butterfly pipeline
+~~~~~~~~~~~~~~~~~~
+
+The engine issues one butterfly in every cycle in which no estimator read
+takes port 1. A read that meets an estimator request is presented again in
+the next cycle, and cycle ``t`` below is the cycle in which it is issued.
+Slot ``k`` of the pipeline (``pipe_valid[k]`` with its address, swap,
+twiddle and detrend bits) holds the butterfly in cycle ``t + k``. The
+datapath's registers run on a clock gated by slots 2 to 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Held in
+     - Work
+   * - ``t``
+     - issue register (``read_zoom`` or ``read_phase``, ``read_addr``)
+     - Both read addresses are presented to port 1 (``zp1`` or ``pp1``).
+   * - ``t + 1``
+     - slot 1
+     - The macro takes the addresses at the rising edge that starts the
+       cycle and drives the data after the falling edge. The wrapper's read
+       register captures the data at the end of the cycle.
+   * - ``t + 2``
+     - slot 2, wrapper read register
+     - The data of the zoom or phase memory (``pipe_phase[2]``) is captured
+       in ``read_word``.
+   * - ``t + 3``
+     - slot 3, ``read_word``
+     - The operands are put in order (``pipe_swap[3]``). In the first stage
+       of a phase transform they are detrended with the ramp terms of
+       ``bfly_detrend`` and clamped. They are captured in ``ar``, ``aq``,
+       ``br`` and ``bq``.
+   * - ``t + 4``
+     - slot 4, operands
+     - The halved sum and the difference are formed. The twiddle table is
+       read (``pipe_twiddle[4]``) into ``wr`` and ``wi``.
+   * - ``t + 5``
+     - slot 5, sum, difference and twiddle
+     - The eight 17 by 8 bit partial products of the twiddle multiply are
+       formed, and the sum is held in ``sum_delayed``.
+   * - ``t + 6``
+     - slot 6, partial products
+     - The partial products are combined and rounded, and both results are
+       steered to their banks (``pipe_swap[6]``) in ``wdata``. The write
+       slot is loaded from slot 6.
+   * - ``t + 7``
+     - write slot (``write_zoom`` or ``write_phase``, ``write_addr``),
+       ``wdata``
+     - The write is presented to port 0 (``zp0`` or ``pp0``), and the macro
+       writes it at the rising edge that ends the cycle. In the last stage
+       of a zoom transform it is also presented on the snoop outputs.
+
+A stage starts once slots 1 to 5 are empty. After its last butterfly is
+issued in cycle ``t``, the next stage presents its first read in cycle
+``t + 8``, which sees that butterfly's write (see Memory timing).
+
+The bound of 7 cycles from read to write-back is a requirement. In a block
+that also runs the phase transforms, 6,656 butterflies and their stage
+turnarounds must fit in the block's 8,192 cycles (see Block schedule in the
+specification). The speed grade ``hampi_pna_fast`` keeps this pipeline
+unchanged. Its RTL checks the bound with two assertions in ``bfly``, added
+by ``fast/bfly_latency.patch``, which make applies to a copy of the RTL in
+``build/hampi_pna_fast/rtl/``. Every write-back must come 7 cycles after its
+issued read, to the same addresses and memory. A stage added anywhere in the
+pipeline can leave every result of the bench right, so you rely on these
+assertions to find it.
+
 toneest
 -------
 
