@@ -238,3 +238,83 @@ own, and lists every failing hold check and every data net over 1.0 ns.
 The clock tree, the pins, the grid and the netlist function are held by
 sign-off's frozen check, and the netlist is proved equal to the base's,
 register by register with every input free (``make equiv-eco``).
+
+Speed grade
+-----------
+
+The speed grade ``hampi_pna_fast`` runs the same stages as the base from
+its own synthesis at 10.172 ns, into ``build/hampi_pna_fast/``. You run any
+stage of it with the prefix ``fast-``, as in ``make fast-final``, which
+calls make again with ``REVISION=hampi_pna_fast``. Make then takes the
+patched copy of the RTL, the grade's constraints
+(``constraints/fast_func.sdc``, ``constraints/fast_shift.sdc``) and the
+settings in ``fast/settings.tcl``, which ``flow/settings.tcl`` reads last
+through ``FLOW_SETTINGS``. The grade keeps the base's floorplan script and
+settings unchanged, so the outline, the macros, the pins and their order
+and the met5 straps come out where the base has them. Its sign-off
+configuration holds all of these against the base's routed DEF in a
+``[frozen]`` table, and via4 too, because the macros do not move.
+
+Only the sample clock tree differs. In the base, the gates with many
+registers each needed a tree of their own below them, four levels deep
+for the decimator's 1,120 sums, and the rest of the clock was balanced
+to those branches. The grade splits each clock gate with more than 20
+registers into copies before the tree is built. The script cuts the
+gate's registers into compact groups of at most 20 by halving along the
+longer side of their bounding box, places one copy of the gate at the
+centre of each group with the same clock, enable and test enable, and
+moves each group's clock pins onto its own copy. The grade also leaves out
+the base's trunk buffer at the butterfly engine, 1.5 mm from the pin,
+which the tree builder fed through two stages of its own. The builder
+grows the tree from the pin instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Base
+     - Speed grade
+   * - ``clock_trunk_at_butterfly``
+     - 1
+     - 0
+   * - ``clock_gate_split_sinks``
+     - 0, no split
+     - 20
+
+The routed trees compare as follows, from the project's clock-tree report
+on each revision's own extraction, late arrivals with the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sample clock tree
+     - Mean insertion at ss
+     - Spread at ss
+     - Mean insertion at ff
+     - Spread at ff
+   * - Base (run F1 of the speed grade's runs)
+     - 4.747 ns
+     - 0.477 ns
+     - 1.693 ns
+     - 0.145 ns
+   * - Grade with the base's tree
+     - 4.730 ns
+     - 0.396 ns
+     - 1.717 ns
+     - 0.120 ns
+   * - Grade
+     - 3.992 ns
+     - 0.489 ns
+     - 1.468 ns
+     - 0.159 ns
+
+The trials that led there, failed ones too, are in
+``runs/fast-clock-tree.rst``. Scan replacement and stitching, the repairs
+at both corners, the antenna repair and the fill run as for the base,
+under the grade's own constraints, so hold is repaired at 60 ps of
+uncertainty and transitions at 1.0 ns.
+
+The committed views of the grade have their own target, ``make
+fast-commit-views``, which copies only the grade's LEF and Liberty, so the
+released views of the base and the second stepping are never overwritten
+from a new build.

@@ -460,3 +460,79 @@ next rising edge, so read data is available two cycles after the address.
 
 Each port has at most one requester in any cycle. Assertions in the RTL
 check this at every SRAM port.
+
+Speed grade
+-----------
+
+The revision ``hampi_pna_fast`` serves the analyzer's high-rate model,
+whose downconverter delivers 6.144 MS/s per channel. Its sample clock runs
+at 98.304 MHz, 16 times the sample rate, and everything counted in cycles
+stays as above. One input beat still arrives every 16 cycles, a block
+still takes 8,192 cycles, no sample may be dropped, and the butterfly's
+read-to-writeback latency is still 7 cycles. The grade is a new layout of
+the same function on the base's outline, pins and supply straps, so the
+chip can take either part without a change to its floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Speed grade
+   * - Sample clock
+     - 81.92 MHz (12.207 ns)
+     - 98.304 MHz (10.172 ns)
+   * - Fabric clock, scan shift
+     - 50 MHz, 20 MHz
+     - 50 MHz, 20 MHz
+   * - Setup uncertainty, sample and fabric clock
+     - 0.35 ns, 0.6 ns
+     - 0.35 ns, 0.6 ns
+   * - Hold uncertainty at ss and ff
+     - 40 ps
+     - 60 ps
+   * - Data transition limit
+     - 1.5 ns
+     - 1.0 ns
+   * - Clock transition and fanout limits
+     - 0.75 ns, 20
+     - 0.75 ns, 20
+   * - Port budgets outside the block
+     - 4.9, 6.1 and 10 ns
+     - 4.9, 6.1 and 10 ns
+   * - Crossing bound, one sample period
+     - 12.207 ns
+     - 10.172 ns
+   * - Reset pin bound, half a sample period
+     - 6.104 ns
+     - 5.086 ns
+   * - Scan port budget in ``func``, a fifth of the sample period
+     - 2.441 ns
+     - 2.034 ns
+   * - SRAM power counted for IR drop
+     - 4 mW each
+     - 4.8 mW each
+   * - Static IR drop per rail, hold buffer share
+     - 3%, under 8% of cell area
+     - 3%, under 8% of cell area
+
+The grade takes the second stepping's hold uncertainty and transition
+limit, because it is laid out after the foundry's review of the ss
+libraries. The port budgets are the chip's and stay in ns, so the block's
+own share of each port path shrinks with the period.
+
+The grade's function is the base's. Its RTL is the base's with one patch,
+``fast/bfly_latency.patch``, which adds two assertions to the butterfly
+engine and changes no logic. You build it with ``make fast-final``, which
+copies the RTL to ``build/hampi_pna_fast/rtl/`` and applies every patch in
+``fast/`` to the copy, so the base's RTL and netlist stay as released. Its
+constraints are ``constraints/fast_func.sdc`` and
+``constraints/fast_shift.sdc``, which set the grade's periods and limits
+and then read the same description of the clocks and ports as the base.
+Synthesis at 10.172 ns and the repairs of the flow close every path of the
+base's RTL at the new period, so no pipeline and no schedule changes.
+
+The grade's sample clock tree starts at the pin without the base's trunk
+buffer at the butterfly engine, and each clock gate with more than 20
+registers is split into copies, one beside each group of 20 (see the
+back-end document, Speed grade).
