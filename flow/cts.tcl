@@ -80,6 +80,7 @@ if {$clock_gate_split_sinks > 0} {
     set copies 0
     foreach gate [$block getInsts] {
         if {![string match $clock_gate_cells [[$gate getMaster] getName]]} continue
+        if {[[[$gate findITerm CLK] getNet] getName] ni $clock_gate_split_clocks} continue
         set gated_net [[$gate findITerm GCLK] getNet]
         set sinks {}
         foreach iterm [$gated_net getITerms] {
@@ -112,7 +113,7 @@ if {$clock_gate_split_sinks > 0} {
             incr copies
         }
     }
-    puts "cts: $copies clock gate copies added for gates of more than $clock_gate_split_sinks sinks"
+    puts "cts: $copies clock gate copies added for gates of more than $clock_gate_split_sinks sinks on $clock_gate_split_clocks"
     detailed_placement
 }
 

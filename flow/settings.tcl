@@ -87,6 +87,7 @@ set sram_clock_cell sky130_fd_sc_hd__clkbuf_4
 set sram_wire_cell sky130_fd_sc_hd__clkbuf_16
 set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
 set clock_gate_split_sinks 0
+set clock_gate_split_clocks {samp_clk fab_clk}
 
 # Repair after the clock tree
 set setup_margin 0.05
