@@ -20,6 +20,7 @@ RTL := $(BASE_RTL)
 SDC := $(wildcard constraints/*.sdc)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+SAMP_PERIOD_NS := 12.207
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 CORNERS := ss_100C_1v60 ff_n40C_1v95

@@ -78,4 +78,4 @@ FOUR_STATE_RTL ?= $(RTL)
 
 four-state: $(FOUR_STATE_RTL) $(CHECK_DIR)/sram_model.v checks/four_state_tb.sv
 	$(call check_sim,four_state_tb,$(CHECK_DIR)/four_state,tb/cells/sky130_fd_sc_hd__sdlclkp_1.sv \
-	    $(CHECK_DIR)/sram_model.v $(FOUR_STATE_RTL) checks/four_state_tb.sv)
+	    $(CHECK_DIR)/sram_model.v $(FOUR_STATE_RTL) checks/four_state_tb.sv +period_ns=$(SAMP_PERIOD_NS))

@@ -7,6 +7,7 @@ ifeq ($(REVISION),$(FAST))
 RTL := $(patsubst rtl/%,$(B)/rtl/%,$(BASE_RTL))
 FUNC_SDC := constraints/fast_func.sdc
 SHIFT_SDC := constraints/fast_shift.sdc
+SAMP_PERIOD_NS := 10.172
 FLOW_SETTINGS := fast/settings.tcl
 export FLOW_SETTINGS
 

@@ -4,7 +4,6 @@
 
 module four_state_tb;
 
-  localparam real SAMP_PERIOD = 12.207;
   localparam real FAB_PERIOD = 20.0;
   localparam int RESET_FAB_CYCLES = 10;
   localparam int IDLE_SAMP_CYCLES = 400;
@@ -27,7 +26,15 @@ module four_state_tb;
   logic hresp;
   logic irq;
 
-  always #(SAMP_PERIOD / 2) samp_clk = ~samp_clk;
+  // Take the revision's sample period from +period_ns, 12.207 ns unless given
+  real samp_period = 12.207;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", samp_period));
+    $display("four_state_tb: sample clock at %.3f ns, fabric clock at %.3f ns", samp_period, FAB_PERIOD);
+  end
+
+  always #(samp_period / 2) samp_clk = ~samp_clk;
 
   initial begin
     #3.3;
