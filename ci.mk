@@ -26,11 +26,13 @@ hold-share: $(HOLD_LAYOUT)/final.gds
 	@grep '^hold_share:' $(HOLD_LAYOUT)/hold_share.log
 
 # Build the three revisions to GDS with their views, run the project's own
-# checks on each, then the whole sign-off run of each, side by side. Each
-# run starts a minute after the one before, so that no two write the record
-# file at once. Each step runs even if one before it fails, and the target
-# fails if any did.
-SIGNOFF_CORES ?= 5
+# checks on each, then the whole sign-off run of each, two at a time,
+# because three side by side ran out of the machine's 48 GB. Each run
+# starts at least a minute after the one before, so that no two write the
+# record file at once. Each step runs even if one before it fails, and the
+# target fails if any did.
+SIGNOFF_CORES ?= 7
+SIGNOFF_PARALLEL ?= 2
 F := $(BUILD)/$(FAST)
 SIGNOFF_DESIGNS := hampi_pna hampi_pna_eco $(FAST)
 
@@ -45,19 +47,24 @@ signoff:
 	$(MAKE) equiv-eco || status=1; \
 	$(MAKE) hold-share HOLD_LAYOUT=$(E) || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(E)/final.v SCAN_OUT=$(E)/checks/scan_sim || status=1; \
+	$(MAKE) REVISION=$(FAST) check-floorplan || status=1; \
 	$(MAKE) REVISION=$(FAST) check-floorplan CHECK_PLACED_DEF=$(F)/final.def || status=1; \
 	$(MAKE) REVISION=$(FAST) equiv equiv-layout || status=1; \
 	$(MAKE) REVISION=$(FAST) four-state hold-share || status=1; \
 	$(MAKE) REVISION=$(FAST) scan-sim SCAN_NETLIST=$(F)/final.v SCAN_OUT=$(F)/checks/scan_sim_final || status=1; \
-	runs=""; \
+	running=0; \
 	for design in $(SIGNOFF_DESIGNS); do \
-	    [ -z "$$runs" ] || sleep 60; \
-	    $(SIGNOFF) run signoff/$$design.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/$$design \
-	        > $(BUILD)/signoff_$$design.log 2>&1 & runs="$$runs $$!"; \
+	    if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then wait -n; running=$$((running - 1)); fi; \
+	    [ $$running -eq 0 ] || sleep 60; \
+	    rm -f $(BUILD)/signoff_$$design.status; \
+	    { $(SIGNOFF) run signoff/$$design.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/$$design \
+	        > $(BUILD)/signoff_$$design.log 2>&1; echo $$? > $(BUILD)/signoff_$$design.status; } & \
+	    running=$$((running + 1)); \
 	done; \
-	for run in $$runs; do wait $$run || status=1; done; \
+	wait; \
 	for design in $(SIGNOFF_DESIGNS); do \
 	    echo "signoff: $$design"; grep -E '^(PASS|FAIL|ERROR|N/A|OPEN)|^SIGNOFF' $(BUILD)/signoff_$$design.log; \
+	    [ "$$(cat $(BUILD)/signoff_$$design.status 2>/dev/null)" = 0 ] || { echo "signoff: $$design did not pass"; status=1; }; \
 	done; \
 	exit $$status
 
