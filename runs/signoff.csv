@@ -32,3 +32,19 @@ hampi_pna_eco,setup_slack_ns,1.08612
 hampi_pna_eco,synth_cells,35635
 hampi_pna_eco,timed_endpoints,55829
 hampi_pna_eco,wire_length_um,2.61189e+06
+hampi_pna_fast,bench_block_cycles,8192
+hampi_pna_fast,bench_samples_dropped,0
+hampi_pna_fast,bench_transform_window_cycles,7820
+hampi_pna_fast,cell_area_um2,552734
+hampi_pna_fast,core_area_um2,7.12195e+06
+hampi_pna_fast,die_area_um2,7.2352e+06
+hampi_pna_fast,excepted_endpoints,27320
+hampi_pna_fast,exceptions,9
+hampi_pna_fast,hold_slack_ns,0.050114
+hampi_pna_fast,max_delays_ns,65.258
+hampi_pna_fast,period_ns,10.172
+hampi_pna_fast,power_mw,125.404
+hampi_pna_fast,setup_slack_ns,0.747745
+hampi_pna_fast,synth_cells,37497
+hampi_pna_fast,timed_endpoints,56858
+hampi_pna_fast,wire_length_um,2.6479e+06
