@@ -14,5 +14,12 @@ run,record,outline_um,stage,samp_wns_ns,tns_ns,hold_ns,global_route,drc,std_cell
 13,eco-measure.rst,2660 x 2720,base at the second stepping's limits,1.072,0.00,0.018 (60 ps),not run,not run,519617,7235200
 14,eco-trials.rst,2660 x 2720,ECO trial T1: stopped in detailed route,not measured,not measured,not measured,incremental,not measured,not measured,not measured
 15,eco-trials.rst,2660 x 2720,ECO trial T2: routed; 27 unresized cells moved,not measured,not measured,not measured,incremental,router 68 on the notch line,not measured,not measured
-16,eco.rst,2660 x 2720,ECO E1 signoff (record missing),1.086,0.00,0.018 (60 ps),incremental; 25 edges one track over with free tracks,0 (sign-off drc 3 of 3); router 68 on the notch line,519782,7235200
+16,eco.rst,2660 x 2720,ECO E1 sign-off; all but the record check passed (runs/signoff.csv had no row for the revision yet),1.086,0.00,0.018 (60 ps),incremental; 25 edges one track over with free tracks,0 (sign-off drc 3 of 3); router 68 on the notch line,519782,7235200
 17,signoff-release.rst,2660 x 2720,signoff of base and ECO,1.072 / 1.086,0.00,0.038 / 0.018 (60 ps),no overflow / incremental,0 / 0,519617 / 519782,7235200
+18,fast-first-timing.rst,2660 x 2720,base layout timed at 10.172 ns (flow extraction),-1.179,-493.52,not measured,not run,not run,not measured,7235200
+19,fast-first-timing.rst,2660 x 2720,grade G1 with the base's tree: signoff,0.809,0.00,0.047 (60 ps),no overflow,0 (sign-off drc 3 of 3),543531,7235200
+20,fast-clock-tree.rst,2660 x 2720,grade G2 with split clock gates: final,0.486 (flow),0.00,0.069 (flow),no overflow,router 68 on the notch line,not measured,7235200
+21,fast-clock-tree.rst,2660 x 2720,grade G3 split every 40 registers: final,0.517 (flow),0.00,0.058 (flow),no overflow,router 68 on the notch line,not measured,7235200
+22,fast-clock-tree.rst,2660 x 2720,grade G4 split and no trunk: signoff,0.808,0.00,0.054 (60 ps),no overflow,0 (sign-off drc 3 of 3),551989,7235200
+23,fast-clock-tree.rst,2660 x 2720,grade G5 split on samp_clk only and no trunk: final,0.554 (flow),0.00,0.055 (flow),no overflow,router 68 on the notch line,not measured,7235200
+24,signoff-release-1.1.rst,2660 x 2720,signoff of base / ECO / grade (run S6),1.072 / 1.086 / 0.748,0.00,0.038 / 0.018 / 0.050 (60 ps),no overflow / incremental / no overflow,0 / 0 / 0,519617 / 519782 / 552734,7235200

@@ -1,0 +1,80 @@
+Released revisions rebuilt unchanged
+====================================
+
+The speed grade changed the constraints' structure, the layout scripts and
+the Makefile that the base and the second stepping are built with. The two
+released revisions must still come out as released, byte for byte, since
+an equivalence proof would pass on renamed registers that place
+differently. Two builds were compared:
+
+* a clean clone of commit 9db87ef (release 1.0), built with ``make final
+  eco`` (2 minutes 20 seconds);
+* the clean clones of commit 35f79d8 (run S4) and of commit a0aab5d (run
+  S6, the release run), each built with ``make signoff``.
+
+All ran on the same machine with the same tool versions
+(``tools/README.rst``) and the thread counts that the scripts pin. The two
+later builds gave the same digests, listed once below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256, first 16 digits, 9db87ef
+     - SHA-256, first 16 digits, 35f79d8 and a0aab5d
+     - Result
+   * - ``hampi_pna/synth.v``
+     - ``96e77bf9d72a2f42``
+     - ``96e77bf9d72a2f42``
+     - identical
+   * - ``hampi_pna/final.def``
+     - ``ff5c1b09da4e4301``
+     - ``ff5c1b09da4e4301``
+     - identical
+   * - ``hampi_pna_eco/final.def``
+     - ``e179e994563fcd47``
+     - ``e179e994563fcd47``
+     - identical
+   * - ``hampi_pna/final.v``
+     - ``f19f336433954f1d``
+     - ``f19f336433954f1d``
+     - identical
+   * - ``hampi_pna_eco/final.v``
+     - ``9b43c55e90b510d0``
+     - ``9b43c55e90b510d0``
+     - identical
+
+The same three files of release 1.0's run S3 (a clean clone of 5442d3d,
+whose build inputs equal 9db87ef's) are identical to these as well. The
+GDS files of every build differ, in the date stamps of their library and
+structure headers alone: with those fields zeroed, a scratch script
+outside the repository gave equal digests for both revisions' GDS in the
+two builds.
+
+In the repository, ``git diff 9db87ef`` on the released views
+(``views/hampi_pna.lef``, ``views/hampi_pna_eco.lef`` and their four
+Liberty files) is empty, and so is the diff of the base's and the ECO
+revision's rows of ``runs/signoff.csv``: run S6 rewrote them with the same
+values and added the speed grade's rows below them. The grade's views are
+committed by their own target, ``make fast-commit-views``, which copies
+only ``views/hampi_pna_fast*``.
+
+Run S6 gave SIGNOFF PASS for both released revisions on these layouts
+(``signoff-release-1.1.rst``).
+
+How the base stays as it was
+----------------------------
+
+* ``constraints/func.sdc`` and ``shift.sdc`` now set the periods, the hold
+  uncertainty and the transition limit, and read the rest from
+  ``func_mode.sdc`` and ``shift_mode.sdc``. The commands that the timer
+  runs are the same as before, in the same order.
+* The layout scripts read the revision's SDC files from the environment
+  that make sets, and new settings (``clock_gate_split_sinks`` 0,
+  ``clock_trunk_at_butterfly`` 1) leave the base's steps as they were.
+* The grade's RTL is a patched copy in ``build/hampi_pna_fast/rtl``, so
+  ``rtl/`` is unchanged since release 1.0.
+
+Stages were rebuilt, not reused: every stage's input record holds the
+digests of its scripts and settings, which changed, so each stage of both
+revisions ran again in each build.
