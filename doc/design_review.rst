@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed in two rounds against the requirements, by working
-concrete cases through it. Each row gives the failing case, its severity,
+The plan was reviewed in two rounds against the requirements, and the
+speed grade's plan in a round of its own, by working concrete cases
+through it. Each row gives the failing case, its severity,
 the fix now in the specification, and the test or run that covers it. A
 bench run is named by its plusargs (``test=workload``). Every test and run
 named here exists and passes at the commit named in the README.
@@ -171,3 +172,138 @@ Second round
        same cycle.
      - ``test=resets`` (resets after an odd number of accesses, and a
        start command followed by a fabric reset)
+
+Speed grade
+-----------
+
+The plan of the 98.304 MHz grade ``hampi_pna_fast`` was reviewed against
+its limits and its job before any of it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 26 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SG-1
+     - Freezing via4 forbade the macro moves that the grade may make.
+       Via4 sits where met5 crosses each SRAM's met4 stripes and the
+       core's met4 straps, so moving ``u_phist_0`` by 20 um moves its
+       via4 arrays and the frozen check fails.
+     - high
+     - The grade freezes the ports, pins, pin order, outline and met5,
+       which is all the chip sees. Via4 is frozen only while the macros
+       stay where the base has them, which they do.
+     - The frozen check of the grade's sign-off run (6 of 6: ports, pins,
+       pin order, outline, met5, via4)
+   * - SG-2
+     - Sourcing the base's SDC left the bounds derived from the sample
+       period at 12.207 ns: the crossings' bound, the reset pin bound
+       (6.10 ns) and the scan budgets (2.441 ns). A held-address path of
+       11 ns would pass while the sample side reads the word 0.8 ns before
+       it settles.
+     - high
+     - Each revision's mode file sets only its periods and limits and then
+       reads one shared description, which derives every bound from the
+       period. The base's effective constraints and netlists stay
+       identical.
+     - The grade's effective SDC in its sign-off run: crossing bound
+       10.172 ns, reset bound 5.086 ns, scan budget 2.034 ns. The base's
+       rebuilt netlist and DEF are byte-identical (``runs/base-unchanged.rst``)
+   * - SG-3
+     - "Base unchanged" could pass on a changed base. A parameter wrapping
+       ``u_unwrap`` in a generate block renames registers, the
+       equivalence proof still passes, placement changes, the record is
+       rewritten, and a views target that copies every revision
+       overwrites the base's committed views.
+     - high
+     - The grade's RTL lives in a patch set applied to a copy. The base's
+       synthesized netlist and the base's and ECO's final DEF are compared
+       byte for byte with a build of 9db87ef, and the grade has its own
+       target ``make fast-commit-views``.
+     - ``runs/base-unchanged.rst``, and ``git diff 9db87ef`` on the
+       released views and the base's and ECO's record rows
+   * - SG-4
+     - The butterfly has no latency to spare. An added stage would still
+       pass the transform window (7,820 + 152 = 7,972 of 8,192 cycles) and
+       the testbench, so nothing would catch it.
+     - high
+     - The grade keeps the butterfly's seven stages. Its RTL asserts that
+       every write-back comes exactly seven cycles after its read, to the
+       same addresses and memory. The microarchitecture guide gives the
+       stage table.
+     - The assertions, seen to fire on a copy with an eighth stage and on
+       one with a wrong write address while the bench still passed
+       (``runs/fast-first-timing.rst``). Butterfly pipeline table in the
+       microarchitecture guide
+   * - SG-5
+     - A locked testbench and a mutant bar with no margin could make a pass
+       unreachable. The base caught 26 of 30 mutants, the bar is 26, and
+       a grade that changed five units would draw new mutants there.
+     - medium
+     - The locked files stay as they are. New runs and cases for the
+       grade's changed logic may be added as new files. The grade changes
+       no logic, so its mutants are drawn from the base's expressions.
+     - The grade's mutants check: 26 of 30 and 18 of 20
+
+The grade's clock tree and checks, as built, were then reviewed in the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 26 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SG-6
+     - The project's proof of the grade's final netlist against the RTL,
+       in ``make signoff``, ended without an answer (exit 2) after about
+       1,600 s with 407 registers unpaired, once with the clock gate copies
+       read as cells and once as enables. The proof of the placed netlist
+       does not see the copies, which the clock tree stage adds.
+     - medium
+     - The final netlist is proved against the placed one, register by
+       register, with each copy paired with its gate, and the placed
+       netlist against the RTL (``make fast-equiv``, ``make
+       fast-equiv-layout``). Sign-off's equiv and rtl checks cover the
+       final netlist too.
+     - Both proofs in run S6, and sign-off's equiv and rtl checks there
+   * - SG-7
+     - The split covered every clock gate, the fabric clock's too, and its
+       mean arrival rose from 1.465 to 1.859 ns at ss and from 0.529 to
+       0.668 ns at ff. A chip balanced for the base and fitted with the
+       grade takes that out of the AHB-Lite hold budget: ``haddr[3]`` to
+       ``u_hostif.u_bridge_fab.held_addr[1]`` goes from +0.054 to
+       -0.074 ns at ff.
+     - medium
+     - Only the sample clock's gates are split
+       (``clock_gate_split_clocks``), so the fabric tree is built as in the
+       base. The integration notes give the grade's arrivals and say that
+       the chip's tree balances the part that is fitted.
+     - The grade's clock report in run S6, with ``fab_clk`` beside the
+       base's, and its hold in sign-off
+   * - SG-8
+     - The specification said only that the grade's trunk was removed,
+       while the plan's clock section still describes a trunk at the
+       butterfly engine, so the grade's tree had no written structure.
+     - low
+     - The specification's Speed grade section describes the grade's tree:
+       its root at the pin, the gate copies, the SRAM clock pins and the
+       fabric tree.
+     - Specification, Speed grade
+   * - SG-9
+     - The four-state run fixed its sample period at 12.207 ns, so the
+       grade's run used the base's ratio of sample to fabric clock, a
+       figure derived from the sample period that did not follow
+       10.172 ns.
+     - low
+     - The testbench takes ``+period_ns``, which make gives as the
+       revision's period.
+     - The grade's four-state log in run S6, which prints the 10.172 ns
+       sample clock
