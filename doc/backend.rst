@@ -258,8 +258,8 @@ configuration holds all of these against the base's routed DEF in a
 Only the sample clock tree differs. In the base, the gates with many
 registers each needed a tree of their own below them, four levels deep
 for the decimator's 1,120 sums, and the rest of the clock was balanced
-to those branches. The grade splits each clock gate with more than 20
-registers into copies before the tree is built. The script cuts the
+to those branches. The grade splits each gate of the sample clock with more
+than 20 registers into copies before the tree is built. The script cuts the
 gate's registers into compact groups of at most 20 by halving along the
 longer side of their bounding box, places one copy of the gate at the
 centre of each group with the same clock, enable and test enable, and
@@ -280,6 +280,9 @@ grows the tree from the pin instead.
    * - ``clock_gate_split_sinks``
      - 0, no split
      - 20
+   * - ``clock_gate_split_clocks``
+     - both clocks, unused
+     - ``samp_clk`` only, so that the fabric tree is built as in the base
 
 The routed trees compare as follows, from the project's clock-tree report
 on each revision's own extraction, late arrivals with the 5% derate.
@@ -292,20 +295,20 @@ on each revision's own extraction, late arrivals with the 5% derate.
      - Spread at ss
      - Mean insertion at ff
      - Spread at ff
-   * - Base (run F1 of the speed grade's runs)
+   * - Base (the layout of run S3, rebuilt)
      - 4.747 ns
      - 0.477 ns
      - 1.693 ns
      - 0.145 ns
-   * - Grade with the base's tree
+   * - Grade with the base's tree (run G1)
      - 4.730 ns
      - 0.396 ns
      - 1.717 ns
      - 0.120 ns
-   * - Grade
-     - 3.992 ns
-     - 0.489 ns
-     - 1.468 ns
+   * - Grade (run S6)
+     - 4.022 ns
+     - 0.486 ns
+     - 1.477 ns
      - 0.159 ns
 
 The trials that led there, failed ones too, are in

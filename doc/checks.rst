@@ -70,6 +70,26 @@ check proves the functional mode only, since ``scan_en`` is held at 0.
 ``EQUIV_NETLIST`` names another netlist in the same format, such as the
 routed netlist once the flow writes it.
 
+The speed grade's final netlist holds copies of its clock gates, made by
+the clock tree stage, and the proof against the RTL found no relation for
+its registers within the budget. ``make fast-equiv-layout`` therefore
+proves the grade's final netlist against its placed netlist, register by
+register with every input free and scan included, and pairs each copy of a
+clock gate with its gate (taken to power up alike). With ``make
+fast-equiv``, which proves the placed netlist against the RTL, the final
+netlist is proved equal to the RTL in two steps. A copy whose enable pin
+was moved to another gate's enable gave no answer (exit 2), and the check
+failed.
+
+Speed grade
+-----------
+
+Every check runs on the speed grade with the prefix ``fast-``, on its own
+RTL copy, netlists and DEF in ``build/hampi_pna_fast``. ``make signoff``
+runs the floorplan check on the grade's final DEF, the two-step proof, the
+four-state run on the grade's RTL, the hold-buffer share and the scan
+shift through every chain of its final netlist.
+
 Scan shift
 ----------
 

@@ -8,12 +8,13 @@ sample clock across the notch edge. The host reaches the block over
 AHB-Lite on the west edge, and the phase stream leaves on the south edge.
 One supply, ``VPWR`` and ``VGND``, feeds the standard cells and the SRAMs.
 
-Two revisions are delivered. The base revision is signed off at the base
-limits and is the one for first silicon. The ECO revision is the same
-layout re-signed at a tighter hold uncertainty and transition limit. It
-keeps the outline, pins, clock tree and power grid of the base, and you can
-exchange the two without touching the floorplan of the chip. The figures
-below belong to the base revision unless they say otherwise.
+Three revisions are delivered. The base revision is signed off at the
+base limits and is the one for first silicon. The ECO revision is the same
+layout re-signed at a tighter hold uncertainty and transition limit. The
+speed grade is a new layout of the same function at a 98.304 MHz sample
+clock. All three keep the outline, pins and supply straps of the base, and
+you can exchange them without touching the floorplan of the chip. The
+figures below belong to the base revision unless they say otherwise.
 
 Outline
 -------
@@ -495,14 +496,151 @@ You can therefore keep the chip's floorplan, pin connections and supply
 connections when you exchange one revision for the other, and take the new
 Liberty, netlist, SPEF, SDC and GDS.
 
+Speed grade
+-----------
+
+The speed grade, ``hampi_pna_fast``, runs the sample clock at 98.304 MHz
+(10.172 ns) for the analyzer's high-rate model, with the fabric clock at
+50 MHz and scan shift at 20 MHz. Its function, registers and cycle counts
+are the base's. It is a new layout on the base's outline, with the same
+pins in the same places, layers and order, and the same met5 straps, so
+you place it where the base goes and connect it the same way. Its limits
+are the second stepping's, 60 ps of hold uncertainty and a 1.0 ns data
+transition limit, with the same port budgets in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Speed grade against base
+   * - LEF
+     - same outline, pins, supply straps and obstructions
+   * - Liberty
+     - same pins and arcs, timed at 10.172 ns with the grade's own layout
+   * - Netlist
+     - synthesized at 10.172 ns, same function, with copies of the clock
+       gates
+   * - SPEF, GDS, DEF
+     - new layout, same outline, pins and straps
+   * - SDC
+     - sample clock at 10.172 ns, and every bound derived from it: the
+       crossing bound 10.172 ns, the reset pin bound 5.086 ns and the scan
+       port budget 2.034 ns in functional mode
+
+The grade's sample clock tree is built from the pin without the base's
+trunk, with a copy of each clock gate beside every group of up to 20 of its
+registers of the sample clock. The fabric clock's tree and gates are built
+as in the base. The sample clock reaches the registers about 0.7 ns sooner
+than in the base at ss, so when you build the chip's tree for the grade,
+balance it to the figures below, which belong to the part that is fitted. They come from the project's clock-tree report on the grade's
+routed layout, late arrivals with the 5% derate (run S6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Skew (ns)
+     - Base mean (ns)
+   * - ``samp_clk``
+     - ss_100C_1v60
+     - 3.715
+     - 4.022
+     - 4.201
+     - 0.486
+     - 4.747
+   * - ``samp_clk``
+     - ff_n40C_1v95
+     - 1.371
+     - 1.477
+     - 1.530
+     - 0.159
+     - 1.693
+   * - ``fab_clk``
+     - ss_100C_1v60
+     - 1.479
+     - 1.498
+     - 1.522
+     - 0.044
+     - 1.465
+   * - ``fab_clk``
+     - ff_n40C_1v95
+     - 0.526
+     - 0.538
+     - 0.546
+     - 0.020
+     - 0.529
+
+Sign-off's clock check gives the mean arrivals without derate as 3.898 ns
+at ss and 1.455 ns at ff for ``samp_clk``, and 1.423 ns and 0.514 ns for
+``fab_clk`` (run S6). The grade keeps its port registers within 0.150 ns
+of the mean at ss.
+
+The grade's port timing is signed off with your registers clocked at the
+grade's own mean arrival. If you fit the grade into a chip whose tree is
+balanced for the base, your registers on the sample clock are clocked
+about 0.69 ns later at ss and 0.21 ns later at ff, relative to the block's,
+than the grade's budgets assume, while the fabric clock moves by less than
+35 ps (sign-off's mean arrivals of the two runs). Shifting the grade's
+worst output hold at ff (+0.29 ns) by that amount leaves about +0.08 ns,
+and the worst input hold at ff (+0.050 ns on ``hwdata[23]``, a fabric
+input) about +0.04 ns. These are estimates from the reports, not a
+timing run, and the input setup of the sample ports under that shift was
+not measured, so balance the chip's tree to the part you fit.
+
+The port budgets stay 4.9 ns on the sample stream, 6.1 ns on the phase
+stream and 10 ns on AHB-Lite and ``irq``, measured from the mean clock
+arrival as for the base. At 10.172 ns the block's own share of the sample
+stream and phase stream paths falls to 5.27 ns and 4.07 ns, less the
+uncertainty, which the block meets with 2.14 ns to spare on its outputs at
+ss. The scan ports get a fifth of the period in functional mode,
+2.034 ns.
+
+Power and IR drop at 98.304 MHz, from sign-off run S6 at the typical corner
+on the workload run at 10.172 ns, count each SRAM at 4.8 mW, the 4 mW of
+the base scaled with the clock. Both rest on the SRAM's typical-only view
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Speed grade
+     - Base
+     - Specification's limit
+   * - Power
+     - 125.4 mW (estimate)
+     - 101.7 mW (estimate)
+     -
+   * - Static IR drop on ``VPWR``
+     - 2.72%, 48.9 mV (estimate)
+     - 2.20%
+     - 3%
+   * - Static IR drop on ``VGND``
+     - 2.19% (estimate)
+     - 1.76%
+     - 3%
+
+The drop leaves 0.28 points of the 3% on ``VPWR``, against 0.80 for the
+base. Feed the straps at both ends where you can.
+
+``make fast-views`` writes the grade's views into
+``build/hampi_pna_fast/views/`` with ``NAME`` = ``hampi_pna_fast`` in the
+table below, and its LEF and Liberty views are committed under ``views/``.
+
 Hand-off files
 --------------
 
-``make views`` writes the views of both revisions, those of the base into
-``build/hampi_pna/views/`` and those of the ECO revision into
-``build/hampi_pna_eco/views/``. In the table, ``NAME`` is ``hampi_pna`` for
-the base and ``hampi_pna_eco`` for the ECO revision. The LEF and Liberty
-views of both revisions are also committed under ``views/``.
+``make views`` writes the views of the base and the ECO revision, those of
+the base into ``build/hampi_pna/views/`` and those of the ECO revision into
+``build/hampi_pna_eco/views/``, and ``make fast-views`` those of the speed
+grade into ``build/hampi_pna_fast/views/``. In the table, ``NAME`` is
+``hampi_pna`` for the base, ``hampi_pna_eco`` for the ECO revision and
+``hampi_pna_fast`` for the speed grade. The LEF and Liberty views of all
+three are also committed under ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -549,5 +687,7 @@ leaves out the fill and tap cells.
      - the views folders of both revisions
    * - ``make eco``
      - the ECO revision, from the routed base
+   * - ``make fast-views``
+     - the views folder of the speed grade
    * - ``make signoff``
-     - both revisions from a clean checkout, and the sign-off of both
+     - the three revisions from a clean checkout, and the sign-off of each

@@ -532,7 +532,16 @@ and then read the same description of the clocks and ports as the base.
 Synthesis at 10.172 ns and the repairs of the flow close every path of the
 base's RTL at the new period, so no pipeline and no schedule changes.
 
-The grade's sample clock tree starts at the pin without the base's trunk
-buffer at the butterfly engine, and each clock gate with more than 20
-registers is split into copies, one beside each group of 20 (see the
-back-end document, Speed grade).
+The grade's sample clock tree has a structure of its own. Its root is the
+``samp_clk`` pin on the notch edge, and the tree is grown from there to
+the registers and clock gates without the base's trunk buffer at the
+butterfly engine, which stood 1.5 mm from the pin. Each clock gate of the
+sample clock with more than 20 registers is split into copies with the
+gate's clock, enable and test enable, one at the centre of each compact
+group of up to 20 of its registers, so that no gated branch needs a tree
+of its own below its gate. The 16 SRAM clock pins hang on that tree two
+stages above the leaf that clocks their wrapper's registers, as in the
+base. Together these take 0.71 ns off the mean insertion delay at ss.
+The fabric clock's tree and gates are built as in the base, so that its
+arrivals at the AHB-Lite port registers stay where the chip's tree
+balances them (see the back-end document, Speed grade).

@@ -293,7 +293,9 @@ Results
 
 Every run passes on the current RTL in Verilator, in the sign-off
 command's bench check, and in the project's simulator, which starts from
-unknown values in four states. The netlist runs of the sign-off command
+unknown values in four states. The speed grade's sign-off runs the same
+six runs on the grade's RTL with ``+period_ns=10.172``, and all pass, with
+the same block rate and transform window (runs G1, G4 and S6). The netlist runs of the sign-off command
 have not been made on a current netlist.
 
 .. list-table::
