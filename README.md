@@ -27,7 +27,7 @@ PASS for `hampi_pna`, `hampi_pna_eco` and `hampi_pna_fast`, with the
 project's own checks passing on each. That run is S6,
 [runs/signoff-release-1.1.rst](runs/signoff-release-1.1.rst), and every
 figure below comes from it unless it names another run. Later commits
-change documents only. The base and the second stepping are the layouts of
+add the record file that S6 wrote, the run records and documents only. The base and the second stepping are the layouts of
 release 1.0 (run S3), byte for byte
 ([runs/base-unchanged.rst](runs/base-unchanged.rst)).
 
@@ -148,7 +148,7 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off bench, coverage and mutants checks, the flow through placement with its floorplan and early sign-off checks, and equivalence of the placed netlist with the RTL, for the base and the speed grade (about 20 minutes) |
+| `make ci` | the test command: the sign-off bench, coverage and mutants checks, the flow through placement with its floorplan and early sign-off checks, and equivalence of the placed netlist with the RTL, for the base and the speed grade (18 minutes on 15 cores) |
 | `make final` | every stage of the base to GDS |
 | `make eco` | the ECO revision from the routed base, and the timing of both revisions at its limits |
 | `make views` | the hand-off views of the base and the ECO revision (GDS, LEF, Liberty at each corner, SPEF, SDC of both modes, netlist, runs table) |
