@@ -35,7 +35,7 @@ include fast.mk
 export FLOW_FUNC_SDC := $(FUNC_SDC)
 export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 
-.PHONY: all synth floorplan pdn place picture routed-picture early check-floorplan ci-flow cts route final eco eco-measure clock-reports views commit-views eco-margin signoff-layout clean FORCE
+.PHONY: all synth floorplan pdn place picture routed-picture early check-floorplan ci-flow cts route final eco eco-measure clock-reports views commit-views eco-margin signoff-layout clock-spread clean FORCE
 
 all: final eco views
 
@@ -225,6 +225,18 @@ $(B)/clock_%.rpt: $(B)/final.odb scripts/routed_clock_report.tcl
 	@head -4 $@
 
 clock-reports: $(foreach dir,$(B) $(if $(filter hampi_pna,$(REVISION)),$(E)),$(foreach corner,$(CORNERS),$(dir)/clock_$(corner).rpt))
+
+# Sample-clock arrival at every register, at the tree stage on estimated
+# wires and on the final layout's extraction, and what changed between
+# them (the routed clock spread traced to its source)
+$(B)/clock_spread_%.txt: $(B)/%.odb scripts/clock_spread_trace.tcl
+	@SPREAD_LAYOUT=$(B) SPREAD_STAGE=$* SPREAD_OUT=$@ SPREAD_NETS_OUT=$(B)/clock_spread_$*_nets.txt $(PNR_REPORT) scripts/clock_spread_trace.tcl \
+	    > $(B)/clock_spread_$*.log 2>&1 || { tail -20 $(B)/clock_spread_$*.log; exit 1; }
+
+$(B)/clock_spread.rpt: $(B)/clock_spread_cts.txt $(B)/clock_spread_final.txt scripts/clock_spread_summary.py
+	@$(PYTHON) scripts/clock_spread_summary.py $(B)/clock_spread_cts.txt $(B)/clock_spread_final.txt $@
+
+clock-spread: $(B)/clock_spread.rpt
 
 # Hand-off views of each revision: LEF, Liberty at each corner (one
 # corner a session, so that one corner's delays do not leak into the

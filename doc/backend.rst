@@ -312,7 +312,11 @@ on each revision's own extraction, late arrivals with the 5% derate.
      - 0.159 ns
 
 The trials that led there, failed ones too, are in
-``runs/fast-clock-tree.rst``. Scan replacement and stitching, the repairs
+``runs/fast-clock-tree.rst``. The routed spread is about twice the tree
+builder's figure in every revision, because the builder balances on the
+placement estimate of the wires, whose error differs between long, sparse
+branches and dense ones; ``make clock-spread`` compares the two stages
+register by register (``runs/clock-spread.rst``). Scan replacement and stitching, the repairs
 at both corners, the antenna repair and the fill run as for the base,
 under the grade's own constraints, so hold is repaired at 60 ps of
 uncertainty and transitions at 1.0 ns.

@@ -157,4 +157,6 @@ Against the base
 Not tried: an own trunk with placed buffers and ``-clk_nets``, useful
 skew, and splitting only the gates of one clock. Left open: the spread at
 ss stays near 0.5 ns in every routed trial, against the builder's own
-0.2 ns, and was not traced to its source.
+0.2 ns. Its source was traced later, on the layouts of run S6, in
+``runs/clock-spread.rst``: the placement estimate of the clock wires errs
+differently on long, sparse branches than on dense ones.

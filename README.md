@@ -119,8 +119,12 @@ from 4.730 ns with the base's tree to 4.022 ns
   is measured afterwards (`make eco-measure`) and needed no repair.
 - The grade's static IR drop on `VPWR`, 2.72%, leaves 0.28 points of the
   3% limit, and it rests on the SRAM's typical-only view.
-- The grade's routed clock spread at ss, 0.486 ns, is near the base's but
-  well over the tree builder's own 0.2 ns, and its source was not traced.
+- The grade's routed clock spread at ss, 0.486 ns, is near the base's and
+  twice the tree builder's own 0.23 ns. It was traced to the placement
+  estimate of the clock wires, whose error differs by branch: long, sparse
+  branches arrive up to 0.28 ns earlier once routed
+  ([runs/clock-spread.rst](runs/clock-spread.rst), `make clock-spread`).
+  Balancing the tree on extracted wires was not tried.
 - The grade's final netlist has no full proof against the RTL in one
   step. It rests on the two proofs above.
 
