@@ -79,7 +79,10 @@ clock gate with its gate (taken to power up alike). With ``make
 fast-equiv``, which proves the placed netlist against the RTL, the final
 netlist is proved equal to the RTL in two steps. A copy whose enable pin
 was moved to another gate's enable gave no answer (exit 2), and the check
-failed.
+failed. A trial of the direct proof in which copies of a clock gate may stand for
+the gate (30-minute budget) also ended without an answer: the copies found no partner among
+the RTL's registers, and 6,464 of the reference's registers stayed
+unknown.
 
 Speed grade
 -----------

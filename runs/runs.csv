@@ -24,3 +24,4 @@ run,record,outline_um,stage,samp_wns_ns,tns_ns,hold_ns,global_route,drc,std_cell
 23,fast-clock-tree.rst,2660 x 2720,grade G5 split on samp_clk only and no trunk: final,0.554 (flow),0.00,0.055 (flow),no overflow,router 68 on the notch line,not measured,7235200
 24,signoff-release-1.1.rst,2660 x 2720,signoff of base / ECO / grade (run S6),1.072 / 1.086 / 0.748,0.00,0.038 / 0.018 / 0.050 (60 ps),no overflow / incremental / no overflow,0 / 0 / 0,519617 / 519782 / 552734,7235200
 25,clock-spread.rst,2660 x 2720,clock spread trace of base and grade (S6 layouts; no layout change),not run,not run,not run,not run,not run,519617 / 552734,7235200
+26,signoff-release-1.1.rst,2660 x 2720,signoff of base / ECO / grade on b6a406d (run S7),1.072 / 1.086 / 0.748,0.00,0.038 / 0.018 / 0.050 (60 ps),no overflow / incremental / no overflow,0 / 0 / 0,519617 / 519782 / 552734,7235200

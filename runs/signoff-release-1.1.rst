@@ -113,6 +113,23 @@ and its closest hold path at ff is an AHB-Lite input, as in the base::
 The grade's frozen check holds ports, pins, pin order, outline, met5 and
 via4 against the base's routed DEF, with 0 changes on each.
 
+Run S7: the same on the final commit of the release
+----------------------------------------------------
+
+``make signoff`` was run again on a clean clone of commit b6a406d, the
+last commit of release 1.1, which adds only records and documents to
+a0aab5d. It took 61 minutes, while a 4-thread equivalence trial shared
+the machine, and ended with exit 0::
+
+    SIGNOFF PASS hampi_pna: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS hampi_pna_eco: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS hampi_pna_fast: 31 passed; not applicable: levels, faults, record
+
+Every project check passed as in S6. The synthesized netlists, final DEFs
+and final netlists of all three revisions are byte-identical to S6's,
+``runs/signoff.csv`` came out unchanged (``git status`` clean after the
+run), and the base's and ECO's committed views equal those of 9db87ef.
+
 Runs before S6
 --------------
 

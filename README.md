@@ -27,7 +27,9 @@ PASS for `hampi_pna`, `hampi_pna_eco` and `hampi_pna_fast`, with the
 project's own checks passing on each. That run is S6,
 [runs/signoff-release-1.1.rst](runs/signoff-release-1.1.rst), and every
 figure below comes from it unless it names another run. Later commits
-add the record file that S6 wrote, the run records and documents only. The base and the second stepping are the layouts of
+add the record file that S6 wrote, the run records and documents only;
+run S7, the same command on a clean clone of b6a406d, gave the same three
+verdicts with byte-identical layouts and an unchanged `runs/signoff.csv`. The base and the second stepping are the layouts of
 release 1.0 (run S3), byte for byte
 ([runs/base-unchanged.rst](runs/base-unchanged.rst)).
 
