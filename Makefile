@@ -20,6 +20,10 @@ RTL := $(BASE_RTL)
 SDC := $(wildcard constraints/*.sdc)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+# Synthesis reads the revision's functional constraints, except where a
+# revision lays out the base's netlist again
+SYNTH_SDC = $(FUNC_SDC)
+FLOORPLAN_TCL := flow/floorplan.tcl flow/pins.tcl
 SAMP_PERIOD_NS := 12.207
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -30,8 +34,10 @@ LAYOUT_CHECKS := slack,electrical,clocks,sdc,constrained,exceptions,corners,para
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl $(FLOW_SETTINGS) $(FLOW_HOOKS) $(SDC) $(B)/sram_512x32_tt.lib $(B)/sram_512x32.lef
 LATE_COMMON = $(FLOW_COMMON) $(B)/sram_512x32_tt_fast.lib
 
-# The speed grade's RTL, constraints and settings
+# The speed grade's RTL, constraints and settings, and the compact
+# derivative's
 include fast.mk
+include compact.mk
 export FLOW_FUNC_SDC := $(FUNC_SDC)
 export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 
@@ -75,20 +81,20 @@ $(B)/sram_512x32.lef: $(SRAM_VIEWS)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 synth: $(B)/synth.v
 
 $(B)/synth.inputs: $(RTL) $(SDC) tools/synth.tcl $(B)/sram_512x32_tt.lib FORCE
-	$(call record_inputs,$(SYNTH_VERSION))
+	$(call record_inputs,$(SYNTH_VERSION) $(SYNTH_SDC))
 
 $(B)/synth.v: $(B)/synth.inputs
-	$(call run_stage,synth,$(SYNTH) $(B) $(FUNC_SDC) $(B)/sram_512x32_tt.lib $(RTL))
+	$(call run_stage,synth,$(SYNTH) $(B) $(SYNTH_SDC) $(B)/sram_512x32_tt.lib $(RTL))
 	@tail -9 $(B)/synth_results.txt | head -4
 
 # Floorplan, pins, taps and scan flops
 floorplan: $(B)/floorplan.odb
 
-$(B)/floorplan.inputs: $(B)/synth.v flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl $(FLOW_COMMON) FORCE
+$(B)/floorplan.inputs: $(B)/synth.v $(FLOORPLAN_TCL) flow/scan_replace.tcl $(FLOW_COMMON) FORCE
 	$(call record_inputs,$(PNR_VERSION))
 
 $(B)/floorplan.odb: $(B)/floorplan.inputs
-	$(call run_stage,floorplan,$(PNR) flow/floorplan.tcl)
+	$(call run_stage,floorplan,$(PNR) $(firstword $(FLOORPLAN_TCL)))
 
 # Power grid
 pdn: $(B)/pdn.odb

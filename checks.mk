@@ -30,7 +30,7 @@ $(CHECK_DIR)/sram_model.v: $(SRAM_MODEL)
 $(CHECK_DIR)/stages/synth.v: $(B)/synth.v tools/check_stages.tcl
 	@mkdir -p $(@D)
 	@echo "stages: synthesizing again into $(@D)"
-	@$(call CHECK_STAGES,$(@D)) $(FUNC_SDC) $(B)/sram_512x32_tt.lib $(RTL) > $(@D)/synth.log 2>&1 || \
+	@$(call CHECK_STAGES,$(@D)) $(SYNTH_SDC) $(B)/sram_512x32_tt.lib $(RTL) > $(@D)/synth.log 2>&1 || \
 	    { tail -20 $(@D)/synth.log; echo "stages: FAILED"; exit 1; }
 	@cmp -s $@ $(B)/synth.v || { echo "stages: FAIL, the netlist differs from $(B)/synth.v"; rm -f $@; exit 1; }
 

@@ -1,0 +1,44 @@
+# Flow settings of the compact derivative, over the base's
+
+# Outline: a rectangle, no wider than 2,400 um, sized for 60% starting
+# utilization (doc/floorplan.rst, Compact derivative). The plan names the
+# macro arrangement; a trial build may name another one through the
+# environment, in a build folder of its own.
+set outline_shape rectangle
+set compact_plan ring
+if {[info exists ::env(COMPACT_PLAN)]} {
+    set compact_plan $::env(COMPACT_PLAN)
+}
+set max_die_width 2400.0
+set utilization_target 60.0
+set notch_width_share 0.0
+set notch_height_share 0.0
+
+# Die of each plan. The height puts the core's north edge between a VGND
+# strap and the VPWR strap above it.
+switch $compact_plan {
+    ring {
+        set die_width 2400.0
+        set die_height 1960.0
+    }
+    columns {
+        set die_width 2195.0
+        set die_height 2140.0
+    }
+    tall {
+        set die_width 1960.0
+        set die_height 2390.0
+    }
+    default {
+        error "settings: no plan $compact_plan"
+    }
+}
+
+# Pins on the north edge, over the logic that takes the sample stream
+set north_pin_pitch 10.0
+
+# The ring's north band holds the mixer and input FIFO. Each band may
+# grow by up to band_slack um, so that every channel between macro rows
+# sees both met5 straps.
+set ring_north_band 140.0
+set band_slack 90.0
