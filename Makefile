@@ -41,7 +41,7 @@ include compact.mk
 export FLOW_FUNC_SDC := $(FUNC_SDC)
 export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 
-.PHONY: all synth floorplan pdn place picture routed-picture early check-floorplan ci-flow cts route final eco eco-measure clock-reports views commit-views eco-margin signoff-layout clock-spread clean FORCE
+.PHONY: all synth floorplan pdn place picture routed-picture early check-floorplan ci-flow cts route final eco eco-measure clock-reports views commit-views eco-margin signoff-layout clock-spread floorplan-figures clean FORCE
 
 all: final eco views
 
@@ -139,6 +139,23 @@ check-floorplan: $(B)/place.odb
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 ci-flow: place check-floorplan early
+
+# Floorplan figures at placement: slack and room for wires after a global
+# route with the routing stage's capacity cuts, and a static IR drop
+# estimate with the straps fed at their west ends
+floorplan-figures: $(B)/judge.rpt $(B)/early_ir.rpt
+
+$(B)/judge.rpt: $(B)/place.odb scripts/floorplan_judge.tcl
+	@JUDGE_LAYOUT=$(B) JUDGE_REPORT=$@ $(PNR_REPORT) scripts/floorplan_judge.tcl > $(B)/judge.log 2>&1 \
+	    || { tail -20 $(B)/judge.log; exit 1; }
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(B)/judge.log >> $@
+	@head -4 $@; grep -E '^Total ' $@
+
+$(B)/early_ir.rpt: $(B)/place.odb scripts/early_ir.tcl
+	@IR_LAYOUT=$(B) IR_REPORT=$@ $(PNR_REPORT) scripts/early_ir.tcl > $(B)/early_ir.log 2>&1 \
+	    || { tail -20 $(B)/early_ir.log; exit 1; }
+	@grep -E '^early_ir:|Percentage drop' $(B)/early_ir.log | tee -a $@
+	@[ $$(grep -c 'Percentage drop' $@) -eq 2 ] || { echo "early_ir: no drop figure for both nets"; exit 1; }
 
 # Clock trees, timing repair at both corners, and the tree's own figures
 cts: $(B)/cts.odb

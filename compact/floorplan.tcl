@@ -194,9 +194,13 @@ foreach {name column row orientation} $plan {
 }
 
 # Keep rows and taps off the halos, and drop the short rows of the
-# channels beside the short edges, which are left to routing
+# channels beside the short edges, which are left to routing. Rows are cut
+# further above and below the macros, so that none is left between a
+# macro and the core edge: the grid generator would feed the rails of such
+# a row with met5 straps off the chip's pitch.
+set row_cut_height [expr {$edge_channel + $gcell_pitch}]
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+    -halo_width_x $macro_halo -halo_width_y $row_cut_height -row_min_width $row_min_width
 
 # Place the pins and swap in scan flops
 source compact/pins.tcl

@@ -5,7 +5,7 @@
 # macro arrangement; a trial build may name another one through the
 # environment, in a build folder of its own.
 set outline_shape rectangle
-set compact_plan ring
+set compact_plan tall
 if {[info exists ::env(COMPACT_PLAN)]} {
     set compact_plan $::env(COMPACT_PLAN)
 }
@@ -42,3 +42,10 @@ set north_pin_pitch 10.0
 # sees both met5 straps.
 set ring_north_band 140.0
 set band_slack 90.0
+
+# Clock trees: no trunk buffer, and a copy of each sample clock gate for
+# every 20 of its registers, as in the speed grade. The fabric clock keeps
+# its gates whole.
+set clock_trunk_at_butterfly 0
+set clock_gate_split_sinks 20
+set clock_gate_split_clocks {samp_clk}

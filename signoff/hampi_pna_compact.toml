@@ -47,8 +47,8 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
 [power]
-sources.VPWR = [["met5", 0.8, 45.0], ["met5", 0.8, 225.0], ["met5", 0.8, 405.0], ["met5", 0.8, 585.0], ["met5", 0.8, 765.0], ["met5", 0.8, 945.0], ["met5", 0.8, 1125.0], ["met5", 0.8, 1305.0], ["met5", 0.8, 1485.0], ["met5", 0.8, 1665.0], ["met5", 0.8, 1845.0]]
-sources.VGND = [["met5", 0.8, 135.0], ["met5", 0.8, 315.0], ["met5", 0.8, 495.0], ["met5", 0.8, 675.0], ["met5", 0.8, 855.0], ["met5", 0.8, 1035.0], ["met5", 0.8, 1215.0], ["met5", 0.8, 1395.0], ["met5", 0.8, 1575.0], ["met5", 0.8, 1755.0], ["met5", 0.8, 1935.0]]
+sources.VPWR = [["met5", 0.8, 45.0], ["met5", 0.8, 225.0], ["met5", 0.8, 405.0], ["met5", 0.8, 585.0], ["met5", 0.8, 765.0], ["met5", 0.8, 945.0], ["met5", 0.8, 1125.0], ["met5", 0.8, 1305.0], ["met5", 0.8, 1485.0], ["met5", 0.8, 1665.0], ["met5", 0.8, 1845.0], ["met5", 0.8, 2025.0], ["met5", 0.8, 2205.0]]
+sources.VGND = [["met5", 0.8, 135.0], ["met5", 0.8, 315.0], ["met5", 0.8, 495.0], ["met5", 0.8, 675.0], ["met5", 0.8, 855.0], ["met5", 0.8, 1035.0], ["met5", 0.8, 1215.0], ["met5", 0.8, 1395.0], ["met5", 0.8, 1575.0], ["met5", 0.8, 1755.0], ["met5", 0.8, 1935.0], ["met5", 0.8, 2115.0], ["met5", 0.8, 2295.0]]
 
 [[crossing]]
 scheme = "synchroniser"
