@@ -41,7 +41,7 @@ include compact.mk
 export FLOW_FUNC_SDC := $(FUNC_SDC)
 export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 
-.PHONY: all synth floorplan pdn place picture routed-picture early check-floorplan ci-flow cts route final eco eco-measure clock-reports views commit-views eco-margin signoff-layout clock-spread floorplan-figures clean FORCE
+.PHONY: all synth floorplan pdn place picture routed-picture early check-floorplan check-floorplan-faults ci-flow cts route final eco eco-measure clock-reports views commit-views eco-margin signoff-layout clock-spread floorplan-figures clean FORCE
 
 all: final eco views
 
@@ -137,6 +137,11 @@ early: $(B)/place.odb
 # Floorplan and scan targets on the placed design
 check-floorplan: $(B)/place.odb
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Bad copies of the compact derivative's placed DEF, each of which the
+# floorplan check must fail on its own rule
+check-floorplan-faults: $(B)/place.odb
+	OPENROAD=$(OPENROAD) $(PYTHON) scripts/check_floorplan_faults.py
 
 ci-flow: place check-floorplan early
 

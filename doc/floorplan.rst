@@ -324,3 +324,35 @@ the floorplan and scan targets. It fails on any of the following:
   without its second stage behind it,
 * a scan flop or clock gate that ``scan_en`` does not reach, or a net of
   that tree over 20 loads.
+
+The compact derivative (``hampi_pna_compact``) is held to its own outline
+and plan. ``make REVISION=hampi_pna_compact check-floorplan`` keeps the
+macro, keep-out, pin layer, routing layer, strap pitch and scan rules above,
+replaces the notch and region rules, and fails on any of the following:
+
+* a die that is not a rectangle from the origin, or is wider than 2,400 um,
+* a starting utilization more than one point from 60% of the rectangular
+  core, counted from the floorplan's standard cells, taps and SRAMs,
+* a core north edge that does not lie between a ``VGND`` strap
+  (y = 135 + 180k um) and the ``VPWR`` strap above it, at least 2.6 um
+  clear of both,
+* a sample stream, ``samp_clk`` or ``samp_rst_n`` pin off the north edge,
+  or any signal pin on the east edge,
+* a read-data edge that does not face another macro across a channel of
+  cell rows. The check finds the ports that the logic reads from the nets
+  on ``dout0`` and ``dout1`` (both for the spectrum sums, port 1 only for
+  the zoom and phase history banks), and looks out from the edge that holds
+  their pins. A read-data edge that faces the core edge fails, because its
+  read register would sit in the band along the edge,
+* a channel between two macro rows whose cell rows do not see a ``VPWR``
+  and a ``VGND`` met5 strap across its full width, with each strap's
+  centre at least 3.6 um inside the halos.
+
+To see each rule fail once, run ``make REVISION=hampi_pna_compact
+check-floorplan-faults``. It writes bad copies of the placed DEF (a wider
+or L-shaped die, the core edge on the wrong strap phase, fillers beyond the
+utilization window, a pin on the east edge or on met5, scan above AHB-Lite,
+an R90 macro, a macro off the grid, at the core edge or 10 um from another,
+a cell in a halo, a channel without its ``VPWR`` strap, and a bank's read
+data facing the core edge). It passes only if the check fails each copy on
+that copy's own rule and passes the good DEF. It takes about half a minute.

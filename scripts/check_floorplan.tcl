@@ -6,6 +6,7 @@ set floorplan_def [expr {[info exists ::env(CHECK_FLOORPLAN_DEF)] ? $::env(CHECK
 set placed_def [expr {[info exists ::env(CHECK_PLACED_DEF)] ? $::env(CHECK_PLACED_DEF) : "$build_dir/place.def"}]
 set failures 0
 set tally [dict create]
+set rectangle [expr {[info exists outline_shape] && $outline_shape eq "rectangle"}]
 
 # Print each failing item at once, and a line for each check at the end
 proc verdict {name ok detail} {
@@ -58,11 +59,41 @@ proc outline {block} {
     return [list $right $top $notch_x $notch_y]
 }
 
+# Read a rectangular outline as its corners from the origin
+proc rectangle_outline {block} {
+    set points {}
+    set corners [[$block getDieAreaPolygon] getPoints]
+    for {set index 0} {$index < [$corners size]} {incr index} {
+        set point [$corners get $index]
+        lappend points [list [um [$point getX]] [um [$point getY]]]
+    }
+    set points [lsort -unique $points]
+    set xs [lsort -real -unique [lmap point $points {lindex $point 0}]]
+    set ys [lsort -real -unique [lmap point $points {lindex $point 1}]]
+    set shape [expr {[llength $points] == 4 && [llength $xs] == 2 && [llength $ys] == 2 && [lindex $xs 0] == 0 && [lindex $ys 0] == 0}]
+    return [list $shape [lindex $xs end] [lindex $ys end] [llength $points]]
+}
+
 puts "check_floorplan: reading $placed_def"
 set block [load $placed_def]
-lassign [outline $block] width height notch_x notch_y
-verdict notch [expr {abs($notch_x - (1 - $notch_width_share) * $width) < 1 && abs($notch_y - (1 - $notch_height_share) * $height) < 1}] \
-    [format "die %.1f x %.1f um, notch corner at %.1f %.1f" $width $height $notch_x $notch_y]
+if {$rectangle} {
+    lassign [rectangle_outline $block] shape width height corner_count
+    verdict outline [expr {$shape && $width <= $max_die_width}] \
+        [format "die %.1f x %.1f um, %d corners, at most %.1f um wide" $width $height $corner_count $max_die_width]
+
+    # Check the core's north edge against the met5 strap phase
+    set core [$block getCoreArea]
+    lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] core_left core_bottom core_right core_top
+    set strap_clearance [expr {$strap5_width / 2 + 1.0}]
+    set phase [expr {fmod($core_top - $vgnd_strap5_y, $strap5_pitch)}]
+    set highest_phase [expr {$vpwr_strap5_y + $strap5_pitch - $vgnd_strap5_y - $strap_clearance}]
+    verdict core_north [expr {$phase >= $strap_clearance && $phase <= $highest_phase}] \
+        [format "core north edge at %.2f um, %.2f um above a VGND strap, allowed %.1f to %.1f" $core_top $phase $strap_clearance $highest_phase]
+} else {
+    lassign [outline $block] width height notch_x notch_y
+    verdict notch [expr {abs($notch_x - (1 - $notch_width_share) * $width) < 1 && abs($notch_y - (1 - $notch_height_share) * $height) < 1}] \
+        [format "die %.1f x %.1f um, notch corner at %.1f %.1f" $width $height $notch_x $notch_y]
+}
 
 # Starting utilization, of the floorplan's cells, taps and macros
 puts "check_floorplan: reading the components of $floorplan_def"
@@ -81,11 +112,17 @@ while {[gets $def_channel line] >= 0} {
     }
 }
 close $def_channel
-set core_area [expr {($width - 2 * $core_margin) * ($notch_y - 2 * $core_margin) + \
-    ($notch_x - 2 * $core_margin) * ($height - $notch_y)}]
+if {$rectangle} {
+    set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+    set core_name rectangular
+} else {
+    set core_area [expr {($width - 2 * $core_margin) * ($notch_y - 2 * $core_margin) + \
+        ($notch_x - 2 * $core_margin) * ($height - $notch_y)}]
+    set core_name L
+}
 set utilization [expr {100.0 * $used / $core_area}]
 verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.2f%% of the L core (%.0f um2), target %.1f%% within %.1f" $utilization $core_area $utilization_target $utilization_tolerance]
+    [format "%.2f%% of the %s core (%.0f um2), target %.1f%% within %.1f" $utilization $core_name $core_area $utilization_target $utilization_tolerance]
 
 # Macros: orientation, grid, channels and keep-outs
 set macros {}
@@ -103,10 +140,15 @@ foreach macro $macros {
     verdict orientation [expr {[$macro getOrient] in {R0 MX MY R180}}] "$name [$macro getOrient]"
     lassign [$macro getOrigin] origin_x origin_y
     verdict grid [expr {$origin_x % $grid == 0 && $origin_y % $grid == 0}] "$name at $x0 $y0"
-    set inside [expr {$x1 <= $notch_x || $y1 <= $notch_y}]
-    set right_edge [expr {$y1 <= $notch_y ? $width : $notch_x}]
-    set top_edge [expr {$x1 <= $notch_x ? $height : $notch_y}]
-    set edge_gap [expr {min($x0, $y0, $right_edge - $x1, $top_edge - $y1) - $core_margin}]
+    if {$rectangle} {
+        set inside 1
+        set edge_gap [expr {min($x0 - $core_left, $y0 - $core_bottom, $core_right - $x1, $core_top - $y1)}]
+    } else {
+        set inside [expr {$x1 <= $notch_x || $y1 <= $notch_y}]
+        set right_edge [expr {$y1 <= $notch_y ? $width : $notch_x}]
+        set top_edge [expr {$x1 <= $notch_x ? $height : $notch_y}]
+        set edge_gap [expr {min($x0, $y0, $right_edge - $x1, $top_edge - $y1) - $core_margin}]
+    }
     verdict core_edge [expr {$inside && $edge_gap >= $minimum_channel}] [format "%s %.1f um from the core edge" $name $edge_gap]
     foreach other $macros {
         if {[string compare [$other getName] $name] <= 0} continue
@@ -118,21 +160,182 @@ foreach macro $macros {
     }
 }
 
-# Regions: zoom banks under the notch, phase history beside it, sums at the west
-proc macro_box {block name} {
-    set box [[$block findInst $name] getBBox]
+proc box_um {box} {
     list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
-foreach bank {0 1 2 3} {
-    lassign [macro_box $block u_zoom_$bank.u_macro] x0 y0 x1 y1
-    verdict region [expr {$y1 < $notch_y && $x1 > $notch_x}] "u_zoom_$bank under the notch"
+
+# Regions of the L: zoom banks under the notch, phase history beside it,
+# sums at the west
+proc macro_box {block name} {
+    box_um [[$block findInst $name] getBBox]
 }
-foreach bank {0 1} {
-    lassign [macro_box $block u_phist_$bank.u_macro] x0 y0 x1 y1
-    verdict region [expr {$y0 > $notch_y && $x1 < $notch_x}] "u_phist_$bank in the upper arm"
-    lassign [macro_box $block u_xspec_$bank.u_macro] x0 y0 x1 y1
-    lassign [macro_box $block u_zoom_0.u_macro] zoom_x0
-    verdict region [expr {$x1 < $zoom_x0 && $y1 < $notch_y}] "u_xspec_$bank west of the zoom banks"
+if {!$rectangle} {
+    foreach bank {0 1 2 3} {
+        lassign [macro_box $block u_zoom_$bank.u_macro] x0 y0 x1 y1
+        verdict region [expr {$y1 < $notch_y && $x1 > $notch_x}] "u_zoom_$bank under the notch"
+    }
+    foreach bank {0 1} {
+        lassign [macro_box $block u_phist_$bank.u_macro] x0 y0 x1 y1
+        verdict region [expr {$y0 > $notch_y && $x1 < $notch_x}] "u_phist_$bank in the upper arm"
+        lassign [macro_box $block u_xspec_$bank.u_macro] x0 y0 x1 y1
+        lassign [macro_box $block u_zoom_0.u_macro] zoom_x0
+        verdict region [expr {$x1 < $zoom_x0 && $y1 < $notch_y}] "u_xspec_$bank west of the zoom banks"
+    }
+}
+
+# Find the edge that holds a port's read data, or nothing if no logic
+# reads that port
+proc read_data_edge {macro port} {
+    set pins {}
+    set loads 0
+    foreach iterm [$macro getITerms] {
+        if {![string match "dout$port\\\[*" [[$iterm getMTerm] getName]]} continue
+        lappend pins [box_um [$iterm getBBox]]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        }
+    }
+    if {$pins eq {} || $loads == 0} {
+        return {}
+    }
+    lassign [box_um [$macro getBBox]] x0 y0 x1 y1
+    set pin_x0 [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 0}]]
+    set pin_y0 [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
+    set pin_x1 [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]]
+    set pin_y1 [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 3}]]
+    set insets [list north [expr {$y1 - $pin_y1}] south [expr {$pin_y0 - $y0}] east [expr {$x1 - $pin_x1}] west [expr {$pin_x0 - $x0}]]
+    set edge [lindex [lsort -real -stride 2 -index 1 $insets] 0]
+    return [list $edge $pin_x0 $pin_y0 $pin_x1 $pin_y1]
+}
+
+# Look out from a macro edge across a span: the nearest macro in front
+# and its gap, or the core edge, and the cell rows in between
+proc look_out {block macro edge span_0 span_1} {
+    global macros macro_halo core_left core_bottom core_right core_top
+    lassign [box_um [$macro getBBox]] x0 y0 x1 y1
+    switch $edge {
+        north { set gap [expr {$core_top - $y1}] }
+        south { set gap [expr {$y0 - $core_bottom}] }
+        east { set gap [expr {$core_right - $x1}] }
+        west { set gap [expr {$x0 - $core_left}] }
+    }
+    set facing {}
+    foreach other $macros {
+        if {$other eq $macro} continue
+        lassign [box_um [$other getBBox]] other_x0 other_y0 other_x1 other_y1
+        switch $edge {
+            north { set ahead [expr {$other_y0 - $y1}] }
+            south { set ahead [expr {$y0 - $other_y1}] }
+            east { set ahead [expr {$other_x0 - $x1}] }
+            west { set ahead [expr {$x0 - $other_x1}] }
+        }
+        if {$edge in {north south}} {
+            set overlap [expr {$other_x0 < $span_1 && $other_x1 > $span_0}]
+        } else {
+            set overlap [expr {$other_y0 < $span_1 && $other_y1 > $span_0}]
+        }
+        if {$overlap && $ahead >= 0 && $ahead < $gap} {
+            set gap $ahead
+            set facing [$other getName]
+        }
+    }
+
+    # Count the rows that cross the strip between the two halos
+    set near [expr {$macro_halo}]
+    set far [expr {$gap - ($facing eq {} ? 0 : $macro_halo)}]
+    switch $edge {
+        north { set strip [list $span_0 [expr {$y1 + $near}] $span_1 [expr {$y1 + $far}]] }
+        south { set strip [list $span_0 [expr {$y0 - $far}] $span_1 [expr {$y0 - $near}]] }
+        east { set strip [list [expr {$x1 + $near}] $span_0 [expr {$x1 + $far}] $span_1] }
+        west { set strip [list [expr {$x0 - $far}] $span_0 [expr {$x0 - $near}] $span_1] }
+    }
+    lassign $strip strip_x0 strip_y0 strip_x1 strip_y1
+    set rows 0
+    foreach row [$block getRows] {
+        lassign [box_um [$row getBBox]] row_x0 row_y0 row_x1 row_y1
+        if {$row_x1 > $strip_x0 && $row_x0 < $strip_x1 && $row_y1 > $strip_y0 && $row_y0 < $strip_y1} {
+            incr rows
+        }
+    }
+    return [list $facing $gap $rows]
+}
+
+# Face every read port of the rectangle's macros into a channel of cell
+# rows before another macro, not the core edge, so that its read register
+# can sit close to the pins
+if {$rectangle} {
+    foreach macro $macros {
+        set name [$macro getName]
+        set read_ports 0
+        foreach port {0 1} {
+            set found [read_data_edge $macro $port]
+            if {$found eq {}} continue
+            incr read_ports
+            lassign $found edge pin_x0 pin_y0 pin_x1 pin_y1
+            if {$edge in {north south}} {
+                lassign [look_out $block $macro $edge $pin_x0 $pin_x1] facing gap rows
+            } else {
+                lassign [look_out $block $macro $edge $pin_y0 $pin_y1] facing gap rows
+            }
+            set target [expr {$facing eq {} ? "the core edge" : $facing}]
+            verdict read_edge [expr {$facing ne {} && $rows > 0}] \
+                [format "%s dout%d on the %s edge faces %s %.1f um away, %d cell rows between" $name $port $edge $target $gap $rows]
+        }
+        if {$read_ports == 0} {
+            verdict read_edge 0 "$name has no read port in use"
+        }
+    }
+
+    # Group the macros into rows that overlap in y
+    set rows_of_macros {}
+    foreach entry [lsort -real -index 2 [lmap macro $macros {list $macro {*}[box_um [$macro getBBox]]}]] {
+        lassign $entry macro x0 y0 x1 y1
+        if {$rows_of_macros ne {} && $y0 < [dict get [lindex $rows_of_macros end] y1]} {
+            set row [lindex $rows_of_macros end]
+            dict set row x0 [expr {min([dict get $row x0], $x0)}]
+            dict set row x1 [expr {max([dict get $row x1], $x1)}]
+            dict set row y0 [expr {min([dict get $row y0], $y0)}]
+            dict set row y1 [expr {max([dict get $row y1], $y1)}]
+            lset rows_of_macros end $row
+        } else {
+            lappend rows_of_macros [dict create x0 $x0 y0 $y0 x1 $x1 y1 $y1]
+        }
+    }
+
+    # Each channel between two macro rows holds read registers, so its cell
+    # rows must see a VPWR and a VGND met5 strap across its whole width
+    set straps5 {}
+    foreach net_name {VPWR VGND} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
+                lappend straps5 [list $net_name {*}[box_um $box]]
+            }
+        }
+    }
+    set margin [expr {$strap5_width / 2 + 2.0}]
+    foreach lower [lrange $rows_of_macros 0 end-1] upper [lrange $rows_of_macros 1 end] {
+        set bottom [expr {[dict get $lower y1] + $macro_halo}]
+        set top [expr {[dict get $upper y0] - $macro_halo}]
+        set left [expr {min([dict get $lower x0], [dict get $upper x0])}]
+        set right [expr {max([dict get $lower x1], [dict get $upper x1])}]
+        set seen [dict create VPWR {} VGND {}]
+        foreach strap $straps5 {
+            lassign $strap net_name x0 y0 x1 y1
+            set centre [expr {($y0 + $y1) / 2}]
+            if {$centre >= $bottom + $margin && $centre <= $top - $margin && $x0 <= $left && $x1 >= $right} {
+                dict lappend seen $net_name [format %.1f $centre]
+            }
+        }
+        set vpwr [dict get $seen VPWR]
+        set vgnd [dict get $seen VGND]
+        verdict channel_straps [expr {$vpwr ne {} && $vgnd ne {}}] \
+            [format "channel %.1f to %.1f um sees VPWR at {%s} and VGND at {%s}" $bottom $top $vpwr $vgnd]
+    }
+    if {[llength $rows_of_macros] < 2} {
+        verdict channel_straps 0 "[llength $rows_of_macros] macro row, no channel between rows"
+    }
 }
 
 # Keep-outs: no cell within the halo of a macro
@@ -156,13 +359,14 @@ verdict keep_out [expr {$intruders == 0}] "$intruders cells within $macro_halo u
 
 # Pins: side by interface, and signal layers only up to met4
 proc pin_side {bterm} {
-    global width height notch_x notch_y
+    global width height notch_x notch_y rectangle
     set box [$bterm getBBox]
     lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
     if {$x0 == 0} { return west }
     if {$y0 == 0} { return south }
     if {$x1 == $width} { return east }
     if {$y1 == $height} { return north }
+    if {$rectangle} { return inside }
     if {$y1 == $notch_y && $x0 >= $notch_x} { return notch_north }
     if {$x1 == $notch_x && $y0 >= $notch_y} { return notch_east }
     return inside
@@ -170,19 +374,35 @@ proc pin_side {bterm} {
 set allowed_layers {met1 met2 met3 met4}
 set lowest_ahb $height
 set highest_scan 0
+set sample_edge [expr {$rectangle ? "north" : "notch_north"}]
+set east_pins {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set side [pin_side $bterm]
+    if {$side eq "east"} {
+        lappend east_pins $name
+    }
     switch -regexp $name {
-        {^(s_axis_|samp_clk|samp_rst_n)} { set expected notch_north }
+        {^(s_axis_|samp_clk|samp_rst_n)} { set expected $sample_edge }
         {^ph_} { set expected south }
         {^scan_} { set expected west }
         {^(h|fab_clk|fab_rst_n|irq)} { set expected west }
         default { set expected none }
     }
-    set layers [lsort -unique [lmap box [[lindex [$bterm getBPins] 0] getBoxes] {[$box getTechLayer] getName}]]
-    set ok [expr {$side eq $expected && [llength [lmap layer $layers {expr {$layer in $allowed_layers ? {} : $layer}}]] == [llength $layers]}]
+    set layers {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend layers [[$box getTechLayer] getName]
+        }
+    }
+    set layers [lsort -unique $layers]
+    set ok [expr {$side eq $expected && $layers ne {}}]
+    foreach layer $layers {
+        if {$layer ni $allowed_layers} {
+            set ok 0
+        }
+    }
     if {!$ok} {
         verdict pin_side 0 "$name on $side ($layers), expected $expected"
     }
@@ -194,6 +414,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 verdict pin_side 1 "every other signal pin on its edge, on met1 to met4"
+if {$rectangle} {
+    verdict east_edge [expr {$east_pins eq {}}] "[llength $east_pins] signal pins on the east edge[expr {$east_pins eq {} ? {} : ": $east_pins"}]"
+}
 verdict scan_pins [expr {$highest_scan < $lowest_ahb}] "scan pins up to y = $highest_scan, AHB-Lite from y = $lowest_ahb"
 
 # Routing layers of the flow
@@ -203,6 +426,7 @@ verdict signal_layers [expr {$signal_layers eq "met1-met4" && $clock_layers in {
 # Supply straps: met5 on the chip pitch
 set misplaced 0
 set straps 0
+set off_pitch {}
 foreach net_name {VPWR VGND} first [list $vpwr_strap5_y $vgnd_strap5_y] {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
@@ -212,11 +436,13 @@ foreach net_name {VPWR VGND} first [list $vpwr_strap5_y $vgnd_strap5_y] {
             set phase [expr {fmod($centre - $first, $strap5_pitch)}]
             if {abs($phase) > 0.01 || abs([um [$box getDY]] - $strap5_width) > 0.01} {
                 incr misplaced
+                lappend off_pitch [format "%s at %.2f" $net_name $centre]
             }
         }
     }
 }
-verdict met5_straps [expr {$straps > 0 && $misplaced == 0}] "$straps met5 straps, $misplaced off the pitch or width"
+verdict met5_straps [expr {$straps > 0 && $misplaced == 0}] \
+    "$straps met5 straps, $misplaced off the pitch or width[expr {$misplaced ? " ([join $off_pitch {, }])" : {}}]"
 
 # Scan chains: trace each scan_out back through buffers to its scan_in
 proc driver {net} {
