@@ -7,9 +7,10 @@ CHECK_STAGES = gatesyn tools/check_stages.tcl $(1) $(CHECK_THREADS)
 CHECK_THREADS ?= 4
 CHECK_SIM_SEED ?= 1
 
-# The speed grade's layout splits clock gates into copies with the
-# inputs of the original, which the netlist proof pairs with the gate
-ifeq ($(REVISION),hampi_pna_fast)
+# The speed grade's and the compact derivative's layouts split clock gates
+# into copies with the inputs of the original, which the netlist proof
+# pairs with the gate
+ifneq ($(filter hampi_pna_fast hampi_pna_compact,$(REVISION)),)
 export EQUIV_CLONED_GATES := allow
 endif
 
