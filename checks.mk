@@ -19,6 +19,14 @@ $(CHECK_DIR)/place.v $(CHECK_DIR)/scan_polarity.txt &: $(B)/place.odb checks/wri
 	    { tail -20 $(CHECK_DIR)/write_netlist.log; echo "netlist: FAILED"; exit 1; }
 	@grep '^trace:' $(CHECK_DIR)/write_netlist.log
 
+# Chain polarity of the final layout, for the scan shift of its netlist,
+# since repair after placement may add or take out an inverter
+$(CHECK_DIR)/final.v $(CHECK_DIR)/final_scan_polarity.txt &: $(B)/final.odb checks/write_netlist.tcl
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DIR=$(CHECK_DIR) CHECK_STAGE=final $(CHECK_PNR) checks/write_netlist.tcl > $(CHECK_DIR)/write_final_netlist.log 2>&1 || \
+	    { tail -20 $(CHECK_DIR)/write_final_netlist.log; echo "netlist: FAILED"; exit 1; }
+	@grep '^trace:' $(CHECK_DIR)/write_final_netlist.log
+
 # Simulation copy of the SRAM model, quiet on every access
 $(CHECK_DIR)/sram_model.v: $(SRAM_MODEL)
 	@mkdir -p $(@D)
@@ -66,12 +74,15 @@ SCAN_OUT ?= $(CHECK_DIR)/scan_sim
 
 $(B)/scan_chains.txt: $(B)/place.odb
 
-$(CHECK_DIR)/scan_chains.svh: $(SCAN_CHAINS) $(SCAN_POLARITY) checks/scan_chain_table.py
+# The chain table lies beside each run, since runs of one layout may take
+# the polarity of its placement or of its final netlist
+$(SCAN_OUT)/table/scan_chains.svh: $(SCAN_CHAINS) $(SCAN_POLARITY) checks/scan_chain_table.py FORCE
+	@mkdir -p $(@D)
 	python3 checks/scan_chain_table.py $(SCAN_CHAINS) $(SCAN_POLARITY) $@
 
-scan-sim: $(SCAN_NETLIST) $(CHECK_DIR)/scan_chains.svh $(CHECK_DIR)/sram_model.v checks/scan_shift_tb.sv
+scan-sim: $(SCAN_NETLIST) $(SCAN_OUT)/table/scan_chains.svh $(CHECK_DIR)/sram_model.v checks/scan_shift_tb.sv
 	$(call check_sim,scan_shift_tb,$(SCAN_OUT),-DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify \
-	    +incdir+$(abspath $(CHECK_DIR)) $(CELL_MODELS) $(CHECK_DIR)/sram_model.v $(SCAN_NETLIST) checks/scan_shift_tb.sv)
+	    +incdir+$(abspath $(SCAN_OUT)/table) $(CELL_MODELS) $(CHECK_DIR)/sram_model.v $(SCAN_NETLIST) checks/scan_shift_tb.sv)
 
 # Four-state run of the RTL from unknown flops and memories
 FOUR_STATE_RTL ?= $(RTL)

@@ -25,7 +25,7 @@ hold-share: $(HOLD_LAYOUT)/final.gds
 	    > $(HOLD_LAYOUT)/hold_share.log 2>&1 || { tail -5 $(HOLD_LAYOUT)/hold_share.log; exit 1; }
 	@grep '^hold_share:' $(HOLD_LAYOUT)/hold_share.log
 
-# Build the three revisions to GDS with their views, run the project's own
+# Build the four revisions to GDS with their views, run the project's own
 # checks on each, then the whole sign-off run of each, two at a time,
 # because three side by side ran out of the machine's 48 GB. Each run
 # starts at least a minute after the one before, so that no two write the
@@ -34,12 +34,14 @@ hold-share: $(HOLD_LAYOUT)/final.gds
 SIGNOFF_CORES ?= 7
 SIGNOFF_PARALLEL ?= 2
 F := $(BUILD)/$(FAST)
-SIGNOFF_DESIGNS := hampi_pna hampi_pna_eco $(FAST)
+C := $(BUILD)/$(COMPACT)
+SIGNOFF_DESIGNS := hampi_pna hampi_pna_eco $(FAST) $(COMPACT)
 
 signoff:
 	@status=0; \
 	$(MAKE) final eco views clock-reports || status=1; \
 	$(MAKE) fast-final fast-views fast-clock-reports || status=1; \
+	$(MAKE) compact-final compact-views compact-clock-reports || status=1; \
 	$(MAKE) check-floorplan equiv four-state hold-share eco-margin slots4 || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(B)/final.v || status=1; \
 	$(MAKE) check-floorplan CHECK_PLACED_DEF=$(E)/final.def || status=1; \
@@ -52,6 +54,11 @@ signoff:
 	$(MAKE) REVISION=$(FAST) equiv equiv-layout || status=1; \
 	$(MAKE) REVISION=$(FAST) four-state hold-share || status=1; \
 	$(MAKE) REVISION=$(FAST) scan-sim SCAN_NETLIST=$(F)/final.v SCAN_OUT=$(F)/checks/scan_sim_final || status=1; \
+	$(MAKE) REVISION=$(COMPACT) check-floorplan check-floorplan-faults || status=1; \
+	$(MAKE) REVISION=$(COMPACT) check-floorplan CHECK_PLACED_DEF=$(C)/final.def || status=1; \
+	$(MAKE) REVISION=$(COMPACT) equiv equiv-layout || status=1; \
+	$(MAKE) REVISION=$(COMPACT) four-state hold-share || status=1; \
+	$(MAKE) REVISION=$(COMPACT) scan-sim SCAN_NETLIST=$(C)/final.v SCAN_POLARITY=$(C)/checks/final_scan_polarity.txt SCAN_OUT=$(C)/checks/scan_sim_final || status=1; \
 	running=0; \
 	for design in $(SIGNOFF_DESIGNS); do \
 	    if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then wait -n; running=$$((running - 1)); fi; \

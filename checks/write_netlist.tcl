@@ -1,8 +1,10 @@
-# Placed netlist and scan chain polarity
+# Netlist and scan chain polarity of a layout
 
 source flow/settings.tcl
 set check_dir $::env(CHECK_DIR)
-read_db $build_dir/place.odb
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+set prefix [expr {$stage eq "place" ? "" : "${stage}_"}]
+read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
 
 # Write the netlist without the cells that hold no logic
@@ -13,8 +15,8 @@ foreach inst [$block getInsts] {
         lappend empty_cells $master
     }
 }
-write_verilog -remove_cells $empty_cells $check_dir/place.v
-puts "netlist: $check_dir/place.v, left out [join $empty_cells {, }]"
+write_verilog -remove_cells $empty_cells $check_dir/$stage.v
+puts "netlist: $check_dir/$stage.v, left out [join $empty_cells {, }]"
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -27,7 +29,7 @@ proc net_driver {net} {
 
 # Trace each chain back from scan_out to scan_in. Count the scan flops and
 # the inverters that repair may have put between them.
-set polarity_file [open $check_dir/scan_polarity.txt w]
+set polarity_file [open $check_dir/${prefix}scan_polarity.txt w]
 for {set index 0} {$index < $scan_chains_samp + $scan_chains_fab} {incr index} {
     set net [[$block findBTerm "scan_out\[$index\]"] getNet]
     set flops 0
@@ -48,7 +50,7 @@ for {set index 0} {$index < $scan_chains_samp + $scan_chains_fab} {incr index} {
             }
             incr flops
             set net [[$inst findITerm SCD] getNet]
-        } elseif {[regexp {__(clk)?inv_} $master]} {
+        } elseif {[regexp {__((clk)?inv|bufinv)_} $master]} {
             incr inverters
             set net [[$inst findITerm A] getNet]
         } elseif {[regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)} $master]} {

@@ -49,26 +49,29 @@ if {[info exists ::env(VIEW_CORNER)]} {
     exit
 }
 
-# Write the abstract. The writer covers the whole bounding box, so each
-# full obstruction is cut to the L, leaving the notch to the neighbour.
+# Write the abstract. The writer covers the whole bounding box, so on an
+# L each full obstruction is cut to the L, leaving the notch to the
+# neighbour.
 set lef_file $view_dir/$view_name.lef
 write_abstract_lef -bloat_occupied_layers $lef_file
-set notch_x [expr {floor((1.0 - $notch_width_share) * $die_width / 0.005 + 1e-6) * 0.005}]
-set notch_y [expr {floor((1.0 - $notch_height_share) * $die_height / 0.005 + 1e-6) * 0.005}]
-set full_box [format "RECT  0 0 %g %g ;" $die_width $die_height]
-set l_boxes [format "RECT  0 0 %g %g ;\n     RECT  0 %g %g %g ;" $die_width $notch_y $notch_y $notch_x $die_height]
-set stream [open $lef_file]
-set text [read $stream]
-close $stream
-set cuts [regsub -all -- [string map {. \\.} $full_box] $text $l_boxes text]
-if {$cuts == 0} {
-    error "views: no full obstruction in $lef_file to cut to the L"
+if {$notch_width_share > 0} {
+    set notch_x [expr {floor((1.0 - $notch_width_share) * $die_width / 0.005 + 1e-6) * 0.005}]
+    set notch_y [expr {floor((1.0 - $notch_height_share) * $die_height / 0.005 + 1e-6) * 0.005}]
+    set full_box [format "RECT  0 0 %g %g ;" $die_width $die_height]
+    set l_boxes [format "RECT  0 0 %g %g ;\n     RECT  0 %g %g %g ;" $die_width $notch_y $notch_y $notch_x $die_height]
+    set stream [open $lef_file]
+    set text [read $stream]
+    close $stream
+    set cuts [regsub -all -- [string map {. \\.} $full_box] $text $l_boxes text]
+    if {$cuts == 0} {
+        error "views: no full obstruction in $lef_file to cut to the L"
+    }
+    set stream [open $lef_file w]
+    puts -nonewline $stream $text
+    close $stream
+    puts "views: $cuts obstructions cut to the L, notch from ($notch_x, $notch_y)"
 }
-set stream [open $lef_file w]
-puts -nonewline $stream $text
-close $stream
 write_title $lef_file "#" ""
-puts "views: $cuts obstructions cut to the L, notch from ($notch_x, $notch_y)"
 
 # Write the constraints of both modes, the netlist and the GDS
 write_sdc -map_hpins $view_dir/${view_name}_func.sdc
