@@ -108,7 +108,7 @@ $(B)/pdn.odb: $(B)/pdn.inputs
 # Global placement, scan chains, repair and detailed placement
 place: $(B)/place.odb
 
-$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON) FORCE
 	$(call record_inputs,$(PNR_VERSION))
 
 $(B)/place.odb: $(B)/place.inputs

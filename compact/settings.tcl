@@ -49,3 +49,6 @@ set band_slack 90.0
 set clock_trunk_at_butterfly 0
 set clock_gate_split_sinks 20
 set clock_gate_split_clocks {samp_clk}
+
+# Scan enable tree: planned from the west pin and kept out of the repairs
+set scan_enable_tree planned

@@ -76,6 +76,27 @@ proc group_centre {group} {
         [ord::microns_to_dbu [expr {$sum_y / [llength $group]}]]
 }
 
+# A planned scan enable tree is kept out of the repairs, so a copy's scan
+# enable joins the nearest of its leaves that has room for one more load
+proc scan_enable_leaf {x y} {
+    global block fanout_limit
+    set nearest ""
+    foreach inst [$block getInsts] {
+        if {![string match scan_enable_1_* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {[llength [$net getITerms]] - 1 >= $fanout_limit} continue
+        lassign [instance_centre $inst] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - [ord::dbu_to_microns $x]) + abs($leaf_y - [ord::dbu_to_microns $y])}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $net]
+        }
+    }
+    if {$nearest eq ""} {
+        error "cts: no scan enable leaf has room for a clock gate copy"
+    }
+    lindex $nearest 1
+}
+
 if {$clock_gate_split_sinks > 0} {
     set copies 0
     foreach gate [$block getInsts] {
@@ -97,8 +118,17 @@ if {$clock_gate_split_sinks > 0} {
         foreach group [lrange $groups 1 end] {
             incr index
             set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+            set centre [group_centre $group]
             foreach pin {CLK GATE SCE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                set net [[$gate findITerm $pin] getNet]
+                if {[$net isDoNotTouch]} {
+                    set net [scan_enable_leaf {*}$centre]
+                    $net setDoNotTouch 0
+                    [$copy findITerm $pin] connect $net
+                    $net setDoNotTouch 1
+                } else {
+                    [$copy findITerm $pin] connect $net
+                }
             }
             set copy_net [odb::dbNet_create $block "[$gated_net getName]_$index"]
             $copy_net setSigType [$gated_net getSigType]
@@ -108,7 +138,7 @@ if {$clock_gate_split_sinks > 0} {
                 $iterm disconnect
                 $iterm connect $copy_net
             }
-            $copy setLocation {*}[group_centre $group]
+            $copy setLocation {*}$centre
             $copy setPlacementStatus PLACED
             incr copies
         }

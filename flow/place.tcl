@@ -22,6 +22,11 @@ foreach name {scan_en scan_mode} {
 }
 global_placement -incremental -timing_driven -density $place_density
 
+# Replace the scan enable tree that the placer's repair built by a planned one
+if {$scan_enable_tree eq "planned"} {
+    source flow/scan_enable_tree.tcl
+}
+
 # Repair slew, load and fanout on the placed wires. Release scan_en and
 # scan_mode first, because the repair leaves nets under case analysis
 # unbuffered, and hold them again for the functional reports.

@@ -74,6 +74,19 @@ set place_density 0.55
 set repair_margin 10
 set fanout_limit 20
 
+# Placement: scan enable tree, built by the repairs or planned by
+# flow/scan_enable_tree.tcl
+set scan_enable_tree repair
+set scan_enable_leaf_cell sky130_fd_sc_hd__buf_4
+# Leaves keep room for the scan enables of clock gate copies, which the
+# clock tree stage adds after the tree is fixed
+set scan_enable_leaf_loads 18
+set scan_enable_branch_cell sky130_fd_sc_hd__buf_8
+set scan_enable_branch_fanout 6
+set scan_enable_trunk_cell sky130_fd_sc_hd__buf_16
+set scan_enable_trunk_pitch 600.0
+set scan_enable_slew 0.8
+
 # Clock trees
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_at_butterfly 1
