@@ -41,7 +41,7 @@ include compact.mk
 export FLOW_FUNC_SDC := $(FUNC_SDC)
 export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 
-.PHONY: all synth floorplan pdn place picture routed-picture early check-floorplan check-floorplan-faults ci-flow cts route final eco eco-measure clock-reports views commit-views eco-margin signoff-layout clock-spread floorplan-figures clean FORCE
+.PHONY: all synth floorplan pdn place picture routed-picture early check-floorplan check-floorplan-faults ci-flow cts route final eco eco-measure clock-reports views commit-views eco-margin signoff-layout clock-spread floorplan-figures scan-enable-slack clean FORCE
 
 all: final eco views
 
@@ -251,6 +251,15 @@ $(B)/clock_%.rpt: $(B)/final.odb scripts/routed_clock_report.tcl
 	@CLOCK_CORNER=$* CLOCK_LAYOUT=$(B) CLOCK_REPORT=$@ $(PNR_REPORT) scripts/routed_clock_report.tcl \
 	    > $(B)/clock_$*.log 2>&1 || { tail -20 $(B)/clock_$*.log; exit 1; }
 	@head -4 $@
+
+# Worst shift-mode setup and hold slack from scan_en at both corners, on
+# the routed layout's extraction
+scan-enable-slack: $(B)/scan_enable_slack.rpt
+
+$(B)/scan_enable_slack.rpt: $(B)/final.odb scripts/scan_enable_slack.tcl
+	@SLACK_LAYOUT=$(B) SLACK_REPORT=$@ $(PNR_REPORT) scripts/scan_enable_slack.tcl > $(B)/scan_enable_slack.log 2>&1 \
+	    || { tail -20 $(B)/scan_enable_slack.log; exit 1; }
+	@grep -E ' setup | worst_slew' $@
 
 clock-reports: $(foreach dir,$(B) $(if $(filter hampi_pna,$(REVISION)),$(E)),$(foreach corner,$(CORNERS),$(dir)/clock_$(corner).rpt))
 

@@ -88,7 +88,7 @@ proc group_centre {group} {
 proc add_tree_buffer {name master x y inputs} {
     global block tree_buffers tree_nets
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     [$inst findITerm X] connect $net
     foreach iterm $inputs {
         $iterm connect $net

@@ -519,11 +519,12 @@ for {set index 0} {$index < 8} {incr index} {
     lappend chain_clocks $clocks
     incr chained [llength $flops]
 
-    # A first synchronizer stage must be followed by its own second stage
+    # A first synchronizer stage must be followed by its own second stage.
+    # Hold repair may put buffers between the two, so trace through them.
     set bad_stage {}
     foreach flop $flops position [lrange [concat {{}} $flops] 0 end-1] {
         if {![regexp {\.stage1\$} [$flop getName]]} continue
-        if {$position eq "" || [[[$position findITerm D] getNet] getName] ne [[[$flop findITerm Q] getNet] getName]} {
+        if {$position eq "" || [source_of [[$position findITerm D] getNet]] ne [list flop $flop]} {
             lappend bad_stage [$flop getName]
         }
     }

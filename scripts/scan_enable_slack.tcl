@@ -13,7 +13,7 @@ read_liberty -corner $fast_corner $fast_lib
 read_liberty -corner $fast_corner $sram_fast_lib
 read_db $layout_dir/final.odb
 set ::clock_tree_built 1
-read_sdc eco/shift.sdc
+read_sdc $::env(FLOW_SHIFT_SDC)
 foreach corner [list $slow_corner $fast_corner] {
     read_spef -corner $corner $layout_dir/final_$corner.spef
 }
