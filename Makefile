@@ -41,7 +41,7 @@ include compact.mk
 export FLOW_FUNC_SDC := $(FUNC_SDC)
 export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 
-.PHONY: all synth floorplan pdn place picture routed-picture early check-floorplan check-floorplan-faults ci-flow cts route final eco eco-measure clock-reports views commit-views eco-margin signoff-layout clock-spread floorplan-figures scan-enable-slack clean FORCE
+.PHONY: all synth floorplan pdn place picture routed-picture early check-floorplan check-floorplan-faults ci-flow cts route final eco eco-measure clock-reports views commit-views eco-margin signoff-layout clock-spread floorplan-figures scan-enable-slack sram-read-paths clean FORCE
 
 all: final eco views
 
@@ -108,7 +108,7 @@ $(B)/pdn.odb: $(B)/pdn.inputs
 # Global placement, scan chains, repair and detailed placement
 place: $(B)/place.odb
 
-$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON) FORCE
+$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/read_registers.tcl $(FLOW_COMMON) FORCE
 	$(call record_inputs,$(PNR_VERSION))
 
 $(B)/place.odb: $(B)/place.inputs
@@ -252,6 +252,15 @@ $(B)/clock_%.rpt: $(B)/final.odb scripts/routed_clock_report.tcl
 	    > $(B)/clock_$*.log 2>&1 || { tail -20 $(B)/clock_$*.log; exit 1; }
 	@head -4 $@
 
+# Setup slack from each SRAM's read data at ss, and how far its read
+# registers lie from their read pins, on the routed layout's extraction
+sram-read-paths: $(B)/sram_read_paths.rpt
+
+$(B)/sram_read_paths.rpt: $(B)/final.odb scripts/sram_read_paths.tcl
+	@READ_LAYOUT=$(B) READ_REPORT=$@ $(PNR_REPORT) scripts/sram_read_paths.tcl > $(B)/sram_read_paths.log 2>&1 \
+	    || { tail -5 $(B)/sram_read_paths.log; cat $@; exit 1; }
+	@cat $@
+
 # Worst shift-mode setup and hold slack from scan_en at both corners, on
 # the routed layout's extraction
 scan-enable-slack: $(B)/scan_enable_slack.rpt
@@ -259,7 +268,7 @@ scan-enable-slack: $(B)/scan_enable_slack.rpt
 $(B)/scan_enable_slack.rpt: $(B)/final.odb scripts/scan_enable_slack.tcl
 	@SLACK_LAYOUT=$(B) SLACK_REPORT=$@ $(PNR_REPORT) scripts/scan_enable_slack.tcl > $(B)/scan_enable_slack.log 2>&1 \
 	    || { tail -20 $(B)/scan_enable_slack.log; exit 1; }
-	@grep -E ' setup | worst_slew' $@
+	@grep -E '^scan_en [a-z_0-9]+ +setup|worst_slew' $@
 
 clock-reports: $(foreach dir,$(B) $(if $(filter hampi_pna,$(REVISION)),$(E)),$(foreach corner,$(CORNERS),$(dir)/clock_$(corner).rpt))
 

@@ -10,8 +10,10 @@ HOLD_LIMIT_PCT ?= 8
 
 # Run the bench checks, the flow through placement with its own checks,
 # and the equivalence of the placed netlist with the RTL, for the base and
-# for the speed grade
-ci: ci-bench ci-flow equiv fast-ci-bench fast-ci-flow fast-equiv
+# for the speed grade. The compact derivative has the base's RTL and bench,
+# so it takes the flow through placement, its floorplan faults and its
+# placed netlist's proof.
+ci: ci-bench ci-flow equiv fast-ci-bench fast-ci-flow fast-equiv compact-ci-flow compact-check-floorplan-faults compact-equiv
 
 ci-bench: $(RTL)
 	$(SIGNOFF) run signoff/$(REVISION).toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff-ci/$(REVISION)

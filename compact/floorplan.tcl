@@ -198,7 +198,6 @@ foreach {name column row orientation} $plan {
 # further above and below the macros, so that none is left between a
 # macro and the core edge: the grid generator would feed the rails of such
 # a row with met5 straps off the chip's pitch.
-set row_cut_height [expr {$edge_channel + $gcell_pitch}]
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $row_cut_height -row_min_width $row_min_width
 

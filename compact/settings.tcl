@@ -43,6 +43,11 @@ set north_pin_pitch 10.0
 set ring_north_band 140.0
 set band_slack 90.0
 
+# Rows are cut this far above and below each macro, the edge channel and
+# one routing grid step, so that no row is left between a macro and the
+# core edge
+set row_cut_height [expr {$edge_channel + $gcell_pitch}]
+
 # Clock trees: no trunk buffer, and a copy of each sample clock gate for
 # every 20 of its registers, as in the speed grade. The fabric clock keeps
 # its gates whole.
@@ -52,3 +57,7 @@ set clock_gate_split_clocks {samp_clk}
 
 # Scan enable tree: planned from the west pin and kept out of the repairs
 set scan_enable_tree planned
+
+# Read registers beside their macros' read pins, as the half-cycle read
+# path from the SRAM's falling-edge output needs
+set read_register_reach 100.0

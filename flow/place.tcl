@@ -10,6 +10,9 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 
 # Spread the cells once to find where the flops lie
 global_placement -density $place_density
+if {$read_register_reach > 0} {
+    source flow/read_registers.tcl
+}
 source flow/scan_stitch.tcl
 
 # Place again with the chains and timing. Port buffers skip the inputs

@@ -74,6 +74,10 @@ set place_density 0.55
 set repair_margin 10
 set fanout_limit 20
 
+# Placement: read registers held beside their SRAM read pins, within this
+# many um, or left to the placer at 0
+set read_register_reach 0
+
 # Placement: scan enable tree, built by the repairs or planned by
 # flow/scan_enable_tree.tcl
 set scan_enable_tree repair

@@ -154,8 +154,9 @@ Against the base
      - 1.477 ns
      - 0.159 ns
 
-Not tried: an own trunk with placed buffers and ``-clk_nets``, useful
-skew, and splitting only the gates of one clock. Left open: the spread at
+Not tried: an own trunk with placed buffers and ``-clk_nets``, and useful
+skew. (An earlier version of this record also listed splitting only the
+gates of one clock as not tried, which is what G5 does.) Left open: the spread at
 ss stays near 0.5 ns in every routed trial, against the builder's own
 0.2 ns. Its source was traced later, on the layouts of run S6, in
 ``runs/clock-spread.rst``: the placement estimate of the clock wires errs
