@@ -59,7 +59,7 @@ signoff:
 	$(MAKE) REVISION=$(COMPACT) check-floorplan check-floorplan-faults || status=1; \
 	$(MAKE) REVISION=$(COMPACT) check-floorplan CHECK_PLACED_DEF=$(C)/final.def || status=1; \
 	$(MAKE) REVISION=$(COMPACT) equiv equiv-layout || status=1; \
-	$(MAKE) REVISION=$(COMPACT) four-state hold-share || status=1; \
+	$(MAKE) REVISION=$(COMPACT) four-state hold-share sram-read-paths scan-enable-slack || status=1; \
 	$(MAKE) REVISION=$(COMPACT) scan-sim SCAN_NETLIST=$(C)/final.v SCAN_POLARITY=$(C)/checks/final_scan_polarity.txt SCAN_OUT=$(C)/checks/scan_sim_final || status=1; \
 	running=0; \
 	for design in $(SIGNOFF_DESIGNS); do \

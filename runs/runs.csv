@@ -25,3 +25,10 @@ run,record,outline_um,stage,samp_wns_ns,tns_ns,hold_ns,global_route,drc,std_cell
 24,signoff-release-1.1.rst,2660 x 2720,signoff of base / ECO / grade (run S6),1.072 / 1.086 / 0.748,0.00,0.038 / 0.018 / 0.050 (60 ps),no overflow / incremental / no overflow,0 / 0 / 0,519617 / 519782 / 552734,7235200
 25,clock-spread.rst,2660 x 2720,clock spread trace of base and grade (S6 layouts; no layout change),not run,not run,not run,not run,not run,519617 / 552734,7235200
 26,signoff-release-1.1.rst,2660 x 2720,signoff of base / ECO / grade on b6a406d (run S7),1.072 / 1.086 / 0.748,0.00,0.038 / 0.018 / 0.050 (60 ps),no overflow / incremental / no overflow,0 / 0 / 0,519617 / 519782 / 552734,7235200
+27,compact-floorplan.rst,"2,400 x 1,960 / 1,960 x 2,390",compact plans: C1 ring / C2 tall with rows beside the core edge (off-pitch met5 straps),0.97 / 0.84,0.00,0.27 / 0.26,"1,066 / 31 tracks over at the route's cuts; WNS +0.667 / +0.774",not run,not measured,not measured
+28,compact-floorplan.rst,"2,195 x 2,140 rectangle",compact plan C3 (square columns): rejected by the floorplan script,not run,not run,not run,not run,not run,not run,not run
+29,compact-floorplan.rst,"2,400 x 1,960 / 1,960 x 2,390",compact plans C4 ring / C5 tall with rows cut (C5 taken),1.19 / 1.52,0.00,0.27 / 0.26,"453 / 10 tracks over at the route's cuts; WNS +0.897 / +0.883",not run,not measured,2799478 / 2799288 (placed)
+30,compact-layout.rst,"1,960 x 2,390",compact clock trees K1 trunk / K2 gate copies (K2 taken),1.310 / 1.383,0.00,0.030 / 0.031,not run,not run,not measured,not measured
+31,compact-layout.rst,"1,960 x 2,390",compact L1 (repair-built scan enable tree) final,0.885,0.00,0.030,no overflow,router 0,not measured,not measured
+32,compact-layout.rst,"1,960 x 2,390",compact L3 (planned scan enable tree) final,0.669,0.00,0.053,no overflow,router 0,not measured,not measured
+33,compact-layout.rst,"1,960 x 2,390",compact L4 (read registers beside their pins) final,0.404,0.00,0.041,no overflow,router 0,540242 (cell area),2842660
