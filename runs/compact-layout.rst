@@ -35,10 +35,9 @@ clock tree report at the tree stage (placement wire estimates):
 
 K2 is taken. The sample clock enters at the north pin, at the spine's
 north end, and the butterfly engine lies in the spine, so a trunk there
-only adds a stage. The routed tree of the layout as built (run L3 below),
+only adds a stage. The routed tree of the layout as built (run L4 below),
 from ``make compact-clock-reports``, beside the base's and the grade's
 routed trees (each at its own commit's layout, unchanged since run S7).
-The compact column is run L3; L4 below moves it by up to 0.07 ns.
 
 .. list-table::
    :header-rows: 1
@@ -50,19 +49,24 @@ The compact column is run L3; L4 below moves it by up to 0.07 ns.
    * - samp_clk ss, mean / spread
      - 4.747 / 0.477 ns
      - 4.022 / 0.486 ns
-     - 3.838 / 0.419 ns
+     - 3.807 / 0.492 ns
    * - samp_clk ff, mean / spread
      - 1.693 / 0.145 ns
      - 1.477 / 0.159 ns
-     - 1.391 / 0.140 ns
+     - 1.400 / 0.162 ns
    * - fab_clk ss, mean / spread
      - 1.465 / 0.026 ns
      - 1.498 / 0.044 ns
-     - 1.410 / 0.028 ns
+     - 1.419 / 0.030 ns
    * - fab_clk ff, mean / spread
      - 0.529 / 0.014 ns
      - 0.538 / 0.020 ns
-     - 0.513 / 0.031 ns
+     - 0.513 / 0.015 ns
+
+The sample clock's insertion is the lowest of the three, but its spread
+is the widest, 0.492 ns at ss against the base's 0.477 ns. It was
+0.419 ns in run L3, before the read registers were held beside the
+macros, where the tree reaches them on long branches.
 
 Scan enable tree
 ----------------
@@ -224,10 +228,12 @@ Run L4 is the layout as committed. The router left no marker. In L3 one
 hold buffer stood between the sample reset synchronizer's two stages
 (``hold10875``, a clkbuf_1 from ``u_samp_reset.stage1`` to ``stage2``),
 which shortens the time the first stage has to settle by its delay. The
-chain check first read this as a first stage out of place, and it now
-follows the second stage's input through buffers. In L4 the two stages
-are joined directly again, but nothing in the flow keeps hold repair off
-that net.
+chain check read this on L3's final DEF as a first stage out of place
+(``first stages out of place: {u_samp_reset.stage1$_DFF_PN0_}``). For a
+while it followed the second stage's input through buffers. It is strict
+again, so that such a buffer fails it, since in L4 all seven synchronizers
+have their stages joined directly. Nothing in the flow keeps hold repair
+off those nets, which stays open.
 
 The project's checks on L4: floorplan check on the placed and the final
 DEF, the 14 floorplan faults, the placed netlist proved equal to the RTL,

@@ -519,12 +519,13 @@ for {set index 0} {$index < 8} {incr index} {
     lappend chain_clocks $clocks
     incr chained [llength $flops]
 
-    # A first synchronizer stage must be followed by its own second stage.
-    # Hold repair may put buffers between the two, so trace through them.
+    # A first synchronizer stage must be followed by its own second stage,
+    # joined directly: a buffer between them takes its delay out of the
+    # time the first stage has to settle
     set bad_stage {}
     foreach flop $flops position [lrange [concat {{}} $flops] 0 end-1] {
         if {![regexp {\.stage1\$} [$flop getName]]} continue
-        if {$position eq "" || [source_of [[$position findITerm D] getNet]] ne [list flop $flop]} {
+        if {$position eq "" || [[[$position findITerm D] getNet] getName] ne [[[$flop findITerm Q] getNet] getName]} {
             lappend bad_stage [$flop getName]
         }
     }
