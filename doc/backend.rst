@@ -325,3 +325,120 @@ The committed views of the grade have their own target, ``make
 fast-commit-views``, which copies only the grade's LEF and Liberty, so the
 released views of the base and the second stepping are never overwritten
 from a new build.
+
+Compact derivative
+------------------
+
+The compact derivative ``hampi_pna_compact`` runs the same stages from the
+base's synthesized netlist into ``build/hampi_pna_compact/``, with the
+prefix ``compact-`` (as in ``make compact-final``). Make then takes its
+floorplan and pin scripts in ``compact/``, its settings in
+``compact/settings.tcl`` through ``FLOW_SETTINGS``, and the second
+stepping's constraints, so that every repair works to 60 ps of hold
+uncertainty and a 1.0 ns data transition limit with the base's margins.
+
+Clock trees
+~~~~~~~~~~~
+
+The sample clock tree is built as in the speed grade. It has no trunk
+buffer, and the builder grows the tree from the ``samp_clk`` pin on the
+north edge, which stands at the spine's north end, above the butterfly
+engine. Each gate of the sample clock with more than 20 registers is split
+into copies beside compact groups of at most 20 of its registers, which
+gives 344 copies. The fabric clock keeps its gates whole and its tree
+stays at the west pins. The 16 SRAM clock pins hang two stages above the
+leaf that clocks their wrapper's registers, as in the base.
+
+The routed trees, from the project's clock report on each layout's own
+extraction (late arrivals with the 5% derate), are as follows. The base and
+the grade are their released layouts, the derivative is run L4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and corner
+     - Base, mean / spread
+     - Speed grade, mean / spread
+     - Compact, mean / spread
+   * - ``samp_clk`` at ss
+     - 4.747 / 0.477 ns
+     - 4.022 / 0.486 ns
+     - 3.807 / 0.492 ns
+   * - ``samp_clk`` at ff
+     - 1.693 / 0.145 ns
+     - 1.477 / 0.159 ns
+     - 1.400 / 0.162 ns
+   * - ``fab_clk`` at ss
+     - 1.465 / 0.026 ns
+     - 1.498 / 0.044 ns
+     - 1.419 / 0.030 ns
+   * - ``fab_clk`` at ff
+     - 0.529 / 0.014 ns
+     - 0.538 / 0.020 ns
+     - 0.513 / 0.015 ns
+
+The mean insertion of the sample clock is 0.94 ns shorter at ss than the
+base's, because the pin lies at the spine's end and the tree has no trunk.
+The spread stays near 0.5 ns at ss, as in the base and the grade, since
+the builder balances on the placement estimate of the wires.
+
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+Under a 1.0 ns transition limit, the repair inside the timing-driven
+global placement builds the ``scan_en`` tree from chains of small cells,
+because ``scan_en`` is held by case analysis and its tree has no required
+time. It gave the derivative 17 levels, as it gave the grade 22. The
+derivative therefore plans its own tree (``flow/scan_enable_tree.tcl``),
+right after that placement step:
+
+#. Take out the repair's tree, 907 cells in run L4, and keep
+   its 10,416 scan enables.
+#. Cluster the scan enables by location into leaves of at most 18, each
+   driven by a ``buf_4`` at its centre, and those buffers into branches of
+   at most 6, each driven by a ``buf_8``, until one group is left.
+#. Lay a trunk of ``buf_16`` cells from the ``scan_en`` port buffer on the
+   west edge to that group, one every 600 um.
+#. Upsize each buffer whose slowest load sees more than 0.8 ns, one drive
+   step at a time.
+#. Keep the tree's cells and nets out of every later repair, which would
+   rebuild it.
+
+The clock tree stage adds the scan enables of the gate copies after the
+tree is fixed. Each copy joins the nearest leaf with room, and the leaves
+take 18 loads to leave that room under the fanout limit of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Levels at placement
+     - Levels in the final DEF
+   * - Base
+     - 11
+     - 13
+   * - Speed grade
+     - 22
+     - 24
+   * - Compact
+     - 9
+     - 9
+
+Levels are those that the floorplan check counts on ``scan_en``. On the
+routed layout of run L4 the worst transition at a scan enable pin is
+0.946 ns, and the worst shift-mode slack from ``scan_en`` is 31.749 ns for
+setup and 3.026 ns for hold at ss, and 37.032 ns and 1.100 ns at ff
+(``make compact-scan-enable-slack``).
+
+Repair
+~~~~~~
+
+The repairs run as in the base, at both corners and with the base's
+margins, under the derivative's constraints. Hold is therefore repaired at
+60 ps of uncertainty and transitions at 1.0 ns. On the final layout the
+flow's own timing (run L4) gives a setup WNS of +0.404 ns and a hold WNS of
++0.041 ns, and sign-off (run S8) gives +0.673 ns at ss and +0.031 ns at ff
+on its own extraction. The 913 hold buffers take 0.76% of the cell area. The read
+registers are placed before the repairs (see the floorplan document,
+Compact derivative), and 312 of the 320 read-data nets run straight from
+the SRAM pin into the register's input gate.

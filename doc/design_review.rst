@@ -307,3 +307,122 @@ way.
        revision's period.
      - The grade's four-state log in run S6, which prints the 10.172 ns
        sample clock
+
+Compact derivative
+------------------
+
+The plan of the compact derivative ``hampi_pna_compact`` was reviewed
+against its limits before any of it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 26 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CD-1
+     - A free die width failed static IR drop. Each met5 strap is fed at
+       its west end, so the drop grows with the square of the strap
+       length. A four-column plan at 60% gave a die of about 3,012 by
+       1,567 um and, scaled from the base's 2.20%, about 3.6% on
+       ``VPWR``.
+     - high
+     - The die is no wider than 2,400 um, and the IR drop is part of
+       judging the floorplan at placement. The plan taken is 1,960 um
+       wide.
+     - The floorplan check's ``outline`` rule and its fault copy of a
+       wider die; the early IR estimate of runs C1 to C5; the sign-off
+       ``drop/VPWR`` and ``drop/VGND`` of run S8
+   * - CD-2
+     - The die height was not tied to the met5 pitch. A core edge between
+       a ``VPWR`` strap and the ``VGND`` strap above it makes the grid
+       generator add a strap off the pitch; a die of 2,269 by 2,079 um
+       put the core's north edge at 2,068.6 um, between ``VPWR`` at
+       2,025 and ``VGND`` at 2,115.
+     - medium
+     - The core's north edge lies between a ``VGND`` strap and the
+       ``VPWR`` strap above it. The floorplan script refuses any other
+       height. Rows left between a macro and the core's south or north
+       edge had the same effect, so rows are cut 46.9 um around the
+       macros.
+     - The floorplan check's ``core_north`` and ``met5_straps`` rules,
+       and the fault copy with the core edge on the wrong phase
+   * - CD-3
+     - The die areas were misstated. The base's 7,235,200 um2 is the L's
+       bounding box, and the L itself is 6,222,272 um2. Taps scale with
+       the row area, so a square die at a first ceiling of 4,800,000 um2
+       started at 58.8%, outside the window of 59 to 61%.
+     - low
+     - The saving is counted against 6,222,272 um2, taps are sized from
+       the row area, and the ceiling is 4,780,000 um2.
+     - The sign-off goal ``die_area_um2`` of run S8 (4,684,400 um2), and
+       the floorplan check's ``utilization`` rule (60.08%) and its fault
+       copy
+   * - CD-4
+     - The half-cycle read was restated as a distance to the butterfly
+       engine. The only half-cycle paths are from each SRAM's read data,
+       launched after the falling edge, to its wrapper's read register:
+       about 5.2 ns with the derated 0.58 ns access and 0.35 ns of
+       uncertainty, and about 100 um of wire on the pin's 27.6 fF limit.
+     - low
+     - Each read register stays within about 100 um of its macro's read
+       pins, and the butterfly engine reaches the six read registers and
+       address pins in a full cycle. As first placed, read registers lay
+       up to 1,137 um from their pins, so the derivative now holds them
+       beside the pins (``read_register_reach``).
+     - ``make compact-sram-read-paths`` on the layout of run S8 (62.1 um
+       at most, worst read slack 3.993 ns at ss), which fails past
+       100 um; and the sign-off setup paths of run S8
+
+The derivative's floorplan as built (run L4) was then reviewed with the
+requirements and its floorplan section, by working areas, channels
+against pin counts, IR drop, the half-cycle read distances and the timing
+at the corners. Nothing worked fails a limit. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 26 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CR-1
+     - The sign-off configuration excused the SRAM address and mask pins
+       from the Liberty's 0.04 ns limit because their drivers stand
+       beside the pins. In the derivative they stand in the spine, up to
+       963.5 um away (``u_phist_1`` ``addr0[2]``), since no cell row is
+       left beside the macro edges that face the core edge.
+     - low
+     - The reason now says so. The pins are held to the SDC's 1.0 ns
+       limit.
+     - The sign-off slew items of run S8: worst 0.675 ns at ss
+       (``u_zoom_1`` ``addr0[7]``)
+   * - CR-2
+     - Hold repair may put a buffer between a synchronizer's two stages,
+       which run L3 did on ``u_samp_reset``, and the chain check had been
+       loosened to follow buffers there.
+     - low
+     - The chain check again requires the stages to be joined directly.
+       All seven synchronizers of L4 are. Keeping hold repair off those
+       nets in the flow is open (README).
+     - The floorplan check on the final DEF of run S8; on L3's final DEF
+       it failed on ``u_samp_reset.stage1``
+   * - CR-3
+     - The derivative's clock table held run L3, whose sample clock
+       spread at ss (0.419 ns) is under the base's, while L4's is
+       0.492 ns, over the base's 0.477 ns.
+     - low
+     - The table holds L4 and says why the spread grew.
+     - ``make compact-clock-reports`` on the layout of run S8
+   * - CR-4
+     - The derivative's IR drop was quoted from a partial sign-off before
+       L4 and did not say what is left of the 3% to the chip.
+     - low
+     - The floorplan and integration documents quote the drop of run S8
+       and the points left to the chip.
+     - ``drop/VPWR`` and ``drop/VGND`` of run S8

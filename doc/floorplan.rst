@@ -264,11 +264,14 @@ The met5 straps end at the die edge, and in the upper arm at the notch.
 Each SRAM's met4 supply stripes along its short edges connect to every met5
 strap that crosses them, two or three of each net for a macro.
 
-With the slow library, the SRAMs' typical model and default switching, the
-placed design draws 110 mW, 36 mW of it in the SRAMs. Fed at its met5 pins,
-the static drop is 0.22% on VPWR and 0.21% on VGND. This is an estimate
-before routing and extraction, and leaves most of the 3% for the levels
-above.
+The first estimate at placement fed every met5 strap along its whole
+length and took default switching, and gave 0.22% on ``VPWR``. Sign-off
+feeds each strap at its west end only and takes the switching of the
+testbench's workload. On the released layout (runs S3 to S7) it gives
+2.20% on ``VPWR`` and 1.76% on ``VGND``, with 101.7 mW at the typical
+corner, 68.4 mW of it in the SRAMs. These figures rest on the SRAM's
+typical-only model and are estimates. They leave 0.8 point of the 3% limit
+to the levels above.
 
 Scan
 ----
@@ -302,6 +305,304 @@ flop.
 with no net over 20 loads. The port buffering skips inputs under case
 analysis, so ``scan_en`` and ``scan_mode`` get their port buffers by hand
 before the second placement, 20 um inside their pins.
+
+Compact derivative
+------------------
+
+The compact derivative (``hampi_pna_compact``) lays out the released
+netlist again on a rectangle of 1,960 by 2,390 um, for a chip floorplan
+that puts the acquisition block against the north edge. The eight SRAMs
+stand in two columns of four, phase history and spectrum sums to the west
+and the zoom banks to the east, and the logic fills the spine between the
+columns. Its sizes are set in ``compact/settings.tcl``, the macros in
+``compact/floorplan.tcl`` and the pins in ``compact/pins.tcl``. The plan
+was chosen from placed and trial-routed candidates (runs C1 to C5).
+
+Outline
+~~~~~~~
+
+The standard cells with scan flops, the taps and the SRAMs fill 60% of
+the rectangular core. The core is inset by 10 um on every edge and snapped
+inward to the 0.46 um site and 2.72 um row grid, so it spans x = 10.12 to
+1,949.94 um and y = 10.88 to 2,380.00 um. The figures below are those of
+the floorplan DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Eight SRAMs
+     - 2,276,308
+   * - Standard cells after the scan swap, from the same netlist
+     - 458,853
+   * - 20,868 taps
+     - 26,110
+   * - Total
+     - 2,761,270
+   * - Core, 1,939.82 x 2,369.12 um
+     - 4,595,666
+   * - Utilization
+     - 60.08%
+
+The die covers 4,684,400 um2, under the specification's 4,780,000 um2 and
+24.7% less than the base's L of 6,222,272 um2 (its 7,235,200 um2 bounding
+box less the notch). The taps scale with the row area, which the macros
+and their row cuts keep to 1,558,714 um2, so they take 0.57% of this core.
+
+The height is set by the grid. The core's north edge at 2,380 um lies
+between the ``VGND`` strap at 2,295 um and the ``VPWR`` strap at 2,385 um,
+as the base's notch edge does, so that the grid generator adds no
+strap off the pitch. The width then follows from the utilization. It is
+also bounded by the grid, because sign-off feeds every met5 strap at its
+west end, so the drop grows with the strap length. Scaled from the base,
+a die wider than about 2,700 um would exceed 3%, and the specification
+holds it to 2,400 um. At 1,960 um the straps are the shortest of the
+plans tried (runs C1 to C5). The next height at which the core edge
+clears the straps, with the edge above 2,475 um, was not tried.
+
+Macros
+~~~~~~
+
+The columns stand 40 um inside the core's west and east edges. The four
+macro rows are spread between bands of at least 40 um at the core's south
+and north edges, with each top edge 0.8 um above a multiple of the 6.9 um
+global routing grid, so that the narrowest channel between two rows is as
+wide as possible while the cell rows of every channel see a ``VPWR`` and a
+``VGND`` met5 strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Role
+     - Lower-left corner
+     - Orientation
+   * - ``u_zoom_0.u_macro``
+     - zoom half 0, bank 0
+     - 1,226.82, 1,923.36
+     - R180
+   * - ``u_zoom_1.u_macro``
+     - zoom half 0, bank 1
+     - 1,226.82, 1,302.36
+     - MY
+   * - ``u_zoom_2.u_macro``
+     - zoom half 1, bank 0
+     - 1,226.82, 674.46
+     - R180
+   * - ``u_zoom_3.u_macro``
+     - zoom half 1, bank 1
+     - 1,226.82, 53.46
+     - MY
+   * - ``u_xspec_0.u_macro``
+     - real sums
+     - 50.14, 1,302.36
+     - R180
+   * - ``u_xspec_1.u_macro``
+     - imaginary sums
+     - 50.14, 674.46
+     - MY
+   * - ``u_phist_0.u_macro``
+     - phase history bank 0
+     - 50.14, 1,923.36
+     - MX
+   * - ``u_phist_1.u_macro``
+     - phase history bank 1
+     - 50.14, 53.46
+     - R0
+
+In R0 a macro has its port 1 read data (``dout1``) on its north edge, its
+port 0 write and read data on its south edge, port 0's address on its west
+edge and port 1's address on its east edge. The orientations follow three
+rules.
+
+* Each pair faces its read data into the channel between them. The bottom
+  row faces ``dout1`` north and the top row faces it south, so the long
+  edges along the core edge carry only port 0 write data. In the east
+  column, zoom banks 1 and 2 face ``dout1`` toward banks 0 and 3, and
+  the middle channel holds their write data.
+* The spectrum sums take the middle rows of the west column, because they
+  read on both ports and both of their long edges face a channel. Their
+  ``dout1`` edges face each other, and their port 0 edges face the phase
+  history banks.
+* The phase history and zoom banks face port 1's address toward the spine,
+  where the butterfly engine drives it. The spectrum sums face it toward
+  the west pins, where the AHB-Lite readout enters, and their port 0
+  address faces the accumulator in the spine.
+
+Only R0, MX, MY and R180 are used, so the met5 straps cross each macro's
+met4 supply stripes.
+
+Channels
+~~~~~~~~
+
+Every SRAM edge carries pins. A long edge holds 32-bit buses on met4
+(``dout1`` with ``clk1`` and two address bits on one side, ``din0``,
+``dout0``, ``wmask0`` and four address bits on the other), and a short
+edge holds up to ten address and control pins on met3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+     - Pins and buses along it
+   * - West column to the core edge
+     - 40.0
+     - port 0 address and control of the phase history banks and port 1 address of the spectrum sums, whose met3 wires take 20 um beside the 20 um halo
+   * - East column to the core edge
+     - 40.0
+     - port 0 address and control of the four zoom banks
+   * - Bottom row to the core edge, top row to the core edge
+     - 42.6, 40.1
+     - port 0 write data of four macros, 40 connected met4 pins each, and no cell rows
+   * - Between the lower two rows
+     - 204.5
+     - read data of phase history bank 1 and zoom banks 2 and 3, port 0 data of the imaginary sums, and the AHB-Lite and scan pins at the west end
+   * - Between the middle two rows
+     - 211.4
+     - port 1 read data of both spectrum sums, write data of zoom banks 1 and 2
+   * - Between the upper two rows
+     - 204.5
+     - read data of phase history bank 0 and zoom banks 0 and 1, port 0 data of the real sums
+   * - Spine, x = 733.24 to 1,226.82
+     - 493.6
+     - port 1 address of the phase history and zoom banks, port 0 address of the spectrum sums, the sample stream from the north pins and the phase stream to the south pins
+
+A channel between two rows needs 140 um for two 32-bit buses and their
+read registers, as in the base, and at least 137 um between the macros
+before its cell rows see both met5 straps. The core's height less four
+macros and the two edge bands leaves 620 um for the three channels, and
+the floorplan script splits it as evenly as the strap rule allows. The
+spine is what the die width leaves between the columns.
+
+Rows are cut 46.9 um above and below each macro (the 40 um edge band and
+one routing grid step) and 20 um beside its short edges, and row pieces
+shorter than 40 um are dropped. With a cut of 20 um, rows were left
+between a macro and the core edge whose met4 stripes the macro cut off
+from every met5 strap, and the grid generator fed them with met5 straps of
+its own at y = 18.7 and 25.5 um, off the chip's pitch (runs C1 and C2).
+With the deeper cut no row is left there, and the cell rows are the spine
+(x = 753.48 to 1,206.58 um) and three bands across the core at
+y = 519.52 to 625.60, 1,139.68 to 1,253.92 and 1,768.00 to 1,874.08 um.
+
+Pins
+~~~~
+
+Pins are placed by port name on the routing tracks, half a pin inside
+their edge. Positions are those of the placed DEF of run L4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Order
+     - Edge
+     - Layer
+     - Pitch (um)
+   * - Sample stream and clock
+     - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``samp_rst_n``, ``samp_clk``, ``s_axis_tready``, ``s_axis_tdata[63:32]``, west to east
+     - north, x = 644.69 to 1,314.91, centred over the spine
+     - met2
+     - 10 (9.66 or 10.12 on the tracks)
+   * - AHB-Lite, fabric clock and interrupt
+     - ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hready``, ``haddr``, ``hwdata``, ``fab_clk``, ``fab_rst_n``, ``hrdata``, ``hreadyout``, ``hresp``, ``irq``, north to south
+     - west, y = 653.82 down to 519.18
+     - met3
+     - 1.36
+   * - Scan
+     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - west, y = 517.82 down to 494.70
+     - met3
+     - 1.36
+   * - Phase stream
+     - ``ph_data[47:0]``, ``ph_valid``, ``ph_ready``, west to east
+     - south, x = 734.85 to 1,224.75, centred
+     - met2
+     - 10 (9.66 or 10.12 on the tracks)
+
+The west groups fill the channel between the lower two macro rows, between
+the halos of the imaginary sums and phase history bank 1, which is how
+their pitch is set. The east edge carries no signal pin.
+
+Taps and power grid
+~~~~~~~~~~~~~~~~~~~
+
+Taps and grid are those of the base, with the same layers, widths and
+pitches. The core holds 13 ``VPWR`` met5 straps (y = 45 to 2,205 um) and
+13 ``VGND`` straps (y = 135 to 2,295 um), each across the full die width
+and each a supply pin. Sign-off feeds every strap at its west end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``VPWR``
+     - ``VGND``
+     - Run
+   * - Early estimate at placement, 0.1 switching activity, 4 mW per SRAM
+     - 1.33%
+     - 1.36%
+     - C5
+   * - Sign-off, workload switching, 4 mW per SRAM
+     - 1.60%
+     - 1.41%
+     - S8
+
+The early estimate reads about 1.36 times low on the base, so the plan
+expected about 1.85% at sign-off. Sign-off reads less, 28.8 mV on
+``VPWR`` at zoom bank 0, and leaves 1.4 points of the 3% limit to the
+chip. The power at the typical corner on the workload is 104.0 mW, 68.4 mW
+of it in the SRAMs (run S8). These figures rest on the SRAM's typical-only
+model and are estimates.
+
+Regions
+~~~~~~~
+
+The logic is not fenced, except for the read registers. Right after the
+first global placement, each wrapper's read registers are put just
+outside the row cut beside their read pins, on the side those pins face,
+and held there while the placer runs again (``flow/read_registers.tcl``,
+with ``read_register_reach`` at 100 um in ``compact/settings.tcl``). The
+half-cycle read paths from the SRAMs' falling-edge outputs need them
+there. The placer puts the rest where the macros and pins draw it, and
+the table gives the median cell positions in the placed DEF of run L4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Median cell position
+   * - Input FIFO (``u_mixdec.u_input``)
+     - 1,021, 2,324, at the north pins
+   * - Mixer and decimator (``u_mixdec.u_cmul``, ``u_decimator``)
+     - 1,067 to 1,164, 1,835 to 1,962, north end of the spine
+   * - NCO bank (``u_mixdec.u_ncos``)
+     - 841, 1,816
+   * - Accumulator product (``u_xspec.u_product``)
+     - 855, 1,650, in the spine, beside the real sums
+   * - Butterfly datapath (``u_bfly.u_datapath``)
+     - 1,068, 1,459, in the spine, level with the real sums and zoom bank 1
+   * - Tone estimator (``u_toneest``)
+     - 1,164, 1,141
+   * - NCO word history (``u_mixdec.u_words``)
+     - 835, 1,076
+   * - Unwrap (``u_unwrap``)
+     - 933, 690
+   * - Phase stream FIFO (``u_phout``)
+     - 997, 249, at the south pins
+   * - AHB-Lite slave and bridge (``u_hostif.u_ahb``, ``u_bridge_fab``, ``u_bridge_samp``)
+     - 59 to 74, 543 to 594, at the west pins
+   * - Registers (``u_hostif.u_regs``)
+     - 260, 1,195, between the spectrum sums
+   * - Read registers (``p1_rdata`` and ``p0_rdata`` of each wrapper)
+     - at most 62.1 um from their read pins
+
+``make compact-sram-read-paths`` reports, for each macro's read port, the
+worst setup slack at ss on the routed layout's extraction and the farthest
+read register. On the layout of run L4, which run S8 signs off, the slack is 3.993 ns
+at the least (zoom bank 1), and the farthest register stands 62.1 um from
+its pin.
 
 Checks
 ------

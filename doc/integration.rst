@@ -14,7 +14,10 @@ layout re-signed at a tighter hold uncertainty and transition limit. The
 speed grade is a new layout of the same function at a 98.304 MHz sample
 clock. All three keep the outline, pins and supply straps of the base, and
 you can exchange them without touching the floorplan of the chip. The
-figures below belong to the base revision unless they say otherwise.
+figures below belong to the base revision unless they say otherwise. The
+compact derivative, for a chip that puts the acquisition block against the
+block's north edge, is a further layout of the same function with an
+outline and pins of its own (see Compact derivative).
 
 Outline
 -------
@@ -631,6 +634,204 @@ base. Feed the straps at both ends where you can.
 ``build/hampi_pna_fast/views/`` with ``NAME`` = ``hampi_pna_fast`` in the
 table below, and its LEF and Liberty views are committed under ``views/``.
 
+Compact derivative
+------------------
+
+The compact derivative, ``hampi_pna_compact``, is the base's function
+laid out again on a rectangle of 1,960 by 2,390 um for the analyzer's
+compact model. The acquisition block abuts its north edge, where the
+sample stream and the sample clock enter, the host reaches it over
+AHB-Lite on the west edge, and the phase stream leaves on the south edge.
+Its function, registers, cycle counts and scan chains are the base's, and
+its limits are the second stepping's (60 ps of hold uncertainty, a 1.0 ns
+data transition limit).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die runs from (0, 0) to (1,960, 2,390) um and the core from
+(10.12, 10.88) to (1,949.94, 2,380.00) um. The abstract LEF gives
+``SIZE 1960 BY 2390`` and obstructs every layer up to met5 over the whole
+rectangle. The pins have the base's layers, sizes and order, and bit 0 of
+a bus is its westernmost or northernmost pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Layer
+     - Span (um)
+     - Pitch (um)
+   * - North, y = 2,390
+     - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``samp_rst_n``,
+       ``samp_clk``, ``s_axis_tready``, ``s_axis_tdata[63:32]``, west to
+       east (68 pins)
+     - met2
+     - x = 644.69 to 1,314.91
+     - 9.66 or 10.12
+   * - West, x = 0
+     - ``hsel`` to ``irq`` in the base's order, north to south (100 pins)
+     - met3
+     - y = 653.82 down to 519.18
+     - 1.36
+   * - West, x = 0
+     - ``scan_en``, ``scan_mode``, ``scan_in[0:7]``, ``scan_out[0:7]``,
+       north to south (18 pins)
+     - met3
+     - y = 517.82 down to 494.70
+     - 1.36
+   * - South, y = 0
+     - ``ph_data[47:0]``, ``ph_valid``, ``ph_ready``, west to east
+       (50 pins)
+     - met2
+     - x = 734.85 to 1,224.75
+     - 9.66 or 10.12
+
+``samp_clk`` lies at x = 984.63 um. The east edge carries no signal pin.
+The exact place of each pin is in ``views/hampi_pna_compact.lef``.
+
+Supply
+~~~~~~
+
+The supply pins are the met5 straps, 3.2 um wide on the chip's 180 um
+pitch, each running the full width of the block from x = 0 to 1,960 um:
+13 ``VPWR`` straps at y = 45 + 180 k and 13 ``VGND`` straps at
+y = 135 + 180 k, k = 0 to 12. The met4 straps and the met1 rails are
+placed as in the base. Place the block so that its straps fall on the
+chip's, and feed them at the west edge at least. Every strap also reaches
+the east edge. The top may route nothing over the block but its supply
+straps, as for the base.
+
+Clocks
+~~~~~~
+
+The sample clock tree is grown from its pin without a trunk, with a copy
+of each sample clock gate beside every group of up to 20 of its
+registers. The fabric clock tree is built as in the base. Arrivals from
+the project's clock-tree report on the routed layout (run L4), late
+arrivals with the 5% derate, are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Skew (ns)
+     - Base mean (ns)
+   * - ``samp_clk``
+     - ss_100C_1v60
+     - 3.557
+     - 3.807
+     - 4.049
+     - 0.492
+     - 4.747
+   * - ``samp_clk``
+     - ff_n40C_1v95
+     - 1.319
+     - 1.400
+     - 1.481
+     - 0.162
+     - 1.693
+   * - ``fab_clk``
+     - ss_100C_1v60
+     - 1.405
+     - 1.419
+     - 1.435
+     - 0.030
+     - 1.465
+   * - ``fab_clk``
+     - ff_n40C_1v95
+     - 0.504
+     - 0.513
+     - 0.520
+     - 0.015
+     - 0.529
+
+When you build the chip's clock tree, give each clock pin of the derivative
+its own mean insertion delay from this table, as for the base.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets are the base's in ns: 4.9 ns on the sample stream, 6.1 ns
+on the phase stream, 10 ns on AHB-Lite and ``irq``, a fifth of the sample
+period on the scan ports in functional mode and 10 ns on every port in
+shift mode. They count from the derivative's own mean register clock
+arrival, as described for the base. Sign-off's clock check gives the mean
+arrivals without derate as 3.692 ns at ss and 1.373 ns at ff for
+``samp_clk``, and 1.335 ns and 0.485 ns for ``fab_clk``. The port
+registers lie within 0.177 ns of the mean on ``samp_clk`` and 0.014 ns on
+``fab_clk`` at ss in the functional mode (run S8).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Sign-off run S8 gave the figures below, at the typical corner with the
+workload's activity and 4 mW counted in each SRAM. They rest on the
+SRAM's typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Compact derivative
+     - Base
+     - Specification's limit
+   * - Power
+     - 104.0 mW, 68.4 mW of it in the SRAMs (estimate)
+     - 101.7 mW (estimate)
+     -
+   * - Static IR drop on ``VPWR``
+     - 1.60%, 28.8 mV (estimate)
+     - 2.20%
+     - 3%
+   * - Static IR drop on ``VGND``
+     - 1.41% (estimate)
+     - 1.76%
+     - 3%
+
+The drop was computed with each strap fed at its west end only. The
+straps are 700 um shorter than those below the base's notch, so the drop
+is lower although about the same power is drawn from less area.
+
+Views
+~~~~~
+
+``make compact-views`` writes the views into
+``build/hampi_pna_compact/views/`` with ``NAME`` = ``hampi_pna_compact``
+in the table below, and ``make compact-commit-views`` copies its LEF and
+Liberty views to ``views/``, where they are committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Compact derivative against base
+   * - LEF
+     - rectangle of 1,960 by 2,390 um, pins on the north, west and south
+       edges, 13 straps of each net across the full width
+   * - Liberty, ss and ff
+     - same pins and arcs, timed on the derivative's own layout
+   * - Netlist
+     - the base's synthesized netlist with the derivative's scan order,
+       clock gate copies and repair cells
+   * - SPEF, per corner
+     - new extraction
+   * - SDC, ``func`` and ``shift``
+     - those of the second stepping, hold uncertainty 0.06 ns and data
+       transition limit 1.0 ns
+   * - GDS
+     - new layout
+
+The chip cannot take the derivative in place of the base, since the
+outline, the pins and the straps all differ. It can take it in place of
+the base's function in a floorplan of its own, with the same register map,
+the same interfaces and the same scan test.
+
 Hand-off files
 --------------
 
@@ -639,8 +840,9 @@ the base into ``build/hampi_pna/views/`` and those of the ECO revision into
 ``build/hampi_pna_eco/views/``, and ``make fast-views`` those of the speed
 grade into ``build/hampi_pna_fast/views/``. In the table, ``NAME`` is
 ``hampi_pna`` for the base, ``hampi_pna_eco`` for the ECO revision and
-``hampi_pna_fast`` for the speed grade. The LEF and Liberty views of all
-three are also committed under ``views/``.
+``hampi_pna_fast`` for the speed grade, and ``hampi_pna_compact`` for the
+compact derivative. The LEF and Liberty views of all four are also
+committed under ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -689,5 +891,8 @@ leaves out the fill and tap cells.
      - the ECO revision, from the routed base
    * - ``make fast-views``
      - the views folder of the speed grade
+   * - ``make compact-views``
+     - the views folder of the compact derivative
    * - ``make signoff``
-     - the three revisions from a clean checkout, and the sign-off of each
+     - the three revisions and the compact derivative from a clean
+       checkout, and the sign-off of each

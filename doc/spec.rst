@@ -545,3 +545,85 @@ base. Together these take 0.71 ns off the mean insertion delay at ss.
 The fabric clock's tree and gates are built as in the base, so that its
 arrivals at the AHB-Lite port registers stay where the chip's tree
 balances them (see the back-end document, Speed grade).
+
+Compact derivative
+------------------
+
+The revision ``hampi_pna_compact`` serves the analyzer's compact model,
+whose chip floorplan puts the acquisition block against the block's north
+edge instead of in a notch. It is a new layout of the released function
+on a rectangle, at a higher starting utilization, so that it takes about
+a quarter less area than the base. Its RTL is the released RTL with
+``TONE_SLOTS`` at 8, unchanged, and synthesis gives the base's netlist
+byte for byte. The function, the registers, every cycle count and
+the testbench with its test inputs are those of the base, and so is
+everything above this section. Because it is laid out after the foundry's
+review of the ss libraries, it takes the second stepping's hold
+uncertainty and data transition limit, and its constraints are those of
+the second stepping (``eco/func.sdc``, ``eco/shift.sdc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Compact derivative
+   * - Outline
+     - L, 2,660 x 2,720 um with the notch
+     - rectangle from the origin, no wider than 2,400 um, die area at most 4,780,000 um2
+   * - Starting utilization (standard cells with scan flops, taps, SRAMs)
+     - 46%
+     - 60%, within one point
+   * - Sample stream, ``samp_clk``, ``samp_rst_n``
+     - notch's north-facing edge
+     - north edge
+   * - AHB-Lite, ``fab_clk``, ``fab_rst_n``, ``irq``, scan ports
+     - west edge
+     - west edge
+   * - Phase stream
+     - south edge
+     - south edge
+   * - Outer north and east edges
+     - no signal pin
+     - north as above, east without a signal pin
+   * - Sample clock, fabric clock, scan shift
+     - 12.207 ns, 20 ns, 50 ns
+     - 12.207 ns, 20 ns, 50 ns
+   * - Setup uncertainty, sample and fabric clock
+     - 0.35 ns, 0.6 ns
+     - 0.35 ns, 0.6 ns
+   * - Hold uncertainty at ss and ff
+     - 40 ps
+     - 60 ps
+   * - Data transition limit
+     - 1.5 ns
+     - 1.0 ns
+   * - Clock transition and fanout limits
+     - 0.75 ns, 20
+     - 0.75 ns, 20
+   * - Port budgets outside the block
+     - 4.9, 6.1 and 10 ns
+     - 4.9, 6.1 and 10 ns
+   * - Static IR drop per rail, SRAM power counted
+     - 3%, 4 mW each
+     - 3%, 4 mW each
+   * - Hold buffer share
+     - under 8% of cell area
+     - under 8% of cell area
+   * - Layers
+     - signals on met1 to met4, grid on met4 and met5
+     - signals on met1 to met4, grid on met4 and met5
+
+The met5 straps lie on the chip's pitch as in the base, and they are the
+block's supply pins. The width bound leaves part of the IR drop limit to
+the chip, because the straps are fed at their west ends. The crossing
+bound, the reset pin bound and the scan port budget are the base's, since
+they derive from the sample period. The floorplan guide derives the
+outline, the macro plan and the pin positions (Compact derivative), and
+the back-end document gives its clock trees.
+
+You build the derivative with the base's targets under the prefix
+``compact-`` (for example ``make compact-final``), or with
+``REVISION=hampi_pna_compact``. Its build uses the base's netlist and its
+own settings in ``compact/``, and leaves the released revisions as they
+are.
