@@ -177,7 +177,15 @@ than the base's L of 6,222,272 um2. The butterfly engine lies in the spine
 between the six macros it reads, and the sample stream enters at the
 spine's north end. The ring would leave its IR drop estimate at about
 2.3% on VGND once scaled to sign-off, against about 1.85% for the tall
-plan.
+plan. Signed off (run S8, the layout of run L4 in
+``runs/compact-layout.rst``), the tall plan reads 1.60% on ``VPWR`` and
+1.41% on ``VGND``, both worst at the centre of the east column's zoom
+banks, so the scale taken from the base overstated it.
+
+A first partial sign-off of the tall layout read 2.86% on ``VPWR``,
+worst at the top of the die. Its configuration fed only the straps below
+1,960 um, the ring's height, so the four highest straps had no source.
+With every strap in the core fed it read 1.59%.
 
 What was not tried: a ring with wider column channels, which the
 2,400 um width does not allow, and plans with the spectrum sums in the
