@@ -78,3 +78,52 @@ How the base stays as it was
 Stages were rebuilt, not reused: every stage's input record holds the
 digests of its scripts and settings, which changed, so each stage of both
 revisions ran again in each build.
+
+Release 1.2
+-----------
+
+The compact derivative changed the Makefile, the layout scripts
+(placement, clock tree, views), the flow settings, the tool hooks and the
+project checks that the released revisions are built and checked with.
+Each change is switched on by a setting that only the derivative sets, or
+does nothing on an L-shaped outline. A clean build of commit c3cf33a
+(release 1.1) with ``make final eco views`` and ``make fast-final
+fast-views`` was compared with run S8, a clean clone of c1e6f81 built by
+``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256, first 16 digits, both builds
+     - Result
+   * - ``hampi_pna/synth.v``
+     - ``96e77bf9d72a2f42``
+     - identical
+   * - ``hampi_pna/final.def``
+     - ``ff5c1b09da4e4301``
+     - identical
+   * - ``hampi_pna/final.v``
+     - ``f19f336433954f1d``
+     - identical
+   * - ``hampi_pna_eco/final.def``
+     - ``e179e994563fcd47``
+     - identical
+   * - ``hampi_pna_eco/final.v``
+     - ``9b43c55e90b510d0``
+     - identical
+   * - ``hampi_pna_fast/synth.v``
+     - ``edad4d2eb3537b09``
+     - identical
+   * - ``hampi_pna_fast/final.def``
+     - ``9b313421491e1bbe``
+     - identical
+   * - ``hampi_pna_fast/final.v``
+     - ``7350c8f4bb05fc4a``
+     - identical
+
+The base's and the ECO revision's digests are those of release 1.0 above.
+``git diff c3cf33a`` is empty on the nine committed views of the three
+revisions and on their rows of ``runs/signoff.csv``; run S8 added the
+derivative's sixteen rows only. The derivative's own synthesized netlist
+is the base's, byte for byte (``96e77bf9d72a2f42``).

@@ -32,3 +32,4 @@ run,record,outline_um,stage,samp_wns_ns,tns_ns,hold_ns,global_route,drc,std_cell
 31,compact-layout.rst,"1,960 x 2,390",compact L1 (repair-built scan enable tree) final,0.885,0.00,0.030,no overflow,router 0,not measured,not measured
 32,compact-layout.rst,"1,960 x 2,390",compact L3 (planned scan enable tree) final,0.669,0.00,0.053,no overflow,router 0,not measured,not measured
 33,compact-layout.rst,"1,960 x 2,390",compact L4 (read registers beside their pins) final,0.404,0.00,0.041,no overflow,router 0,540242 (cell area),2842660
+34,signoff-release-1.2.rst,"2,660 x 2,720 L / 1,960 x 2,390",signoff of base / ECO / grade / compact on c1e6f81 (run S8),1.072 / 1.086 / 0.748 / 0.673,0.00,0.038 / 0.018 / 0.050 / 0.031 (60 ps),no overflow / incremental / no overflow / no overflow,0 / 0 / 0 / 0,519617 / 519782 / 552734 / 540242,7235200 / 7235200 / 7235200 / 4684400

@@ -15,6 +15,22 @@ hampi_pna,setup_slack_ns,1.07199
 hampi_pna,synth_cells,35635
 hampi_pna,timed_endpoints,55829
 hampi_pna,wire_length_um,2.62342e+06
+hampi_pna_compact,bench_block_cycles,8192
+hampi_pna_compact,bench_samples_dropped,0
+hampi_pna_compact,bench_transform_window_cycles,7820
+hampi_pna_compact,cell_area_um2,540242
+hampi_pna_compact,core_area_um2,4.59567e+06
+hampi_pna_compact,die_area_um2,4.6844e+06
+hampi_pna_compact,excepted_endpoints,27320
+hampi_pna_compact,exceptions,9
+hampi_pna_compact,hold_slack_ns,0.030812
+hampi_pna_compact,max_delays_ns,68.3105
+hampi_pna_compact,period_ns,12.207
+hampi_pna_compact,power_mw,103.957
+hampi_pna_compact,setup_slack_ns,0.672811
+hampi_pna_compact,synth_cells,35635
+hampi_pna_compact,timed_endpoints,56858
+hampi_pna_compact,wire_length_um,2.71331e+06
 hampi_pna_eco,bench_block_cycles,8192
 hampi_pna_eco,bench_samples_dropped,0
 hampi_pna_eco,bench_transform_window_cycles,7820
