@@ -44,8 +44,9 @@ A first full sign-off of the derivative alone, on the same layout in the
 working tree before c1e6f81, had given the same verdict and figures.
 Commit 929f2eb, after S8, changed only the reason text of the
 derivative's ``[[timing.macro_pin]]`` entry and made the floorplan
-check's synchronizer rule stricter. The derivative's sign-off was run again on a clean
-clone of 5227c3a, which holds both changes (run S9, below).
+check's synchronizer rule stricter. The derivative's sign-off was run
+again on a clean clone of 64873ff, which holds both changes and the rows
+that S8 wrote (run S9, below).
 
 Derivative's figures
 --------------------
@@ -98,3 +99,19 @@ Derivative's figures
    * - DRC, LVS, antenna, routing
      - clean
      - drc 3 of 3, lvs 10 of 10, antenna 1 of 1, routing 6 of 6
+
+Run S9
+------
+
+On a clean clone of commit 64873ff, with the locked limits beside it,
+``make compact-final compact-views`` and the derivative's whole sign-off
+run without ``--record`` took 28 minutes, beside the CI run of the same
+commit::
+
+    SIGNOFF PASS hampi_pna_compact: 31 passed; not applicable: frozen, levels, faults
+
+Its record check compared the run's figures with the rows that S8 wrote,
+and the layout is byte for byte S8's. A first try on 5227c3a failed its
+record check alone, because that commit did not yet hold the derivative's
+rows of ``runs/signoff.csv``; its other 30 checks passed with the same
+figures.

@@ -65,7 +65,7 @@ clone of 5227c3a, which holds those changes, is in the same record.
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
 | Gate simulation, synthesized and final netlists | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
 | Final netlist against the synthesized one | proved | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 |
-| Final netlist against the RTL, sign-off | compared | rtl 7 of 7, 451 of 10,280 registers by simulation | rtl 7 of 7, 451 by simulation | rtl 7 of 7, 452 by simulation | rtl 7 of 7, 457 by simulation |
+| Final netlist against the RTL, sign-off | compared | rtl 7 of 7, 451 of 31,397 compare points by simulation | rtl 7 of 7, 451 points by simulation | rtl 7 of 7, 452 points by simulation | rtl 7 of 7, 457 points by simulation |
 | Netlist against the RTL, project's proof | proved | placed netlist proved | final netlist proved | placed netlist proved, final proved against it | placed netlist proved, final proved against it |
 | DRC, LVS, antenna, routing | clean | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 |
 | Committed LEF and Liberty views | equal to the rebuilt ones | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 |
@@ -77,8 +77,8 @@ enable levels of the base and the grade are from the floorplan check in
 run S7. Three checks prove different things about a netlist. Sign-off's
 equiv check proves the final netlist equal to the synthesized one in
 full. Sign-off's rtl check compares the final netlist with the RTL, but
-not as a full proof: some 450 registers' next states rest on 64 random
-runs of 20,000 cycles. The full proof against the RTL is the project's
+not as a full proof: some 450 of its 31,397 compare points rest on
+random runs of 20,000 cycles. The full proof against the RTL is the project's
 own equivalence run (`make equiv`, see [doc/checks.rst](doc/checks.rst)),
 on the placed netlist of the base, the grade and the derivative and on the
 final netlist of the ECO revision. The grade's and the derivative's final
@@ -204,7 +204,7 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off bench, coverage and mutants checks, the flow through placement with its floorplan and early sign-off checks, and equivalence of the placed netlist with the RTL, for the base and the speed grade; for the compact derivative, whose RTL and bench are the base's, the flow through placement with its floorplan checks, the floorplan faults, its early sign-off and the proof of its placed netlist |
+| `make ci` | the test command: the sign-off bench, coverage and mutants checks, the flow through placement with its floorplan and early sign-off checks, and equivalence of the placed netlist with the RTL, for the base and the speed grade; for the compact derivative, whose RTL and bench are the base's, the flow through placement with its floorplan checks, the floorplan faults, its early sign-off and the proof of its placed netlist (23 minutes on a clean clone of 64873ff with an empty home folder, while a sign-off run used 7 of the 15 cores) |
 | `make final` | every stage of the base to GDS |
 | `make eco` | the ECO revision from the routed base, and the timing of both revisions at its limits |
 | `make views` | the hand-off views of the base and the ECO revision (GDS, LEF, Liberty at each corner, SPEF, SDC of both modes, netlist, runs table) |
