@@ -43,9 +43,12 @@ The placed database is written out as a Verilog netlist
 (``checks/write_netlist.tcl``) without tap cells, which hold no logic. The
 same script follows each chain back from its ``scan_out`` port through
 buffers, inverters and scan flops to its ``scan_in`` port, and writes the
-count of flops and inverters of each chain to ``scan_polarity.txt``. A
-chain that passes any other cell, or leaves a flop by a pin other than
-``Q``, stops the script.
+count of flops and inverters of each chain to ``scan_polarity.txt``. The
+kit's ``bufinv`` cells invert and count as inverters. A chain that passes
+any other cell, or leaves a flop by a pin other than ``Q``, stops the
+script. With ``CHECK_STAGE=final`` the same script reads the final
+layout and writes ``final_scan_polarity.txt``, since repair after
+placement may add an inverter to a chain.
 
 Equivalence
 -----------
@@ -92,6 +95,26 @@ RTL copy, netlists and DEF in ``build/hampi_pna_fast``. ``make signoff``
 runs the floorplan check on the grade's final DEF, the two-step proof, the
 four-state run on the grade's RTL, the hold-buffer share and the scan
 shift through every chain of its final netlist.
+
+Compact derivative
+------------------
+
+Every check runs on the compact derivative with the prefix ``compact-``,
+on its netlists and DEF in ``build/hampi_pna_compact``. ``make signoff``
+runs the floorplan check on its placed and final DEFs, the floorplan
+faults (``make compact-check-floorplan-faults``: 14 bad copies of its
+placed DEF, each of which must fail on its own rule), the two-step proof,
+the four-state run, the hold-buffer share, the read paths
+(``make compact-sram-read-paths``, which fails on a read register more
+than 100 um from its SRAM read pin), the scan enable slack, and the scan
+shift of its final netlist against the polarity of its final layout.
+
+The scan shift first failed on the derivative's final netlist, reading
+chain 1 as inverting, because the chain trace counted ``bufinv`` cells as
+buffers. The read-path check fails on the base's layout when held to the
+derivative's 100 um (1,356.6 um). The floorplan check's synchronizer rule
+failed on the final DEF of the derivative's run L3, where a hold buffer
+stood between the two stages of ``u_samp_reset``.
 
 Scan shift
 ----------

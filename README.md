@@ -38,8 +38,9 @@ second stepping and the speed grade rebuilt byte-identical to release 1.1
 unchanged ([runs/base-unchanged.rst](runs/base-unchanged.rst)). Later
 commits change the reason text of one entry of the derivative's sign-off
 configuration, make the floorplan check's synchronizer rule stricter, and
-add records and documents; run S9, the derivative's sign-off on a clean
-clone of 5227c3a, which holds those changes, is in the same record.
+add records and documents. Run S9, the derivative's whole sign-off on a
+clean clone of 64873ff, which holds those changes, gave SIGNOFF PASS with
+its figures compared against the rows that S8 wrote (same record).
 
 | Target | Limit | Base | ECO | Speed grade | Compact |
 |---|---|---|---|---|---|
