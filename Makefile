@@ -23,7 +23,7 @@ SHIFT_SDC := constraints/shift.sdc
 # Synthesis reads the revision's functional constraints, except where a
 # revision lays out the base's netlist again
 SYNTH_SDC = $(FUNC_SDC)
-FLOORPLAN_TCL := flow/floorplan.tcl flow/pins.tcl
+FLOORPLAN_TCL := flow/floorplan.tcl flow/pins.tcl flow/pin_rows.tcl
 SAMP_PERIOD_NS := 12.207
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd

@@ -10,7 +10,7 @@ SHIFT_SDC := eco/shift.sdc
 SDC += eco/func.sdc eco/shift.sdc
 FLOW_SETTINGS := compact/settings.tcl
 export FLOW_SETTINGS
-FLOORPLAN_TCL := compact/floorplan.tcl compact/pins.tcl
+FLOORPLAN_TCL := compact/floorplan.tcl compact/pins.tcl flow/pin_rows.tcl
 endif
 
 # Any target of the flow, for the derivative

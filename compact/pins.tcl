@@ -1,38 +1,7 @@
 # Pin placement of the compact derivative
 
-set met2_pin {0.28 1.0}
-set met3_pin {1.0 0.3}
-
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
-    }
-    return $names
-}
-
-# Place a row of pins, each centre on a track, half a pin inside the edge
-proc place_pin_row {names edge first step} {
-    global met2_pin met3_pin die_height
-    set position $first
-    foreach name $names {
-        switch $edge {
-            north {
-                set x [snap_down $position 0.46 0.23]
-                place_pin -pin_name $name -layer met2 -location [list $x [expr {$die_height - 0.5}]] -pin_size $met2_pin
-            }
-            south {
-                set x [snap_down $position 0.46 0.23]
-                place_pin -pin_name $name -layer met2 -location [list $x 0.5] -pin_size $met2_pin
-            }
-            west {
-                set y [snap_down $position 0.68 0.34]
-                place_pin -pin_name $name -layer met3 -location [list 0.5 $y] -pin_size $met3_pin
-            }
-        }
-        set position [expr {$position + $step}]
-    }
-}
+source flow/pin_rows.tcl
+set north_edge_y $die_height
 
 # Sample stream and clock on the north edge, in the base's order, centred
 # over the logic that takes them: the ring's middle column, or the spine

@@ -1,38 +1,7 @@
 # Pin placement
 
-set met2_pin {0.28 1.0}
-set met3_pin {1.0 0.3}
-
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
-    }
-    return $names
-}
-
-# Place a row of pins, each centre on a track, half a pin inside the edge
-proc place_pin_row {names edge first step} {
-    global met2_pin met3_pin notch_y
-    set position $first
-    foreach name $names {
-        switch $edge {
-            notch {
-                set x [snap_down $position 0.46 0.23]
-                place_pin -pin_name $name -layer met2 -location [list $x [expr {$notch_y - 0.5}]] -pin_size $met2_pin
-            }
-            south {
-                set x [snap_down $position 0.46 0.23]
-                place_pin -pin_name $name -layer met2 -location [list $x 0.5] -pin_size $met2_pin
-            }
-            west {
-                set y [snap_down $position 0.68 0.34]
-                place_pin -pin_name $name -layer met3 -location [list 0.5 $y] -pin_size $met3_pin
-            }
-        }
-        set position [expr {$position + $step}]
-    }
-}
+source flow/pin_rows.tcl
+set north_edge_y $notch_y
 
 # Sample stream and clock on the notch edge, DUT channel to the west
 set axis_data [port_names {s_axis_tdata[*]}]
@@ -40,7 +9,7 @@ set notch_pins [concat [lrange $axis_data 0 31] \
     [port_names {s_axis_tvalid samp_rst_n samp_clk s_axis_tready}] [lrange $axis_data 32 end]]
 set notch_span [expr {$die_width - $notch_x - 2 * $pin_edge_clearance}]
 set notch_pitch [expr {$notch_span / ([llength $notch_pins] - 1)}]
-place_pin_row $notch_pins notch [expr {$notch_x + $pin_edge_clearance}] $notch_pitch
+place_pin_row $notch_pins north [expr {$notch_x + $pin_edge_clearance}] $notch_pitch
 
 # AHB-Lite, fabric clock and interrupt on the west edge below the spectrum
 # sums, and scan south of them, spread evenly on the met3 tracks
