@@ -37,8 +37,10 @@ second stepping and the speed grade rebuilt byte-identical to release 1.1
 (commit c3cf33a), and their views and rows of `runs/signoff.csv` are
 unchanged ([runs/base-unchanged.rst](runs/base-unchanged.rst)). Later
 commits change the reason text of one entry of the derivative's sign-off
-configuration, make the floorplan check's synchronizer rule stricter, and
-add records and documents. Run S9, the derivative's whole sign-off on a
+configuration, make the floorplan check's synchronizer rule stricter,
+share the pin procedures of the base's and the derivative's pin scripts
+(all four layouts rebuilt byte-identical to S8), and add records and
+documents. Run S9, the derivative's whole sign-off on a
 clean clone of 64873ff, which holds those changes, gave SIGNOFF PASS with
 its figures compared against the rows that S8 wrote (same record).
 
@@ -205,7 +207,7 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off bench, coverage and mutants checks, the flow through placement with its floorplan and early sign-off checks, and equivalence of the placed netlist with the RTL, for the base and the speed grade; for the compact derivative, whose RTL and bench are the base's, the flow through placement with its floorplan checks, the floorplan faults, its early sign-off and the proof of its placed netlist (23 minutes on a clean clone of 64873ff with an empty home folder, while a sign-off run used 7 of the 15 cores) |
+| `make ci` | the test command: the sign-off bench, coverage and mutants checks, the flow through placement with its floorplan and early sign-off checks, and equivalence of the placed netlist with the RTL, for the base and the speed grade; for the compact derivative, whose RTL and bench are the base's, the flow through placement with its floorplan checks, the floorplan faults, its early sign-off and the proof of its placed netlist (22 minutes on 15 cores, on a clean clone of 9cdcc57 with an empty home folder) |
 | `make final` | every stage of the base to GDS |
 | `make eco` | the ECO revision from the routed base, and the timing of both revisions at its limits |
 | `make views` | the hand-off views of the base and the ECO revision (GDS, LEF, Liberty at each corner, SPEF, SDC of both modes, netlist, runs table) |
