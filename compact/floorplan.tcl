@@ -134,9 +134,9 @@ proc macro_rows {bottom_limit top_limit count} {
 
 # Macro columns: one against each side edge, the rest spread evenly
 proc macro_columns {count} {
-    global core_left core_right edge_channel sram_width site_width
-    set west [snap_up [expr {$core_left + $edge_channel}] $site_width]
-    set east [snap_down [expr {$core_right - $edge_channel - $sram_width}] $site_width]
+    global core_left core_right side_channel sram_width site_width
+    set west [snap_up [expr {$core_left + $side_channel}] $site_width]
+    set east [snap_down [expr {$core_right - $side_channel - $sram_width}] $site_width]
     set columns {}
     for {set index 0} {$index < $count} {incr index} {
         lappend columns [snap_down [expr {$west + $index * ($east - $west) / ($count - 1)}] $site_width]

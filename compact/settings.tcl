@@ -14,6 +14,15 @@ set utilization_target 60.0
 set notch_width_share 0.0
 set notch_height_share 0.0
 
+# SRAM input buffers, a trial built only where COMPACT_SRAM_BUFFERS is 1,
+# in a build folder of its own: cell rows beside the macro edges that face
+# the side edges, and a driver beside each address, mask and write-data
+# pin that the placer leaves far from its own
+set sram_input_buffers 0
+if {[info exists ::env(COMPACT_SRAM_BUFFERS)]} {
+    set sram_input_buffers $::env(COMPACT_SRAM_BUFFERS)
+}
+
 # Die of each plan. The height puts the core's north edge between a VGND
 # strap and the VPWR strap above it.
 switch $compact_plan {
@@ -48,6 +57,17 @@ set band_slack 90.0
 # core edge
 set row_cut_height [expr {$edge_channel + $gcell_pitch}]
 
+# Macro columns stand edge_channel from the side edges. With the input
+# buffers they stand further in, by a strip of rows beyond the halo that
+# holds a whole VPWR and a whole VGND met4 strap at any phase (one strap
+# pitch and one strap width, and a micron each side), so that the strip's
+# rails reach the met5 straps. Both columns move in by the same step, which
+# keeps the spine's centre and the north pins where they are.
+set side_channel $edge_channel
+if {$sram_input_buffers} {
+    set side_channel [expr {$macro_halo + $strap4_pitch + $strap4_width + 2.0}]
+}
+
 # Clock trees: no trunk buffer, and a copy of each sample clock gate for
 # every 20 of its registers, as in the speed grade. The fabric clock keeps
 # its gates whole.
@@ -61,3 +81,14 @@ set scan_enable_tree planned
 # Read registers beside their macros' read pins, as the half-cycle read
 # path from the SRAM's falling-edge output needs
 set read_register_reach 100.0
+
+# SRAM address, mask and write-data pins want their drivers within this
+# reach. With the input buffers, each pin driven from further away after
+# the timing-driven placement gets a buffer at the row site nearest to it,
+# or its tie cell moved there, held through the repairs.
+set sram_input_reach 200.0
+set sram_input_buffer_cell sky130_fd_sc_hd__buf_4
+
+# Spare islands on a 210 um grid, and synchronizer pairs on one leaf
+set spare_island_pitch 210.0
+set place_synchronizer_pairs 1

@@ -164,6 +164,15 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts -out_file $build_dir/cts_tree.rpt
 
+# Keep the spare flops, now sinks of the tree, out of the repairs
+if {$spare_island_pitch > 0} {
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 # Hang each SRAM clock pin on the sample clock tree beside the capture
 # registers of its wrapper. Take the leaf buffer nearest to the pin, and
 # start two stages above it. One buffer stands by that leaf's branch
@@ -258,6 +267,12 @@ estimate_parasitics -placement
 
 # Even out the trees with the SRAM branches in them
 repair_clock_tree -max_slew $clock_tree_slew -max_skew $clock_tree_skew
+
+# Put both stages of each synchronizer on one leaf of the evened tree
+if {$place_synchronizer_pairs} {
+    source flow/synchronizers.tcl
+    join_synchronizer_leaves $clock_cluster_size
+}
 report_clock_skew -setup -digits 3 > $build_dir/cts_skew.rpt
 report_clock_skew -hold -digits 3 >> $build_dir/cts_skew.rpt
 

@@ -25,9 +25,20 @@ foreach name {scan_en scan_mode} {
 }
 global_placement -incremental -timing_driven -density $place_density
 
+# Put each synchronizer's second stage beside its first
+if {$place_synchronizer_pairs} {
+    source flow/synchronizers.tcl
+    place_synchronizers
+}
+
 # Replace the scan enable tree that the placer's repair built by a planned one
 if {$scan_enable_tree eq "planned"} {
     source flow/scan_enable_tree.tcl
+}
+
+# Buffer the SRAM input pins that the placer left far from their drivers
+if {[info exists sram_input_buffers] && $sram_input_buffers} {
+    source flow/sram_input_buffers.tcl
 }
 
 # Repair slew, load and fanout on the placed wires. Release scan_en and
@@ -41,8 +52,12 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Repair setup with ideal clocks
 repair_timing -setup
 
-# Legalize, then mend the nets that legalizing stretched
+# Legalize, lay out the spare islands among the legal cells, then mend
+# the nets that legalizing stretched
 detailed_placement
+if {$spare_island_pitch > 0} {
+    source flow/spare_cells.tcl
+}
 improve_placement
 estimate_parasitics -placement
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin

@@ -91,6 +91,26 @@ set scan_enable_trunk_cell sky130_fd_sc_hd__buf_16
 set scan_enable_trunk_pitch 600.0
 set scan_enable_slew 0.8
 
+# Placement: spare cell islands on a grid of this pitch, none at 0. An
+# island goes on each tile with at least spare_tile_cells logic cells, and
+# more islands are added until every logic cell is within spare_reach,
+# less a margin for legalization.
+set spare_island_pitch 0.0
+set spare_tile_cells 20
+set spare_reach 150.0
+set spare_reach_margin 5.0
+set spare_ties 2
+set spare_tie_cell sky130_fd_sc_hd__conb_1
+set spare_mix {
+    sky130_fd_sc_hd__sdfrtp_1 1 sky130_fd_sc_hd__nand2_1 2 sky130_fd_sc_hd__nor2_1 2
+    sky130_fd_sc_hd__inv_1 2 sky130_fd_sc_hd__mux2_1 1 sky130_fd_sc_hd__xor2_1 1
+    sky130_fd_sc_hd__a21oi_1 1 sky130_fd_sc_hd__o21ai_1 1 sky130_fd_sc_hd__buf_2 2
+}
+
+# Placement: synchronizer stages side by side, their joining net kept out
+# of the repairs, and both on one clock leaf
+set place_synchronizer_pairs 0
+
 # Clock trees
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_at_butterfly 1
