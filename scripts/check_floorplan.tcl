@@ -470,7 +470,7 @@ proc source_of {net} {
         if {[regexp {__sdf} $master_name]} {
             return [list flop $inst]
         }
-        if {![regexp {__(buf|bufinv|clkbuf|inv|clkinv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_} $master_name]} {
+        if {![regexp {__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_} $master_name]} {
             return [list cell [$inst getName]]
         }
         set net [[$inst findITerm A] getNet]
@@ -498,11 +498,37 @@ proc clock_of {inst} {
     return unknown
 }
 
+# Tell whether every output of a cell is open or drives no load
+proc drives_nothing {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Leave unused spare flops out of the chain and scan enable counts. They
+# are kept for later metal changes, and one joins a chain and the scan
+# enable tree only when a change uses it. A used one counts as any other.
 set scan_flops 0
+set unused_spare_flops 0
 foreach inst [$block getInsts] {
     if {[regexp {^sky130_fd_sc_hd__sdf} [[$inst getMaster] getName]]} {
-        incr scan_flops
+        if {[string match spare_* [$inst getName]] && [drives_nothing $inst]} {
+            incr unused_spare_flops
+        } else {
+            incr scan_flops
+        }
     }
+}
+if {$unused_spare_flops} {
+    set spare_note ", $unused_spare_flops unused spare flops left out, as they join a chain and the scan enable tree only when a metal change uses them"
+} else {
+    set spare_note ""
 }
 set chained 0
 set chain_clocks {}
@@ -535,7 +561,7 @@ for {set index 0} {$index < 8} {incr index} {
 set samp_chains [llength [lsearch -all $chain_clocks samp_clk]]
 set fab_chains [llength [lsearch -all $chain_clocks fab_clk]]
 verdict scan_chains [expr {$samp_chains == 7 && $fab_chains == 1 && $chained == $scan_flops}] \
-    "$samp_chains chains on samp_clk, $fab_chains on fab_clk, $chained of $scan_flops scan flops"
+    "$samp_chains chains on samp_clk, $fab_chains on fab_clk, $chained of $scan_flops scan flops$spare_note"
 
 # Scan enable tree: every scan flop and clock gate reached through buffers,
 # with no net over the fanout limit
@@ -573,7 +599,333 @@ foreach inst [$block getInsts] {
     }
 }
 verdict scan_enable [expr {$enables == $scan_flops + $gates && $widest <= $fanout_limit}] \
-    "$enables of [expr {$scan_flops + $gates}] scan enables over $levels levels, widest net $widest loads"
+    "$enables of [expr {$scan_flops + $gates}] scan enables over $levels levels, widest net $widest loads$spare_note"
+
+# Spare cells and synchronizer pairs, where the settings place them
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_clock_buffer {inst} {
+    regexp {__clkbuf_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc output_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return {}
+}
+
+proc input_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# Tell whether the clock tree is built: its root buffer then stands on a
+# clock port's net, where the placed design has only sinks and gates
+set clock_ports {samp_clk fab_clk}
+set tree_built 0
+if {$spare_island_pitch > 0 || $place_synchronizer_pairs} {
+    foreach port $clock_ports {
+        foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+            if {[is_clock_buffer [$iterm getInst]]} {
+                set tree_built 1
+            }
+        }
+    }
+}
+
+if {$spare_island_pitch > 0} {
+    puts "check_floorplan: spare cells, [expr {$tree_built ? {clock tree built} : {before the clock tree}}]"
+
+    # Sort the standard cells as sign-off counts them, without fill,
+    # decap and taps, into spares by island and logic cells
+    set islands [dict create]
+    set logic {}
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match CORE* [$master getType]]} continue
+        set signals 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                set signals 1
+                break
+            }
+        }
+        if {!$signals} continue
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[regexp {^spare_([0-9]+)_} [$inst getName] -> island]} {
+            dict lappend islands $island $inst
+        } else {
+            lappend logic [list {*}[centre_of $inst] [$inst getName]]
+        }
+    }
+
+    # Count the cells of one island from the mix
+    set mix [dict create]
+    foreach {cell count} $spare_mix {
+        dict incr mix $cell $count
+    }
+    dict incr mix $spare_tie_cell $spare_ties
+
+    # Check each island's cells against the mix, and tie every input of an
+    # unused spare to a tie cell of its own island
+    set census [dict create]
+    set spare_area 0.0
+    set tied 0
+    set centroids {}
+    foreach island [lsort -integer [dict keys $islands]] {
+        set found [dict create]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst [dict get $islands $island] {
+            set master [$inst getMaster]
+            dict incr found [$master getName]
+            dict incr census [$master getName]
+            set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+            lassign [centre_of $inst] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            if {[$master getName] eq $spare_tie_cell || ![drives_nothing $inst]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "CLK"} continue
+                set net [$iterm getNet]
+                set driver [expr {$net eq "NULL" ? {} : [output_driver $net]}]
+                if {$driver ne {} && [string match spare_${island}_tie* [[$driver getInst] getName]] && \
+                    [[[$driver getInst] getMaster] getName] eq $spare_tie_cell} {
+                    incr tied
+                } else {
+                    verdict spare_islands 0 "[$inst getName] $pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not a tie of island $island"
+                }
+            }
+        }
+        set count [llength [dict get $islands $island]]
+        lappend centroids [list $island [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        set wrong {}
+        foreach cell [lsort -unique [concat [dict keys $mix] [dict keys $found]]] {
+            set expected [expr {[dict exists $mix $cell] ? [dict get $mix $cell] : 0}]
+            set held [expr {[dict exists $found $cell] ? [dict get $found $cell] : 0}]
+            if {$held != $expected} {
+                lappend wrong "$held $cell for $expected"
+            }
+        }
+        verdict spare_islands [expr {$wrong eq {}}] "island $island holds $count cells[expr {$wrong eq {} ? {} : ": [join $wrong {, }]"}]"
+    }
+    foreach cell [lsort [dict keys $census]] {
+        puts [format "check_floorplan: spare cells %5d %s" [dict get $census $cell] $cell]
+    }
+    set spare_count [tcl::mathop::+ 0 {*}[dict values $census]]
+    set island_count [dict size $islands]
+    verdict spare_islands [expr {$island_count > 0}] \
+        [format "%d islands, %d spare cells of %d types, %.0f um2, %.2f%% of %.0f um2 of standard cells, %d inputs tied in their own island" \
+            $island_count $spare_count [dict size $census] $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area $tied]
+
+    # Find the logic cell farthest from its nearest island centroid
+    set farthest {0.0 {} {}}
+    foreach cell $logic {
+        lassign $cell x y name
+        set nearest {}
+        foreach centroid $centroids {
+            lassign $centroid island island_x island_y
+            set distance [expr {hypot($x - $island_x, $y - $island_y)}]
+            if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $island]
+            }
+        }
+        if {$nearest ne {} && [lindex $nearest 0] > [lindex $farthest 0]} {
+            set farthest [list {*}$nearest $name]
+        }
+    }
+    lassign $farthest distance island name
+    if {$centroids eq {}} {
+        verdict spare_reach 0 "no island within reach of [llength $logic] logic cells"
+    } else {
+        verdict spare_reach [expr {$distance <= $spare_reach}] \
+            [format "farthest of %d logic cells %s, %.1f um from island %s, reach %.0f um" [llength $logic] $name $distance $island $spare_reach]
+    }
+
+    # Hold every tie output to the fanout limit
+    set widest {0 {}}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $spare_tie_cell} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set loads [input_loads $net]
+            if {$loads > $fanout_limit} {
+                verdict spare_ties 0 "[$net getName] from [$inst getName] drives $loads inputs, limit $fanout_limit"
+            }
+            if {$loads > [lindex $widest 0]} {
+                set widest [list $loads [$net getName]]
+            }
+        }
+    }
+
+    # Hold each unused spare flop's data, scan input and scan enable low,
+    # and its reset inactive
+    set spare_flops {}
+    set held 0
+    foreach island [dict keys $islands] {
+        foreach inst [dict get $islands $island] {
+            if {[[$inst getMaster] getName] ne $spare_tie_cell && [$inst findITerm CLK] ne "NULL"} {
+                lappend spare_flops $inst
+            }
+        }
+    }
+    foreach flop $spare_flops {
+        if {![drives_nothing $flop]} continue
+        incr held
+        foreach {pin level} {D LO SCD LO SCE LO RESET_B HI} {
+            set iterm [$flop findITerm $pin]
+            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            set driver [expr {$net eq "NULL" ? {} : [output_driver $net]}]
+            if {$driver eq {} || [[[$driver getInst] getMaster] getName] ne $spare_tie_cell || [[$driver getMTerm] getName] ne $level} {
+                verdict spare_ties 0 "[$flop getName] $pin not on a tie $level output"
+            }
+        }
+    }
+    verdict spare_ties [expr {[lindex $widest 0] > 0}] \
+        [format "widest tie output %s with %d inputs, limit %d, %d unused spare flops held inactive" \
+            [lindex $widest 1] [lindex $widest 0] $fanout_limit $held]
+
+    # Trace each spare flop's clock through clock buffers to its port. Once
+    # the tree is built the flop must hang on a leaf, a net that feeds no
+    # further buffer, within the fanout limit.
+    set leaves [dict create]
+    set roots [dict create]
+    foreach flop $spare_flops {
+        set leaf [[$flop findITerm CLK] getNet]
+        set net $leaf
+        set buffers 0
+        set fault {}
+        while {$fault eq {}} {
+            if {$net eq "NULL"} {
+                set fault "an open clock pin"
+                break
+            }
+            set port {}
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    set port [$bterm getName]
+                }
+            }
+            if {$port in $clock_ports} break
+            set driver [output_driver $net]
+            if {$port ne {}} {
+                set fault "port $port"
+            } elseif {$driver eq {}} {
+                set fault "[$net getName] with no driver"
+            } elseif {![is_clock_buffer [$driver getInst]]} {
+                set fault "[[[$driver getInst] getMaster] getName] [[$driver getInst] getName]"
+            } elseif {[incr buffers] > 64} {
+                set fault "a loop"
+            } else {
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+        if {$fault ne {}} {
+            verdict spare_clock 0 "[$flop getName] clocked through $fault"
+            continue
+        }
+        dict incr roots $port
+        if {!$tree_built} continue
+        set further 0
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isOutputSignal] && [is_clock_buffer [$iterm getInst]]} {
+                incr further
+            }
+        }
+        set sinks [input_loads $leaf]
+        dict set leaves [$leaf getName] $sinks
+        if {$buffers == 0 || $further || $sinks > $fanout_limit} {
+            verdict spare_clock 0 "[$flop getName] on [$leaf getName], $buffers buffers from $port, $further further buffers, $sinks sinks"
+        }
+    }
+    set ports [join [lmap {port count} $roots {format "%d from %s" $count $port}] {, }]
+    if {$spare_flops eq {}} {
+        set clocking "no spare flop"
+    } elseif {$tree_built} {
+        set widest_leaf {{} 0}
+        dict for {leaf sinks} $leaves {
+            if {$sinks > [lindex $widest_leaf 1]} {
+                set widest_leaf [list $leaf $sinks]
+            }
+        }
+        set clocking [format "on %d leaves, widest %s with %d sinks, limit %d" [dict size $leaves] {*}$widest_leaf $fanout_limit]
+    } else {
+        set clocking "through clock buffers only"
+    }
+    verdict spare_clock [expr {$spare_flops ne {}}] "[llength $spare_flops] spare flops, $ports, $clocking"
+}
+
+# Hold each synchronizer's stages side by side, joined by a net of their
+# own pins, and on one leaf once the tree is built
+if {$place_synchronizer_pairs} {
+    set pair_distance 15.0
+    set pairs 0
+    set joined 0
+    set distances {}
+    foreach first [$block getInsts] {
+        if {![regexp {\.stage1\$} [$first getName]] || [$first findITerm Q] eq "NULL"} continue
+        incr pairs
+        set net [[$first findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            verdict synchronizer_pair 0 "[$first getName] drives nothing"
+            continue
+        }
+        set seconds {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend seconds [$iterm getInst]
+            }
+        }
+        if {[llength $seconds] != 1} {
+            verdict synchronizer_pair 0 "[$first getName] feeds [llength $seconds] flops on [$net getName]"
+            continue
+        }
+        set second [lindex $seconds 0]
+        set strangers [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ni [list $first $second]} {
+                incr strangers
+            }
+        }
+        lassign [centre_of $first] first_x first_y
+        lassign [centre_of $second] second_x second_y
+        set distance [expr {hypot($second_x - $first_x, $second_y - $first_y)}]
+        lappend distances $distance
+        set clocks [lmap flop [list $first $second] {
+            set clock [[$flop findITerm CLK] getNet]
+            expr {$clock eq "NULL" ? "no net" : [$clock getName]}
+        }]
+        set shared [expr {[lindex $clocks 0] eq [lindex $clocks 1] && "no net" ni $clocks}]
+        set clocking [expr {$shared ? "both clocked by [lindex $clocks 0]" : "clocked by [join $clocks { and }]"}]
+        set detail [format "%s and %s %.1f um apart, %d other pins on %s, %s" [$first getName] [$second getName] \
+            $distance $strangers [$net getName] $clocking]
+        puts "check_floorplan: synchronizer $detail"
+        incr joined $shared
+        verdict synchronizer_pair [expr {$distance <= $pair_distance && $strangers == 0 && ($shared || !$tree_built)}] $detail
+    }
+    if {$distances eq {}} {
+        verdict synchronizer_pair 0 "$pairs first stages, no pair found"
+    } else {
+        verdict synchronizer_pair 1 [format "%d pairs, %.1f to %.1f um apart, limit %.0f um%s" $pairs \
+            [tcl::mathfunc::min {*}$distances] [tcl::mathfunc::max {*}$distances] $pair_distance \
+            [expr {$tree_built ? ", $joined with both stages on one clock net" : ""}]]
+    }
+}
 
 dict for {name counts} $tally {
     lassign $counts passed failed last

@@ -13,6 +13,7 @@ from concurrent.futures import ThreadPoolExecutor
 BUILD = os.environ["FLOW_BUILD"]
 PLACED_DEF = os.environ.get("CHECK_PLACED_DEF", f"{BUILD}/place.def")
 FLOORPLAN_DEF = os.environ.get("CHECK_FLOORPLAN_DEF", f"{BUILD}/floorplan.def")
+SCRATCH = os.environ.get("CHECK_FAULTS_SCRATCH", BUILD)
 OPENROAD = os.environ.get("OPENROAD", "openroad")
 SETTINGS = os.environ.get("FLOW_SETTINGS", "")
 SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -91,6 +92,90 @@ class Layout:
 
     def copy(self):
         return list(self.lines)
+
+    def components(self):
+        """Map each placed cell to its line, master and origin."""
+        if not hasattr(self, "_components"):
+            self._components = {}
+            start = self.lines.index(next(line for line in self.lines if line.startswith("COMPONENTS ")))
+            for index in range(start + 1, len(self.lines)):
+                line = self.lines[index]
+                if line.startswith("END COMPONENTS"):
+                    break
+                found = re.match(r"\s*- (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) \S+ ;", line)
+                if found:
+                    name, master, x, y = found.groups()
+                    self._components[name] = {"index": index, "master": master, "x": int(x), "y": int(y)}
+        return self._components
+
+    def move_component(self, lines, name, x, y):
+        index = self.components()[name]["index"]
+        lines[index] = re.sub(r"\( -?\d+ -?\d+ \)", f"( {x} {y} )", lines[index], count=1)
+
+    def nets(self):
+        """Map each net of the NETS section to its first and last line."""
+        if not hasattr(self, "_nets"):
+            self._nets = {}
+            self.nets_index = next(index for index, line in enumerate(self.lines) if re.match(r"NETS \d+ ;", line))
+            name = None
+            for index in range(self.nets_index + 1, len(self.lines)):
+                line = self.lines[index]
+                if line.startswith("END NETS"):
+                    self.end_nets_index = index
+                    break
+                found = re.match(r"    - (\S+)", line)
+                if found:
+                    name, first = found.group(1), index
+                if name and line.rstrip().endswith(";"):
+                    self._nets[name] = (first, index)
+                    name = None
+        return self._nets
+
+    def net_of(self, instance, pin):
+        """Return the net that holds a cell's pin, or None."""
+        wanted = f"( {instance} {pin} )"
+        for name, (first, last) in self.nets().items():
+            if any(wanted in self.lines[index] for index in range(first, last + 1)):
+                return name
+        return None
+
+    def net_pins(self, lines, net):
+        first, last = self.nets()[net]
+        text = " ".join(lines[first:last + 1]).split(" + ")[0]
+        return re.findall(r"\( (\S+) (\S+) \)", text)
+
+    def remove_pin(self, lines, net, instance, pin):
+        first, last = self.nets()[net]
+        pattern = rf"\( {re.escape(instance)} {re.escape(pin)} \) ?"
+        for index in range(first, last + 1):
+            lines[index] = re.sub(pattern, "", lines[index])
+
+    def add_pin(self, lines, net, instance, pin):
+        first = self.nets()[net][0]
+        lines[first] = lines[first].replace(f"- {net} ", f"- {net} ( {instance} {pin} ) ", 1)
+
+    def add_net(self, lines, net, pins):
+        """Append a net before END NETS and count it, as the last edit of a copy."""
+        self.nets()
+        text = " ".join(f"( {instance} {pin} )" for instance, pin in pins)
+        lines.insert(self.end_nets_index, f"    - {net} {text} + USE SIGNAL ;")
+        count = int(re.match(r"NETS (\d+) ;", lines[self.nets_index]).group(1))
+        lines[self.nets_index] = f"NETS {count + 1} ;"
+
+    def islands(self):
+        """Group the spare cells by island number."""
+        islands = {}
+        for name in self.components():
+            found = re.match(r"spare_(\d+)_", name)
+            if found:
+                islands.setdefault(int(found.group(1)), []).append(name)
+        if not islands:
+            raise SystemExit("check_floorplan_faults: no spare cells in the good DEF")
+        return islands
+
+    def spare_flop(self):
+        island, names = min(self.islands().items())
+        return next(name for name in sorted(names) if "__sdf" in self.components()[name]["master"])
 
     def micron(self, value):
         return round(value * self.dbu)
@@ -287,6 +372,95 @@ def read_data_to_core_edge(layout, scratch):
     return lines, FLOORPLAN_DEF
 
 
+def island_far_away(layout, scratch):
+    # Take the island farthest from its neighbours, whose own logic cells
+    # then have no island within reach, and set it down beside the island
+    # farthest from it
+    lines = layout.copy()
+    centroids = {}
+    for island, names in layout.islands().items():
+        points = [(layout.components()[name]["x"], layout.components()[name]["y"]) for name in names]
+        centroids[island] = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+
+    def gap(island, other):
+        return math.dist(centroids[island], centroids[other])
+
+    lonely = max(centroids, key=lambda island: min(gap(island, other) for other in centroids if other != island))
+    nearest = min(gap(lonely, other) for other in centroids if other != lonely)
+    if nearest < layout.micron(setting("spare_reach") + 25):
+        raise SystemExit(f"check_floorplan_faults: every island has a neighbour within {nearest / layout.dbu:.0f} um")
+    target = max(centroids, key=lambda other: gap(lonely, other))
+    shift_x = round(centroids[target][0] - centroids[lonely][0])
+    shift_y = round(centroids[target][1] - centroids[lonely][1]) // layout.row_height * layout.row_height + 3 * layout.row_height
+    for name in layout.islands()[lonely]:
+        component = layout.components()[name]
+        layout.move_component(lines, name, component["x"] + shift_x, component["y"] + shift_y)
+    return lines, FLOORPLAN_DEF
+
+
+def tie_overloaded(layout, scratch):
+    # Move the loads of an island's other low ties onto its first one
+    lines = layout.copy()
+    island = min(layout.islands())
+    first = f"spare_{island}_lo0"
+    for tie in range(1, int(setting("spare_ties"))):
+        other = f"spare_{island}_lo{tie}"
+        for instance, pin in layout.net_pins(lines, other):
+            if instance == f"spare_{island}_tie{tie}":
+                continue
+            layout.remove_pin(lines, other, instance, pin)
+            layout.add_pin(lines, first, instance, pin)
+    loads = len(layout.net_pins(lines, first)) - 1
+    if loads <= setting("fanout_limit"):
+        raise SystemExit(f"check_floorplan_faults: {first} reaches only {loads} loads")
+    return lines, FLOORPLAN_DEF
+
+
+def spare_on_gated_clock(layout, scratch):
+    lines = layout.copy()
+    flop = layout.spare_flop()
+    gate = next(name for name, component in sorted(layout.components().items())
+                if "__sdlclkp_" in component["master"] and layout.net_of(name, "GCLK"))
+    layout.remove_pin(lines, layout.net_of(flop, "CLK"), flop, "CLK")
+    layout.add_pin(lines, layout.net_of(gate, "GCLK"), flop, "CLK")
+    return lines, FLOORPLAN_DEF
+
+
+def second_stage_away(layout, scratch):
+    # Move the first pair's second stage 200 um along its row, or across
+    # rows, to a spot inside the core and clear of every macro halo
+    lines = layout.copy()
+    first = min(name for name in layout.components() if re.search(r"\.stage1\$", name))
+    second = next(instance for instance, pin in layout.net_pins(lines, layout.net_of(first, "Q")) if pin == "D")
+    component = layout.components()[second]
+    halo = layout.micron(setting("macro_halo")) + layout.micron(20)
+    left = min(row["x"] for row in layout.rows)
+    right = max(row["right"] for row in layout.rows)
+    site = 460
+    along = 435 * site
+    across = math.ceil(layout.micron(200) / layout.row_height) * layout.row_height
+    for x, y in [(component["x"] + along, component["y"]), (component["x"] - along, component["y"]),
+                 (component["x"], component["y"] + across), (component["x"], component["y"] - across)]:
+        inside = left <= x <= right - layout.micron(20) and layout.core_bottom <= y <= layout.core_top - layout.row_height
+        clear = all(not (macro["x"] - halo < x < macro["x"] + layout.sram[0] + halo and
+                         macro["y"] - halo < y < macro["y"] + layout.sram[1] + halo)
+                    for macro in layout.macros.values())
+        if inside and clear:
+            layout.move_component(lines, second, x, y)
+            return lines, FLOORPLAN_DEF
+    raise SystemExit(f"check_floorplan_faults: no free spot 200 um from {first}")
+
+
+def used_spare_off_chain(layout, scratch):
+    # Let a spare flop's output hold its own data input, as a metal change
+    # could, without stitching the flop into a chain
+    lines = layout.copy()
+    flop = layout.spare_flop()
+    layout.remove_pin(lines, layout.net_of(flop, "D"), flop, "D")
+    layout.add_net(lines, f"{flop}_hold", [(flop, "Q"), (flop, "D")])
+    return lines, FLOORPLAN_DEF
+
+
 FAULTS = [
     ("wider_die", "a die wider than max_die_width", wider_die, "outline"),
     ("l_shaped_die", "an L-shaped die", l_shaped_die, "outline"),
@@ -303,6 +477,17 @@ FAULTS = [
     ("no_vpwr", "a channel without its VPWR strap", channel_without_vpwr, "channel_straps"),
     ("read_edge", "a bank's read data facing the core edge", read_data_to_core_edge, "read_edge"),
 ]
+if setting("spare_island_pitch") > 0:
+    FAULTS += [
+        ("far_island", "a spare island moved far from its logic", island_far_away, "spare_reach"),
+        ("tie_loads", "a tie output with more than the fanout limit", tie_overloaded, "spare_ties"),
+        ("gated_spare", "a spare flop clocked by a clock gate", spare_on_gated_clock, "spare_clock"),
+        ("used_spare", "a used spare flop on no chain", used_spare_off_chain, "scan_chains"),
+    ]
+if setting("place_synchronizer_pairs"):
+    FAULTS += [
+        ("split_pair", "a second synchronizer stage 200 um from its first", second_stage_away, "synchronizer_pair"),
+    ]
 
 
 def main():
@@ -325,7 +510,7 @@ def main():
 
     layout = Layout(PLACED_DEF)
     layout.good_log = good_log
-    scratch = tempfile.mkdtemp(prefix="faults_", dir=BUILD)
+    scratch = tempfile.mkdtemp(prefix="faults_", dir=SCRATCH)
     say(f"writing {len(FAULTS)} bad copies in {scratch}")
     try:
         missed = check_faults(layout, scratch, good_failed)
