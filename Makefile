@@ -38,12 +38,21 @@ LATE_COMMON = $(FLOW_COMMON) $(B)/sram_512x32_tt_fast.lib
 # derivative's
 include fast.mk
 include compact.mk
+include compact_m1.mk
 export FLOW_FUNC_SDC := $(FUNC_SDC)
 export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 
-.PHONY: all synth floorplan pdn place picture routed-picture early check-floorplan check-floorplan-faults ci-flow cts route final eco eco-measure clock-reports views commit-views eco-margin signoff-layout clock-spread floorplan-figures scan-enable-slack sram-read-paths clean FORCE
+.PHONY: all synth floorplan synchronizer-hold gds-layers pdn place picture routed-picture early check-floorplan check-floorplan-faults ci-flow cts route final eco eco-measure clock-reports views commit-views eco-margin signoff-layout clock-spread floorplan-figures scan-enable-slack sram-read-paths clean FORCE
 
 all: final eco views
+
+# Synchronizer hold at the fast corner in each mode, on the routed layout
+synchronizer-hold: $(foreach mode,func shift,$(B)/synchronizer_hold_$(mode).rpt)
+
+$(B)/synchronizer_hold_%.rpt: $(B)/final.odb scripts/synchronizer_hold.tcl flow/synchronizers.tcl
+	@SYNC_LAYOUT=$(B) SYNC_MODE=$* SYNC_REPORT=$@ $(PNR_REPORT) scripts/synchronizer_hold.tcl > $(B)/synchronizer_hold_$*.log 2>&1 \
+	    || { tail -20 $(B)/synchronizer_hold_$*.log; exit 1; }
+	@tail -1 $@
 
 # Write each stage's inputs by content. The file changes, and the stage
 # runs again, only when one of them does, whatever the dates say.
@@ -108,7 +117,7 @@ $(B)/pdn.odb: $(B)/pdn.inputs
 # Global placement, scan chains, repair and detailed placement
 place: $(B)/place.odb
 
-$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/read_registers.tcl $(FLOW_COMMON) FORCE
+$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/read_registers.tcl flow/spare_cells.tcl flow/synchronizers.tcl flow/sram_input_buffers.tcl $(FLOW_COMMON) FORCE
 	$(call record_inputs,$(PNR_VERSION))
 
 $(B)/place.odb: $(B)/place.inputs
@@ -165,7 +174,7 @@ $(B)/early_ir.rpt: $(B)/place.odb scripts/early_ir.tcl
 # Clock trees, timing repair at both corners, and the tree's own figures
 cts: $(B)/cts.odb
 
-$(B)/cts.inputs: $(B)/place.odb flow/cts.tcl scripts/clock_tree_report.tcl $(LATE_COMMON) FORCE
+$(B)/cts.inputs: $(B)/place.odb flow/cts.tcl flow/synchronizers.tcl scripts/clock_tree_report.tcl $(LATE_COMMON) FORCE
 	$(call record_inputs,$(PNR_VERSION))
 
 $(B)/cts.odb: $(B)/cts.inputs
@@ -191,12 +200,16 @@ $(B)/route.odb: $(B)/route.inputs
 # Fill, extraction at both corners, the final database, netlist and GDS
 final: $(B)/final.gds
 
+# The metal stepping makes its final layout by a change of the compact
+# derivative's (compact_m1.mk)
+ifneq ($(REVISION),$(COMPACT_M1))
 $(B)/final.inputs: $(B)/route.odb flow/final.tcl flow/gds.py $(LATE_COMMON) FORCE
 	$(call record_inputs,$(PNR_VERSION))
 
 $(B)/final.odb: $(B)/final.inputs
 	$(call run_stage,final,$(PNR) flow/final.tcl)
 	@head -3 $(B)/final_timing.rpt
+endif
 
 $(B)/final.gds: $(B)/final.odb
 	$(call run_stage,gds,GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \

@@ -42,6 +42,27 @@ $(CHECK_DIR)/stages/synth.v: $(B)/synth.v tools/check_stages.tcl
 	    { tail -20 $(@D)/synth.log; echo "stages: FAILED"; exit 1; }
 	@cmp -s $@ $(B)/synth.v || { echo "stages: FAIL, the netlist differs from $(B)/synth.v"; rm -f $@; exit 1; }
 
+# The metal stepping has no layout of its own, so its proof takes the
+# synthesized netlist. The proof's copy step edits a port list written one
+# port a line, as the layout writes it, so the copy here gets its header in
+# that form and must match the synthesized netlist byte for byte below it.
+ifeq ($(REVISION),$(COMPACT_M1))
+EQUIV_NETLIST ?= $(CHECK_DIR)/synth_ports.v
+
+$(CHECK_DIR)/synth_ports.v: $(B)/synth.v
+	@mkdir -p $(@D)
+	@awk '/^module hampi_pna\(/ { header = 1; sub(/^module hampi_pna\(/, "") } \
+	    header && !/^[ \t]*[A-Za-z_][A-Za-z_0-9]*([ \t]*,[ \t]*[A-Za-z_][A-Za-z_0-9]*)*[ \t]*(,|\);)[ \t]*$$/ { exit 1 } \
+	    header { ports = ports $$0 } \
+	    header && /\);/ { header = 0; sub(/\);.*/, "", ports); gsub(/[ \t]/, "", ports); \
+	        count = split(ports, port, ","); printf "module hampi_pna (%s", port[1]; \
+	        for (i = 2; i <= count; i++) printf ",\n    %s", port[i]; print ");"; next } \
+	    !header { print } \
+	    END { if (header) exit 1 }' $< > $@ || { echo "netlist: FAIL, the header of $< is not a plain port list"; rm -f $@; exit 1; }
+	@cmp -s <(sed '1,/);/d' $<) <(sed '1,/);/d' $@) || { echo "netlist: FAIL, $@ differs from $< below the header"; rm -f $@; exit 1; }
+	@echo "netlist: $@ written with one port a line"
+endif
+
 # Equivalence of the placed netlist with the RTL
 EQUIV_NETLIST ?= $(CHECK_DIR)/place.v
 EQUIV_OUT ?= $(CHECK_DIR)/equiv
@@ -72,7 +93,11 @@ SCAN_CHAINS ?= $(B)/scan_chains.txt
 SCAN_POLARITY ?= $(CHECK_DIR)/scan_polarity.txt
 SCAN_OUT ?= $(CHECK_DIR)/scan_sim
 
+ifneq ($(REVISION),$(COMPACT_M1))
 $(B)/scan_chains.txt: $(B)/place.odb
+else
+$(B)/scan_chains.txt: $(B)/final.odb
+endif
 
 # The chain table lies beside each run, since runs of one layout may take
 # the polarity of its placement or of its final netlist

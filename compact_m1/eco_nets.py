@@ -1,0 +1,519 @@
+#!/usr/bin/env python3
+# Patch netlist of the metal stepping, on the routed netlist
+
+import argparse
+import collections
+import random
+import re
+import sys
+
+POWER_PINS = {"VPWR", "VGND", "VPB", "VNB"}
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
+PATTERNS = 2048
+
+
+def say(message):
+    print(f"eco_nets: {message}", flush=True)
+
+
+def fail(message):
+    say(f"FAILED, {message}")
+    sys.exit(1)
+
+
+# Cell functions from the Liberty file, as expressions over bit vectors
+def liberty_functions(path):
+    text = open(path).read()
+    functions = {}
+    starts = [match for match in re.finditer(r'\n\s*cell \("?(\w+)"?\)\s*\{', text)]
+    for index, match in enumerate(starts):
+        end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+        body = text[match.end():end]
+        outputs = {}
+        for pin in re.finditer(r'pin \("?(\w+)"?\)\s*\{(.*?)\n\s{8}\}', body, re.S):
+            if re.search(r'direction : "?output', pin.group(2)):
+                found = re.search(r'\n\s*function : "([^"]*)"', pin.group(2))
+                if found:
+                    outputs[pin.group(1)] = found.group(1)
+        functions[match.group(1)] = outputs
+    return functions
+
+
+def python_expression(expression):
+    tokens = re.findall(r"[A-Za-z_]\w*|[!&|+^()]|\d", expression)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def either():
+        left = exclusive()
+        while peek() in ("|", "+"):
+            take()
+            left = f"({left}|{exclusive()})"
+        return left
+
+    def exclusive():
+        left = both()
+        while peek() == "^":
+            take()
+            left = f"({left}^{both()})"
+        return left
+
+    def both():
+        left = unary()
+        while peek() is not None and peek() not in ("|", "+", "^", ")"):
+            if peek() == "&":
+                take()
+            left = f"({left}&{unary()})"
+        return left
+
+    def unary():
+        token = take()
+        if token == "!":
+            return f"(ALL^{unary()})"
+        if token == "(":
+            inner = either()
+            take()
+            return inner
+        if token == "1":
+            return "ALL"
+        if token == "0":
+            return "0"
+        return f'v["{token}"]'
+
+    return either()
+
+
+class Netlist:
+    """Cells and nets of a flat gate netlist."""
+
+    def __init__(self, path, functions):
+        text = open(path).read()
+        self.cells = {}
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        for match in re.finditer(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S | re.M):
+            master, name, body = match.groups()
+            pins = {}
+            for pin in re.finditer(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)", body):
+                pins[pin.group(1)] = pin.group(2).lstrip("\\")
+            name = name.lstrip("\\")
+            self.cells[name] = (master, pins)
+            outputs = functions.get(master, {})
+            for pin, net in pins.items():
+                if pin in POWER_PINS:
+                    continue
+                if pin in outputs or pin in OUTPUT_PINS:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        self.registers = {}
+        for name, (master, pins) in self.cells.items():
+            if "__sdf" in master and "Q" in pins and not name.startswith("spare_"):
+                self.registers[re.sub(r"\$.*", "", name)] = name
+
+    def level(self, net):
+        """Logic depth from the registers and ports, the patch's stand-in
+        for arrival time."""
+        if not hasattr(self, "levels"):
+            self.levels = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.levels:
+                stack.pop()
+                continue
+            found = self.driver.get(current)
+            master, pins = self.cells[found[0]] if found else (None, {})
+            if found is None or "__sdf" in master or "sram" in master or "dlclkp" in master or "conb" in master:
+                self.levels[current] = 0
+                stack.pop()
+                continue
+            inputs = [net for pin, net in pins.items() if pin not in POWER_PINS and pin not in OUTPUT_PINS]
+            missing = [net for net in inputs if net not in self.levels]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.levels[current] = 1 + max((self.levels[net] for net in inputs), default=0)
+            stack.pop()
+        return self.levels[net]
+
+    def q(self, register):
+        if register not in self.registers:
+            fail(f"no register {register}")
+        return self.cells[self.registers[register]][1]["Q"]
+
+    def pin(self, register, pin):
+        return self.cells[self.registers[register]][1][pin]
+
+
+class Simulation:
+    """All nets over PATTERNS input patterns at once, flops and SRAM outputs as inputs."""
+
+    def __init__(self, netlist, functions, seed):
+        self.netlist = netlist
+        self.functions = functions
+        self.all = (1 << PATTERNS) - 1
+        self.random = random.Random(seed)
+        self.values = {}
+        self.compiled = {}
+
+    def set(self, net, bits):
+        self.values[net] = sum((1 if bit else 0) << index for index, bit in enumerate(bits))
+
+    def set_word(self, nets, words):
+        for bit, net in enumerate(nets):
+            self.set(net, [word >> bit & 1 for word in words])
+
+    def run(self):
+        for net in list(self.netlist.driver):
+            self.evaluate(net)
+        self.by_value = collections.defaultdict(list)
+        for net, value in self.values.items():
+            self.by_value[value].append(net)
+
+    def evaluate(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            found = self.netlist.driver.get(current)
+            master, pins = self.netlist.cells[found[0]] if found else (None, None)
+            expression = self.functions.get(master, {}).get(found[1]) if found else None
+            if expression is None or "__sdf" in master or "__df" in master or "sram" in master \
+                    or "dlclkp" in master or "IQ" in expression:
+                self.values[current] = self.random.getrandbits(PATTERNS)
+                stack.pop()
+                continue
+            inputs = set(re.findall(r"[A-Za-z_]\w*", expression))
+            missing = [pins[name] for name in inputs if name in pins and pins[name] not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            if expression not in self.compiled:
+                self.compiled[expression] = eval("lambda v, ALL: " + python_expression(expression))
+            variables = {name: self.values.get(pins.get(name), 0) for name in inputs}
+            self.values[current] = self.compiled[expression](variables, self.all) & self.all
+            stack.pop()
+
+    def matches(self, bits):
+        """Nets equal to the target, as (net, True), or to its complement, as (net, False)."""
+        value = sum((1 if bit else 0) << index for index, bit in enumerate(bits))
+        if value in (0, self.all):
+            fail("a target is constant over the patterns; the stimulus does not reach it")
+        return [(net, True) for net in self.by_value.get(value, [])] + \
+               [(net, False) for net in self.by_value.get(self.all ^ value, [])]
+
+
+class Patch:
+    """Gates of the patch over literals (net, polarity). Each net has a
+    depth: its logic depth in the routed netlist, or one more than the
+    deepest input of its patch gate. Trees join the shallowest literals
+    first, so that the late ones pass the fewest gates."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.gates = []
+        self.rewires = []
+        self.flops = []
+        self.depths = {}
+
+    def depth(self, net):
+        if net in self.depths:
+            return self.depths[net]
+        if net in self.netlist.driver:
+            return self.netlist.level(net)
+        return 0
+
+    def gate(self, kind, inputs, home):
+        name = f"n{len(self.gates)}"
+        self.gates.append((name, kind, inputs, home))
+        self.depths[name] = 1 + max(self.depth(net) for net in inputs)
+        return name
+
+    def positive(self, literal, home):
+        net, polarity = literal
+        return net if polarity else self.gate("inv", [net], home)
+
+    def negative(self, literal, home):
+        net, polarity = literal
+        return net if not polarity else self.gate("inv", [net], home)
+
+    def any_of(self, literals, home):
+        """OR of the literals, as a literal of either polarity: NAND joins
+        two complements, NOR two true literals, and an inverter makes a
+        pair where the two shallowest differ."""
+        level = sorted(literals, key=lambda literal: self.depth(literal[0]))
+        while len(level) > 1:
+            first = level.pop(0)
+            partner = next((index for index, literal in enumerate(level)
+                            if literal[1] == first[1] and self.depth(literal[0]) <= self.depth(level[0][0]) + 1), None)
+            if partner is None:
+                second = level.pop(0)
+                if self.depth(first[0]) <= self.depth(second[0]):
+                    first = (self.gate("inv", [first[0]], home), not first[1])
+                else:
+                    second = (self.gate("inv", [second[0]], home), not second[1])
+            else:
+                second = level.pop(partner)
+            if first[1]:
+                joined = (self.gate("nor2", [first[0], second[0]], home), False)
+            else:
+                joined = (self.gate("nand2", [first[0], second[0]], home), True)
+            level.append(joined)
+            level.sort(key=lambda literal: self.depth(literal[0]))
+        return level[0]
+
+    def all_of(self, literals, home):
+        net, polarity = self.any_of([(net, not polarity) for net, polarity in literals], home)
+        return (net, not polarity)
+
+    def select(self, choose, when_low, when_high, home):
+        """Mux of two nets on a literal, as a net."""
+        net, polarity = choose
+        if not polarity:
+            when_low, when_high = when_high, when_low
+        return self.gate("mux2", [when_low, when_high, net], home)
+
+
+# Stimulus for the targets, from the registers that the RTL names
+def stimulus(netlist, simulation, seed):
+    generator = random.Random(seed)
+    word = lambda base, width: [netlist.q(f"{base}[{bit}]") for bit in range(width)]
+    figures = {}
+
+    # Frequency changes near the two thresholds, and at random
+    estimates = [generator.getrandbits(32) for _ in range(PATTERNS)]
+    ncos = [generator.randrange(16) for _ in range(PATTERNS)]
+    tracks = [[generator.getrandbits(32) for _ in range(PATTERNS)] for _ in range(16)]
+    changes = []
+    for index in range(PATTERNS):
+        width = generator.randrange(0, 33)
+        change = generator.getrandbits(width) if width else 0
+        change = (change << generator.choice([0, 0, 0, generator.randrange(0, 24)])) & 0xFFFFFFFF
+        if generator.random() < 0.3:
+            change = generator.choice([0x400000, 0x200000, 0x3FFFFF, 0x200001, 0x400001, 0x1FFFFF, 0x600000])
+        if generator.random() < 0.5:
+            change = -change & 0xFFFFFFFF
+        changes.append(change)
+        tracks[ncos[index]][index] = (estimates[index] - change) & 0xFFFFFFFF
+    simulation.set_word(word("u_unwrap.estimate_freq", 32), estimates)
+    simulation.set_word(word("u_unwrap.nco", 4), ncos)
+    for nco in range(16):
+        simulation.set_word(word(f"u_unwrap.g_nco[{nco}].freq_q", 32), tracks[nco])
+    figures["change"] = changes
+
+    # Estimates, half of them of NCO 0
+    valid = [generator.random() < 0.6 for _ in range(PATTERNS)]
+    numbers = [0 if generator.random() < 0.4 else generator.randrange(16) for _ in range(PATTERNS)]
+    simulation.set(netlist.q("u_toneest.est_valid"), valid)
+    simulation.set_word(word("u_toneest.est_nco", 4), numbers)
+    figures["est_valid"], figures["est_nco"] = valid, numbers
+
+    # Register file accesses, biased to the low page and to CONFIG
+    addresses = []
+    for _ in range(PATTERNS):
+        draw = generator.random()
+        address = 1 if draw < 0.3 else generator.randrange(32) if draw < 0.7 else generator.getrandbits(14)
+        if generator.random() < 0.2:
+            address |= 1 << generator.randrange(5, 14)
+        addresses.append(address)
+    simulation.set_word(word("u_hostif.u_bridge_fab.held_addr", 14), addresses)
+    figures["addr"] = addresses
+    for name in ["u_xspec.hr_ack", "u_hostif.u_bridge_fab.held_write", "u_hostif.u_bridge_samp.request_delay",
+                 "u_hostif.u_bridge_samp.request_seen", "u_hostif.u_bridge_samp.fab_reset_delay",
+                 "u_hostif.u_bridge_samp.u_fab_reset_sync.q"]:
+        bits = [generator.random() < 0.6 for _ in range(PATTERNS)]
+        simulation.set(netlist.q(name), bits)
+        figures[name] = bits
+
+    # AHB-Lite address phases, half of them to ID
+    ports = {"hsel": [generator.random() < 0.7 for _ in range(PATTERNS)],
+             "hready": [generator.random() < 0.7 for _ in range(PATTERNS)]}
+    transfers = [generator.randrange(4) for _ in range(PATTERNS)]
+    sizes = [2 if generator.random() < 0.6 else generator.randrange(8) for _ in range(PATTERNS)]
+    words = [0 if generator.random() < 0.5 else generator.getrandbits(14) for _ in range(PATTERNS)]
+    for name, bits in ports.items():
+        simulation.set(name, bits)
+    for bit in range(2):
+        simulation.set(f"htrans[{bit}]", [value >> bit & 1 for value in transfers])
+    for bit in range(3):
+        simulation.set(f"hsize[{bit}]", [value >> bit & 1 for value in sizes])
+    for bit in range(2, 16):
+        simulation.set(f"haddr[{bit}]", [value >> (bit - 2) & 1 for value in words])
+    figures["id_cond"] = [ports["hsel"][i] and transfers[i] >> 1 and ports["hready"][i] and sizes[i] == 2
+                          and words[i] == 0 for i in range(PATTERNS)]
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("liberty")
+    parser.add_argument("output")
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+
+    functions = liberty_functions(arguments.liberty)
+    netlist = Netlist(arguments.netlist, functions)
+    say(f"{len(netlist.cells)} cells, {len(netlist.registers)} registers in {arguments.netlist}")
+    simulation = Simulation(netlist, functions, arguments.seed)
+    figures = stimulus(netlist, simulation, arguments.seed + 1)
+    simulation.run()
+    say(f"simulated {len(simulation.values)} nets over {PATTERNS} patterns")
+
+    # Take the match with the fewest loads, so that the patch adds load
+    # where there is room
+    found = {}
+
+    def find(name, bits, required=True, prefer=None):
+        candidates = [match for match in simulation.matches(bits) if match[0] in netlist.driver]
+        if not candidates:
+            if required:
+                fail(f"no net for {name}")
+            return None
+        best = min(candidates, key=lambda match: (prefer is not None and match[1] != prefer,
+                                                  len(netlist.loads[match[0]]), match[0]))
+        found[name] = best
+        say(f"{name:<22} {'' if best[1] else '!'}{best[0]} ({len(candidates)} matches, {len(netlist.loads[best[0]])} loads)")
+        return best
+
+    changes = figures["change"]
+    bit = lambda number: [change >> number & 1 for change in changes]
+    span = lambda high, low: [(change >> low) & ((1 << (high - low + 1)) - 1) for change in changes]
+    signed = [change - (1 << 32) if change >> 31 else change for change in changes]
+
+    # Loss of lock: the released compare, and the bits and spans of the
+    # frequency change that the quarter test needs
+    half = find("half", [abs(value) > 0x400000 for value in signed])
+    bits = {number: find(f"f[{number}]", bit(number)) for number in range(14, 32)}
+    lowest = None
+    for high in range(20, -1, -1):
+        if high == 0:
+            lowest = bits.get(0) or find("f[0]", bit(0))
+            break
+        lowest = find(f"|f[{high}:0]", [value != 0 for value in span(high, 0)], required=False)
+        if lowest:
+            break
+    low_bits = [find(f"f[{number}]", bit(number)) if number not in bits else bits[number]
+                for number in range(high + 1, 21)]
+    ones = []
+    number = 30
+    while number >= 22:
+        for low in range(22, number + 1):
+            width = number - low + 1
+            literal = find(f"&f[{number}:{low}]", [value == (1 << width) - 1 for value in span(number, low)],
+                           required=False) if width > 1 else bits[number]
+            if literal:
+                ones.append(literal)
+                number = low - 1
+                break
+    upper = find("|f[30:23]", [value != 0 for value in span(30, 23)], required=False)
+    upper = [upper] if upper else [bits[number] for number in range(23, 31)]
+    low_all = find("|f[21:0]", [value != 0 for value in span(21, 0)], required=False)
+
+    # Estimate of NCO 0, CONFIG decode and the ID read
+    valid = figures["est_valid"]
+    nco_zero = find("est_nco==0", [number == 0 for number in figures["est_nco"]])
+    def register(name):
+        net = netlist.q(name)
+        return find(name, [simulation.values[net] >> index & 1 for index in range(PATTERNS)], prefer=True)
+
+    est_valid = register("u_toneest.est_valid")
+    addresses = figures["addr"]
+    config_address = find("addr[4:0]==CONFIG", [address & 31 == 1 for address in addresses])
+    low_page = find("low_page", [address >> 5 == 0 for address in addresses])
+    access = [figures["u_hostif.u_bridge_samp.u_fab_reset_sync.q"][i] and figures["u_hostif.u_bridge_samp.fab_reset_delay"][i]
+              and (figures["u_hostif.u_bridge_samp.request_delay"][i] != figures["u_hostif.u_bridge_samp.request_seen"][i])
+              for i in range(PATTERNS)]
+    config_write = find("CONFIG write", [access[i] and figures["u_hostif.u_bridge_fab.held_write"][i]
+                                         and addresses[i] == 1 for i in range(PATTERNS)])
+    id_read = find("ID read", figures["id_cond"])
+    hr_ack = register("u_xspec.hr_ack")
+    write_data = register("u_hostif.u_bridge_fab.held_wdata[8]")
+
+    # Nets at the pins the patch takes over
+    lost_mux = [(cell, pin) for cell, pin in netlist.loads[half[0]]]
+    if len(lost_mux) != 1:
+        fail(f"the released compare {half[0]} has {len(lost_mux)} loads, expected the one before the lost register")
+    lost_d = netlist.pin("u_unwrap.lost", "D")
+    master, pins = netlist.cells[lost_mux[0][0]]
+    if lost_d not in pins.values():
+        fail(f"{lost_mux[0][0]}, the load of the released compare, does not drive the lost register")
+    read_back = netlist.pin("u_hostif.u_bridge_samp.held_rdata[8]", "D")
+    id_bit = netlist.pin("u_hostif.u_ahb.hrdata[0]", "D")
+
+    # Build the patch. The home of each gate is the register it serves.
+    patch = Patch(netlist)
+    config_home = "u_hostif.u_regs.config_dist[0]"
+    threshold_home = "u_unwrap.lost"
+    id_home = "u_hostif.u_ahb.hrdata[0]"
+    patch.flops = [("lock_quarter", config_home), ("quarter_threshold", "u_unwrap.step_compare")]
+    resets = {"lock_quarter": "u_hostif.u_regs.config_dist[0]", "quarter_threshold": "u_unwrap.step_compare"}
+
+    config_next = patch.select(config_write, "lock_quarter", patch.positive(write_data, config_home), config_home)
+    read_home = "u_hostif.u_bridge_samp.held_rdata[8]"
+    read_term = patch.all_of([config_address, low_page, (hr_ack[0], not hr_ack[1]), ("lock_quarter", True)], read_home)
+    read_next = patch.any_of([read_term, (read_back, True)], read_home)
+    load_home = "u_unwrap.step_compare"
+    load = patch.all_of([est_valid, nco_zero], load_home)
+    threshold_next = patch.select(load, "quarter_threshold", "lock_quarter", load_home)
+
+    # The quarter test widens the released one by a band, the changes over
+    # a quarter bin and up to half a bin. The threshold gates the band
+    # early, and the band meets the released compare last, since the
+    # compare's own inputs come late in the cycle.
+    flip = lambda literal: (literal[0], not literal[1])
+    low_any = patch.any_of([lowest] + low_bits, threshold_home)
+    if low_all is None:
+        low_all = patch.any_of([low_any, bits[21]], threshold_home)
+    upper_any = patch.any_of(upper, threshold_home)
+    ones22 = patch.all_of(ones, threshold_home)
+    threshold = ("quarter_threshold", True)
+    just_over = patch.any_of([patch.all_of([flip(bits[22]), bits[21], low_any], threshold_home),
+                              patch.all_of([bits[22], flip(low_all)], threshold_home)], threshold_home)
+    positive_band = patch.all_of([threshold, flip(bits[31]), flip(upper_any), just_over], threshold_home)
+    negative_band = patch.all_of([threshold, bits[31], ones22, flip(bits[21])], threshold_home)
+    lost = patch.any_of([half, positive_band, negative_band], threshold_home)
+    lost_next = patch.positive(lost, threshold_home) if half[1] else patch.negative(lost, threshold_home)
+    id_next = patch.any_of([id_read, (id_bit, True)], id_home)
+
+    patch.rewires = [
+        (lost_mux[0][0], lost_mux[0][1], lost_next),
+        ("u_hostif.u_bridge_samp.held_rdata[8]", "D", patch.positive(read_next, read_home)),
+        ("u_hostif.u_ahb.hrdata[0]", "D", patch.positive(id_next, id_home)),
+    ]
+    flop_inputs = {"lock_quarter": config_next, "quarter_threshold": threshold_next}
+
+    # Write the patch for the layout's ECO stage
+    with open(arguments.output, "w") as out:
+        out.write("# Patch of the metal stepping, written by compact_m1/eco_nets.py\n")
+        out.write(f"set eco_registers {{\n")
+        for name, home in patch.flops:
+            out.write(f"    {name} {{{netlist.registers[home]}}} {{{flop_inputs[name]}}}\n")
+        out.write("}\n")
+        for name, register in resets.items():
+            out.write(f"set eco_reset({name}) {{{netlist.registers[register]}}}\n")
+        out.write("set eco_gates {\n")
+        for name, kind, inputs, home in patch.gates:
+            out.write(f"    {name} {kind} {{{' '.join('{' + net + '}' for net in inputs)}}} {{{netlist.registers[home]}}}\n")
+        out.write("}\n")
+        out.write("set eco_rewires {\n")
+        for cell, pin, net in patch.rewires:
+            cell = netlist.registers.get(cell, cell)
+            out.write(f"    {{{cell}}} {pin} {{{net}}}\n")
+        out.write("}\n")
+    kinds = collections.Counter(kind for _, kind, _, _ in patch.gates)
+    say(f"{len(patch.gates)} gates ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), "
+        f"{len(patch.flops)} registers, {len(patch.rewires)} pins taken over, written to {arguments.output}")
+
+
+if __name__ == "__main__":
+    main()
