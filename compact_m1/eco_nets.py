@@ -359,6 +359,7 @@ def main():
     parser.add_argument("liberty")
     parser.add_argument("output")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--form", choices=["band", "folded", "select"], default="band")
     arguments = parser.parse_args()
 
     functions = liberty_functions(arguments.liberty)
@@ -466,23 +467,42 @@ def main():
     load = patch.all_of([est_valid, nco_zero], load_home)
     threshold_next = patch.select(load, "quarter_threshold", "lock_quarter", load_home)
 
-    # The quarter test widens the released one by a band, the changes over
-    # a quarter bin and up to half a bin. The threshold gates the band
-    # early, and the band meets the released compare last, since the
-    # compare's own inputs come late in the cycle.
+    # The quarter test in one of three forms. Band, the default: the
+    # quarter test widens the released one by a band, the changes over a
+    # quarter bin and up to half a bin, and the band, the threshold and the
+    # released compare meet in one gate ahead of the lost register, since
+    # the compare's own inputs come late in the cycle. Folded: the same
+    # band, gated by the threshold early. Select: the whole quarter test,
+    # and a mux after the released compare.
     flip = lambda literal: (literal[0], not literal[1])
+    threshold = ("quarter_threshold", True)
     low_any = patch.any_of([lowest] + low_bits, threshold_home)
     if low_all is None:
         low_all = patch.any_of([low_any, bits[21]], threshold_home)
     upper_any = patch.any_of(upper, threshold_home)
     ones22 = patch.all_of(ones, threshold_home)
-    threshold = ("quarter_threshold", True)
-    just_over = patch.any_of([patch.all_of([flip(bits[22]), bits[21], low_any], threshold_home),
-                              patch.all_of([bits[22], flip(low_all)], threshold_home)], threshold_home)
-    positive_band = patch.all_of([threshold, flip(bits[31]), flip(upper_any), just_over], threshold_home)
-    negative_band = patch.all_of([threshold, bits[31], ones22, flip(bits[21])], threshold_home)
-    lost = patch.any_of([half, positive_band, negative_band], threshold_home)
-    lost_next = patch.positive(lost, threshold_home) if half[1] else patch.negative(lost, threshold_home)
+    if arguments.form == "select":
+        above = patch.any_of([upper_any, bits[22], patch.all_of([bits[21], low_any], threshold_home)], threshold_home)
+        below = patch.all_of([ones22, bits[21]], threshold_home)
+        if half[1]:
+            positive_side, negative_side = patch.positive(above, threshold_home), patch.negative(below, threshold_home)
+        else:
+            positive_side, negative_side = patch.negative(above, threshold_home), patch.positive(below, threshold_home)
+        quarter = patch.select(bits[31], positive_side, negative_side, threshold_home)
+        lost_next = patch.select(threshold, half[0], quarter, threshold_home)
+    else:
+        just_over = patch.any_of([patch.all_of([flip(bits[22]), bits[21], low_any], threshold_home),
+                                  patch.all_of([bits[22], flip(low_all)], threshold_home)], threshold_home)
+        gate = [threshold] if arguments.form == "folded" else []
+        positive_band = patch.all_of(gate + [flip(bits[31]), flip(upper_any), just_over], threshold_home)
+        negative_band = patch.all_of(gate + [bits[31], ones22, flip(bits[21])], threshold_home)
+        if arguments.form == "folded":
+            lost = patch.any_of([half, positive_band, negative_band], threshold_home)
+        else:
+            band = patch.positive(patch.any_of([positive_band, negative_band], threshold_home), threshold_home)
+            widened = patch.gate("aoi21", ["quarter_threshold", band, patch.positive(half, threshold_home)], threshold_home)
+            lost = (widened, False)
+        lost_next = patch.positive(lost, threshold_home) if half[1] else patch.negative(lost, threshold_home)
     id_next = patch.any_of([id_read, (id_bit, True)], id_home)
 
     patch.rewires = [
