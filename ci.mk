@@ -11,12 +11,18 @@ HOLD_LIMIT_PCT ?= 8
 # Run the bench checks, the flow through placement with its own checks,
 # and the equivalence of the placed netlist with the RTL, for the base and
 # for the speed grade. The compact derivative has the base's RTL and bench,
-# so it takes the flow through placement, its floorplan faults and its
-# placed netlist's proof.
-ci: ci-bench ci-flow equiv fast-ci-bench fast-ci-flow fast-equiv compact-ci-flow compact-check-floorplan-faults compact-equiv
+# so it takes the flow through placement, with its spare islands, its
+# floorplan faults and its placed netlist's proof. The metal stepping takes
+# its bench and the proof of its synthesized netlist; its layout needs the
+# derivative's routed one, which CI leaves to the sign-off run.
+ci: ci-bench ci-flow equiv fast-ci-bench fast-ci-flow fast-equiv compact-ci-flow compact-check-floorplan-faults compact-equiv \
+    compact-m1-ci-bench compact-m1-equiv
 
+# The stepping's bench runs without coverage and mutants, which the
+# sign-off run gives
 ci-bench: $(RTL)
-	$(SIGNOFF) run signoff/$(REVISION).toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff-ci/$(REVISION)
+	$(SIGNOFF) run signoff/$(REVISION).toml --only $(if $(filter $(COMPACT_M1),$(REVISION)),lock,design,bench,$(CI_CHECKS)) \
+	    -j $(CI_CORES) --out $(BUILD)/signoff-ci/$(REVISION)
 
 # Share of cell area taken by hold buffers on the routed design
 HOLD_LAYOUT ?= $(B)
@@ -27,7 +33,7 @@ hold-share: $(HOLD_LAYOUT)/final.gds
 	    > $(HOLD_LAYOUT)/hold_share.log 2>&1 || { tail -5 $(HOLD_LAYOUT)/hold_share.log; exit 1; }
 	@grep '^hold_share:' $(HOLD_LAYOUT)/hold_share.log
 
-# Build the four revisions to GDS with their views, run the project's own
+# Build the five revisions to GDS with their views, run the project's own
 # checks on each, then the whole sign-off run of each, two at a time,
 # because three side by side ran out of the machine's 48 GB. Each run
 # starts at least a minute after the one before, so that no two write the
@@ -37,13 +43,15 @@ SIGNOFF_CORES ?= 7
 SIGNOFF_PARALLEL ?= 2
 F := $(BUILD)/$(FAST)
 C := $(BUILD)/$(COMPACT)
-SIGNOFF_DESIGNS := hampi_pna hampi_pna_eco $(FAST) $(COMPACT)
+M1 := $(BUILD)/$(COMPACT_M1)
+SIGNOFF_DESIGNS := hampi_pna hampi_pna_eco $(FAST) $(COMPACT) $(COMPACT_M1)
 
 signoff:
 	@status=0; \
 	$(MAKE) final eco views clock-reports || status=1; \
 	$(MAKE) fast-final fast-views fast-clock-reports || status=1; \
 	$(MAKE) compact-final compact-views compact-clock-reports || status=1; \
+	$(MAKE) compact-m1-final compact-m1-views compact-m1-clock-reports compact-m1-gds-layers || status=1; \
 	$(MAKE) check-floorplan equiv four-state hold-share eco-margin slots4 || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(B)/final.v || status=1; \
 	$(MAKE) check-floorplan CHECK_PLACED_DEF=$(E)/final.def || status=1; \
@@ -61,6 +69,10 @@ signoff:
 	$(MAKE) REVISION=$(COMPACT) equiv equiv-layout || status=1; \
 	$(MAKE) REVISION=$(COMPACT) four-state hold-share sram-read-paths scan-enable-slack || status=1; \
 	$(MAKE) REVISION=$(COMPACT) scan-sim SCAN_NETLIST=$(C)/final.v SCAN_POLARITY=$(C)/checks/final_scan_polarity.txt SCAN_OUT=$(C)/checks/scan_sim_final || status=1; \
+	$(MAKE) REVISION=$(COMPACT) synchronizer-hold || status=1; \
+	$(MAKE) REVISION=$(COMPACT) check-floorplan CHECK_PLACED_DEF=$(M1)/final.def || status=1; \
+	$(MAKE) REVISION=$(COMPACT_M1) equiv four-state hold-share synchronizer-hold || status=1; \
+	$(MAKE) REVISION=$(COMPACT_M1) scan-sim SCAN_NETLIST=$(M1)/checks/final.v SCAN_POLARITY=$(M1)/checks/final_scan_polarity.txt SCAN_OUT=$(M1)/checks/scan_sim_final || status=1; \
 	running=0; \
 	for design in $(SIGNOFF_DESIGNS); do \
 	    if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then wait -n; running=$$((running - 1)); fi; \

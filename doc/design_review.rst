@@ -426,3 +426,76 @@ at the corners. Nothing worked fails a limit. Its findings:
      - The floorplan and integration documents quote the drop of run S8
        and the points left to the chip.
      - ``drop/VPWR`` and ``drop/VGND`` of run S8
+
+Spare cells and the metal stepping
+----------------------------------
+
+The plan of the derivative's production layout with spare cells and of
+its first metal stepping ``hampi_pna_compact_m1`` was reviewed against the
+requirements and the plan's section on spare cells. Its findings, each
+with the test or run that answers it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 26 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - MS-1
+     - The locked testbench package held ``ID_VALUE`` = 0x4850_0100 and
+       checked ``ID`` with the full mask, so the stepping's bench failed
+       on its RTL and on every netlist.
+     - high
+     - The testbench top and its package left the lock for this change.
+       The expected ``ID`` and the ``CONFIG`` read-back mask follow the
+       define ``HAMPI_TB_METAL_STEPPING``, which only the stepping's
+       design file sets; every other check is as it was.
+     - The bench on all five revisions in the release run, and the
+       difference of the two files in ``runs/m1-testbench.rst``
+   * - MS-2
+     - A difference of two synthesized netlists can't be applied to the
+       routed database, which renumbers nets and holds scan flops, repair
+       buffers and clock gate copies.
+     - high
+     - The RTL keeps the released compare and selects between it and the
+       quarter test. The layout stage builds its patch against the
+       routed netlist, from nets found by simulation signatures, and
+       counts its gates by island before it connects any.
+     - The patch's count by island in ``runs/compact-m1-eco.rst``, and
+       sign-off's ``equiv`` check of the stepping (6 of 6 items)
+   * - MS-3
+     - Spare flops fail the chain rule, a new register can't join a full
+       clock leaf by metal, and one tie cell for an island's 27 inputs
+       drives more than 20 loads.
+     - medium
+     - Each spare flop's clock joins the nearest ungated flop's net
+       before the tree is built, so it is a leaf's sink. The chain rule
+       leaves unused ``spare_*`` flops out by name, with the reason. Each
+       island has two tie cells (14 inputs at most on one output).
+     - The floorplan check on the production layout (``spare_clock``,
+       ``spare_ties``, ``scan_chains``), sign-off's clock and fanout
+       items, and the stepping's frozen check with ``clock_tree`` kept
+       (5 of 5 items)
+   * - MS-4
+     - Keeping repair off a synchronizer's net leaves its hold unguarded
+       if the two stages land on different leaves.
+     - medium
+     - Each second stage is placed beside its first before the tree, the
+       net between them is kept out of the repairs, and both stages are
+       joined on one leaf after the tree is evened.
+     - The floorplan check's ``synchronizer_pair`` rule on the production
+       layout (7 pairs on one leaf each, 3.3 to 12.9 um apart), and
+       ``make compact-synchronizer-hold``: worst +0.173 ns at ff in both
+       modes
+   * - MS-5
+     - With ``CONFIG[8]`` feeding the compare directly, a write landing
+       between the estimates of NCO 5 and NCO 13 judges the two channels
+       of one slot against different thresholds.
+     - medium
+     - ``quarter_threshold`` takes ``CONFIG[8]`` with the NCO 0 estimate,
+       and every estimate of the block is compared against it.
+     - The bench run ``test=lock_midblock``, whose write lands between the
+       DUT and reference estimates of slot 5

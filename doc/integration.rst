@@ -644,7 +644,9 @@ sample stream and the sample clock enter, the host reaches it over
 AHB-Lite on the west edge, and the phase stream leaves on the south edge.
 Its function, registers, cycle counts and scan chains are the base's, and
 its limits are the second stepping's (60 ps of hold uncertainty, a 1.0 ns
-data transition limit).
+data transition limit). Its production layout holds 65 islands of spare
+cells on a 210 um grid, so that a later change costs metal masks alone;
+the first such change is the metal stepping below.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -708,9 +710,10 @@ Clocks
 
 The sample clock tree is grown from its pin without a trunk, with a copy
 of each sample clock gate beside every group of up to 20 of its
-registers. The fabric clock tree is built as in the base. Arrivals from
-the project's clock-tree report on the routed layout (run L4), late
-arrivals with the 5% derate, are as follows.
+registers. The fabric clock tree is built as in the base. The 65 spare
+flops are sinks of the trees (64 on ``samp_clk``, one on ``fab_clk``).
+Arrivals from the project's clock-tree report on the routed production
+layout (run P1), late arrivals with the 5% derate, are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -724,32 +727,35 @@ arrivals with the 5% derate, are as follows.
      - Base mean (ns)
    * - ``samp_clk``
      - ss_100C_1v60
-     - 3.557
-     - 3.807
-     - 4.049
-     - 0.492
+     - 3.623
+     - 3.916
+     - 4.132
+     - 0.509
      - 4.747
    * - ``samp_clk``
      - ff_n40C_1v95
-     - 1.319
-     - 1.400
-     - 1.481
-     - 0.162
+     - 1.349
+     - 1.424
+     - 1.500
+     - 0.151
      - 1.693
    * - ``fab_clk``
      - ss_100C_1v60
-     - 1.405
-     - 1.419
-     - 1.435
-     - 0.030
+     - 1.377
+     - 1.391
+     - 1.414
+     - 0.038
      - 1.465
    * - ``fab_clk``
      - ff_n40C_1v95
-     - 0.504
-     - 0.513
-     - 0.520
-     - 0.015
+     - 0.492
+     - 0.507
+     - 0.525
+     - 0.033
      - 0.529
+
+The metal stepping keeps this tree: its two new registers are spare flops
+that were sinks already, so these figures hold for it too.
 
 When you build the chip's clock tree, give each clock pin of the derivative
 its own mean insertion delay from this table, as for the base.
@@ -762,16 +768,16 @@ on the phase stream, 10 ns on AHB-Lite and ``irq``, a fifth of the sample
 period on the scan ports in functional mode and 10 ns on every port in
 shift mode. They count from the derivative's own mean register clock
 arrival, as described for the base. Sign-off's clock check gives the mean
-arrivals without derate as 3.692 ns at ss and 1.373 ns at ff for
-``samp_clk``, and 1.335 ns and 0.485 ns for ``fab_clk``. The port
-registers lie within 0.177 ns of the mean on ``samp_clk`` and 0.014 ns on
-``fab_clk`` at ss in the functional mode (run S8).
+arrivals without derate as 3.838 ns at ss and 1.421 ns at ff for
+``samp_clk``, and 1.310 ns and 0.479 ns for ``fab_clk``. The port
+registers lie within 0.137 ns of the mean on ``samp_clk`` and 0.021 ns on
+``fab_clk`` at ss in the functional mode (run P1).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Sign-off run S8 gave the figures below, at the typical corner with the
-workload's activity and 4 mW counted in each SRAM. They rest on the
+Sign-off of the production layout (run P1) gave the figures below, at the
+typical corner with the workload's activity and 4 mW counted in each SRAM. They rest on the
 SRAM's typical-only view and are estimates.
 
 .. list-table::
@@ -782,11 +788,11 @@ SRAM's typical-only view and are estimates.
      - Base
      - Specification's limit
    * - Power
-     - 104.0 mW, 68.4 mW of it in the SRAMs (estimate)
+     - 104.2 mW, 68.4 mW of it in the SRAMs (estimate)
      - 101.7 mW (estimate)
      -
    * - Static IR drop on ``VPWR``
-     - 1.60%, 28.8 mV (estimate)
+     - 1.61%, 28.9 mV (estimate)
      - 2.20%
      - 3%
    * - Static IR drop on ``VGND``
@@ -832,6 +838,148 @@ outline, the pins and the straps all differ. It can take it in place of
 the base's function in a floorplan of its own, with the same register map,
 the same interfaces and the same scan test.
 
+Metal stepping
+--------------
+
+The first metal stepping, ``hampi_pna_compact_m1``, is the compact
+derivative's production layout with a change of metal alone: ``CONFIG[8]``
+``LOCK_QUARTER`` selects a loss-of-lock threshold of a quarter zoom bin,
+and ``ID`` reads 0x4850_0101 (interface description, register map). Its
+outline, pins, straps, cells, taps, fill and clock tree are those of the
+production layout, and its abstract's ``SIZE`` and ``PIN`` sections equal
+``views/hampi_pna_compact.lef``, antenna figures included, so the chip
+takes it with no change of its floorplan. Its timing views differ on the
+paths listed below. The stepping is not signed off: setup misses on one
+register's path (README, open items).
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The change takes 59 of the production layout's 780 logic spares and 2 of
+its 65 spare flops, from 15 islands, eight of them for gates and the rest
+for buffers along long wires (``runs/compact-m1-eco.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Taken
+     - Islands
+   * - ``sdfrtp_1``
+     - 2, the new registers ``LOCK_QUARTER`` and the block's threshold
+     - 7, 25
+   * - ``buf_2``
+     - 18, on wires over 300 um
+     - 0, 1, 3, 4, 6, 7, 13, 14, 25, 26, 61, 62
+   * - ``nor2_1``
+     - 11
+     - 0, 3, 12, 24, 25, 37, 61
+   * - ``o21ai_1`` as NOR2
+     - 4
+     - 0, 24, 25, 61
+   * - ``nand2_1``
+     - 7
+     - 0, 24, 25, 61
+   * - ``a21oi_1``
+     - 3, one as AOI21 ahead of ``lost``, two as NAND2
+     - 24, 25, 61
+   * - ``inv_1``
+     - 10
+     - 0, 3, 24, 25, 61
+   * - ``xor2_1`` as inverter
+     - 4
+     - 0, 24, 25, 61
+   * - ``mux2_1``
+     - 2, the two registers' load muxes
+     - 7, 25
+
+``LOCK_QUARTER`` is ``spare_7_sdfrtp_1_0`` in scan chain 4, ahead of
+``u_hostif.u_irq.irq_enable[0]``, and the threshold register is
+``spare_25_sdfrtp_1_0`` in chain 2, ahead of
+``u_unwrap.estimate_freq[23]``. Chains 2 and 4 have 1,455 flops each, one
+more than in the production layout; the order of every chain is in
+``build/hampi_pna_compact_m1/scan_chains.txt``.
+
+Nets and masks
+~~~~~~~~~~~~~~
+
+The change reroutes 126 nets: 62 whose pins changed, 61 new ones and
+three tie nets that lost every load, which are removed. Every other net
+keeps its wires as they are in the production layout. A comparison of the
+two GDS files layer by layer gives the masks to cut again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - Changed
+   * - ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``, ``via3``,
+       ``met4``
+     - yes
+   * - ``via4``, ``met5``
+     - no
+   * - every layer below ``mcon`` (wells, diffusion, poly, ``licon1``,
+       ``li1``, implants)
+     - no
+
+Changed timing paths
+~~~~~~~~~~~~~~~~~~~~
+
+Setup slack at ss in the functional mode, from the flow's extraction of
+the stepping's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Path
+     - Slack
+   * - ``u_unwrap.lost``
+     - the quarter test, from the frequency change
+     - -6.215 ns (missed)
+   * - ``u_hostif.u_bridge_samp.held_rdata[8]``
+     - ``LOCK_QUARTER`` read-back, from ``held_addr``, under the
+       crossing's bound
+     - +0.585 ns
+   * - ``u_hostif.u_ahb.hrdata[0]``
+     - ``ID`` bit 0, from ``haddr``
+     - +3.714 ns
+   * - threshold register
+     - its load, from ``est_nco``
+     - +4.590 ns
+   * - ``LOCK_QUARTER``
+     - its write, from ``held_wdata[8]``, under the crossing's bound
+     - +5.718 ns
+
+Hold is met on every path at both corners in both modes. The transitions
+on nine wires of the quarter test exceed 1.0 ns, up to 2.68 ns.
+
+Spares left
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Islands
+     - Spare flops left
+     - Logic spares left
+   * - West column's channels (x < 530 um)
+     - 7
+     - 7
+     - 66
+   * - Spine
+     - 44
+     - 42
+     - 487
+   * - East column and strip (x > 1,227 um)
+     - 14
+     - 14
+     - 168
+
+Logic spares count every cell but the flops and tie cells. The islands
+beside the unwrap unit's compare (24, 25 and 61) are nearly used up.
+
 Hand-off files
 --------------
 
@@ -840,9 +988,10 @@ the base into ``build/hampi_pna/views/`` and those of the ECO revision into
 ``build/hampi_pna_eco/views/``, and ``make fast-views`` those of the speed
 grade into ``build/hampi_pna_fast/views/``. In the table, ``NAME`` is
 ``hampi_pna`` for the base, ``hampi_pna_eco`` for the ECO revision and
-``hampi_pna_fast`` for the speed grade, and ``hampi_pna_compact`` for the
-compact derivative. The LEF and Liberty views of all four are also
-committed under ``views/``.
+``hampi_pna_fast`` for the speed grade, ``hampi_pna_compact`` for the
+compact derivative and ``hampi_pna_compact_m1`` for its metal stepping.
+The LEF and Liberty views of all five are also committed under
+``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -893,6 +1042,8 @@ leaves out the fill and tap cells.
      - the views folder of the speed grade
    * - ``make compact-views``
      - the views folder of the compact derivative
+   * - ``make compact-m1-views``
+     - the views folder of the metal stepping, after ``make
+       compact-m1-final`` has made its layout from the derivative's
    * - ``make signoff``
-     - the three revisions and the compact derivative from a clean
-       checkout, and the sign-off of each
+     - the five revisions from a clean checkout, and the sign-off of each
