@@ -148,8 +148,9 @@ estimate is dropped, counted in ``LOST`` and flagged in ``STATUS`` and
      - 0 for the DUT channel, 1 for the reference channel
    * - 44
      - ``unlock``
-     - the frequency moved by more than half a zoom bin since the last
-       block
+     - the frequency moved by more than the loss-of-lock threshold since
+       the last block: half a zoom bin, or a quarter with ``LOCK_QUARTER``
+       set in ``hampi_pna_compact_m1``
    * - 47:45
      - ``block``
      - block index, low three bits
@@ -180,14 +181,14 @@ Register map
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4850_0100
-     - identification, in the fabric domain
+     - by revision
+     - identification, in the fabric domain (see Identification)
    * - 0x0004
      - ``CONFIG``
      - RW
      - 0x0000_0004
-     - [4:0] peak search distance ``D`` in zoom bins; values above 30 act
-       as 30
+     - peak search distance and loss-of-lock threshold (see CONFIG
+       fields)
    * - 0x0008
      - ``COMMAND``
      - WO
@@ -255,6 +256,48 @@ synchronizer, two to three fabric cycles after the status changes.
 A tone table write is loaded into its NCO at the next block boundary (see
 the specification, Frequency words and retunes). Reading ``TONE_DUT`` or
 ``TONE_REF`` returns the last value written, not the tracked frequency.
+
+Identification
+~~~~~~~~~~~~~~
+
+``ID[31:16]`` reads 0x4850, ``ID[15:8]`` gives the design revision and
+``ID[7:0]`` the metal stepping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+   * - ``hampi_pna``, ``hampi_pna_eco``, ``hampi_pna_fast``,
+       ``hampi_pna_compact``
+     - 0x4850_0100
+   * - ``hampi_pna_compact_m1``
+     - 0x4850_0101
+
+CONFIG fields
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Description
+   * - 4:0
+     - ``D``
+     - 4
+     - peak search distance in zoom bins. Values above 30 act as 30.
+   * - 8
+     - ``LOCK_QUARTER``
+     - 0
+     - in ``hampi_pna_compact_m1``, 1 flags loss of lock above a quarter
+       zoom bin (2.5 kHz) and 0 above half a bin (5 kHz). The block in
+       progress keeps the threshold that it started with (see the
+       specification, Loss-of-lock threshold). In every other revision the
+       bit reads 0 and writes to it are ignored.
+
+The other bits are reserved. Write them as 0 and ignore them on reads.
 
 Resets
 ------
@@ -352,3 +395,11 @@ Where requests meet
        fresh
    * - A new estimate at a full phase FIFO
      - the estimate is dropped and counted
+   * - A write that changes ``LOCK_QUARTER`` while the estimates of a
+       block are compared (``hampi_pna_compact_m1``)
+     - every estimate of that block keeps the threshold loaded with its
+       NCO 0 estimate, and the new value applies from the next NCO 0
+       estimate. A write that lands in the first 1,024 cycles of a block
+       (5,120 when its window starts with the phase transforms) can fall
+       on either side of that NCO 0 estimate, so which block first uses
+       it is not specified.

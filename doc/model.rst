@@ -15,7 +15,10 @@ Running the model
 
 The generator ``model/gen_cases.py`` synthesizes the input stream of each
 case from a fixed seed, runs the model on it and writes the case folder
-under ``tests/cases/``. The files there are generated and must not be
+under ``tests/cases/``. The three ``lock_*`` cases are generated with the
+model's ``stepping`` option and name ``hampi_pna_compact_m1`` in their
+``case.txt``; they run on the metal stepping alone. The files there are
+generated and must not be
 edited by hand.
 
 .. list-table::
@@ -76,6 +79,32 @@ Every case runs at the specified input rate of one beat every 16 cycles.
        rewrite from 1.0 to 1.5 MHz in block 7 (with two writes to one
        register in that block), and a weak tone 100 kHz and 10 dB below a
        strong one with ``CONFIG`` D = 4
+   * - ``lock_quarter``
+     - 8
+     - 8
+     - 128
+     - 0
+     - the metal stepping's threshold with ``CONFIG`` 0x104
+       (``LOCK_QUARTER`` 1): steps of +2.2, -2.2, +4, -2.8, +2.8 and
+       +6 kHz in blocks 3 and 4, of which the 4 and 6 kHz steps and the
+       2.8 kHz steps are flagged; a steady tone 3 kHz off the table and a
+       1 kHz ramp are not
+   * - ``lock_quarter_clear``
+     - 8
+     - 8
+     - 128
+     - 0
+     - the same stimulus with ``CONFIG`` 0x4, where only the 6 kHz step is
+       flagged
+   * - ``lock_midblock``
+     - 8
+     - 12
+     - 192
+     - 0
+     - ``LOCK_QUARTER`` set 160 beats into block 5 and cleared 160 beats
+       into block 9, between the DUT and reference estimates of slots 4 and
+       5, while those slots step by 4 kHz in blocks 4, 7, 8 and 10, so that
+       both channels are flagged in blocks 7 and 8 alone
    * - ``short``
      - 8
      - 4

@@ -339,9 +339,10 @@ the unit has an earlier estimate of that NCO from the block just before,
 with the same epoch.
 
 * Loss of lock: on a continued track, the estimate is flagged if
-  ``|f - f'|`` (as a signed 32-bit difference) exceeds 2^22, half a zoom
-  bin. The slot's sticky loss-of-lock bit is then set and the lock
-  interrupt raised.
+  ``|f - f'|`` (as a signed 32-bit difference) exceeds the threshold
+  ``T``, which is 2^22 (half a zoom bin) unless the metal stepping sets it
+  to a quarter bin (see Loss-of-lock threshold). The slot's sticky
+  loss-of-lock bit is then set and the lock interrupt raised.
 * Residual: on a continued track ``r = wrap16(phase - phase' - f'[22:7])``,
   since ``f'[22:7]`` is the phase advance over 512 samples at ``f'``.
   Otherwise ``r = 0``, which restarts prediction.
@@ -373,6 +374,47 @@ bank ``parity(e)``, address ``{t[2:0], e[6:1]}``, as in the zoom buffer.
 While the phase transforms are pending or running, or an accumulator pass
 is busy, the unit holds its writes in an 8-word holding register, one word
 per tone, and writes them in tone order once both are done.
+
+Loss-of-lock threshold
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every released revision flags loss of lock above half a zoom bin, 2^22
+units of the frequency word (5 kHz). In ``hampi_pna_compact_m1`` the bit
+``CONFIG[8]`` (``LOCK_QUARTER``) selects the threshold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LOCK_QUARTER``
+     - ``T``
+     - Frequency
+     - Example
+   * - 0 (reset)
+     - 2^22 (0x0040_0000)
+     - 5 kHz, half a zoom bin
+     - a 4 kHz step (0x0033_3333) is not flagged
+   * - 1
+     - 2^21 (0x0020_0000)
+     - 2.5 kHz, a quarter bin
+     - a 4 kHz step is flagged
+
+The unit does not compare against ``CONFIG[8]`` directly. A threshold
+register is loaded from ``CONFIG[8]`` in the cycle in which the NCO 0
+estimate of a block is taken for its compare, and every estimate of that
+block, in both channels, is judged against that register. A write that
+lands while a block's estimates are being compared therefore takes effect
+from the NCO 0 estimate of the next block, and the DUT and reference
+estimates of one slot always see one threshold.
+
+You can place such a write from the schedule of the window. Without phase
+transforms, the estimate of NCO ``k`` of block ``b`` is compared, and its
+word sent, about 290 + 236 ``k`` cycles after the first beat of block
+``b + 1``: NCO 0 about 290 cycles in and NCO 15 about 3,830 cycles in. In
+a window that starts with the phase transforms every estimate comes about
+4,000 cycles later. A write that lands in block ``b + 1`` more than 1,024
+cycles after its first beat (5,120 cycles in a window that starts with the
+phase transforms) applies from block ``b + 1``. A write that lands earlier
+in the block may apply from block ``b`` or from block ``b + 1``.
 
 Cross-spectrum accumulator
 --------------------------
@@ -627,3 +669,23 @@ You build the derivative with the base's targets under the prefix
 ``REVISION=hampi_pna_compact``. Its build uses the base's netlist and its
 own settings in ``compact/``, and leaves the released revisions as they
 are.
+
+Metal stepping
+--------------
+
+The revision ``hampi_pna_compact_m1`` is the first metal stepping of the
+compact derivative. It is made from the derivative's routed production
+database, which carries spare cells, by a change of metal alone, so its
+outline, pins, macros, grid, limits and constraints are the compact
+derivative's. Its function differs from the released revisions in two
+places. ``ID`` reads the stepping number (see the interface description,
+Identification), and ``CONFIG[8]`` selects the loss-of-lock threshold
+through the threshold register (see Loss-of-lock threshold). With
+``LOCK_QUARTER`` clear the stepping gives the released phase words, sums
+and status for every input.
+
+Its RTL is the released RTL with the patches in ``compact_m1/``, applied to
+a copy in ``build/hampi_pna_compact_m1/rtl/`` by the ``compact-m1-`` make
+targets, so the released RTL and netlists stay as they are. The reference
+model takes the stepping as an option (``stepping=True``), and a case that
+needs it names the revision in its ``case.txt``.

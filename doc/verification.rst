@@ -58,6 +58,11 @@ the sample clock added last. Each run prints its progress, ends with
    +test=workload  +test=regs  +test=tracking
    +test=holdoff   +test=resets  +test=clockstop
 
+The metal stepping's bench (``compact_m1/design.json``, which defines
+``HAMPI_TB_METAL_STEPPING``) adds two runs::
+
+   +test=lock_quarter  +test=lock_midblock
+
 The commands that run the same testbench in the project's own simulator
 are kept in ``tools/``.
 
@@ -238,6 +243,24 @@ workload run takes most of that.
      - LM-1
      - 0.5 s
 
+   * - ``test=lock_quarter``
+     - On the metal stepping only. ``LOCK_QUARTER`` resets to 0, reads back
+       in ``CONFIG[8]``, survives a fabric reset and is cleared by a sample
+       reset. The ``lock_quarter`` case must flag the 4 kHz step, and after
+       a sample reset the ``lock_quarter_clear`` case, the same stimulus
+       with the bit clear, must not; a quarter bin must flag a slot that
+       half a bin does not.
+     - MS-1
+     - 2.9 s
+   * - ``test=lock_midblock``
+     - On the metal stepping only. The ``lock_midblock`` case, whose
+       ``CONFIG`` writes are timed against the phase stream to land after
+       the DUT word of slot 5 and before its reference word. The DUT and
+       reference words of every slot must carry the same flag in every
+       block.
+     - MS-5
+     - 2.8 s
+
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
 
@@ -322,6 +345,9 @@ have not been made on a current netlist.
    * - ``test=clockstop``
      - pass
      - pass
+   * - ``test=lock_quarter``, ``test=lock_midblock`` (stepping)
+     - pass
+     - not run
 
 Mutants
 ~~~~~~~

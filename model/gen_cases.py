@@ -242,20 +242,88 @@ def case_constant(rng):
     return 8, beats, writes, description
 
 
+# Loss-of-lock threshold of the metal stepping
+LOCK_BLOCKS = 8
+LOCK_QUARTER = 1 << model.LOCK_QUARTER_BIT
+
+
+def lock_tones(rng):
+    tones = [Tone(hertz, (2500, 1500), (rng.random(), rng.random())) for hertz in WORKLOAD_TABLE]
+    for tone in tones:
+        tone.noise_units = 3.0
+    tones[0].hertz += 3e3
+    return tones
+
+
+def case_lock_quarter(lock_quarter):
+    # Draw both cases from one seed, so that only CONFIG tells them apart
+    rng = random.Random(f"{SEED}-lock_quarter")
+    tones = lock_tones(rng)
+
+    # Steps either side of a quarter bin in both directions, the 4 kHz step,
+    # a ramp and a step beyond half a bin
+    tones[1].steps = [(3, 2.2e3)]
+    tones[2].steps = [(4, -2.2e3)]
+    tones[3].steps = [(3, 4e3)]
+    tones[4].steps = [(4, -2.8e3)]
+    tones[5].steps = [(3, 2.8e3)]
+    tones[6].ramp_per_block = 1e3
+    tones[7].steps = [(4, 6e3)]
+
+    check_aliases(tones, WORKLOAD_TABLE, 8)
+    beats, _ = synthesize(tones, LOCK_BLOCKS * BLOCK, 20.0, rng)
+    config = model.CONFIG_RESET | (LOCK_QUARTER if lock_quarter else 0)
+    writes = [(0, model.HOST_CONFIG, config)] + table_writes(WORKLOAD_TABLE, WORKLOAD_TABLE)
+    description = (f"loss-of-lock threshold with CONFIG {config:#x} (LOCK_QUARTER "
+                   f"{int(lock_quarter)}): slot 0 steady 3 kHz off the table, steps of +2.2 kHz "
+                   "(slot 1), -2.2 kHz (slot 2), +4 kHz (slot 3), -2.8 kHz (slot 4), +2.8 kHz "
+                   "(slot 5) and +6 kHz (slot 7) in blocks 3 and 4, slot 6 ramps 1 kHz a block")
+    return 8, beats, writes, description
+
+
+def case_lock_midblock(rng):
+    tones = lock_tones(rng)
+
+    # Slots 4 and 5 step by 4 kHz in both channels at once
+    for slot in (4, 5):
+        tones[slot].steps = [(4, 4e3), (7, -4e3), (8, 4e3), (10, -4e3)]
+    check_aliases(tones, WORKLOAD_TABLE, 8)
+    blocks = 12
+    beats, _ = synthesize(tones, blocks * BLOCK, 20.0, rng)
+
+    # Write CONFIG 160 beats into blocks 5 and 9, halfway through the windows
+    # of blocks 4 and 8, with D left at 4 so that only LOCK_QUARTER changes
+    set_beat = 5 * BLOCK + 160
+    clear_beat = 9 * BLOCK + 160
+    writes = table_writes(WORKLOAD_TABLE, WORKLOAD_TABLE)
+    writes += [(set_beat, model.HOST_CONFIG, model.CONFIG_RESET | LOCK_QUARTER),
+               (clear_beat, model.HOST_CONFIG, model.CONFIG_RESET)]
+    description = ("LOCK_QUARTER written in mid-window: set at beat 160 of block 5 and cleared "
+                   "at beat 160 of block 9, between the DUT and reference estimates of blocks "
+                   "4 and 8, while slots 4 and 5 step by +4, -4, +4 and -4 kHz in blocks 4, 7, "
+                   "8 and 10 in both channels, so that blocks 7 and 8 are flagged and blocks 4 "
+                   "and 10 are not")
+    return 8, beats, writes, description
+
+
 CASES = {
     "workload": case_workload,
     "tracking": case_tracking,
     "short": case_short,
     "slots4": lambda rng: case_short(rng, 4),
     "constant": case_constant,
+    "lock_quarter": lambda rng: case_lock_quarter(True),
+    "lock_quarter_clear": lambda rng: case_lock_quarter(False),
+    "lock_midblock": case_lock_midblock,
 }
+STEPPING_CASES = ("lock_quarter", "lock_quarter_clear", "lock_midblock")
 
 
 class RecordingModel(model.HampiModel):
     """The reference model, keeping a copy of the sums after each pass."""
 
-    def __init__(self, tone_slots, trace_folder):
-        super().__init__(tone_slots, trace_folder)
+    def __init__(self, tone_slots, trace_folder, stepping=False):
+        super().__init__(tone_slots, trace_folder, stepping)
         self.pass_sums = []
 
     def accumulate(self, last_block):
@@ -268,7 +336,8 @@ def write_case(name, folder, trace):
     rng = random.Random(f"{SEED}-{name}")
     tone_slots, beats, writes, description = CASES[name](rng)
     trace_folder = os.path.join(TRACE_FOLDER, name) if trace else None
-    reference = RecordingModel(tone_slots, trace_folder)
+    stepping = name in STEPPING_CASES
+    reference = RecordingModel(tone_slots, trace_folder, stepping)
     words = reference.run(beats, writes)
 
     os.makedirs(folder, exist_ok=True)
@@ -294,7 +363,10 @@ def write_case(name, folder, trace):
         os.remove(sums_path)
     with open(os.path.join(folder, "case.txt"), "w") as handle:
         handle.write(f"beats={len(beats)}\ntone_slots={tone_slots}\nwords={len(words)}\n"
-                     f"passes={reference.passes}\ndescription={description}\n")
+                     f"passes={reference.passes}\n")
+        if stepping:
+            handle.write(f"revision={model.STEPPING_REVISION}\n")
+        handle.write(f"description={description}\n")
     print(f"gen_cases: {name}: {len(beats)} beats, {len(words)} words, "
           f"{reference.passes} passes, {time.time() - start:.1f} s")
 

@@ -14,8 +14,21 @@ HOST_COMMAND = 0x0008
 HOST_TONE_DUT = 0x0040
 HOST_TONE_REF = 0x0060
 CONFIG_RESET = 4
+LOCK_QUARTER_BIT = 8
 MASK32 = 0xFFFFFFFF
 GRID_MASK = 0xFFC00000
+HALF_BIN = 1 << 22
+QUARTER_BIN = 1 << 21
+
+# Revisions
+STEPPING_REVISION = "hampi_pna_compact_m1"
+ID_RELEASED = 0x48500100
+ID_STEPPING = 0x48500101
+
+# Beats into a block within which the first estimate of the block before is
+# compared, normally and when the window starts with the phase transforms
+FIRST_ESTIMATE_BEATS = 64
+FIRST_ESTIMATE_BEATS_AFTER_SERIES = 320
 
 
 def wrap(value, bits):
@@ -220,12 +233,16 @@ class Nco:
 
 
 class HampiModel:
-    def __init__(self, tone_slots=8, trace_folder=None):
+    def __init__(self, tone_slots=8, trace_folder=None, stepping=False):
         if not 4 <= tone_slots <= 8:
             raise ModelError("TONE_SLOTS must be 4 to 8")
         self.tone_slots = tone_slots
         self.ncos = [Nco() for _ in range(2 * tone_slots)]
         self.search = CONFIG_RESET
+        self.stepping = stepping
+        self.identification = ID_STEPPING if stepping else ID_RELEASED
+        self.lock_quarter = 0
+        self.threshold_quarter = 0
         self.start_pending = True
         self.series = 0
         self.sums = None
@@ -245,6 +262,8 @@ class HampiModel:
     def host_write(self, address, data):
         if address == HOST_CONFIG:
             self.search = min(data & 0x1F, 30)
+            if self.stepping:
+                self.lock_quarter = (data >> LOCK_QUARTER_BIT) & 1
         elif address == HOST_COMMAND:
             if data & 1:
                 self.start_pending = True
@@ -295,34 +314,60 @@ class HampiModel:
                     for k, nco in enumerate(self.ncos)]
 
             # Apply the writes made during this block
+            # The window below loads its loss-of-lock threshold early in this
+            # block, before any LOCK_QUARTER write that the guard allows.
+            lock_quarter = self.lock_quarter
             while write_index < len(writes) and writes[write_index][0] < first + SAMPLES_PER_BLOCK:
-                self.host_write(*writes[write_index][1:])
+                beat, address, data = writes[write_index]
+                if previous is not None:
+                    self.check_lock_write(beat - first, address, data)
+                self.host_write(address, data)
                 write_index += 1
 
             # Process the block before in this block's window
             if previous is not None:
-                self.window(*previous)
+                self.window(*previous, lock_quarter)
             previous = (block, zoom, mixed)
 
         # Finish the last window after the stream ends
         if previous is not None:
-            self.window(*previous)
+            self.window(*previous, self.lock_quarter)
         if self.trace:
             self.trace.close()
         return self.words
 
-    def window(self, block, zoom, mixed):
+    def check_lock_write(self, offset, address, data):
+        # Refuse a LOCK_QUARTER change that may land on either side of the
+        # first estimate of the window, since the model has no cycle timing
+        if not self.stepping or address != HOST_CONFIG:
+            return
+        if (data >> LOCK_QUARTER_BIT) & 1 == self.lock_quarter:
+            return
+        guard = FIRST_ESTIMATE_BEATS
+        if self.phase_transform_pending is not None:
+            guard = FIRST_ESTIMATE_BEATS_AFTER_SERIES
+        if offset < guard:
+            raise ModelError(f"LOCK_QUARTER write {offset} beats into a block, "
+                             f"within the {guard} beats of the window's first estimate")
+
+    def window(self, block, zoom, mixed, lock_quarter=0):
         if self.phase_transform_pending is not None:
             self.accumulate(self.phase_transform_pending)
             self.phase_transform_pending = None
-        self.process_block(block, zoom, mixed)
+        self.process_block(block, zoom, mixed, lock_quarter)
         if block % SERIES_LENGTH == SERIES_LENGTH - 1:
             self.phase_transform_pending = block
 
-    def process_block(self, block, zoom, mixed):
+    def process_block(self, block, zoom, mixed, lock_quarter=0):
         entry = block % SERIES_LENGTH
-        self.log(f"block {block} entry {entry} search {self.search}")
+        self.log(f"block {block} entry {entry} search {self.search}"
+                 + (f" quarter {lock_quarter}" if self.stepping else ""))
         for k, nco in enumerate(self.ncos):
+            # Load the threshold with the first estimate of the block
+            if k == 0:
+                self.threshold_quarter = lock_quarter
+            threshold = QUARTER_BIN if self.threshold_quarter else HALF_BIN
+
             word, epoch = mixed[k]
             slot = k % self.tone_slots
             channel = k // self.tone_slots
@@ -339,7 +384,7 @@ class HampiModel:
             unlock = 0
             residual = 0
             if continued:
-                if abs(wrap32(frequency - nco.last_frequency)) > (1 << 22):
+                if abs(wrap32(frequency - nco.last_frequency)) > threshold:
                     unlock = 1
                     self.unlocked_slots |= 1 << slot
                 residual = wrap16(phase - nco.last_phase - ((nco.last_frequency >> 7) & 0xFFFF))
@@ -452,8 +497,10 @@ def main():
 
     beats, writes, settings = read_case(args.case)
     writes.sort(key=lambda write: write[0])
-    model = HampiModel(int(settings.get("tone_slots", 8)), args.trace)
-    print(f"model: {len(beats)} beats, {len(writes)} host writes, TONE_SLOTS {model.tone_slots}")
+    stepping = settings.get("revision") == STEPPING_REVISION
+    model = HampiModel(int(settings.get("tone_slots", 8)), args.trace, stepping)
+    print(f"model: {len(beats)} beats, {len(writes)} host writes, TONE_SLOTS {model.tone_slots}"
+          + (f", {STEPPING_REVISION}" if stepping else ""))
     words = model.run(beats, writes)
 
     # Compare with the expected files

@@ -57,9 +57,11 @@ def tone_block(hertz_value, amplitude, phase_turns, samples=512):
     return block
 
 
-def run_case(name):
+def run_case(name, stepping=None):
     beats, writes, settings = model.read_case(os.path.join(CASES, name))
-    reference = model.HampiModel(int(settings["tone_slots"]))
+    if stepping is None:
+        stepping = settings.get("revision") == model.STEPPING_REVISION
+    reference = model.HampiModel(int(settings["tone_slots"]), stepping=stepping)
     words = reference.run(beats, sorted(writes, key=lambda write: write[0]))
     return reference, [decode(word) for word in words]
 
@@ -227,6 +229,56 @@ def test_tracking():
     check(max(abs(q) for q in reference.fractions) <= 2048, "|q| <= 2048 in every estimate")
 
 
+def test_lock_threshold():
+    print("loss-of-lock threshold")
+    released = model.HampiModel(8)
+    stepping = model.HampiModel(8, stepping=True)
+    for reference in (released, stepping):
+        reference.host_write(model.HOST_CONFIG, 0x104)
+    check(released.identification == 0x48500100 and released.lock_quarter == 0 and released.search == 4,
+          "released revisions read ID 0x4850_0100 and ignore CONFIG[8]")
+    check(stepping.identification == 0x48500101 and stepping.lock_quarter == 1 and stepping.search == 4,
+          "the stepping reads ID 0x4850_0101 and keeps CONFIG[8]")
+
+    def flagged(words):
+        return {(index // 16, word["slot"], word["channel"]) for index, word in enumerate(words) if word["unlock"]}
+
+    def both(*pairs):
+        return {(block, slot, channel) for block, slot in pairs for channel in (0, 1)}
+
+    # Steps of 2.2, 2.8, 4 and 6 kHz against a quarter and a half bin
+    _, quarter = run_case("lock_quarter")
+    _, clear = run_case("lock_quarter_clear")
+    check(flagged(quarter) == both((3, 3), (3, 5), (4, 4), (4, 7)),
+          f"LOCK_QUARTER set: the 2.8, -2.8, 4 and 6 kHz steps flagged, {sorted(flagged(quarter))}")
+    check(flagged(clear) == both((4, 7)), f"LOCK_QUARTER clear: only the 6 kHz step flagged, {sorted(flagged(clear))}")
+    _, ignored = run_case("lock_quarter", stepping=False)
+    check(ignored == clear, "released revisions give the clear case's words with CONFIG[8] written as 1")
+    _, tracking = run_case("tracking", stepping=True)
+    _, tracking_released = run_case("tracking", stepping=False)
+    check(tracking == tracking_released, "the stepping with LOCK_QUARTER clear gives the released tracking words")
+
+    # Writes halfway through the windows of blocks 4 and 8 leave both blocks at their first threshold
+    _, midblock = run_case("lock_midblock")
+    check(flagged(midblock) == both((7, 4), (7, 5), (8, 4), (8, 5)),
+          f"mid-window writes: blocks 7 and 8 flagged in both channels, 4 and 10 in neither, {sorted(flagged(midblock))}")
+
+    # A change of the bit near the first estimate of a window is refused
+    def refused(reference, writes):
+        try:
+            reference.run(beats, writes)
+        except model.ModelError:
+            return True
+        return False
+
+    beats, writes, _ = model.read_case(os.path.join(CASES, "lock_midblock"))
+    early = [(beat - 160 + model.FIRST_ESTIMATE_BEATS - 1 if address == model.HOST_CONFIG else beat, address, data)
+             for beat, address, data in writes]
+    check(refused(model.HampiModel(8, stepping=True), early),
+          f"LOCK_QUARTER write {model.FIRST_ESTIMATE_BEATS - 1} beats into a block is refused")
+    check(not refused(model.HampiModel(8), early), "the released model takes the same writes, since it ignores the bit")
+
+
 def block_response(offset_bin):
     # First-order response of one block's estimate to a phase modulation at offset_bin of the
     # series, referred to the block's first sample. The peak bin's angle averages the phase over
@@ -264,11 +316,24 @@ def expected_cross(offset_bin, units, angles):
     return dut * ref.conjugate(), response
 
 
+class FirstPassModel(model.HampiModel):
+    """The reference model, keeping the sums of its first pass."""
+
+    first_sums = None
+
+    def accumulate(self, last_block):
+        super().accumulate(last_block)
+        if self.first_sums is None:
+            self.first_sums = [list(pair) for pair in self.sums]
+
+
 def test_workload():
     print("workload case")
-    reference, words = run_case("workload")
+    beats, writes, _ = model.read_case(os.path.join(CASES, "workload"))
+    reference = FirstPassModel(8)
+    reference.run(beats, sorted(writes, key=lambda write: write[0]))
     check(max(abs(q) for q in reference.fractions) <= 2048, "|q| <= 2048 in every estimate")
-    check(reference.passes == 1 and reference.series == 1, "one fresh pass")
+    check(reference.passes == 2 and reference.series == 2, "two passes, the second adding to the first")
     check(reference.clamped > 0, f"detrend clamp engaged on {reference.clamped} entries of the pulsed tone")
 
     # The zoom transform leaves each peak bin within 3 LSB, which at the bin moduli of these
@@ -284,7 +349,7 @@ def test_workload():
              (3, 1, (milliradian, milliradian), (1.0, 1.0), 0.35))
     for tone, offset, units, angles, tolerance in cases:
         expected, response = expected_cross(offset, units, angles)
-        sums = [complex(*reference.sums[64 * tone + k - 1]) for k in range(1, 65)]
+        sums = [complex(*reference.first_sums[64 * tone + k - 1]) for k in range(1, 65)]
         measured = sums[offset - 1]
         others = max(abs(value) for k, value in enumerate(sums, 1) if k != offset)
         error = abs(measured - expected) / abs(expected)
@@ -337,7 +402,7 @@ def test_check_mode():
 
 def main():
     for test in (test_tables, test_transform, test_cordic, test_single_tone, test_tracking,
-                 test_workload, test_accumulator, test_check_mode):
+                 test_lock_threshold, test_workload, test_accumulator, test_check_mode):
         test()
     summary = "PASS" if not failures else f"FAIL ({len(failures)})"
     if unmet:
