@@ -18,19 +18,35 @@ hampi_pna,wire_length_um,2.62342e+06
 hampi_pna_compact,bench_block_cycles,8192
 hampi_pna_compact,bench_samples_dropped,0
 hampi_pna_compact,bench_transform_window_cycles,7820
-hampi_pna_compact,cell_area_um2,540242
+hampi_pna_compact,cell_area_um2,541519
 hampi_pna_compact,core_area_um2,4.59567e+06
 hampi_pna_compact,die_area_um2,4.6844e+06
 hampi_pna_compact,excepted_endpoints,27320
 hampi_pna_compact,exceptions,9
-hampi_pna_compact,hold_slack_ns,0.030812
+hampi_pna_compact,hold_slack_ns,0.035229
 hampi_pna_compact,max_delays_ns,68.3105
 hampi_pna_compact,period_ns,12.207
-hampi_pna_compact,power_mw,103.957
-hampi_pna_compact,setup_slack_ns,0.672811
+hampi_pna_compact,power_mw,104.205
+hampi_pna_compact,setup_slack_ns,0.895165
 hampi_pna_compact,synth_cells,35635
 hampi_pna_compact,timed_endpoints,56858
-hampi_pna_compact,wire_length_um,2.71331e+06
+hampi_pna_compact,wire_length_um,2.7109e+06
+hampi_pna_compact_m1,bench_block_cycles,8192
+hampi_pna_compact_m1,bench_samples_dropped,0
+hampi_pna_compact_m1,bench_transform_window_cycles,7820
+hampi_pna_compact_m1,cell_area_um2,541519
+hampi_pna_compact_m1,core_area_um2,4.59567e+06
+hampi_pna_compact_m1,die_area_um2,4.6844e+06
+hampi_pna_compact_m1,excepted_endpoints,27332
+hampi_pna_compact_m1,exceptions,9
+hampi_pna_compact_m1,hold_slack_ns,0.035346
+hampi_pna_compact_m1,max_delays_ns,68.3105
+hampi_pna_compact_m1,period_ns,12.207
+hampi_pna_compact_m1,power_mw,104.213
+hampi_pna_compact_m1,setup_slack_ns,-5.59582
+hampi_pna_compact_m1,synth_cells,35414
+hampi_pna_compact_m1,timed_endpoints,56872
+hampi_pna_compact_m1,wire_length_um,2.72684e+06
 hampi_pna_eco,bench_block_cycles,8192
 hampi_pna_eco,bench_samples_dropped,0
 hampi_pna_eco,bench_transform_window_cycles,7820
