@@ -122,11 +122,11 @@ proc take_spare {kind home {clock ""}} {
     error "eco: no free spare for a $kind near $home"
 }
 
-# Place each patch cell at the centre of what it joins: the drivers of
-# its inputs, the cells its output reaches and the other patch cells.
-# Start at the register it serves, nearest first for the cells that come
-# last in the patch, and settle in rounds. Every spare
-# is chosen, and counted by island, before anything is connected.
+# Give each patch cell the nearest free spare of its kind to the register
+# it serves, the cells of the tightest register first and from its
+# endpoint backwards. With eco_place_rounds above 0, each cell then moves,
+# round by round, to the spare nearest the centre of what it joins. Every
+# spare is chosen, and counted by island, before anything is connected.
 set kind_of [dict create]
 set home_of [dict create]
 set ends [dict create]

@@ -499,3 +499,89 @@ with the test or run that answers it:
        and every estimate of the block is compared against it.
      - The bench run ``test=lock_midblock``, whose write lands between the
        DUT and reference estimates of slot 5
+
+The stepping's change as built was then reviewed by working concrete
+cases on its layout with a timer and scripts of the reviewer's own: the
+reach and timing of every patch cell, hold at ff in both modes, the scan
+chain change, the resets, the threshold load, the read-back and ``ID``
+bits, and the wiring of every other net. Function, scan, reset, hold and
+wiring pass: the threshold register loads only on ``est_valid`` with
+``est_nco`` 0 (all 128 input assignments), both new registers sit on one
+chain each of ``samp_clk`` with their scan enables on leaves of the
+planned tree, their resets come from the sample domain's synchronized
+reset with the scan bypass, hold is +0.285 ns or more on every new path
+at ff, and the 48,310 other nets' DEF entries are byte-identical. Its
+findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 26 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - ER-1
+     - Setup misses on ``u_unwrap.lost`` by 6.214 ns at ss: the released
+       logic to the tap takes 7.72 ns, the tapped ``nand4_1`` rises from
+       0.395 to 1.931 ns, and 13 patch gates and one buffer take 7.39 ns,
+       4.58 ns of it in four wires between islands.
+     - high
+     - Open: the stepping is not signed off, and the miss stands in
+       ``tb/pending``. A further attempt would feed each tap through a
+       buffer in island 24 and order the quarter test by arrival time.
+     - Sign-off's ``slack`` items of the stepping (-5.596 ns)
+   * - ER-2
+     - The record's cause was partly wrong: the taps' wire alone moves the
+       released result from 13.85 to 17.69 ns, so a quarter test of no
+       delay would still miss by about 2.7 ns; the gate counts were off.
+     - medium
+     - The run record and the pending row give these figures.
+     - ``runs/compact-m1-eco.rst``, Timing
+   * - ER-3
+     - 22 nets exceed the 1.0 ns transition limit at ss, nine of them
+       released nets whose wires grew from a few um to 161 to 300 um,
+       and eight released drivers are over their load limit, because the
+       patch takes the matching net with the fewest loads, the weakest.
+     - medium
+     - Open, listed in ``tb/pending``. A further attempt would refuse a
+       tap that adds more than about 60 um to a weak driver.
+     - Sign-off's ``electrical`` items of the stepping
+   * - ER-4
+     - The spare buffer step lengthens wires: a chain's hop reaches
+       853 um, and two wires run about 1,600 um through their buffers
+       against 663 and 957 um direct.
+     - medium
+     - Open. Spare buffers should be taken only near the straight line
+       from driver to load.
+     - The reviewer's per-net direct and buffered lengths
+   * - ER-5
+     - Few spares are left for the next change: islands 24, 61 and 25
+       have 1, 1 and 0 logic spares, the westernmost six no buffer.
+     - medium
+     - The integration notes list the spares left by region and these
+       islands.
+     - ``doc/integration.rst``, Spares left
+   * - ER-6
+     - The record claimed the final netlist proved against the RTL by the
+       project's proof, whose run had no answer within its budget.
+     - medium
+     - The claim is withdrawn: the final netlist is proved against the
+       synthesized one by sign-off, and that against the RTL by the
+       project's proof, in two steps.
+     - Sign-off's ``equiv`` (6 of 6) and ``make compact-m1-equiv``
+   * - ER-7
+     - ``eco.tcl`` ran with no placement round while its comment described
+       the rounds.
+     - low
+     - The comment now says what the stage does.
+     - ``compact_m1/eco.tcl``
+   * - ER-8
+     - The stage ends with "pass" on a layout that misses setup by 6.2 ns
+       and transition on 59 pins.
+     - low
+     - Open. The sign-off run judges the layout, and the misses are in
+       ``tb/pending``; the stage itself checks rules, placement, routing
+       and antennas.
+     - Sign-off's run of the stepping

@@ -978,7 +978,9 @@ Spares left
      - 168
 
 Logic spares count every cell but the flops and tie cells. The islands
-beside the unwrap unit's compare (24, 25 and 61) are nearly used up.
+beside the unwrap unit's compare hold one logic spare each in 24 and 61,
+and none in 25, and islands 0, 1, 3, 4, 6 and 7, in the west column's
+channels and the spine's west edge, have no buffer left.
 
 Hand-off files
 --------------

@@ -32,8 +32,11 @@ needed signal was found:
 
 The signatures show equality on the patterns only. The proof is the
 equivalence of the whole final netlist with the stepping's synthesized
-netlist, which sign-off's ``equiv`` check gives (6 of 6 items), and with
-its RTL by the project's own proof.
+netlist, which sign-off's ``equiv`` check gives (6 of 6 items); the
+project's own proof gives that synthesized netlist's equivalence with the
+stepping's RTL. The project's proof of the final netlist against the RTL
+directly ended with no answer within its 30 minutes (exit 2), as for the
+derivative's final netlist, and is not counted.
 
 The patch
 ---------
@@ -124,16 +127,27 @@ Timing
 ------
 
 Setup at ss misses on one endpoint, the ``lost`` register, in every form
-the patch was tried in. The released compare's inputs, the frequency
-change's bits from the subtractor, arrive 12.0 to 13.3 ns into the cycle
-against a required time of 15.0 ns, where the released compare used that
-slack (+1.025 ns on P1). The quarter test needs about 30 two-input gates
-on that path (an 8-input OR of the low bits for ``|f[20:0]``, the band
-terms and the join), the three islands within 170 um of the compare hold
-36 logic cells, six of them buffers, and each hop between islands costs 0.6 to 1.9 ns at ss
-with the spares' single drive. Loading the anchor nets also slows the
-released compare: the ``nor4_1`` that gives ``&f[28:22]`` reaches a 2.7 ns
-transition with its new wire. Three well-founded forms were built on the
+the patch was tried in. On P1 the released compare's inputs, the
+frequency change's bits and spans, arrive 11.3 to 13.9 ns into the cycle,
+and the compare met with +0.986 ns. Two things close that margin, as the
+review of the change as built measured (finding ER-2):
+
+* The taps load the released compare. The patch takes, for each signal,
+  the matching net with the fewest loads, which is the weakest driver,
+  and adds 160 to 300 um of wire to it. The released result ``net9244``
+  then arrives at 17.69 ns instead of 13.85 ns, so a quarter test of no
+  delay at all would still miss by about 2.7 ns. The ``nand4_1`` that
+  gives ``|f[13:0]`` alone goes from 0.40 to 1.93 ns.
+* The patch itself: 13 gates and one buffer on the worst path, with four
+  wires between islands 12, 61, 25 and 24 that cost 4.6 ns together. The
+  quarter test has 27 gates; the three islands within 170 um of the
+  compare hold 30 logic spares and 6 buffers of single drive.
+
+The band's inputs are needed by about 14.7 ns at the gate ahead of
+``lost``, which leaves about 1.4 ns after the latest of them: one short
+hop and three gate levels, in island 24's ten logic cells, with every tap
+fed through a buffer there. Whether any patch fits that was not shown.
+Three well-founded forms were built on the
 same production layout, each a whole run of the stage:
 
 .. list-table::
@@ -203,9 +217,14 @@ mode and +0.041 ns in shift mode at ff, 60 ps of uncertainty included).
 What is left
 ------------
 
-The stepping is not signed off: its setup miss and the transitions on the
-quarter test's wires stay open in ``tb/pending`` with these figures. With
-metal alone, a closing patch needs a denser island where the compare
-lies, which only a new production layout can give. The next production
-database could size islands by the logic around them, or hold one beside
-each long compare; this one keeps the plan's 210 um grid.
+The stepping is not signed off: its setup miss and the transitions and
+loads on the quarter test's wires and taps stay open in ``tb/pending``
+with these figures. The review of the change as built
+(``doc/design_review.rst``, ER-1 to ER-8) adds what a further attempt
+should change: taps chosen by drive strength and fed through a buffer in
+the nearest island, the quarter test ordered by arrival time rather than
+logic depth, spare buffers taken only near the straight line from driver
+to load (the buffering step lengthened two wires from 663 and 957 um to
+about 1,600 um), and a stage that fails on a transition over the limit.
+The islands round the compare (24, 25 and 61) have one logic spare left
+between them, so a next change there has none.
