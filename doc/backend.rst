@@ -442,3 +442,44 @@ on its own extraction. The 913 hold buffers take 0.76% of the cell area. The rea
 registers are placed before the repairs (see the floorplan document,
 Compact derivative), and 312 of the 320 read-data nets run straight from
 the SRAM pin into the register's input gate.
+
+Production layout and metal stepping
+------------------------------------
+
+The derivative's production layout places spare islands after the first
+legalization (``flow/spare_cells.tcl``) and synchronizer pairs after the
+timing-driven placement (``flow/synchronizers.tcl``); the figures are in
+``runs/compact-production.rst``. The spares are held (``FIRM``; the layout
+tool takes no ``FIXED`` status on an instance) and ``dont_touch``, their
+tie nets too, so no repair resizes, buffers or moves them. Each spare
+flop's clock is on the flop's nearest ungated clock net before the tree is
+built, and the flop becomes ``dont_touch`` once the tree stands. The
+synchronizer stages are joined on one leaf after ``repair_clock_tree``,
+which may split them again if it runs later.
+
+The metal stepping's stage (``compact_m1/``) works on the routed
+production layout and changes only wiring:
+
+#. ``eco_nets.py`` simulates the routed netlist over 2,048 patterns and
+   takes the net for each signal the change needs, then builds the patch
+   as a netlist of NAND, NOR, inverter, AOI21 and mux gates over those
+   nets, joining the shallowest inputs first.
+#. ``eco.tcl`` takes each gate's spare, nearest to the register it serves
+   (the tightest register's first), counts them by island, connects them,
+   puts a spare buffer on each wire over 300 um, joins each new register's
+   data, reset, scan enable and scan input, and stitches it into its chain.
+   Stand-ins are tied at their unused inputs (an XOR as an inverter, an
+   OAI21 as a NOR2, an AOI21 as a NAND2). Tie nets that lose every load are
+   removed.
+#. Every signal net with pins within 60 um of a changed net's pins is made
+   special, its wires fixed shapes; the changed nets are routed globally
+   and in detail, with antennas cured by metal bridges alone.
+#. ``eco_splice.py`` writes the final DEF: the production DEF with the
+   changed nets' entries from the routing session, after checking that
+   cells, pins and vias are the same. ``eco_final.tcl`` reads it, counts
+   the router's markers on it and checks antennas, and extracts and times
+   it at both corners.
+
+The router otherwise moves routed neighbours to make way, ``dont_touch``
+or not: a first try rerouted 13 nets outside the change, two clock nets
+among them.

@@ -116,6 +116,45 @@ derivative's 100 um (1,356.6 um). The floorplan check's synchronizer rule
 failed on the final DEF of the derivative's run L3, where a hold buffer
 stood between the two stages of ``u_samp_reset``.
 
+The production layout adds five rules to the floorplan check, which apply
+where the settings place spares and synchronizer pairs. ``spare_islands``
+counts the islands and their cells against the mix and the spares' share
+of the cell area; ``spare_reach`` finds the logic cell farthest from an
+island (150 um at most); ``spare_ties`` holds every tie output to 20
+inputs and every unused spare flop inactive; ``spare_clock`` requires each
+spare flop's clock to come through clock buffers alone, on a leaf of the
+built tree; and ``synchronizer_pair`` requires each synchronizer's two
+stages within 15 um of each other, on one leaf, with nothing else on the
+net between them. Unused spare flops are left out of the chain and scan
+enable counts by name; a used one counts as any other. The floorplan
+faults add a bad copy for each of these rules (19 in all), and
+``make compact-synchronizer-hold`` reports each pair's hold at ff in both
+modes and fails on a negative slack.
+
+Metal stepping
+--------------
+
+The checks run on the stepping with the prefix ``compact-m1-``, on its
+netlists in ``build/hampi_pna_compact_m1``. ``make signoff`` runs the
+floorplan check on its final DEF (with the derivative's settings), the
+proof of its synthesized netlist against its RTL (``make
+compact-m1-equiv``), the four-state run of its RTL, the hold-buffer share,
+the synchronizer hold, the scan shift of its final netlist through the
+chain order that the change wrote, and the layer-by-layer comparison of
+its GDS with the production layout's (``make compact-m1-gds-layers``),
+which fails if a library cell's placement or shapes, or any layer below
+``mcon``, changed. The final netlist rests on sign-off's equiv check
+against the synthesized one: the project's proof of the final netlist
+against the RTL had no answer within its 30 minutes, as for the
+derivative's final netlist.
+
+The layer comparison first marked ``li1`` as changed, because a new
+contact's via cell draws an ``li1`` landing; it now compares the drawn
+layers, all cells flattened, in a window round each added or removed via,
+where the landing lies inside the cell's own pin. ``scripts/abstract_compare.py``
+compares two abstracts' ``SIZE`` and ``PIN`` sections and fails on a
+changed outline or pin shape.
+
 Scan shift
 ----------
 
