@@ -8,92 +8,102 @@ estimates each tone's frequency and phase every 512 samples, tracks and
 unwraps the phases, and accumulates the cross-spectrum of 128-block phase
 series for readout over AHB-Lite. The block is one flat level, `hampi_pna`,
 on an L-shaped outline of 2,660 by 2,720 um with the notch at the northeast
-corner. It comes in four revisions. Three share that outline, its pins and
+corner. It comes in five revisions. Three share that outline, its pins and
 supply straps: the base at an 81.92 MHz sample clock, its second stepping
 (`hampi_pna_eco`) at tighter hold and transition limits, and the speed
 grade (`hampi_pna_fast`) at 98.304 MHz. The compact derivative
 (`hampi_pna_compact`) lays out the base's netlist again on a rectangle of
 1,960 by 2,390 um at 60% starting utilization, for a chip that puts the
-acquisition block against its north edge. The AHB-Lite fabric clock runs
-at 50 MHz in all four.
+acquisition block against its north edge; its production layout holds 65
+islands of spare cells. Its first metal stepping (`hampi_pna_compact_m1`)
+adds a quarter-bin loss-of-lock threshold (`CONFIG[8]` `LOCK_QUARTER`) and
+reads `ID` 0x4850_0101, made from the derivative's routed layout with
+spare cells and metal alone. The AHB-Lite fabric clock runs at 50 MHz in
+all five.
 
-![hampi_pna_compact, routed, run S8](doc/hampi_pna_compact_routed.png)
+![hampi_pna_compact, routed production layout, run S10](doc/hampi_pna_compact_routed.png)
 
-The picture is the compact derivative's routed layout from run S8, without
-the supply wires (`make compact-routed-picture`): phase history and
-spectrum sums in the west column, zoom banks in the east column, and the
-logic in the spine between them.
+The picture is the compact derivative's routed production layout from run
+S10 (the same layout as run P1), without the supply wires (`make
+compact-routed-picture`): phase history and spectrum sums in the west
+column, zoom banks in the east column, and the logic in the spine between
+them. Its spare islands are drawn in
+[doc/hampi_pna_compact_m1_spares.png](doc/hampi_pna_compact_m1_spares.png).
 
-## Status: release 1.2
+## Status: release 1.3
 
-All four revisions are **signed off**. `make signoff` on a clean clone of
-commit c1e6f81 rebuilt the four from the committed files and gave SIGNOFF
-PASS for `hampi_pna`, `hampi_pna_eco`, `hampi_pna_fast` and
-`hampi_pna_compact`, with the project's own checks passing on each, in 63
-minutes. That run is S8,
-[runs/signoff-release-1.2.rst](runs/signoff-release-1.2.rst), and every
+Four revisions are **signed off**; the metal stepping is **not**. `make
+signoff` on a clean clone of commit 09249d5 rebuilt the five from the
+committed files and gave SIGNOFF PASS for `hampi_pna`, `hampi_pna_eco`,
+`hampi_pna_fast` and `hampi_pna_compact`, with the project's own checks
+passing on each, and SIGNOFF OPEN for `hampi_pna_compact_m1`, whose setup
+miss at ss and transitions stand in `tb/pending`. That run is S10,
+[runs/signoff-release-1.3.rst](runs/signoff-release-1.3.rst), and every
 figure below comes from it unless it names another run. The base, the
 second stepping and the speed grade rebuilt byte-identical to release 1.1
 (commit c3cf33a), and their views and rows of `runs/signoff.csv` are
-unchanged ([runs/base-unchanged.rst](runs/base-unchanged.rst)). Later
-commits change the reason text of one entry of the derivative's sign-off
-configuration, make the floorplan check's synchronizer rule stricter,
-share the pin procedures of the base's and the derivative's pin scripts
-(all four layouts rebuilt byte-identical to S8), and add records and
-documents. Run S9, the derivative's whole sign-off on a
-clean clone of 64873ff, which holds those changes, gave SIGNOFF PASS with
-its figures compared against the rows that S8 wrote (same record).
+unchanged ([runs/base-unchanged.rst](runs/base-unchanged.rst)). The
+commits after 09249d5 change documents, records, reason texts of
+`tb/pending` and one comment of the stepping's layout script.
 
-| Target | Limit | Base | ECO | Speed grade | Compact |
-|---|---|---|---|---|---|
-| Sample clock setup, ss 1.60 V 100 C, func | slack >= 0 at 12.207 ns (grade 10.172 ns) | +1.072 ns | +1.086 ns | +0.748 ns | +0.673 ns |
-| Hold, ss and ff, both modes | slack >= 0 with 40 ps (base) or 60 ps uncertainty | +0.038 ns (ff) | +0.018 ns (ff) | +0.050 ns (ff) | +0.031 ns (ff) |
-| Shift mode, 20 MHz on both clocks | slack >= 0 | setup +21.78 ns | setup +21.77 ns | setup +21.95 ns | setup +22.94 ns |
-| Data transition | 1.5 ns (base) or 1.0 ns | worst pin 0.963 ns | worst pin 0.941 ns | worst pin 0.628 ns | worst pin 0.675 ns |
-| Clock transition, fanout | 0.75 ns, 20 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 |
-| Port budgets from mean clock arrival | 4.9, 6.1, 10 ns | sdc 23 of 23, port skew 0.222 ns | sdc 23 of 23, port skew 0.226 ns | sdc 23 of 23, port skew 0.150 ns | sdc 23 of 23, port skew 0.177 ns |
-| Sample clock insertion, ss (project's report) | | 4.747 ns mean, 0.477 ns spread | as base | 4.022 ns mean, 0.486 ns spread | 3.807 ns mean, 0.492 ns spread |
-| Outline | base and its revisions 7,235,200 um2 box; compact at most 4,780,000 um2 | goal met (L of 6,222,272 um2) | frozen outline and pins | frozen outline, pins and met5 | 4,684,400 um2, 1,960 by 2,390 um, 24.7% under the base's L |
-| Starting utilization | 46% of the L core; compact 60%, one point either way | 45.66% | unchanged | 45.77% | 60.08% of the rectangular core |
-| Static IR drop | 3% per rail, 4 mW (grade 4.8 mW) per SRAM | VPWR 2.20%, VGND 1.76% | VPWR 2.20%, VGND 1.76% | VPWR 2.72%, VGND 2.19% | VPWR 1.60%, VGND 1.41% |
-| Hold buffers | under 8% of cell area | 1.35% | 1.35% (no new hold buffer) | 0.50% | 0.76% |
-| Changed instances | 3% of 44,302 logic cells (1,329) | | 78: 3 added, 48 resized, 27 moved, 0 removed | | |
-| Netlist function, clock tree, grid | frozen in the ECO | | frozen 8 of 8; proved equal to the base's netlist | | |
-| Scan enable tree levels, placed / final | fanout 20 | 11 / 13 | 13 (final) | 22 / 24 | 9 / 9, planned from the west pin |
-| SRAM read register to its read pin | about 100 um (compact) | up to 1,357 um | as base | not measured | 62.1 um at most |
-| Block rate at full input rate | 8,192 cycles | 8,192 | 8,192 | 8,192 | 8,192 |
-| Samples dropped | 0 | 0 | 0 | 0 | 0 |
-| Butterfly read to write-back | 7 cycles | 7 | 7 | 7, asserted in the RTL | 7 |
-| Coverage | 90% of lines and branches | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
-| Gate simulation, synthesized and final netlists | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
-| Final netlist against the synthesized one | proved | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 |
-| Final netlist against the RTL, sign-off | compared | rtl 7 of 7, 451 of 31,397 compare points by simulation | rtl 7 of 7, 451 points by simulation | rtl 7 of 7, 452 points by simulation | rtl 7 of 7, 457 points by simulation |
-| Netlist against the RTL, project's proof | proved | placed netlist proved | final netlist proved | placed netlist proved, final proved against it | placed netlist proved, final proved against it |
-| DRC, LVS, antenna, routing | clean | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 |
-| Committed LEF and Liberty views | equal to the rebuilt ones | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 |
-| Power, typical corner, workload | | 101.7 mW | 101.7 mW | 125.4 mW | 104.0 mW |
+| Target | Limit | Base | ECO | Speed grade | Compact | Metal stepping |
+|---|---|---|---|---|---|---|
+| Sample clock setup, ss 1.60 V 100 C, func | slack >= 0 at 12.207 ns (grade 10.172 ns) | +1.072 ns | +1.086 ns | +0.748 ns | +0.895 ns | **-5.596 ns, missed** (1 endpoint, `u_unwrap.lost`) |
+| Setup, ff, func | slack >= 0 | met | met | met | +4.898 ns | +4.897 ns |
+| Hold, ss and ff, both modes | slack >= 0 with 40 ps (base) or 60 ps uncertainty | +0.038 ns (ff) | +0.018 ns (ff) | +0.050 ns (ff) | +0.035 ns (ff) | +0.035 ns (ff) |
+| Shift mode, 20 MHz on both clocks | slack >= 0 | setup +21.78 ns | setup +21.77 ns | setup +21.95 ns | setup +22.99 ns | setup +22.99 ns |
+| Data transition | 1.5 ns (base) or 1.0 ns | worst pin 0.963 ns | worst pin 0.941 ns | worst pin 0.628 ns | worst pin 0.719 ns | **2.519 ns on 59 pins, missed**, and 8 pins over their load limit |
+| Clock transition, fanout | 0.75 ns, 20 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | met (electrical 13 of 19, slew and load items missed) |
+| Port budgets from mean clock arrival | 4.9, 6.1, 10 ns | sdc 23 of 23, port skew 0.222 ns | sdc 23 of 23, port skew 0.226 ns | sdc 23 of 23, port skew 0.150 ns | sdc 23 of 23, port skew 0.137 ns | sdc 23 of 23 |
+| Sample clock insertion, ss (project's report) | | 4.747 ns mean, 0.477 ns spread | as base | 4.022 ns mean, 0.486 ns spread | 3.916 ns mean, 0.509 ns spread (release 1.2: 3.807, 0.492) | as compact (tree kept) |
+| Sample clock insertion, ff (project's report) | | 1.693 ns mean, 0.145 ns spread | as base | | 1.424 ns mean, 0.151 ns spread (1.2: 1.400, 0.162) | as compact |
+| Fabric clock insertion, ss / ff | | 1.465 / 0.529 ns mean | as base | | 1.391 / 0.507 ns mean, 0.038 / 0.033 ns spread (1.2: 0.030 / 0.015) | as compact |
+| Outline | base and its revisions 7,235,200 um2 box; compact at most 4,780,000 um2 | goal met (L of 6,222,272 um2) | frozen outline and pins | frozen outline, pins and met5 | 4,684,400 um2, 1,960 by 2,390 um; abstract's SIZE and pin shapes as in release 1.2 | frozen: base layers, clock tree, pins, pin order, outline (5 of 5) |
+| Starting utilization | 46% of the L core; compact 60%, one point either way | 45.66% | unchanged | 45.77% | 60.23% with the spares (60.08% without) | unchanged |
+| Spare cells | compact: islands on about 200 um, every logic cell within about 150 um, about 1% of cell area | | | | 65 islands on a 210 um grid, 975 cells, 6,588 um2 (1.22% of final cell area), farthest logic cell 146.0 um | 61 taken (59 logic, 2 flops) from 15 islands |
+| Static IR drop | 3% per rail, 4 mW (grade 4.8 mW) per SRAM | VPWR 2.20%, VGND 1.76% | VPWR 2.20%, VGND 1.76% | VPWR 2.72%, VGND 2.19% | VPWR 1.61%, VGND 1.41% | VPWR 1.61%, VGND 1.41% |
+| Hold buffers | under 8% of cell area | 1.35% | 1.35% (no new hold buffer) | 0.50% | 1.23% | 1.23% (no new hold buffer) |
+| Changed instances | ECO: 3% of 44,302 logic cells; stepping: spares only | | 78: 3 added, 48 resized, 27 moved, 0 removed | | | 0 added, removed, resized or moved; 126 nets rerouted |
+| Masks changed | stepping: metal only, nothing below mcon | | | | | mcon, met1, via, met2, via2, met3, via3, met4; via4, met5 and every layer below mcon unchanged |
+| Synchronizer hold at ff, both modes | slack >= 0 | | | | +0.173 ns, 7 pairs on one leaf each | +0.173 ns |
+| Scan enable tree levels, placed / final | fanout 20 | 11 / 13 | 13 (final) | 22 / 24 | 9 / 9, planned from the west pin | 9, two new enables on leaves |
+| SRAM read register to its read pin | about 100 um (compact) | up to 1,357 um | as base | not measured | 62.1 um at most | as compact |
+| Block rate at full input rate | 8,192 cycles | 8,192 | 8,192 | 8,192 | 8,192 | 8,192 |
+| Samples dropped | 0 | 0 | 0 | 0 | 0 | 0 |
+| Coverage | 90% of lines and branches | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+| Gate simulation, synthesized and final netlists | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 16 of 16 (eight runs) |
+| Final netlist against the synthesized one | proved | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6, against the stepping's own synthesized netlist |
+| Final netlist against the RTL, sign-off | compared | rtl 7 of 7, 451 of 31,397 compare points by simulation | rtl 7 of 7, 451 points by simulation | rtl 7 of 7, 452 points by simulation | rtl 7 of 7, 457 points by simulation | rtl 7 of 7, 457 points by simulation |
+| Netlist against the RTL, project's proof | proved | placed netlist proved | final netlist proved | placed netlist proved, final proved against it | placed netlist proved, final proved against it | synthesized netlist proved, final proved against it by sign-off |
+| DRC, LVS, antenna, routing | clean | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 |
+| Committed LEF and Liberty views | equal to the rebuilt ones | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 |
+| Power, typical corner, workload | | 101.7 mW | 101.7 mW | 125.4 mW | 104.2 mW | 104.2 mW |
 
 The base's read-register distance is from `make sram-read-paths` on its
 layout, held to the derivative's 100 um, which fails there; the scan
 enable levels of the base and the grade are from the floorplan check in
-run S7. Three checks prove different things about a netlist. Sign-off's
+run S7, and the compact derivative's release 1.2 clock figures from run
+S8. Three checks prove different things about a netlist. Sign-off's
 equiv check proves the final netlist equal to the synthesized one in
 full. Sign-off's rtl check compares the final netlist with the RTL, but
 not as a full proof: some 450 of its 31,397 compare points rest on
-random runs of 20,000 cycles. The full proof against the RTL is the project's
-own equivalence run (`make equiv`, see [doc/checks.rst](doc/checks.rst)),
-on the placed netlist of the base, the grade and the derivative and on the
-final netlist of the ECO revision. The grade's and the derivative's final
-netlists hold copies of their clock gates, which that proof could not
-settle in its budget, so each is proved equal to its placed netlist
-instead (`make fast-equiv-layout`, `make compact-equiv-layout`).
+random runs of 20,000 cycles. The full proof against the RTL is the
+project's own equivalence run (`make equiv`, see
+[doc/checks.rst](doc/checks.rst)), on the placed netlist of the base, the
+grade and the derivative, on the final netlist of the ECO revision and on
+the stepping's synthesized netlist. The grade's and the derivative's
+final netlists hold copies of their clock gates, which that proof could
+not settle in its budget, so each is proved equal to its placed netlist
+instead (`make fast-equiv-layout`, `make compact-equiv-layout`); the
+stepping's final netlist, which the proof could not settle either, rests
+on sign-off's equiv check against its synthesized netlist.
 
-The utilization, hold-buffer share, the netlist proofs, the scan shift,
-four-state, floorplan, read-path and scan-enable checks are the
-project's own scripts in the same run; the rest comes from the sign-off
-command's reports. SRAM timing, power and IR drop rest on the SRAM's
-typical-only Liberty and are estimates.
+The utilization, hold-buffer share, spare, synchronizer, netlist proofs,
+scan shift, four-state, floorplan, read-path, scan-enable and mask checks
+are the project's own scripts in the same run; the rest comes from the
+sign-off command's reports. SRAM timing, power and IR drop rest on the
+SRAM's typical-only Liberty and are estimates.
 
 ### The compact derivative
 
@@ -107,25 +117,54 @@ views.
 
 Three macro plans were derived and the two that fit the grid were placed
 and trial-routed ([runs/compact-floorplan.rst](runs/compact-floorplan.rst)).
-A ring of eight macros round a central butterfly engine on a 2,400 by
-1,960 um die had 453 tracks of overflow at the route's capacity cuts and
-the higher IR estimate; two columns of four on a square die of 2,195 by
-2,140 um leave no channel that sees both met5 straps. Two columns of four
-on 1,960 by 2,390 um were taken: phase history and spectrum sums west,
-zoom banks east, the logic in a 494 um spine, 10 tracks of overflow, and
-the shortest straps. The height puts the core's north edge at 2,380 um,
-between the `VGND` strap at 2,295 um and the `VPWR` strap at 2,385 um.
-Rows are cut 46.9 um around the macros, since rows between a macro and the
-core edge made the grid generator add met5 straps off the pitch.
+Two columns of four on 1,960 by 2,390 um were taken: phase history and
+spectrum sums west, zoom banks east, the logic in a 494 um spine, and the
+shortest straps. The sample clock gates are split into copies as in the
+speed grade, the scan enable tree is planned from the west pin, and the
+SRAM read registers are held beside their read pins
+([runs/compact-layout.rst](runs/compact-layout.rst)).
 
-The sample clock gates are split into copies as in the speed grade, the
-scan enable tree is planned from the west pin (the grade's 22 levels came
-from the placer's repair meeting the 1.0 ns transition limit with chains
-of small cells), and the SRAM read registers are held beside their read
-pins. These are recorded in [runs/compact-layout.rst](runs/compact-layout.rst);
-the floorplan is in [doc/floorplan.rst](doc/floorplan.rst), section
-Compact derivative, and the design review's rows CD-1 to CD-4 and CR-1 to
-CR-4 in [doc/design_review.rst](doc/design_review.rst).
+Release 1.3 lays it out again as its production database
+([runs/compact-production.rst](runs/compact-production.rst), run P1):
+spare islands of the plan's mix (a scan flop with reset, two NAND2, two
+NOR2, two inverters, a mux, an XOR, an AOI21, an OAI21, two buffers and
+two tie cells) stand on a 210 um grid over every row region with logic,
+with islands added until every logic cell is within 145 um of one. They
+are held in place and kept out of every repair and scan chain, and each
+spare flop is a sink of the clock tree. Each synchronizer's two stages are
+placed side by side, the net between them kept out of repair, and joined
+on one clock leaf. Trial C6 ([runs/compact-cr1.rst](runs/compact-cr1.rst))
+held the SRAM address, mask and write-data drivers within about 200 um of
+their pins on new rows beside the side edges, but cost 0.5 ns of placed
+slack, so it was not taken (review finding CR-1 stays open).
+
+### The metal stepping
+
+`hampi_pna_compact_m1` is the released RTL with the patches in
+`compact_m1/` (`make compact-m1-TARGET`): `CONFIG[8]` `LOCK_QUARTER`
+(reset 0, read back) selects a quarter-bin threshold (0x0020_0000, 2.5 kHz)
+through a register loaded with each block's NCO 0 estimate, and `ID`
+reads 0x4850_0101. Its synthesized netlist is its golden model, and every
+released revision's netlist is unchanged. Its layout is one scripted stage
+on the routed production database (`make compact-m1-final`,
+[runs/compact-m1-eco.rst](runs/compact-m1-eco.rst)): it finds the routed
+nets it needs by simulation signatures, builds the 41-gate patch and two
+registers from spare cells alone, counted by island before anything is
+connected, stitches the new registers into chains 2 and 4, and routes the
+126 changed nets alone with every net near them held as fixed shapes.
+Eight masks are cut again, from `mcon` to `met4`. Change count: 61 spare
+cells taken, 126 nets rerouted, 8 masks changed. The testbench's expected
+`ID` and `CONFIG` read-back follow the revision, with two new runs on the
+model's new cases ([runs/m1-testbench.rst](runs/m1-testbench.rst)).
+
+The stepping is **not signed off**. Its quarter test misses setup by
+5.596 ns at ss on `u_unwrap.lost`: the released compare's inputs arrive
+late in the cycle, the patch's taps load the compare's weakest nets, and
+the three islands near it hold too few spares for the 27-gate test
+without long hops. Three forms of the patch were built (-8.013, -6.671
+and -6.215 ns in the flow's timing); the review of the change as built
+(ER-1 to ER-8 in [doc/design_review.rst](doc/design_review.rst)) says
+what a further attempt would change.
 
 ### The speed grade
 
@@ -140,48 +179,52 @@ sample clock tree splits each clock gate into copies beside groups of up to
 
 ### Open items
 
+- The metal stepping is not signed off: setup at ss on `u_unwrap.lost`
+  (-5.596 ns), transitions up to 2.519 ns on 59 pins and eight drivers
+  over their load limit, all in `tb/pending`. Its buffering step lengthens
+  some wires (ER-4), and the islands round the compare are used up
+  (ER-5).
+- The stepping's final netlist is proved against its RTL in two steps
+  (sign-off's equiv against its synthesized netlist, the project's proof
+  of that netlist), since the direct proof had no answer within its
+  budget.
+- The production layout's abstract keeps its SIZE and every pin's
+  direction, use, layer and shape, but the antenna figures inside 194
+  pins' sections changed with the new wiring; the chip's antenna check
+  must read the new abstract.
+- Spare cells take 1.22% of the final cell area (1.31% at placement),
+  above the plan's 1%: a 210 um grid over the spine and channels needs 56
+  islands, and reach needed 9 more.
 - The locked planned size (76,000 cells) is twice the specification's
   estimate of 38,000 cells. It is listed in `tb/pending`, which holds every
   open miss of the project, with the six mutants that no test through the
-  ports can reach (the overrun, for one, can't be caused at the specified
-  input rate). The grade's and the derivative's survivors are the same six.
+  ports can reach. The grade's, the derivative's and the stepping's
+  survivors are the same six.
 - The router reports the 68 pins on the notch edge of the three L-shaped
   revisions as touching the notch (DRT-9950), while sign-off's routing
   check and DRC find nothing there. The flow and the ECO stage allow
-  exactly these markers, with the reason, in `tools/`. The derivative has
-  no notch and allows none.
+  exactly these markers, with the reason, in `tools/`. The derivative and
+  its stepping have no notch and allow none.
 - Sign-off reports utilization over the core's bounding box (40.1% for
   the base). The floorplan check reports it over the L-shaped core, as the
   specification states it.
 - Sign-off's frozen check can't read the layout tool's database, so the
-  ECO's and the grade's frozen start is the base's DEF, which holds the
-  same layout.
-- The ECO stage repairs hold in the functional mode only. Shift-mode hold
-  is measured afterwards (`make eco-measure`) and needed no repair.
+  frozen starts are DEF files of the same layouts.
+- The ECO stage of the second stepping repairs hold in the functional mode
+  only. Shift-mode hold is measured afterwards (`make eco-measure`) and
+  needed no repair.
 - The grade's static IR drop on `VPWR`, 2.72%, leaves 0.28 points of the
   3% limit, and it rests on the SRAM's typical-only view.
-- The grade's and the derivative's final netlists have no full proof
-  against the RTL in one step. Each rests on the two proofs above.
 - The released revisions' SRAM read registers lie up to 1,357 um from
-  their read pins (the base, measured with `make sram-read-paths`), where
-  the plan has them within about 100 um. Their half-cycle read paths meet
-  timing, with 2.98 ns or more at ss in the flow's timing of the base. They stay as released;
-  only the derivative holds its registers beside the pins.
-- In the derivative, no cell row is left beside the macro edges that face
-  the core edge, so the SRAM address and write-data drivers stand in the
-  spine, up to about 1 mm from their pins. The worst of those pins reaches
-  0.675 ns of transition against the 1.0 ns limit (review finding CR-1).
-- Nothing in the flow keeps hold repair off the nets between a
-  synchronizer's two stages; in run L3 it put a buffer there. Every
-  synchronizer of the derivative's final layout is joined directly, and
-  the floorplan check fails such a buffer (CR-2).
-- The derivative's sample clock spread at ss, 0.492 ns, is the widest of
-  the four, wider than the base's 0.477 ns; balancing on extracted wires
-  was not tried ([runs/clock-spread.rst](runs/clock-spread.rst) traces the
-  spread of the base and the grade).
-- The derivative's next taller outline, with the core edge above
-  2,475 um, and plans with the spectrum sums in the east column were not
-  tried.
+  their read pins, where the plan has them within about 100 um. Their
+  half-cycle read paths meet timing; they stay as released.
+- In the derivative the SRAM address and write-data drivers stand in the
+  spine, up to about 1 mm from their pins, worst transition 0.719 ns
+  against 1.0 ns (CR-1; trial C6 not taken).
+- The derivative's sample clock spread at ss, 0.509 ns, is the widest of
+  the revisions; balancing on extracted wires was not tried.
+- The derivative's next taller outline and plans with the spectrum sums in
+  the east column were not tried.
 
 ## RTL freeze and outline
 
@@ -207,16 +250,18 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off bench, coverage and mutants checks, the flow through placement with its floorplan and early sign-off checks, and equivalence of the placed netlist with the RTL, for the base and the speed grade; for the compact derivative, whose RTL and bench are the base's, the flow through placement with its floorplan checks, the floorplan faults, its early sign-off and the proof of its placed netlist (22 minutes on 15 cores, on a clean clone of 9cdcc57 with an empty home folder) |
+| `make ci` | the test command: the sign-off bench, coverage and mutants checks, the flow through placement with its floorplan and early sign-off checks, and equivalence of the placed netlist with the RTL, for the base and the speed grade; for the compact derivative, whose RTL and bench are the base's, the flow through placement with its spare islands and floorplan checks, the floorplan faults, its early sign-off and the proof of its placed netlist; for the metal stepping, its bench and the proof of its synthesized netlist. The stepping's layout needs the derivative's routed one, about 7 minutes more, and its coverage and mutants about 15, so CI leaves them to `make signoff` (time measured below the table) |
 | `make final` | every stage of the base to GDS |
 | `make eco` | the ECO revision from the routed base, and the timing of both revisions at its limits |
 | `make views` | the hand-off views of the base and the ECO revision (GDS, LEF, Liberty at each corner, SPEF, SDC of both modes, netlist, runs table) |
 | `make commit-views` | copies the built LEF and Liberty views of the base and the ECO revision into `views/`, where they are committed |
 | `make fast-TARGET` | any target above for the speed grade, such as `fast-final`, `fast-views` and `fast-commit-views`, which copies only the grade's views |
 | `make compact-TARGET` | any target above for the compact derivative, such as `compact-final`, `compact-views` and `compact-commit-views`, which copies only the derivative's views |
+| `make compact-m1-TARGET` | any target for the metal stepping: `compact-m1-final` makes its layout from the derivative's routed one, `compact-m1-gds-layers` compares the two GDS files layer by layer, and `compact-m1-views`, `compact-m1-commit-views` its views |
+| `make synchronizer-hold` | the hold slack of each synchronizer's second stage at ff in both modes, on the routed layout |
 | `make floorplan-figures` | a trial global route of the placed design at the routing stage's capacity cuts, and a static IR drop estimate with the straps fed at their west ends |
 | `make sram-read-paths`, `make scan-enable-slack` | the SRAM read paths' slack and read register distances, and the shift-mode slack from `scan_en`, on the routed layout |
-| `make signoff` | a rebuild of the four revisions from the committed files, the project's own checks on each, and the whole sign-off run of each, two at a time |
+| `make signoff` | a rebuild of the five revisions from the committed files, the project's own checks on each, and the whole sign-off run of each, two at a time |
 | `make slots4` | synthesis and three bench runs at `TONE_SLOTS` = 4 |
 
 The flow needs the tools listed in [tools/README.rst](tools/README.rst),
@@ -237,5 +282,5 @@ the `signoff` command, which is the project's sign-off. Build results go to
 | [doc/checks.rst](doc/checks.rst) | the project's own checks |
 | [doc/floorplan.rst](doc/floorplan.rst) | outline, macros, pins, power grid |
 | [doc/backend.rst](doc/backend.rst) | clock trees, repair, routing, views, the second stepping, the speed grade |
-| [doc/integration.rst](doc/integration.rst) | integration notes: outline, pins, supply, clocks, budgets, resets, scan, the speed grade, hand-off files |
+| [doc/integration.rst](doc/integration.rst) | integration notes: outline, pins, supply, clocks, budgets, resets, scan, the speed grade, the compact derivative, the metal stepping's hand-off, hand-off files |
 | [runs/](runs/) | runs table and run records |
