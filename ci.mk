@@ -20,8 +20,10 @@ ci: ci-bench ci-flow equiv fast-ci-bench fast-ci-flow fast-equiv compact-ci-flow
 
 # The stepping's bench runs without coverage and mutants, which the
 # sign-off run gives
+M1_CI_CHECKS := lock,design,bench
+
 ci-bench: $(RTL)
-	$(SIGNOFF) run signoff/$(REVISION).toml --only $(if $(filter $(COMPACT_M1),$(REVISION)),lock,design,bench,$(CI_CHECKS)) \
+	$(SIGNOFF) run signoff/$(REVISION).toml --only $(if $(filter $(COMPACT_M1),$(REVISION)),$(M1_CI_CHECKS),$(CI_CHECKS)) \
 	    -j $(CI_CORES) --out $(BUILD)/signoff-ci/$(REVISION)
 
 # Share of cell area taken by hold buffers on the routed design
