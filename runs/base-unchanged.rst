@@ -127,3 +127,20 @@ The base's and the ECO revision's digests are those of release 1.0 above.
 revisions and on their rows of ``runs/signoff.csv``; run S8 added the
 derivative's sixteen rows only. The derivative's own synthesized netlist
 is the base's, byte for byte (``96e77bf9d72a2f42``).
+
+Release 1.3
+-----------
+
+The production layout and the metal stepping changed the Makefile, the
+placement and clock tree scripts, the flow settings, the floorplan check
+and its faults, and the project checks. Every change to the flow is
+switched on by a setting that only the compact derivative sets
+(``spare_island_pitch``, ``place_synchronizer_pairs``, the trial switch
+``COMPACT_SRAM_BUFFERS``), and the stepping's rules apply to its own
+revision alone. A clean build of commit aa68f6c with ``make final eco``
+and ``make fast-final``, and run S10 on a clean clone of 09249d5
+(``signoff-release-1.3.rst``), both gave the digests of release 1.2 above
+for all eight files of the base, the ECO revision and the speed grade.
+``git diff c3cf33a`` is empty on their nine committed views and on their
+rows of ``runs/signoff.csv``. The floorplan check gave the same verdict
+lines as before on the released revisions' DEFs.

@@ -37,7 +37,8 @@ signoff` on a clean clone of commit 09249d5 rebuilt the five from the
 committed files and gave SIGNOFF PASS for `hampi_pna`, `hampi_pna_eco`,
 `hampi_pna_fast` and `hampi_pna_compact`, with the project's own checks
 passing on each, and SIGNOFF OPEN for `hampi_pna_compact_m1`, whose setup
-miss at ss and transitions stand in `tb/pending`. That run is S10,
+miss at ss and transitions stand in `tb/pending`, in 139 minutes. That
+run is S10,
 [runs/signoff-release-1.3.rst](runs/signoff-release-1.3.rst), and every
 figure below comes from it unless it names another run. The base, the
 second stepping and the speed grade rebuilt byte-identical to release 1.1
@@ -49,7 +50,7 @@ commits after 09249d5 change documents, records, reason texts of
 | Target | Limit | Base | ECO | Speed grade | Compact | Metal stepping |
 |---|---|---|---|---|---|---|
 | Sample clock setup, ss 1.60 V 100 C, func | slack >= 0 at 12.207 ns (grade 10.172 ns) | +1.072 ns | +1.086 ns | +0.748 ns | +0.895 ns | **-5.596 ns, missed** (1 endpoint, `u_unwrap.lost`) |
-| Setup, ff, func | slack >= 0 | met | met | met | +4.898 ns | +4.897 ns |
+| Setup, ff, func | slack >= 0 | +4.427 ns | +4.427 ns | +2.866 ns | +4.898 ns | +4.897 ns |
 | Hold, ss and ff, both modes | slack >= 0 with 40 ps (base) or 60 ps uncertainty | +0.038 ns (ff) | +0.018 ns (ff) | +0.050 ns (ff) | +0.035 ns (ff) | +0.035 ns (ff) |
 | Shift mode, 20 MHz on both clocks | slack >= 0 | setup +21.78 ns | setup +21.77 ns | setup +21.95 ns | setup +22.99 ns | setup +22.99 ns |
 | Data transition | 1.5 ns (base) or 1.0 ns | worst pin 0.963 ns | worst pin 0.941 ns | worst pin 0.628 ns | worst pin 0.719 ns | **2.519 ns on 59 pins, missed**, and 8 pins over their load limit |
