@@ -251,7 +251,7 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off bench, coverage and mutants checks, the flow through placement with its floorplan and early sign-off checks, and equivalence of the placed netlist with the RTL, for the base and the speed grade; for the compact derivative, whose RTL and bench are the base's, the flow through placement with its spare islands and floorplan checks, the floorplan faults, its early sign-off and the proof of its placed netlist; for the metal stepping, its bench and the proof of its synthesized netlist. The stepping's layout needs the derivative's routed one, about 7 minutes more, and its coverage and mutants about 15, so CI leaves them to `make signoff` (time measured below the table) |
+| `make ci` | the test command: the sign-off bench, coverage and mutants checks, the flow through placement with its floorplan and early sign-off checks, and equivalence of the placed netlist with the RTL, for the base and the speed grade; for the compact derivative, whose RTL and bench are the base's, the flow through placement with its spare islands and floorplan checks, the floorplan faults, its early sign-off and the proof of its placed netlist; for the metal stepping, its bench and the proof of its synthesized netlist. The stepping's layout needs the derivative's routed one, about 7 minutes more, and its coverage and mutants about 15, so CI leaves them to `make signoff` |
 | `make final` | every stage of the base to GDS |
 | `make eco` | the ECO revision from the routed base, and the timing of both revisions at its limits |
 | `make views` | the hand-off views of the base and the ECO revision (GDS, LEF, Liberty at each corner, SPEF, SDC of both modes, netlist, runs table) |
@@ -264,6 +264,8 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 | `make sram-read-paths`, `make scan-enable-slack` | the SRAM read paths' slack and read register distances, and the shift-mode slack from `scan_en`, on the routed layout |
 | `make signoff` | a rebuild of the five revisions from the committed files, the project's own checks on each, and the whole sign-off run of each, two at a time |
 | `make slots4` | synthesis and three bench runs at `TONE_SLOTS` = 4 |
+
+`.ci/run` on a clean clone of 6be4fa6 with an empty home folder passed in 43 minutes, while the release run S10 used 7 to 14 of the 15 cores beside it; release 1.2's CI took 22 minutes alone, and the stepping's bench and proof add about 3.
 
 The flow needs the tools listed in [tools/README.rst](tools/README.rst),
 the sky130A PDK in `$PDK_ROOT`, OpenROAD, KLayout, Verilator, GNU patch and
