@@ -265,7 +265,7 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 | `make signoff` | a rebuild of the five revisions from the committed files, the project's own checks on each, and the whole sign-off run of each, two at a time |
 | `make slots4` | synthesis and three bench runs at `TONE_SLOTS` = 4 |
 
-`.ci/run` on a clean clone of 6be4fa6 with an empty home folder passed in 43 minutes, while the release run S10 used 7 to 14 of the 15 cores beside it; release 1.2's CI took 22 minutes alone, and the stepping's bench and proof add about 3.
+`.ci/run` on a clean clone of 0bf0f56 with an empty home folder passed in 40 minutes with nothing else running (43 minutes on 6be4fa6 beside the release run). That is over the 22 minutes of release 1.2 and the 20 aimed at; the stepping's bench and proof add about 3, and the rest of the time was not yet traced (open).
 
 The flow needs the tools listed in [tools/README.rst](tools/README.rst),
 the sky130A PDK in `$PDK_ROOT`, OpenROAD, KLayout, Verilator, GNU patch and
