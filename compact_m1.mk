@@ -31,7 +31,7 @@ $(RTL) &: $(BASE_RTL) $(COMPACT_M1_PATCHES)
 $(B)/eco_patch.tcl: $(PRODUCTION)/final.odb compact_m1/eco_nets.py
 	@mkdir -p $(@D)
 	@echo "eco_nets: running, log in $(B)/eco_nets.log"
-	@$(PYTHON) compact_m1/eco_nets.py $(PRODUCTION)/final.v $(SLOW_CELL_LIB) $@ > $(B)/eco_nets.log 2>&1 \
+	@$(PYTHON) compact_m1/eco_nets.py $(PRODUCTION)/final.v $(SLOW_CELL_LIB) $@ --layout $(PRODUCTION)/final.def > $(B)/eco_nets.log 2>&1 \
 	    || { tail -5 $(B)/eco_nets.log; echo "eco_nets: FAILED"; rm -f $@; exit 1; }
 	@tail -1 $(B)/eco_nets.log
 

@@ -13,14 +13,14 @@ source $eco_dir/eco_patch.tcl
 # Rounds of patch placement, and the longest wire a patch cell drives
 # without a spare buffer
 set eco_place_rounds 0
-set eco_buffer_reach 300.0
+set eco_buffer_reach 250.0
 
 # Nets with pins this close to a changed net's pins are held as fixed
 # shapes while the change is routed
 set eco_hold_margin 60.0
 
-# The register whose path is the tightest: its patch cells take the
-# nearest spares first
+# The register whose path is the tightest: its patch cells, and those that
+# the patch lists in eco_critical, take the nearest spares first
 set eco_critical_home {u_unwrap.lost$_DFFE_PP_}
 
 # Record every cell's master, place and orientation before the change
@@ -72,6 +72,7 @@ proc clock_port {net} {
 set spare_kinds {
     inv {sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__xor2_1}
     aoi21 {sky130_fd_sc_hd__a21oi_1}
+    oai21 {sky130_fd_sc_hd__o21ai_1}
     nand2 {sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__a21oi_1}
     nor2 {sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__o21ai_1}
     mux2 {sky130_fd_sc_hd__mux2_1}
@@ -188,7 +189,7 @@ proc release_spare {name} {
 
 set chosen [dict create]
 set order [lreverse [dict keys $kind_of]]
-set critical [lmap name $order {expr {[dict get $home_of $name] eq $eco_critical_home ? $name : [continue]}}]
+set critical [lmap name $order {expr {[dict get $home_of $name] eq $eco_critical_home || $name in $eco_critical ? $name : [continue]}}]
 foreach name [concat $critical [lmap name $order {expr {$name in $critical ? [continue] : $name}}]] {
     set kind [dict get $kind_of $name]
     set clock [expr {$kind eq "flop" ? "samp_clk" : ""}]
@@ -320,7 +321,7 @@ foreach {name kind inputs home} $eco_gates {
         o21ai_1 {
             join_pin $inst A1 [lindex $input_nets 0]
             join_pin $inst A2 [lindex $input_nets 1]
-            join_pin $inst B1 [tie_net $inst hi]
+            join_pin $inst B1 [expr {[llength $input_nets] == 3 ? [lindex $input_nets 2] : [tie_net $inst hi]}]
         }
         mux2_1 {
             join_pin $inst A0 [lindex $input_nets 0]
@@ -393,13 +394,76 @@ foreach {cell pin name} $eco_rewires {
     join_pin $inst $pin [net_of $name]
 }
 
-# Drive each long patch wire through spare buffers, one about every
-# eco_buffer_reach um from the driver towards the far pins
+# Drive each long patch wire through spare buffers, island to island
+# along the way from the driver to the far pins, each hop within
+# eco_buffer_reach. A wire that taps a routed net takes its first buffer
+# in the island nearest that net's driver, so that the driver sees a short
+# wire only.
 proc pin_place {iterm} {
     lassign [$iterm getAvgXY] found x y
     list $x $y
 }
+
+proc free_buffer_islands {} {
+    global free island_place
+    set islands {}
+    foreach island [dict keys $island_place] {
+        if {[lsearch -exact [dict get $free $island] sky130_fd_sc_hd__buf_2] >= 0} {
+            lappend islands $island
+        }
+    }
+    return $islands
+}
+
+proc take_buffer {island} {
+    global free
+    set cells [dict get $free $island]
+    set index [lsearch -exact $cells sky130_fd_sc_hd__buf_2]
+    set inst [lindex $cells [expr {$index + 1}]]
+    dict set free $island [lreplace $cells $index [expr {$index + 1}]]
+    return $inst
+}
+
+proc next_hop {point target reach tap} {
+    global island_place
+    set best ""
+    foreach island [free_buffer_islands] {
+        set place [dict get $island_place $island]
+        if {$tap} {
+            set score [distance $place $point]
+        } elseif {[distance $place $point] <= $reach && [distance $place $target] < [distance $point $target]} {
+            set score [distance $place $target]
+        } else {
+            set score [expr {1000000000 + [distance $place $point] + [distance $place $target]}]
+        }
+        if {$best eq "" || $score < [lindex $best 0]} {
+            set best [list $score $island]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no free spare buffer"
+    }
+    lindex $best 1
+}
+
+proc nearest_island {point} {
+    global island_place
+    set best ""
+    dict for {island place} $island_place {
+        if {$best eq "" || [distance $place $point] < [lindex $best 0]} {
+            set best [list [distance $place $point] $island]
+        }
+    }
+    lindex $best 1
+}
+
+# A spare flop drives its own island only: its other pins, beyond
+# eco_flop_reach, are driven through buffers that start in that island.
+# The far pins of a net are grouped by the island nearest them, each group
+# with its own buffers.
+set eco_flop_reach 50.0
 set reach [ord::microns_to_dbu $eco_buffer_reach]
+set flop_reach [ord::microns_to_dbu $eco_flop_reach]
 set far [dict create]
 foreach entry $new_pins {
     lassign $entry net iterm
@@ -407,18 +471,22 @@ foreach entry $new_pins {
     set driver ""
     foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
-            set driver [pin_place $other]
+            set inst [$other getInst]
+            set flop [string match *sdfrtp* [[$inst getMaster] getName]]
+            set driver [list [pin_place $other] [expr {[string match spare_* [$inst getName]] && !$flop}] $flop]
         }
     }
     if {$driver eq "" || [$iterm getNet] ne $net} continue
-    if {[distance $driver [pin_place $iterm]] > $reach} {
-        dict lappend far [$net getName] [list $driver $iterm]
+    set length [distance [lindex $driver 0] [pin_place $iterm]]
+    if {$length > $reach || ([lindex $driver 2] && $length > $flop_reach)} {
+        dict lappend far [list [$net getName] [nearest_island [pin_place $iterm]]] [list [lrange $driver 0 1] $iterm]
     }
 }
 set buffers 0
-dict for {name entries} $far {
+dict for {group entries} $far {
+    lassign $group name destination
     set net [$block findNet $name]
-    set driver [lindex $entries 0 0]
+    lassign [lindex $entries 0 0] driver from_spare
     set sum_x 0
     set sum_y 0
     foreach entry $entries {
@@ -427,25 +495,28 @@ dict for {name entries} $far {
         incr sum_y $y
     }
     set target [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
-    set length [distance $driver $target]
-    set stages [expr {max(1, int(ceil(double($length) / $reach)) - 1)}]
     set source $net
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        set share [expr {double($stage) / ($stages + 1)}]
-        set point [list [expr {int([lindex $driver 0] + $share * ([lindex $target 0] - [lindex $driver 0]))}] \
-            [expr {int([lindex $driver 1] + $share * ([lindex $target 1] - [lindex $driver 1]))}]]
-        lassign [take_spare buf $point] island buffer
-        set output [odb::dbNet_create $block eco_${name}_buf$stage]
+    set point $driver
+    set stage 0
+    set hops {}
+    while {([distance $point $target] > $reach || ($stage == 0 && !$from_spare)) && $stage < 8} {
+        incr stage
+        set island [next_hop $point $target $reach [expr {$stage == 1 && !$from_spare}]]
+        set buffer [take_buffer $island]
+        set output [odb::dbNet_create $block eco_${name}_${destination}_buf$stage]
         join_pin $buffer A $source
         join_pin $buffer X $output
         set source $output
+        set point [dict get $island_place $island]
+        lappend hops "$island ([format %.0f [ord::dbu_to_microns [distance $point $target]]])"
         incr buffers
     }
     foreach entry $entries {
         set iterm [lindex $entry 1]
         join_pin [$iterm getInst] [[$iterm getMTerm] getName] $source
     }
-    puts [format "eco: %s buffered in %d stages to %d pins %.0f um away" $name $stages [llength $entries] [ord::dbu_to_microns $length]]
+    puts [format "eco: %s buffered in %d stages to %d pins %.0f um away, through islands %s" $name $stage \
+        [llength $entries] [ord::dbu_to_microns [distance $driver $target]] [join $hops {, }]]
 }
 puts "eco: $buffers spare buffers on long wires"
 

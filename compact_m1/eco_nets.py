@@ -97,6 +97,7 @@ class Netlist:
         self.cells = {}
         self.driver = {}
         self.loads = collections.defaultdict(list)
+        self.outputs = collections.defaultdict(list)
         for match in re.finditer(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S | re.M):
             master, name, body = match.groups()
             pins = {}
@@ -110,6 +111,7 @@ class Netlist:
                     continue
                 if pin in outputs or pin in OUTPUT_PINS:
                     self.driver[net] = (name, pin)
+                    self.outputs[name].append(net)
                 else:
                     self.loads[net].append((name, pin))
         self.registers = {}
@@ -150,6 +152,60 @@ class Netlist:
 
     def pin(self, register, pin):
         return self.cells[self.registers[register]][1][pin]
+
+
+def fanin(netlist, net):
+    """Combinational cells in the fan-in of a net, up to the registers."""
+    cells, stack, seen = set(), [net], set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        found = netlist.driver.get(current)
+        if not found:
+            continue
+        master, pins = netlist.cells[found[0]]
+        if "__sdf" in master or "__df" in master or "sram" in master or "dlclkp" in master:
+            continue
+        cells.add(found[0])
+        stack.extend(net for pin, net in pins.items() if pin not in POWER_PINS and net not in netlist.outputs[found[0]])
+    return cells
+
+
+def reevaluate(netlist, simulation, net, overrides):
+    """The net's value over the patterns with some input pins driven by
+    other values, {(cell, pin): value}."""
+    cone = fanin(netlist, net)
+    affected = set(cell for cell, pin in overrides)
+    frontier = list(affected)
+    while frontier:
+        cell = frontier.pop()
+        for output in netlist.outputs[cell]:
+            for load, pin in netlist.loads[output]:
+                if load in cone and load not in affected:
+                    affected.add(load)
+                    frontier.append(load)
+    memo = {}
+
+    def value(current):
+        if current in memo:
+            return memo[current]
+        found = netlist.driver.get(current)
+        if found is None or found[0] not in affected:
+            return simulation.values[current]
+        cell, output = found
+        master, pins = netlist.cells[cell]
+        expression = simulation.functions[master][output]
+        if expression not in simulation.compiled:
+            simulation.compiled[expression] = eval("lambda v, ALL: " + python_expression(expression))
+        names = set(re.findall(r"[A-Za-z_]\w*", expression))
+        variables = {name: overrides[(cell, name)] if (cell, name) in overrides else value(pins[name])
+                     for name in names if name in pins}
+        memo[current] = simulation.compiled[expression](variables, simulation.all) & simulation.all
+        return memo[current]
+
+    return value(net)
 
 
 class Simulation:
@@ -224,6 +280,7 @@ class Patch:
         self.rewires = []
         self.flops = []
         self.depths = {}
+        self.critical = []
 
     def depth(self, net):
         if net in self.depths:
@@ -352,6 +409,189 @@ def stimulus(netlist, simulation, seed):
                           and words[i] == 0 for i in range(PATTERNS)]
     return figures
 
+def layout_places(path):
+    """Cell origins from the layout's DEF, in database units."""
+    places = {}
+    inside = False
+    for line in open(path):
+        if line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside:
+            match = re.match(r"\s*-\s+(\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                places[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    return places
+
+
+def chain_start(netlist, cell, pin):
+    """The input pin at the head of the buffers and inverters that drive a
+    pin alone, with True where they do not invert."""
+    polarity = True
+    net = netlist.cells[cell][1][pin]
+    while True:
+        found = netlist.driver.get(net)
+        if found is None or len(netlist.loads[net]) != 1:
+            break
+        master, pins = netlist.cells[found[0]]
+        kind = re.search(r"__(buf|inv|clkbuf|clkinv)_\d+$", master)
+        if not kind:
+            break
+        cell, pin, net = found[0], "A", pins["A"]
+        if kind.group(1).endswith("inv"):
+            polarity = not polarity
+    return cell, pin, net, polarity
+
+
+def rewire_compare(netlist, simulation, patch, half, low_all, changes, signed):
+    """Take the threshold into three inputs of the released compare. With
+    the threshold set, the f[21] input of |f[21:0] reads f[22], the f[22]
+    input of the gate that joins them reads f[22] | f[21], and one input
+    of the test of f[30:22] for all ones also needs f[21], so that the same
+    gates give |f| > 0x200000. Returns the pins taken over."""
+    everything = simulation.all
+    signature = {}
+    for number in range(32):
+        value = sum((change >> number & 1) << index for index, change in enumerate(changes))
+        signature[number] = value
+    literal = {}
+    for number, value in signature.items():
+        for net in simulation.by_value.get(value, []):
+            literal[net] = (number, True)
+        for net in simulation.by_value.get(everything ^ value, []):
+            literal[net] = (number, False)
+
+    def nets_of(number, polarity):
+        value = signature[number] if polarity else everything ^ signature[number]
+        return [net for net in simulation.by_value.get(value, []) if net in netlist.driver]
+
+    inverted = {}
+
+    def literal_net(number, polarity, home):
+        candidates = nets_of(number, polarity)
+        if candidates:
+            return min(candidates, key=lambda net: (len(netlist.loads[net]), net))
+        if (number, polarity) not in inverted:
+            source = min(nets_of(number, not polarity), key=lambda net: (len(netlist.loads[net]), net))
+            inverted[(number, polarity)] = patch.gate("inv", [source], home)
+        return inverted[(number, polarity)]
+
+    def pins_with(cells, number):
+        found = []
+        for cell in sorted(cells):
+            master, pins = netlist.cells[cell]
+            for pin, net in sorted(pins.items()):
+                if pin in POWER_PINS or net in netlist.outputs[cell]:
+                    continue
+                if net in literal and literal[net][0] == number:
+                    found.append((cell, pin, net, literal[net][1]))
+        return found
+
+    if low_all is None:
+        fail("no net for |f[21:0]; the rewired form needs the released compare's own")
+    compare = fanin(netlist, half[0])
+    low_cone = fanin(netlist, low_all[0])
+
+    # The f[21] input of |f[21:0]
+    low_pins = pins_with(low_cone, 21)
+    if len(low_pins) != 1:
+        fail(f"|f[21:0] reads f[21] at {len(low_pins)} pins, expected one")
+    low_pin = low_pins[0]
+
+    # The f[22] input of the gate that joins f[22] and |f[21:0]
+    joins = [(cell, pin) for cell, pin in netlist.loads[low_all[0]] if cell in compare]
+    join_pins = [found for cell, pin in joins for found in pins_with({cell}, 22)]
+    if len(join_pins) != 1:
+        fail(f"{len(join_pins)} gates join f[22] and |f[21:0], expected one")
+    join_pin = join_pins[0]
+
+    # Values of each new input over the patterns, with the threshold set
+    f21, f22 = signature[21], signature[22]
+
+    def low_value(threshold):
+        original = simulation.values[low_pin[2]]
+        replaced = f22 if low_pin[3] else everything ^ f22
+        return replaced if threshold else original
+
+    def join_value(threshold):
+        value = f22 | (f21 if threshold else 0)
+        return value if join_pin[3] else everything ^ value
+
+    def ones_value(candidate, threshold):
+        number, polarity = candidate[4], candidate[3]
+        value = signature[number] & ((f21 if threshold else 0) | (0 if threshold else everything))
+        return value if polarity else everything ^ value
+
+    half_value = simulation.values[half[0]]
+    quarter = sum((1 if abs(value) > 0x200000 else 0) << index for index, value in enumerate(signed))
+    quarter_value = quarter if half[1] else everything ^ quarter
+
+    # Try each input of the compare that reads a bit of f[30:22], other
+    # than those above, for the all-ones test; keep those that give both
+    # tests exactly over the patterns
+    candidates = []
+    for number in range(22, 31):
+        for cell, pin, net, polarity in pins_with(compare - low_cone, number):
+            if (cell, pin) == join_pin[:2]:
+                continue
+            candidate = (cell, pin, net, polarity, number)
+            results = []
+            for threshold in (False, True):
+                overrides = {low_pin[:2]: low_value(threshold), join_pin[:2]: join_value(threshold),
+                             (cell, pin): ones_value(candidate, threshold)}
+                results.append(reevaluate(netlist, simulation, half[0], overrides))
+            if results == [half_value, quarter_value]:
+                candidates.append(candidate)
+    if not candidates:
+        fail("no input of the released compare takes f[21] into its test for all ones")
+    # Take the one nearest the compare's output, since f[21] comes late
+    steps = {netlist.driver[half[0]][0]: 0}
+    frontier = [netlist.driver[half[0]][0]]
+    while frontier:
+        cell = frontier.pop(0)
+        master, pins = netlist.cells[cell]
+        for pin, net in pins.items():
+            found = netlist.driver.get(net)
+            if pin in POWER_PINS or found is None or found[0] not in compare or found[0] in steps:
+                continue
+            steps[found[0]] = steps[cell] + 1
+            frontier.append(found[0])
+    ones_pin = min(candidates, key=lambda candidate: (steps.get(candidate[0], 99), netlist.level(candidate[2]),
+                                                      candidate[0], candidate[1]))
+    say(f"rewire: {len(candidates)} inputs of the all-ones test serve; taking f[{ones_pin[4]}] at {ones_pin[0]}/{ones_pin[1]}")
+
+    # Build the three inputs from spare gates beside the pins they drive.
+    # Each late bit passes one or two gates of the island nearest the
+    # compare. The threshold's inverter is made first, so that the stage
+    # takes it last, from a stand-in, since the threshold is static.
+    threshold_net = "quarter_threshold"
+    first = len(patch.gates)
+    threshold_low = patch.gate("inv", [threshold_net], join_pin[0]) if join_pin[3] else None
+
+    cell, pin, net, polarity, number = ones_pin
+    either = patch.gate("nand2", [literal_net(21, False, cell), threshold_net], cell)
+    ones_next = patch.gate("nand2", [literal_net(number, True, cell), either], cell)
+    if polarity:
+        ones_next = patch.gate("inv", [ones_next], cell)
+
+    cell, pin, net, polarity = join_pin
+    if polarity:
+        join_next = patch.gate("oai21", [threshold_low, literal_net(21, False, cell), literal_net(22, False, cell)], cell)
+    else:
+        join_next = patch.gate("aoi21", [threshold_net, literal_net(21, True, cell), literal_net(22, True, cell)], cell)
+
+    cell, pin, net, polarity = low_pin
+    kept = patch.gate("nor2", [threshold_net, literal_net(21, polarity, cell)], cell)
+    low_next = patch.gate("aoi21", [threshold_net, literal_net(22, not polarity, cell), kept], cell)
+    patch.critical = [name for name, kind, inputs, home in patch.gates[first:]]
+    for name, (cell, pin) in zip(["f[21] of |f[21:0]", "f[22] of the join", f"f[{number}] of the all-ones test"],
+                                 [low_pin[:2], join_pin[:2], ones_pin[:2]]):
+        say(f"rewire: {name} at {cell}/{pin}")
+    say(f"rewire: {len(patch.critical)} gates on the compare's inputs")
+    return None, [(low_pin[0], low_pin[1], low_next), (join_pin[0], join_pin[1], join_next),
+                  (ones_pin[0], ones_pin[1], ones_next)]
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -359,7 +599,8 @@ def main():
     parser.add_argument("liberty")
     parser.add_argument("output")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--form", choices=["band", "folded", "select"], default="band")
+    parser.add_argument("--layout", help="DEF of the routed layout, to take the nearest of equal nets")
+    parser.add_argument("--form", choices=["rewire", "band", "folded", "select"], default="rewire")
     arguments = parser.parse_args()
 
     functions = liberty_functions(arguments.liberty)
@@ -370,17 +611,32 @@ def main():
     simulation.run()
     say(f"simulated {len(simulation.values)} nets over {PATTERNS} patterns")
 
-    # Take the match with the fewest loads, so that the patch adds load
-    # where there is room
+    # Take the match nearest the cell it feeds, where that is given, and
+    # else the one with the fewest loads, so that the patch adds load where
+    # there is room
     found = {}
+    places = layout_places(arguments.layout) if arguments.layout else {}
 
-    def find(name, bits, required=True, prefer=None):
+    # A driver of the smallest sizes counts 200 um further away, since a
+    # tap's wire slows it most
+    def gap(net, near):
+        if near is None or not places:
+            return 0
+        cell = netlist.driver[net][0]
+        driver = places.get(cell)
+        target = places.get(netlist.registers.get(near, near))
+        if driver is None or target is None:
+            return 1 << 40
+        weak = re.search(r"_[01]$", netlist.cells[cell][0]) is not None
+        return abs(driver[0] - target[0]) + abs(driver[1] - target[1]) + (200000 if weak else 0)
+
+    def find(name, bits, required=True, prefer=None, near=None):
         candidates = [match for match in simulation.matches(bits) if match[0] in netlist.driver]
         if not candidates:
             if required:
                 fail(f"no net for {name}")
             return None
-        best = min(candidates, key=lambda match: (prefer is not None and match[1] != prefer,
+        best = min(candidates, key=lambda match: (prefer is not None and match[1] != prefer, gap(match[0], near),
                                                   len(netlist.loads[match[0]]), match[0]))
         found[name] = best
         say(f"{name:<22} {'' if best[1] else '!'}{best[0]} ({len(candidates)} matches, {len(netlist.loads[best[0]])} loads)")
@@ -420,27 +676,39 @@ def main():
     upper = [upper] if upper else [bits[number] for number in range(23, 31)]
     low_all = find("|f[21:0]", [value != 0 for value in span(21, 0)], required=False)
 
-    # Estimate of NCO 0, CONFIG decode and the ID read
-    valid = figures["est_valid"]
-    nco_zero = find("est_nco==0", [number == 0 for number in figures["est_nco"]])
-    def register(name):
-        net = netlist.q(name)
-        return find(name, [simulation.values[net] >> index & 1 for index in range(PATTERNS)], prefer=True)
+    # The pins that the register read-back and the ID bit take over: the
+    # head of the buffers that carry each to its register, so that the
+    # patch sits by the logic that it joins and the released buffers carry
+    # the result
+    read_cell, read_pin, read_back, read_polarity = chain_start(netlist, netlist.registers["u_hostif.u_bridge_samp.held_rdata[8]"], "D")
+    id_cell, id_pin, id_bit, id_polarity = chain_start(netlist, netlist.registers["u_hostif.u_ahb.hrdata[0]"], "D")
+    say(f"read-back taken over at {read_cell}/{read_pin}, ID bit at {id_cell}/{id_pin}")
 
-    est_valid = register("u_toneest.est_valid")
+    # Estimate of NCO 0, CONFIG decode and the ID read
+    config_home = "u_hostif.u_regs.config_dist[0]"
+    load_home = "u_unwrap.step_compare"
+    read_home = read_cell
+    id_home = id_cell
+    valid = figures["est_valid"]
+    nco_zero = find("est_nco==0", [number == 0 for number in figures["est_nco"]], near=load_home)
+    def register(name, near):
+        net = netlist.q(name)
+        return find(name, [simulation.values[net] >> index & 1 for index in range(PATTERNS)], prefer=True, near=near)
+
+    est_valid = register("u_toneest.est_valid", load_home)
     addresses = figures["addr"]
-    config_address = find("addr[4:0]==CONFIG", [address & 31 == 1 for address in addresses])
-    low_page = find("low_page", [address >> 5 == 0 for address in addresses])
+    config_address = find("addr[4:0]==CONFIG", [address & 31 == 1 for address in addresses], near=read_home)
+    low_page = find("low_page", [address >> 5 == 0 for address in addresses], near=read_home)
     access = [figures["u_hostif.u_bridge_samp.u_fab_reset_sync.q"][i] and figures["u_hostif.u_bridge_samp.fab_reset_delay"][i]
               and (figures["u_hostif.u_bridge_samp.request_delay"][i] != figures["u_hostif.u_bridge_samp.request_seen"][i])
               for i in range(PATTERNS)]
     config_write = find("CONFIG write", [access[i] and figures["u_hostif.u_bridge_fab.held_write"][i]
-                                         and addresses[i] == 1 for i in range(PATTERNS)])
-    id_read = find("ID read", figures["id_cond"])
-    hr_ack = register("u_xspec.hr_ack")
-    write_data = register("u_hostif.u_bridge_fab.held_wdata[8]")
+                                         and addresses[i] == 1 for i in range(PATTERNS)], near=config_home)
+    id_read = find("ID read", figures["id_cond"], near=id_home)
+    hr_ack = register("u_xspec.hr_ack", read_home)
+    write_data = register("u_hostif.u_bridge_fab.held_wdata[8]", config_home)
 
-    # Nets at the pins the patch takes over
+    # The released compare's one load, the gate before the lost register
     lost_mux = [(cell, pin) for cell, pin in netlist.loads[half[0]]]
     if len(lost_mux) != 1:
         fail(f"the released compare {half[0]} has {len(lost_mux)} loads, expected the one before the lost register")
@@ -448,67 +716,73 @@ def main():
     master, pins = netlist.cells[lost_mux[0][0]]
     if lost_d not in pins.values():
         fail(f"{lost_mux[0][0]}, the load of the released compare, does not drive the lost register")
-    read_back = netlist.pin("u_hostif.u_bridge_samp.held_rdata[8]", "D")
-    id_bit = netlist.pin("u_hostif.u_ahb.hrdata[0]", "D")
 
-    # Build the patch. The home of each gate is the register it serves.
+    # Build the patch. The home of each gate is the cell it serves.
     patch = Patch(netlist)
-    config_home = "u_hostif.u_regs.config_dist[0]"
     threshold_home = "u_unwrap.lost"
-    id_home = "u_hostif.u_ahb.hrdata[0]"
-    patch.flops = [("lock_quarter", config_home), ("quarter_threshold", "u_unwrap.step_compare")]
-    resets = {"lock_quarter": "u_hostif.u_regs.config_dist[0]", "quarter_threshold": "u_unwrap.step_compare"}
+    patch.flops = [("lock_quarter", config_home), ("quarter_threshold", load_home)]
+    resets = {"lock_quarter": config_home, "quarter_threshold": load_home}
 
     config_next = patch.select(config_write, "lock_quarter", patch.positive(write_data, config_home), config_home)
-    read_home = "u_hostif.u_bridge_samp.held_rdata[8]"
     read_term = patch.all_of([config_address, low_page, (hr_ack[0], not hr_ack[1]), ("lock_quarter", True)], read_home)
-    read_next = patch.any_of([read_term, (read_back, True)], read_home)
-    load_home = "u_unwrap.step_compare"
+    if read_polarity:
+        read_next = patch.any_of([read_term, (read_back, True)], read_home)
+    else:
+        read_next = patch.all_of([(read_term[0], not read_term[1]), (read_back, True)], read_home)
     load = patch.all_of([est_valid, nco_zero], load_home)
     threshold_next = patch.select(load, "quarter_threshold", "lock_quarter", load_home)
 
-    # The quarter test in one of three forms. Band, the default: the
-    # quarter test widens the released one by a band, the changes over a
-    # quarter bin and up to half a bin, and the band, the threshold and the
-    # released compare meet in one gate ahead of the lost register, since
-    # the compare's own inputs come late in the cycle. Folded: the same
-    # band, gated by the threshold early. Select: the whole quarter test,
-    # and a mux after the released compare.
-    flip = lambda literal: (literal[0], not literal[1])
+    # The quarter test in one of four forms. Rewire, the default: three
+    # inputs of the released compare take the threshold in, so that its own
+    # gates give the quarter test when the threshold is set, and only a few
+    # spare gates beside it stand on the late path. Band: the quarter test
+    # widens the released one by a band, the changes over a quarter bin and
+    # up to half a bin, and the band, the threshold and the released compare
+    # meet in one gate ahead of the lost register. Folded: the same band,
+    # gated by the threshold early. Select: the whole quarter test, and a
+    # mux after the released compare.
     threshold = ("quarter_threshold", True)
-    low_any = patch.any_of([lowest] + low_bits, threshold_home)
-    if low_all is None:
-        low_all = patch.any_of([low_any, bits[21]], threshold_home)
-    upper_any = patch.any_of(upper, threshold_home)
-    ones22 = patch.all_of(ones, threshold_home)
-    if arguments.form == "select":
-        above = patch.any_of([upper_any, bits[22], patch.all_of([bits[21], low_any], threshold_home)], threshold_home)
-        below = patch.all_of([ones22, bits[21]], threshold_home)
-        if half[1]:
-            positive_side, negative_side = patch.positive(above, threshold_home), patch.negative(below, threshold_home)
-        else:
-            positive_side, negative_side = patch.negative(above, threshold_home), patch.positive(below, threshold_home)
-        quarter = patch.select(bits[31], positive_side, negative_side, threshold_home)
-        lost_next = patch.select(threshold, half[0], quarter, threshold_home)
+    lost_next = None
+    taken = []
+    if arguments.form == "rewire":
+        lost_next, taken = rewire_compare(netlist, simulation, patch, half, low_all, changes, signed)
     else:
-        just_over = patch.any_of([patch.all_of([flip(bits[22]), bits[21], low_any], threshold_home),
-                                  patch.all_of([bits[22], flip(low_all)], threshold_home)], threshold_home)
-        gate = [threshold] if arguments.form == "folded" else []
-        positive_band = patch.all_of(gate + [flip(bits[31]), flip(upper_any), just_over], threshold_home)
-        negative_band = patch.all_of(gate + [bits[31], ones22, flip(bits[21])], threshold_home)
-        if arguments.form == "folded":
-            lost = patch.any_of([half, positive_band, negative_band], threshold_home)
+        flip = lambda literal: (literal[0], not literal[1])
+        low_any = patch.any_of([lowest] + low_bits, threshold_home)
+        if low_all is None:
+            low_all = patch.any_of([low_any, bits[21]], threshold_home)
+        upper_any = patch.any_of(upper, threshold_home)
+        ones22 = patch.all_of(ones, threshold_home)
+        if arguments.form == "select":
+            above = patch.any_of([upper_any, bits[22], patch.all_of([bits[21], low_any], threshold_home)], threshold_home)
+            below = patch.all_of([ones22, bits[21]], threshold_home)
+            if half[1]:
+                positive_side, negative_side = patch.positive(above, threshold_home), patch.negative(below, threshold_home)
+            else:
+                positive_side, negative_side = patch.negative(above, threshold_home), patch.positive(below, threshold_home)
+            quarter = patch.select(bits[31], positive_side, negative_side, threshold_home)
+            lost_next = patch.select(threshold, half[0], quarter, threshold_home)
         else:
-            band = patch.positive(patch.any_of([positive_band, negative_band], threshold_home), threshold_home)
-            widened = patch.gate("aoi21", ["quarter_threshold", band, patch.positive(half, threshold_home)], threshold_home)
-            lost = (widened, False)
-        lost_next = patch.positive(lost, threshold_home) if half[1] else patch.negative(lost, threshold_home)
-    id_next = patch.any_of([id_read, (id_bit, True)], id_home)
+            just_over = patch.any_of([patch.all_of([flip(bits[22]), bits[21], low_any], threshold_home),
+                                      patch.all_of([bits[22], flip(low_all)], threshold_home)], threshold_home)
+            gate = [threshold] if arguments.form == "folded" else []
+            positive_band = patch.all_of(gate + [flip(bits[31]), flip(upper_any), just_over], threshold_home)
+            negative_band = patch.all_of(gate + [bits[31], ones22, flip(bits[21])], threshold_home)
+            if arguments.form == "folded":
+                lost = patch.any_of([half, positive_band, negative_band], threshold_home)
+            else:
+                band = patch.positive(patch.any_of([positive_band, negative_band], threshold_home), threshold_home)
+                widened = patch.gate("aoi21", ["quarter_threshold", band, patch.positive(half, threshold_home)], threshold_home)
+                lost = (widened, False)
+            lost_next = patch.positive(lost, threshold_home) if half[1] else patch.negative(lost, threshold_home)
+    if id_polarity:
+        id_next = patch.any_of([id_read, (id_bit, True)], id_home)
+    else:
+        id_next = patch.all_of([(id_read[0], not id_read[1]), (id_bit, True)], id_home)
 
-    patch.rewires = [
-        (lost_mux[0][0], lost_mux[0][1], lost_next),
-        ("u_hostif.u_bridge_samp.held_rdata[8]", "D", patch.positive(read_next, read_home)),
-        ("u_hostif.u_ahb.hrdata[0]", "D", patch.positive(id_next, id_home)),
+    patch.rewires = taken + ([(lost_mux[0][0], lost_mux[0][1], lost_next)] if lost_next else []) + [
+        (read_cell, read_pin, patch.positive(read_next, read_home)),
+        (id_cell, id_pin, patch.positive(id_next, id_home)),
     ]
     flop_inputs = {"lock_quarter": config_next, "quarter_threshold": threshold_next}
 
@@ -523,8 +797,9 @@ def main():
             out.write(f"set eco_reset({name}) {{{netlist.registers[register]}}}\n")
         out.write("set eco_gates {\n")
         for name, kind, inputs, home in patch.gates:
-            out.write(f"    {name} {kind} {{{' '.join('{' + net + '}' for net in inputs)}}} {{{netlist.registers[home]}}}\n")
+            out.write(f"    {name} {kind} {{{' '.join('{' + net + '}' for net in inputs)}}} {{{netlist.registers.get(home, home)}}}\n")
         out.write("}\n")
+        out.write(f"set eco_critical {{{' '.join(patch.critical)}}}\n")
         out.write("set eco_rewires {\n")
         for cell, pin, net in patch.rewires:
             cell = netlist.registers.get(cell, cell)
