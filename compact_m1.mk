@@ -27,11 +27,14 @@ $(RTL) &: $(BASE_RTL) $(COMPACT_M1_PATCHES)
 	    patch --quiet --no-backup-if-mismatch -d $(B)/rtl -p1 < $$patch_file || exit 1; \
 	done
 
-# The patch netlist, from the routed netlist of the production layout
+# The patch netlist, from the routed netlist of the production layout.
+# ECO_FORM names the form of the quarter test; rewire is the one taken.
+ECO_FORM ?= rewire
+
 $(B)/eco_patch.tcl: $(PRODUCTION)/final.odb compact_m1/eco_nets.py
 	@mkdir -p $(@D)
 	@echo "eco_nets: running, log in $(B)/eco_nets.log"
-	@$(PYTHON) compact_m1/eco_nets.py $(PRODUCTION)/final.v $(SLOW_CELL_LIB) $@ --layout $(PRODUCTION)/final.def > $(B)/eco_nets.log 2>&1 \
+	@$(PYTHON) compact_m1/eco_nets.py $(PRODUCTION)/final.v $(SLOW_CELL_LIB) $@ --layout $(PRODUCTION)/final.def --form $(ECO_FORM) > $(B)/eco_nets.log 2>&1 \
 	    || { tail -5 $(B)/eco_nets.log; echo "eco_nets: FAILED"; rm -f $@; exit 1; }
 	@tail -1 $(B)/eco_nets.log
 

@@ -56,6 +56,20 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
 
+# Take the functional mode's misses, to judge once every report is written
+set misses {}
+foreach {check slack} [list setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min]] {
+    if {$slack < 0} {
+        lappend misses [format "%s by %.3f ns" $check [expr {-$slack * 1e9}]]
+    }
+}
+foreach {check count} [list transition [sta::max_slew_violation_count] load [sta::max_capacitance_violation_count] \
+                           fanout [sta::max_fanout_violation_count]] {
+    if {$count > 0} {
+        lappend misses "$check on $count pins"
+    }
+}
+
 # Report hold and removal in shift mode
 set_mode shift
 read_sdc $shift_sdc
@@ -63,3 +77,13 @@ foreach corner [list $slow_corner $fast_corner] {
     read_spef -corner $corner $eco_dir/final_$corner.spef
 }
 report_check_types -min_delay -removal -digits 3 > $eco_dir/final_shift.rpt
+if {[sta::worst_slack_cmd min] < 0} {
+    lappend misses [format "shift hold by %.3f ns" [expr {-[sta::worst_slack_cmd min] * 1e9}]]
+}
+
+# Fail the stage on any miss, since a change of metal must meet the
+# revision's limits as it stands
+if {[llength $misses]} {
+    error "eco_final: the layout misses [join $misses {, }]"
+}
+puts "eco_final: setup, hold, transition, load and fanout met in both modes"

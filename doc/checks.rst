@@ -148,6 +148,13 @@ against the synthesized one: the project's proof of the final netlist
 against the RTL had no answer within its 30 minutes, as for the
 derivative's final netlist.
 
+The change's own stage (``make compact-m1-final``) fails when the routed
+change misses setup or hold in either mode, or puts a pin over its
+transition, load or fanout limit, in the flow's own extraction at both
+corners, after its reports are written. It was seen to fail on the band
+form of trial E3 (``ECO_FORM=band``, ``runs/compact-m1-eco.rst``): "the
+layout misses setup by 5.773 ns, transition on 29 pins, load on 7 pins".
+
 The layer comparison first marked ``li1`` as changed, because a new
 contact's via cell draws an ``li1`` landing; it now compares the drawn
 layers, all cells flattened, in a window round each added or removed via,
