@@ -849,15 +849,15 @@ outline, pins, straps, cells, taps, fill and clock tree are those of the
 production layout, and its abstract's ``SIZE`` and ``PIN`` sections equal
 ``views/hampi_pna_compact.lef``, antenna figures included, so the chip
 takes it with no change of its floorplan. Its timing views differ on the
-paths listed below. The stepping is not signed off: setup misses on one
-register's path (README, open items).
+paths listed below.
 
 Spare cells used
 ~~~~~~~~~~~~~~~~
 
-The change takes 59 of the production layout's 780 logic spares and 2 of
-its 65 spare flops, from 15 islands, eight of them for gates and the rest
-for buffers along long wires (``runs/compact-m1-eco.rst``):
+The change takes 32 of the production layout's 780 logic spares and 2 of
+its 65 spare flops, from ten islands (``runs/compact-m1-eco.rst``). The
+quarter test itself is eight gates in island 24, beside the unwrap unit's
+compare, which take three of the compare's inputs over:
 
 .. list-table::
    :header-rows: 1
@@ -869,26 +869,26 @@ for buffers along long wires (``runs/compact-m1-eco.rst``):
      - 2, the new registers ``LOCK_QUARTER`` and the block's threshold
      - 7, 25
    * - ``buf_2``
-     - 18, on wires over 300 um
-     - 0, 1, 3, 4, 6, 7, 13, 14, 25, 26, 61, 62
-   * - ``nor2_1``
-     - 11
-     - 0, 3, 12, 24, 25, 37, 61
-   * - ``o21ai_1`` as NOR2
-     - 4
-     - 0, 24, 25, 61
+     - 11, on wires over 250 um and at the new registers' outputs
+     - 1, 4, 7, 13, 14, 15, 25, 26
    * - ``nand2_1``
-     - 7
-     - 0, 24, 25, 61
-   * - ``a21oi_1``
-     - 3, one as AOI21 ahead of ``lost``, two as NAND2
-     - 24, 25, 61
-   * - ``inv_1``
-     - 10
-     - 0, 3, 24, 25, 61
-   * - ``xor2_1`` as inverter
+     - 5
+     - 1, 24, 25
+   * - ``nor2_1``
      - 4
-     - 0, 24, 25, 61
+     - 0, 1, 24
+   * - ``inv_1``
+     - 6
+     - 0, 1, 4, 24
+   * - ``xor2_1`` as inverter
+     - 2
+     - 1, 24
+   * - ``o21ai_1``
+     - 1
+     - 24
+   * - ``a21oi_1``
+     - 1
+     - 24
    * - ``mux2_1``
      - 2, the two registers' load muxes
      - 7, 25
@@ -903,10 +903,10 @@ more than in the production layout; the order of every chain is in
 Nets and masks
 ~~~~~~~~~~~~~~
 
-The change reroutes 126 nets: 62 whose pins changed, 61 new ones and
-three tie nets that lost every load, which are removed. Every other net
-keeps its wires as they are in the production layout. A comparison of the
-two GDS files layer by layer gives the masks to cut again:
+The change routes 72 nets: 38 whose pins changed and 34 new ones, and
+removes two tie nets that lost every load. Every other net keeps its wires
+as they are in the production layout. A comparison of the two GDS files
+layer by layer gives the masks to cut again:
 
 .. list-table::
    :header-rows: 1
@@ -925,34 +925,40 @@ two GDS files layer by layer gives the masks to cut again:
 Changed timing paths
 ~~~~~~~~~~~~~~~~~~~~
 
-Setup slack at ss in the functional mode, from the flow's extraction of
-the stepping's layout:
+Setup slack at ss and hold slack at ff in the functional mode, from the
+flow's extraction of the stepping's layout:
 
 .. list-table::
    :header-rows: 1
 
    * - Endpoint
      - Path
-     - Slack
+     - Setup
+     - Hold
    * - ``u_unwrap.lost``
-     - the quarter test, from the frequency change
-     - -6.215 ns (missed)
+     - the compare, from the frequency change
+     - +0.253 ns
+     - +0.312 ns
    * - ``u_hostif.u_bridge_samp.held_rdata[8]``
      - ``LOCK_QUARTER`` read-back, from ``held_addr``, under the
        crossing's bound
-     - +0.585 ns
+     - +2.768 ns
+     - +0.793 ns
    * - ``u_hostif.u_ahb.hrdata[0]``
      - ``ID`` bit 0, from ``haddr``
-     - +3.714 ns
+     - +3.719 ns
+     - +0.477 ns
    * - threshold register
      - its load, from ``est_nco``
-     - +4.590 ns
+     - +4.919 ns
+     - +0.313 ns
    * - ``LOCK_QUARTER``
      - its write, from ``held_wdata[8]``, under the crossing's bound
-     - +5.718 ns
+     - +4.470 ns
+     - +0.442 ns
 
-Hold is met on every path at both corners in both modes. The transitions
-on nine wires of the quarter test exceed 1.0 ns, up to 2.68 ns.
+The compare's path was +0.986 ns in the production layout. No pin of the
+change exceeds the 1.0 ns transition limit.
 
 Spares left
 ~~~~~~~~~~~
@@ -967,20 +973,20 @@ Spares left
    * - West column's channels (x < 530 um)
      - 7
      - 7
-     - 66
+     - 71
    * - Spine
      - 44
      - 42
-     - 487
+     - 509
    * - East column and strip (x > 1,227 um)
      - 14
      - 14
      - 168
 
-Logic spares count every cell but the flops and tie cells. The islands
-beside the unwrap unit's compare hold one logic spare each in 24 and 61,
-and none in 25, and islands 0, 1, 3, 4, 6 and 7, in the west column's
-channels and the spine's west edge, have no buffer left.
+Logic spares count every cell but the flops and tie cells. Island 24,
+beside the unwrap unit's compare, keeps 4 logic spares (both buffers
+among them), island 25 keeps 9, and islands 4, 7 and 14 have no buffer
+left.
 
 Hand-off files
 --------------
