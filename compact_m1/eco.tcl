@@ -10,9 +10,7 @@ read_sdc $func_sdc
 keep_port_buffers
 source $eco_dir/eco_patch.tcl
 
-# Rounds of patch placement, and the longest wire a patch cell drives
-# without a spare buffer
-set eco_place_rounds 0
+# The longest wire a patch cell or spare buffer drives
 set eco_buffer_reach 250.0
 
 # Nets with pins this close to a changed net's pins are held as fixed
@@ -123,14 +121,12 @@ proc take_spare {kind home {clock ""}} {
     error "eco: no free spare for a $kind near $home"
 }
 
-# Give each patch cell the nearest free spare of its kind to the register
-# it serves, the cells of the tightest register first and from its
-# endpoint backwards. With eco_place_rounds above 0, each cell then moves,
-# round by round, to the spare nearest the centre of what it joins. Every
-# spare is chosen, and counted by island, before anything is connected.
+# Give each patch cell the nearest free spare of its kind to the cell it
+# serves, the cells of the tightest path first and from its endpoint
+# backwards. Every spare is chosen, and counted by island, before anything
+# is connected.
 set kind_of [dict create]
 set home_of [dict create]
-set ends [dict create]
 foreach {name home next} $eco_registers {
     dict set kind_of $name flop
     dict set home_of $name $home
@@ -138,53 +134,6 @@ foreach {name home next} $eco_registers {
 foreach {name kind inputs home} $eco_gates {
     dict set kind_of $name $kind
     dict set home_of $name $home
-}
-proc join_ends {first second} {
-    global ends
-    dict lappend ends $first [list patch $second]
-    dict lappend ends $second [list patch $first]
-}
-foreach {name kind inputs home} $eco_gates {
-    foreach input $inputs {
-        if {[dict exists $kind_of $input]} {
-            join_ends $name $input
-        } else {
-            dict lappend ends $name [list net $input]
-        }
-    }
-}
-foreach {name home next} $eco_registers {
-    join_ends $name $next
-}
-foreach {cell pin name} $eco_rewires {
-    dict lappend ends $name [list cell $cell]
-}
-
-proc end_place {end} {
-    global block chosen
-    lassign $end type name
-    switch $type {
-        patch { return [centre [lindex [dict get $chosen $name] 1]] }
-        cell { return [centre [$block findInst $name]] }
-        net {
-            foreach iterm [[$block findNet $name] getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    return [centre [$iterm getInst]]
-                }
-            }
-            foreach bterm [[$block findNet $name] getBTerms] {
-                return [list [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]]
-            }
-            error "eco: net $name has no driver"
-        }
-    }
-}
-
-proc release_spare {name} {
-    global chosen free
-    lassign [dict get $chosen $name] kind inst island
-    dict lappend free $island [[$inst getMaster] getName] $inst
-    dict unset chosen $name
 }
 
 set chosen [dict create]
@@ -195,31 +144,6 @@ foreach name [concat $critical [lmap name $order {expr {$name in $critical ? [co
     set clock [expr {$kind eq "flop" ? "samp_clk" : ""}]
     lassign [take_spare $kind [centre [$block findInst [dict get $home_of $name]]] $clock] island inst
     dict set chosen $name [list $kind $inst $island]
-}
-for {set round 1} {$round <= $eco_place_rounds} {incr round} {
-    set moves 0
-    dict for {name kind} $kind_of {
-        set points [list [centre [$block findInst [dict get $home_of $name]]]]
-        foreach end [dict get $ends $name] {
-            lappend points [end_place $end]
-        }
-        set sum_x 0
-        set sum_y 0
-        foreach point $points {
-            incr sum_x [lindex $point 0]
-            incr sum_y [lindex $point 1]
-        }
-        set target [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-        set before [lindex [dict get $chosen $name] 1]
-        release_spare $name
-        set clock [expr {$kind eq "flop" ? "samp_clk" : ""}]
-        lassign [take_spare $kind $target $clock] island inst
-        dict set chosen $name [list $kind $inst $island]
-        if {$inst ne $before} {
-            incr moves
-        }
-    }
-    puts "eco: placement round $round, $moves patch cells moved"
 }
 
 set per_island [dict create]
