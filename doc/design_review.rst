@@ -500,18 +500,29 @@ with the test or run that answers it:
      - The bench run ``test=lock_midblock``, whose write lands between the
        DUT and reference estimates of slot 5
 
-The stepping's change as built was then reviewed by working concrete
+The stepping's change as built was reviewed twice by working concrete
 cases on its layout with a timer and scripts of the reviewer's own: the
 reach and timing of every patch cell, hold at ff in both modes, the scan
 chain change, the resets, the threshold load, the read-back and ``ID``
-bits, and the wiring of every other net. Function, scan, reset, hold and
-wiring pass: the threshold register loads only on ``est_valid`` with
-``est_nco`` 0 (all 128 input assignments), both new registers sit on one
-chain each of ``samp_clk`` with their scan enables on leaves of the
-planned tree, their resets come from the sample domain's synchronized
-reset with the scan bypass, hold is +0.285 ns or more on every new path
-at ff, and the 48,310 other nets' DEF entries are byte-identical. Its
-findings:
+bits, and the wiring of every other net. The first review, of trial E3,
+found function, scan, reset, hold and wiring right: the threshold register
+loads only on ``est_valid`` with ``est_nco`` 0 (all 128 input
+assignments), both new registers sit on one chain each of ``samp_clk``
+with their scan enables on leaves of the planned tree, their resets come
+from the sample domain's synchronized reset with the scan bypass, and the
+48,310 other nets' DEF entries were byte-identical. Its findings ER-1 to
+ER-8 led to trial E4, the form taken (``runs/compact-m1-eco.rst``), which
+the second review then took apart. It proved the ``lost`` register's next
+value over the 777-cell cone equal to the RTL's rule for both thresholds,
+and equal to the production cone's with the threshold clear, ran 200,000
+frequency changes (every value within 16 of 0x200000 and 0x400000 of
+either sign among them) with no mismatch, saw a threshold of 0x200001
+fail both, and proved the threshold load, the ``LOCK_QUARTER`` write, the
+read-back of bit 8 on CONFIG reads alone and the ``ID`` bit. Hold on the
+new paths is +0.228 ns or more at ff in both modes, every chain traces
+from its scan input to its output in the order of ``scan_chains.txt``,
+and 48,335 of the production layout's 48,375 nets are byte-identical, the
+other 40 being the changed ones and two removed tie nets.
 
 .. list-table::
    :header-rows: 1
@@ -523,45 +534,46 @@ findings:
      - Fix
      - Test or run
    * - ER-1
-     - Setup misses on ``u_unwrap.lost`` by 6.214 ns at ss: the released
-       logic to the tap takes 7.72 ns, the tapped ``nand4_1`` rises from
-       0.395 to 1.931 ns, and 13 patch gates and one buffer take 7.39 ns,
-       4.58 ns of it in four wires between islands.
+     - E3: setup misses on ``u_unwrap.lost`` by 6.214 ns at ss: the
+       released logic to the tap takes 7.72 ns, the tapped ``nand4_1``
+       rises from 0.395 to 1.931 ns, and 13 patch gates and one buffer
+       take 7.39 ns, 4.58 ns of it in four wires between islands.
      - high
-     - Open: the stepping is not signed off, and the miss stands in
-       ``tb/pending``. A further attempt would feed each tap through a
-       buffer in island 24 and order the quarter test by arrival time.
-     - Sign-off's ``slack`` items of the stepping (-5.596 ns)
+     - Closed by E4: the threshold is taken into three inputs of the
+       released compare, with eight spare gates in the island beside it.
+       The second review measured +0.254 ns in the flow's timing.
+     - Sign-off's ``slack`` items of the stepping
    * - ER-2
-     - The record's cause was partly wrong: the taps' wire alone moves the
-       released result from 13.85 to 17.69 ns, so a quarter test of no
-       delay would still miss by about 2.7 ns; the gate counts were off.
+     - E3: the record's cause was partly wrong: the taps' wire alone
+       moves the released result from 13.85 to 17.69 ns, so a quarter
+       test of no delay would still miss by about 2.7 ns.
      - medium
-     - The run record and the pending row give these figures.
-     - ``runs/compact-m1-eco.rst``, Timing
+     - The run record gives these figures among its trials.
+     - ``runs/compact-m1-eco.rst``, Trials
    * - ER-3
-     - 22 nets exceed the 1.0 ns transition limit at ss, nine of them
-       released nets whose wires grew from a few um to 161 to 300 um,
-       and eight released drivers are over their load limit, because the
-       patch takes the matching net with the fewest loads, the weakest.
+     - E3: 22 nets exceed the 1.0 ns transition limit at ss and eight
+       released drivers are over their load limit, because the patch took
+       the matching net with the fewest loads, the weakest.
      - medium
-     - Open, listed in ``tb/pending``. A further attempt would refuse a
-       tap that adds more than about 60 um to a weak driver.
+     - Closed by E4: a tap takes the equal net nearest the gate it feeds,
+       a driver of size 0 or 1 counted 200 um further away. No pin is over
+       a limit; the worst changed net is at 52% of its load limit.
      - Sign-off's ``electrical`` items of the stepping
    * - ER-4
-     - The spare buffer step lengthens wires: a chain's hop reaches
+     - E3: the spare buffer step lengthens wires: a chain's hop reaches
        853 um, and two wires run about 1,600 um through their buffers
        against 663 and 957 um direct.
      - medium
-     - Open. Spare buffers should be taken only near the straight line
-       from driver to load.
+     - Closed by E4: far pins are grouped by their nearest island, and
+       buffers hop from island to island, each hop within 250 um and
+       closer to the pins. ER-12 remains.
      - The reviewer's per-net direct and buffered lengths
    * - ER-5
-     - Few spares are left for the next change: islands 24, 61 and 25
-       have 1, 1 and 0 logic spares, the westernmost six no buffer.
+     - E3: few spares are left for the next change: islands 24, 61 and 25
+       have 1, 1 and 0 logic spares.
      - medium
-     - The integration notes list the spares left by region and these
-       islands.
+     - E4 leaves 4, 12 and 9. The integration notes list the spares left
+       by region.
      - ``doc/integration.rst``, Spares left
    * - ER-6
      - The record claimed the final netlist proved against the RTL by the
@@ -575,13 +587,49 @@ findings:
      - ``eco.tcl`` ran with no placement round while its comment described
        the rounds.
      - low
-     - The comment now says what the stage does.
+     - The rounds are removed (ER-13).
      - ``compact_m1/eco.tcl``
    * - ER-8
      - The stage ends with "pass" on a layout that misses setup by 6.2 ns
        and transition on 59 pins.
      - low
-     - Open. The sign-off run judges the layout, and the misses are in
-       ``tb/pending``; the stage itself checks rules, placement, routing
-       and antennas.
-     - Sign-off's run of the stepping
+     - The stage now fails on a setup, hold, transition, load or fanout
+       miss in its own extraction. It was seen to fail on the band form.
+     - ``make compact-m1-final ECO_FORM=band``
+   * - ER-9
+     - E4: sign-off fails only on records: the three stepping rows of
+       ``tb/pending`` cover no failure any more, and ``runs/signoff.csv``
+       holds setup as -5.596 ns against +0.585 ns measured.
+     - high
+     - The rows are removed and the release run records the stepping
+       again.
+     - Sign-off's ``slack``, ``electrical`` and ``record`` items
+   * - ER-10
+     - E4: the run record, this review, the README and the runs table
+       still described E3 (41 gates, -6.215 ns, 126 nets rerouted).
+     - medium
+     - Each now gives E4's figures (74 nets rerouted in sign-off's frozen
+       check).
+     - ``runs/compact-m1-eco.rst``, README
+   * - ER-11
+     - E4: the taps still slow the compare: ``lost`` goes from +0.986 to
+       +0.254 ns, and the ``xor2_1`` that gives ``f[22]`` from 0.364 to
+       0.762 ns, its transition 0.800 ns. The worst path passes two spare
+       gates (0.734 ns), not the eight that the change put in the island.
+     - low
+     - The record gives the worst path's two gates. A next change should
+       feed an ``xor2_1`` tap through a spare buffer.
+     - ``runs/compact-m1-eco.rst``, Timing
+   * - ER-12
+     - E4: a tap's first buffer goes to the island nearest its driver even
+       where that lies away from the load, so three wires run longer than
+       direct: 558 against 339 um, 539 against 346 um and 551 against
+       445 um, on paths with 4.6 ns or more of margin.
+     - low
+     - Open. The first island should also lie toward the far pins.
+     - The reviewer's per-net direct and buffered lengths
+   * - ER-13
+     - E4: the placement rounds in ``eco.tcl`` never run.
+     - low
+     - Removed; the stage writes the same DEF and netlist.
+     - ``compact_m1/eco.tcl``

@@ -149,7 +149,9 @@ that session and every other net's entry from the production DEF, and
 the final session checks the spliced layout: 0 router violations and 0
 antenna violations. Against the production DEF, 72 nets come from the
 change, 34 of them new, and 2 tie nets that lost every load are gone;
-the other 48,335 nets' wiring is the same text. FROZEN_FIGURES
+the other 48,335 nets' wiring is the same text. Sign-off's frozen check in
+the release run (S11, ``signoff-release-1.3.rst``) counts 0 cells added,
+removed, resized or moved, and 74 nets rerouted.
 
 Masks
 -----
@@ -214,9 +216,11 @@ hold at ff in the functional mode:
      - +0.442 ns
 
 The worst path of the block is the compare's: ``f[21]`` leaves its adder
-at 12.80 ns and passes two spare ``nand2_1`` and an ``inv_1`` in island
-24, 30 um away, ahead of the all-ones test. The released compare met with
-+0.986 ns on P1, so the change costs 0.73 ns there. Hold in shift mode at
+at 12.58 ns and passes the spare ``nor2_1`` and ``a21oi_1`` of island 24
+(0.74 ns) into ``|f[21:0]``. The released compare met with +0.986 ns on
+P1, so the change costs 0.73 ns there, and the taps slow the compare's
+own drivers: the ``xor2_1`` that gives ``f[22]`` goes from 0.364 to
+0.762 ns, its transition 0.800 ns (review finding ER-11). Hold in shift mode at
 ff is +0.040 ns (fabric clock) and +0.093 ns (sample clock), as on P1. No
 pin exceeds the 1.0 ns transition limit and no driver its load limit.
 
