@@ -6,24 +6,53 @@ CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 HOLD_LIMIT_PCT ?= 8
 
-.PHONY: ci ci-bench hold-share signoff
+.PHONY: ci ci-bench ci-rtl hold-share signoff
 
-# Run the bench checks, the flow through placement with its own checks,
-# and the equivalence of the placed netlist with the RTL, for the base and
-# for the speed grade. The compact derivative has the base's RTL and bench,
-# so it takes the flow through placement, with its spare islands, its
-# floorplan faults and its placed netlist's proof. The metal stepping takes
-# its bench and the proof of its synthesized netlist; its layout needs the
-# derivative's routed one, which CI leaves to the sign-off run.
-ci: ci-bench ci-flow equiv fast-ci-bench fast-ci-flow fast-equiv compact-ci-flow compact-check-floorplan-faults compact-equiv \
+# CI runs two chains side by side, each one target at a time. The bench
+# chain holds the sign-off bench checks. The flow chain holds the flow
+# through placement with its own checks and the equivalence of the placed
+# netlist with the RTL, for the base, the speed grade and the compact
+# derivative, whose RTL and bench are the base's. It also holds the metal
+# stepping's bench and the proof of its synthesized netlist. The stepping's
+# layout needs the derivative's routed one, which CI leaves to the sign-off
+# run.
+CI_CHAINS := bench flow
+CI_CHAIN_bench := ci-bench fast-ci-bench
+CI_CHAIN_flow := ci-flow equiv fast-ci-flow fast-equiv compact-ci-flow compact-check-floorplan-faults compact-equiv \
     compact-m1-ci-bench compact-m1-equiv
+CI_LOGS := $(BUILD)/ci
 
-# The stepping's bench runs without coverage and mutants, which the
-# sign-off run gives
-M1_CI_CHECKS := lock,design,bench
+# Share out CI_CORES. The flow chain's tools run on 4 cores, and the bench
+# chain's sign-off runs take the rest.
+CI_CORES_flow := 4
+CI_CORES_bench = $(shell echo $$(( $(CI_CORES) > $(CI_CORES_flow) ? $(CI_CORES) - $(CI_CORES_flow) : 1 )))
+
+ci: ci-rtl fast-ci-rtl compact-m1-ci-rtl
+	$(MAKE) -j 2 $(addprefix ci-chain-,$(CI_CHAINS))
+
+# Patched RTL copies, made before the chains start, since both chains read
+# them and either would otherwise write them
+ci-rtl: $(RTL)
+
+# Run one chain with its own share of the cores, each line tagged with the
+# chain's name, and keep its log
+.PHONY: $(addprefix ci-chain-,$(CI_CHAINS))
+$(addprefix ci-chain-,$(CI_CHAINS)): ci-chain-%:
+	@mkdir -p $(CI_LOGS)
+	@echo "ci: $* chain on $(CI_CORES_$*) cores: $(CI_CHAIN_$*)"
+	@start=$$(date +%s); status=0; \
+	$(MAKE) -j1 CI_CORES=$(CI_CORES_$*) $(CI_CHAIN_$*) 2>&1 | tee $(CI_LOGS)/$*.log | sed -u 's/^/$*: /' || status=1; \
+	echo "ci: $* chain $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s, log in $(CI_LOGS)/$*.log"; \
+	exit $$status
+
+# Coverage and mutants run on the base alone. The speed grade's patches
+# add only assertions, so its coverage and mutants repeat the base's, point
+# for point and mutant for mutant. The stepping's take about 15 minutes.
+# The sign-off run gives both for every revision.
+CI_BENCH_CHECKS := lock,design,bench
 
 ci-bench: $(RTL)
-	$(SIGNOFF) run signoff/$(REVISION).toml --only $(if $(filter $(COMPACT_M1),$(REVISION)),$(M1_CI_CHECKS),$(CI_CHECKS)) \
+	$(SIGNOFF) run signoff/$(REVISION).toml --only $(if $(filter hampi_pna,$(REVISION)),$(CI_CHECKS),$(CI_BENCH_CHECKS)) \
 	    -j $(CI_CORES) --out $(BUILD)/signoff-ci/$(REVISION)
 
 # Share of cell area taken by hold buffers on the routed design
