@@ -138,9 +138,10 @@ switched on by a setting that only the compact derivative sets
 (``spare_island_pitch``, ``place_synchronizer_pairs``, the trial switch
 ``COMPACT_SRAM_BUFFERS``), and the stepping's rules apply to its own
 revision alone. A clean build of commit aa68f6c with ``make final eco``
-and ``make fast-final``, and run S10 on a clean clone of 09249d5
-(``signoff-release-1.3.rst``), both gave the digests of release 1.2 above
-for all eight files of the base, the ECO revision and the speed grade.
+and ``make fast-final``, run S10 on a clean clone of 09249d5 and run S11
+on a clean clone of bedf4e4 (``signoff-release-1.3.rst``) all gave the
+digests of release 1.2 above for all eight files of the base, the ECO
+revision and the speed grade.
 ``git diff c3cf33a`` is empty on their nine committed views and on their
 rows of ``runs/signoff.csv``. The floorplan check gave the same verdict
 lines as before on the released revisions' DEFs.

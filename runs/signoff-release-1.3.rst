@@ -1,12 +1,12 @@
-Release sign-off of the five revisions, run S10
+Release sign-off of the five revisions, run S11
 ===============================================
 
-``make signoff`` was run on a clean clone of commit 09249d5 (139 minutes on
-15 cores, the last 43 of them beside a CI run). It rebuilt the base, the second stepping, the speed
-grade, the compact derivative's production layout and the metal
-stepping's layout from the committed files, the views and clock reports
-of all five, ran the project's own checks on each, and then the five
-sign-off runs with ``--record``, two at a time.
+``make signoff`` was run on a clean clone of commit bedf4e4, with an empty
+home folder (127 minutes on 15 cores). It rebuilt the base, the second
+stepping, the speed grade, the compact derivative's production layout and
+the metal stepping's layout from the committed files, the views and clock
+reports of all five, ran the project's own checks on each, and then the
+five sign-off runs with ``--record``, two at a time.
 
 ::
 
@@ -14,13 +14,19 @@ sign-off runs with ``--record``, two at a time.
     SIGNOFF PASS hampi_pna_eco: 30 passed; not applicable: lock, levels, faults, record
     SIGNOFF PASS hampi_pna_fast: 30 passed; not applicable: lock, levels, faults, record
     SIGNOFF PASS hampi_pna_compact: 29 passed; not applicable: lock, frozen, levels, faults, record
-    SIGNOFF OPEN hampi_pna_compact_m1 (not signed off): 28 passed; open: slack, electrical; not applicable: lock, levels, faults, record
+    SIGNOFF PASS hampi_pna_compact_m1: 30 passed; not applicable: lock, levels, faults, record
 
 The lock check has nothing to compare in a clone that lies away from the
 locked files, and says so; ``signoff lock`` in the working tree of the
 same commit gave LOCK PASS (32 files, no pending row off the locked
-list). The stepping's failing items are those that ``tb/pending`` lists,
-with the figures given there.
+list). Every ``[[rebuilt]]`` item passed, so the committed LEF and Liberty
+views of all five equal the rebuilt ones.
+
+The run before, S10 on commit 09249d5, gave the same verdicts for the
+first four and SIGNOFF OPEN for the stepping, whose earlier form (trial
+E3) missed setup by 5.596 ns with 59 pins over the transition limit. The
+stepping's layout in S11 is trial E4 (``compact-m1-eco.rst``); every
+other layout is byte-identical to S10's.
 
 Project checks
 --------------
@@ -33,8 +39,8 @@ against the RTL, the grade's and the derivative's final netlists against
 their placed ones, and the stepping's synthesized netlist against its
 RTL), the four-state runs, the hold-buffer shares, the scan shift of every
 final netlist, the derivative's read paths and scan enable slack, the
-synchronizer hold of the derivative (+0.173 ns at ff in both modes) and
-of the stepping (+0.174 ns), the stepping's mask comparison (``mcon`` to
+synchronizer hold of the derivative and of the stepping (+0.173 ns at ff
+in both modes), the stepping's mask comparison (``mcon`` to
 ``met4`` changed, nothing below ``mcon``), and ``make slots4``. No line of
 the run's log reads FAIL.
 
@@ -62,9 +68,9 @@ Layouts
    * - ``hampi_pna_compact/final.def``
      - ``c76e8963f15b2fe5``
      - run P1 (``compact-production.rst``)
-   * - ``hampi_pna_compact_m1/final.def``
-     - ``d2e4ecfa289846b8``
-     - the stepping's build E3 (``compact-m1-eco.rst``)
+   * - ``hampi_pna_compact_m1/final.def``, ``final.v``
+     - ``40a52ef95917d819``, ``8f5955d29557a888``
+     - the stepping's build E4 (``compact-m1-eco.rst``)
 
 Figures
 -------
@@ -83,7 +89,7 @@ Figures
      - +1.086 / +4.427
      - +0.748 / +2.866
      - +0.895 / +4.898
-     - -5.596 / +4.897
+     - +0.585 / +4.897
    * - Setup WNS, shift ss (ns)
      - +21.781
      - +21.774
@@ -109,8 +115,11 @@ Figures
      - 104.2
      - 104.2
 
-Every row of ``runs/signoff.csv`` was rewritten with the values already
-committed: the base's, the ECO revision's and the grade's as in release
-1.2, the derivative's and the stepping's as in their runs before S10.
-The stepping's frozen check passed 5 of 5 items with 0 cells added,
-removed, resized or moved and 126 nets rerouted.
+Every row of ``runs/signoff.csv`` was rewritten. The base's, the ECO
+revision's, the grade's and the derivative's kept the values already
+committed; the stepping's changed in setup slack (-5.596 to +0.585 ns),
+wire length (2,726,840 to 2,715,460 um) and the last digits of hold slack
+and power. The stepping's frozen check passed 5 of 5 items with 0 cells
+added, removed, resized or moved and 74 nets rerouted, and its worst
+transition at ss is 0.719 ns, on an SRAM address pin as in the production
+layout.

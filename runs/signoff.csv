@@ -39,14 +39,14 @@ hampi_pna_compact_m1,core_area_um2,4.59567e+06
 hampi_pna_compact_m1,die_area_um2,4.6844e+06
 hampi_pna_compact_m1,excepted_endpoints,27332
 hampi_pna_compact_m1,exceptions,9
-hampi_pna_compact_m1,hold_slack_ns,0.035346
+hampi_pna_compact_m1,hold_slack_ns,0.03534
 hampi_pna_compact_m1,max_delays_ns,68.3105
 hampi_pna_compact_m1,period_ns,12.207
-hampi_pna_compact_m1,power_mw,104.213
-hampi_pna_compact_m1,setup_slack_ns,-5.59582
+hampi_pna_compact_m1,power_mw,104.21
+hampi_pna_compact_m1,setup_slack_ns,0.584525
 hampi_pna_compact_m1,synth_cells,35414
 hampi_pna_compact_m1,timed_endpoints,56872
-hampi_pna_compact_m1,wire_length_um,2.72684e+06
+hampi_pna_compact_m1,wire_length_um,2.71546e+06
 hampi_pna_eco,bench_block_cycles,8192
 hampi_pna_eco,bench_samples_dropped,0
 hampi_pna_eco,bench_transform_window_cycles,7820

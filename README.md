@@ -24,7 +24,7 @@ all five.
 ![hampi_pna_compact, routed production layout, run S10](doc/hampi_pna_compact_routed.png)
 
 The picture is the compact derivative's routed production layout from run
-S10 (the same layout as run P1), without the supply wires (`make
+S10 (the same layout, byte for byte, as runs P1 and S11), without the supply wires (`make
 compact-routed-picture`): phase history and spectrum sums in the west
 column, zoom banks in the east column, and the logic in the spine between
 them. Its spare islands are drawn in
@@ -32,39 +32,38 @@ them. Its spare islands are drawn in
 
 ## Status: release 1.3
 
-Four revisions are **signed off**; the metal stepping is **not**. `make
-signoff` on a clean clone of commit 09249d5 rebuilt the five from the
-committed files and gave SIGNOFF PASS for `hampi_pna`, `hampi_pna_eco`,
-`hampi_pna_fast` and `hampi_pna_compact`, with the project's own checks
-passing on each, and SIGNOFF OPEN for `hampi_pna_compact_m1`, whose setup
-miss at ss and transitions stand in `tb/pending`, in 139 minutes. That
-run is S10,
+All five revisions are **signed off**. `make signoff` on a clean clone of
+commit bedf4e4 rebuilt the five from the committed files and gave SIGNOFF
+PASS for `hampi_pna`, `hampi_pna_eco`, `hampi_pna_fast`,
+`hampi_pna_compact` and `hampi_pna_compact_m1`, with the project's own
+checks passing on each, in 127 minutes. That run is S11,
 [runs/signoff-release-1.3.rst](runs/signoff-release-1.3.rst), and every
 figure below comes from it unless it names another run. The base, the
 second stepping and the speed grade rebuilt byte-identical to release 1.1
 (commit c3cf33a), and their views and rows of `runs/signoff.csv` are
 unchanged ([runs/base-unchanged.rst](runs/base-unchanged.rst)). The
-commits after 09249d5 change documents, records, reason texts of
-`tb/pending` and one comment of the stepping's layout script.
+commits after bedf4e4 change documents, records, the CI target and the
+stepping's layout script, from which unused code was removed; that script
+writes the same DEF and netlist.
 
 | Target | Limit | Base | ECO | Speed grade | Compact | Metal stepping |
 |---|---|---|---|---|---|---|
-| Sample clock setup, ss 1.60 V 100 C, func | slack >= 0 at 12.207 ns (grade 10.172 ns) | +1.072 ns | +1.086 ns | +0.748 ns | +0.895 ns | **-5.596 ns, missed** (1 endpoint, `u_unwrap.lost`) |
+| Sample clock setup, ss 1.60 V 100 C, func | slack >= 0 at 12.207 ns (grade 10.172 ns) | +1.072 ns | +1.086 ns | +0.748 ns | +0.895 ns | +0.585 ns (`u_unwrap.lost`, +0.986 ns before the change) |
 | Setup, ff, func | slack >= 0 | +4.427 ns | +4.427 ns | +2.866 ns | +4.898 ns | +4.897 ns |
 | Hold, ss and ff, both modes | slack >= 0 with 40 ps (base) or 60 ps uncertainty | +0.038 ns (ff) | +0.018 ns (ff) | +0.050 ns (ff) | +0.035 ns (ff) | +0.035 ns (ff) |
 | Shift mode, 20 MHz on both clocks | slack >= 0 | setup +21.78 ns | setup +21.77 ns | setup +21.95 ns | setup +22.99 ns | setup +22.99 ns |
-| Data transition | 1.5 ns (base) or 1.0 ns | worst pin 0.963 ns | worst pin 0.941 ns | worst pin 0.628 ns | worst pin 0.719 ns | **2.519 ns on 59 pins, missed**, and 8 pins over their load limit |
-| Clock transition, fanout | 0.75 ns, 20 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | met (electrical 13 of 19, slew and load items missed) |
+| Data transition | 1.5 ns (base) or 1.0 ns | worst pin 0.963 ns | worst pin 0.941 ns | worst pin 0.628 ns | worst pin 0.719 ns | worst pin 0.719 ns, as compact |
+| Clock transition, fanout | 0.75 ns, 20 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 |
 | Port budgets from mean clock arrival | 4.9, 6.1, 10 ns | sdc 23 of 23, port skew 0.222 ns | sdc 23 of 23, port skew 0.226 ns | sdc 23 of 23, port skew 0.150 ns | sdc 23 of 23, port skew 0.137 ns | sdc 23 of 23 |
 | Sample clock insertion, ss (project's report) | | 4.747 ns mean, 0.477 ns spread | as base | 4.022 ns mean, 0.486 ns spread | 3.916 ns mean, 0.509 ns spread (release 1.2: 3.807, 0.492) | as compact (tree kept) |
 | Sample clock insertion, ff (project's report) | | 1.693 ns mean, 0.145 ns spread | as base | | 1.424 ns mean, 0.151 ns spread (1.2: 1.400, 0.162) | as compact |
 | Fabric clock insertion, ss / ff | | 1.465 / 0.529 ns mean | as base | | 1.391 / 0.507 ns mean, 0.038 / 0.033 ns spread (1.2: 0.030 / 0.015) | as compact |
 | Outline | base and its revisions 7,235,200 um2 box; compact at most 4,780,000 um2 | goal met (L of 6,222,272 um2) | frozen outline and pins | frozen outline, pins and met5 | 4,684,400 um2, 1,960 by 2,390 um; abstract's SIZE and pin shapes as in release 1.2 | frozen: base layers, clock tree, pins, pin order, outline (5 of 5) |
 | Starting utilization | 46% of the L core; compact 60%, one point either way | 45.66% | unchanged | 45.77% | 60.23% with the spares (60.08% without) | unchanged |
-| Spare cells | compact: islands on about 200 um, every logic cell within about 150 um, about 1% of cell area | | | | 65 islands on a 210 um grid, 975 cells, 6,588 um2 (1.22% of final cell area), farthest logic cell 146.0 um | 61 taken (59 logic, 2 flops) from 15 islands |
+| Spare cells | compact: islands on about 200 um, every logic cell within about 150 um, about 1% of cell area | | | | 65 islands on a 210 um grid, 975 cells, 6,588 um2 (1.22% of final cell area), farthest logic cell 146.0 um | 34 taken (32 logic, 2 flops) from 10 islands |
 | Static IR drop | 3% per rail, 4 mW (grade 4.8 mW) per SRAM | VPWR 2.20%, VGND 1.76% | VPWR 2.20%, VGND 1.76% | VPWR 2.72%, VGND 2.19% | VPWR 1.61%, VGND 1.41% | VPWR 1.61%, VGND 1.41% |
 | Hold buffers | under 8% of cell area | 1.35% | 1.35% (no new hold buffer) | 0.50% | 1.23% | 1.23% (no new hold buffer) |
-| Changed instances | ECO: 3% of 44,302 logic cells; stepping: spares only | | 78: 3 added, 48 resized, 27 moved, 0 removed | | | 0 added, removed, resized or moved; 126 nets rerouted |
+| Changed instances | ECO: 3% of 44,302 logic cells; stepping: spares only | | 78: 3 added, 48 resized, 27 moved, 0 removed | | | 0 added, removed, resized or moved; 74 nets rerouted |
 | Masks changed | stepping: metal only, nothing below mcon | | | | | mcon, met1, via, met2, via2, met3, via3, met4; via4, met5 and every layer below mcon unchanged |
 | Synchronizer hold at ff, both modes | slack >= 0 | | | | +0.173 ns, 7 pairs on one leaf each | +0.173 ns |
 | Scan enable tree levels, placed / final | fanout 20 | 11 / 13 | 13 (final) | 22 / 24 | 9 / 9, planned from the west pin | 9, two new enables on leaves |
@@ -75,7 +74,7 @@ commits after 09249d5 change documents, records, reason texts of
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
 | Gate simulation, synthesized and final netlists | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 16 of 16 (eight runs) |
 | Final netlist against the synthesized one | proved | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6, against the stepping's own synthesized netlist |
-| Final netlist against the RTL, sign-off | compared | rtl 7 of 7, 451 of 31,397 compare points by simulation | rtl 7 of 7, 451 points by simulation | rtl 7 of 7, 452 points by simulation | rtl 7 of 7, 457 points by simulation | rtl 7 of 7, 457 points by simulation |
+| Final netlist against the RTL, sign-off | compared | rtl 7 of 7, 451 of 31,397 compare points by simulation | rtl 7 of 7, 451 points by simulation | rtl 7 of 7, 452 points by simulation | rtl 7 of 7, 454 points by simulation | rtl 7 of 7, 639 of 31,403 points by simulation |
 | Netlist against the RTL, project's proof | proved | placed netlist proved | final netlist proved | placed netlist proved, final proved against it | placed netlist proved, final proved against it | synthesized netlist proved, final proved against it by sign-off |
 | DRC, LVS, antenna, routing | clean | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 |
 | Committed LEF and Liberty views | equal to the rebuilt ones | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 |
@@ -88,17 +87,17 @@ run S7, and the compact derivative's release 1.2 clock figures from run
 S8. Three checks prove different things about a netlist. Sign-off's
 equiv check proves the final netlist equal to the synthesized one in
 full. Sign-off's rtl check compares the final netlist with the RTL, but
-not as a full proof: some 450 of its 31,397 compare points rest on
-random runs of 20,000 cycles. The full proof against the RTL is the
-project's own equivalence run (`make equiv`, see
+not as a full proof: some 450 of its 31,397 compare points (639 of
+31,403 in the stepping) rest on random runs of 20,000 cycles. The full
+proof against the RTL is the project's own equivalence run (`make equiv`, see
 [doc/checks.rst](doc/checks.rst)), on the placed netlist of the base, the
 grade and the derivative, on the final netlist of the ECO revision and on
 the stepping's synthesized netlist. The grade's and the derivative's
 final netlists hold copies of their clock gates, which that proof could
 not settle in its budget, so each is proved equal to its placed netlist
 instead (`make fast-equiv-layout`, `make compact-equiv-layout`); the
-stepping's final netlist, which the proof could not settle either, rests
-on sign-off's equiv check against its synthesized netlist.
+stepping's final netlist, whose earlier form the proof could not settle
+either, rests on sign-off's equiv check against its synthesized netlist.
 
 The utilization, hold-buffer share, spare, synchronizer, netlist proofs,
 scan shift, four-state, floorplan, read-path, scan-enable and mask checks
@@ -149,23 +148,26 @@ reads 0x4850_0101. Its synthesized netlist is its golden model, and every
 released revision's netlist is unchanged. Its layout is one scripted stage
 on the routed production database (`make compact-m1-final`,
 [runs/compact-m1-eco.rst](runs/compact-m1-eco.rst)): it finds the routed
-nets it needs by simulation signatures, builds the 41-gate patch and two
+nets it needs by simulation signatures, builds the 21-gate patch and two
 registers from spare cells alone, counted by island before anything is
-connected, stitches the new registers into chains 2 and 4, and routes the
-126 changed nets alone with every net near them held as fixed shapes.
-Eight masks are cut again, from `mcon` to `met4`. Change count: 61 spare
-cells taken, 126 nets rerouted, 8 masks changed. The testbench's expected
-`ID` and `CONFIG` read-back follow the revision, with two new runs on the
-model's new cases ([runs/m1-testbench.rst](runs/m1-testbench.rst)).
+connected, stitches the new registers into chains 2 and 4, routes the
+changed nets alone with every net near them held as fixed shapes, and
+fails on any timing or electrical miss. The quarter test is the released
+compare itself: eight spare gates in the island beside it take three of
+its inputs over, so that with the threshold set it tests the frequency
+change one bit lower. Change count: 34 spare cells taken (32 logic, 2
+flops, from ten islands), 74 nets rerouted, 8 masks changed (`mcon` to
+`met4`). The testbench's expected `ID` and `CONFIG` read-back follow the
+revision, with two new runs on the model's new cases
+([runs/m1-testbench.rst](runs/m1-testbench.rst)).
 
-The stepping is **not signed off**. Its quarter test misses setup by
-5.596 ns at ss on `u_unwrap.lost`: the released compare's inputs arrive
-late in the cycle, the patch's taps load the compare's weakest nets, and
-the three islands near it hold too few spares for the 27-gate test
-without long hops. Three forms of the patch were built (-8.013, -6.671
-and -6.215 ns in the flow's timing); the review of the change as built
-(ER-1 to ER-8 in [doc/design_review.rst](doc/design_review.rst)) says
-what a further attempt would change.
+Three earlier forms of the patch, a separate quarter test beside the
+released compare, missed setup by 6.2 to 8.0 ns, since their taps loaded
+the compare's weakest nets with long wires and their gates spread over
+four islands. The review of those changes as built (ER-1 to ER-8 in
+[doc/design_review.rst](doc/design_review.rst)) led to the fourth form,
+and a second review (ER-9 to ER-13) checked it, with a formal proof of the
+rewired compare for both thresholds.
 
 ### The speed grade
 
@@ -180,15 +182,22 @@ sample clock tree splits each clock gate into copies beside groups of up to
 
 ### Open items
 
-- The metal stepping is not signed off: setup at ss on `u_unwrap.lost`
-  (-5.596 ns), transitions up to 2.519 ns on 59 pins and eight drivers
-  over their load limit, all in `tb/pending`. Its buffering step lengthens
-  some wires (ER-4), and the islands round the compare are used up
-  (ER-5).
 - The stepping's final netlist is proved against its RTL in two steps
   (sign-off's equiv against its synthesized netlist, the project's proof
-  of that netlist), since the direct proof had no answer within its
-  budget.
+  of that netlist). The direct proof of the earlier form had no answer
+  within its budget and was not run again on this one, and the project's
+  register-by-register proof can't pair the synthesized netlist's
+  registers with the final one's scan flops.
+- CI leaves the speed grade's coverage and mutants to `make signoff`,
+  since its patches add only assertions and the two runs drew the same
+  mutants with the same verdicts; a later patch of the grade that changes
+  logic would need them back in CI.
+- In the stepping, a tap's first spare buffer goes to the island nearest
+  its driver even where that lies away from the load, so three wires run
+  up to 220 um longer than direct (ER-12), on paths with 4.6 ns or more of
+  margin. Its taps slow the compare's own drivers, `f[22]`'s `xor2_1` to a
+  0.800 ns transition (ER-11). Island 24, beside the compare, keeps 4 of
+  its 12 logic spares for the next change.
 - The production layout's abstract keeps its SIZE and every pin's
   direction, use, layer and shape, but the antenna figures inside 194
   pins' sections changed with the new wiring; the chip's antenna check
@@ -210,7 +219,9 @@ sample clock tree splits each clock gate into copies beside groups of up to
   the base). The floorplan check reports it over the L-shaped core, as the
   specification states it.
 - Sign-off's frozen check can't read the layout tool's database, so the
-  frozen starts are DEF files of the same layouts.
+  frozen starts are DEF files of the same layouts. Tried again at release
+  1.3 with the production database as the stepping's start, it still
+  stops with "incompatible database schema revision 0.139 > 0.129".
 - The ECO stage of the second stepping repairs hold in the functional mode
   only. Shift-mode hold is measured afterwards (`make eco-measure`) and
   needed no repair.
@@ -251,7 +262,7 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off bench, coverage and mutants checks, the flow through placement with its floorplan and early sign-off checks, and equivalence of the placed netlist with the RTL, for the base and the speed grade; for the compact derivative, whose RTL and bench are the base's, the flow through placement with its spare islands and floorplan checks, the floorplan faults, its early sign-off and the proof of its placed netlist; for the metal stepping, its bench and the proof of its synthesized netlist. The stepping's layout needs the derivative's routed one, about 7 minutes more, and its coverage and mutants about 15, so CI leaves them to `make signoff` |
+| `make ci` | the test command, in two chains side by side: the bench chain runs the sign-off bench checks of the base with coverage and mutants, and the speed grade's bench (its coverage and mutants repeat the base's, since its patches add only assertions); the flow chain runs the flow through placement with its floorplan and early sign-off checks and the proof of the placed netlist for the base and the grade, the same for the compact derivative with its spare islands and floorplan faults, and the metal stepping's bench and the proof of its synthesized netlist. The stepping's layout needs the derivative's routed one, and its coverage and mutants take about 15 minutes, so CI leaves them, and the grade's, to `make signoff` |
 | `make final` | every stage of the base to GDS |
 | `make eco` | the ECO revision from the routed base, and the timing of both revisions at its limits |
 | `make views` | the hand-off views of the base and the ECO revision (GDS, LEF, Liberty at each corner, SPEF, SDC of both modes, netlist, runs table) |
@@ -265,7 +276,7 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 | `make signoff` | a rebuild of the five revisions from the committed files, the project's own checks on each, and the whole sign-off run of each, two at a time |
 | `make slots4` | synthesis and three bench runs at `TONE_SLOTS` = 4 |
 
-`.ci/run` on a clean clone of 0bf0f56 with an empty home folder passed in 40 minutes with nothing else running (43 minutes on 6be4fa6 beside the release run). That is over the 22 minutes of release 1.2 and the 20 aimed at; the stepping's bench and proof add about 3, and the rest of the time was not yet traced (open).
+`.ci/run` on a clean clone of 5c45e9e with this CI split, and an empty home folder, passed in 19.6 minutes (1,173 s) beside other jobs, against 38.5 minutes for the same targets run one after another ([runs/ci-time.rst](runs/ci-time.rst)).
 
 The flow needs the tools listed in [tools/README.rst](tools/README.rst),
 the sky130A PDK in `$PDK_ROOT`, OpenROAD, KLayout, Verilator, GNU patch and
