@@ -276,7 +276,7 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 | `make signoff` | a rebuild of the five revisions from the committed files, the project's own checks on each, and the whole sign-off run of each, two at a time |
 | `make slots4` | synthesis and three bench runs at `TONE_SLOTS` = 4 |
 
-`.ci/run` on a clean clone of 5c45e9e with this CI split, and an empty home folder, passed in 19.6 minutes (1,173 s) beside other jobs, against 38.5 minutes for the same targets run one after another ([runs/ci-time.rst](runs/ci-time.rst)).
+`.ci/run` on a clean clone of 836fa76 with an empty home folder passed in 20.0 minutes (1,202 s) with nothing else running: the flow chain took 1,020 s and the bench chain 1,200 s. The same split on 5c45e9e took 19.6 minutes beside other jobs, against 38.5 minutes for the same targets run one after another ([runs/ci-time.rst](runs/ci-time.rst)).
 
 The flow needs the tools listed in [tools/README.rst](tools/README.rst),
 the sky130A PDK in `$PDK_ROOT`, OpenROAD, KLayout, Verilator, GNU patch and
