@@ -29,3 +29,16 @@ define check_sim
 	    $(foreach word,$(3),$(if $(filter /% -% +%,$(word)),$(word),$(CURDIR)/$(word))) 2>&1 | tee sim.log
 	@grep -q '^$(1): PASS' $(2)/sim.log || { echo "$(1): FAIL"; exit 1; }
 endef
+
+# Run one testbench on a planted fault. It passes only where the
+# simulator stops with an error and the log holds the expected message.
+define check_sim_fails
+	@mkdir -p $(2)
+	@echo "$(1): simulating a planted fault, log in $(2)/sim.log"
+	@cd $(2) && { poppy sim --top $(1) --seed $(CHECK_SIM_SEED) --threads $(CHECK_THREADS) \
+	    $(foreach word,$(3),$(if $(filter /% -% +%,$(word)),$(word),$(CURDIR)/$(word))) > sim.log 2>&1; \
+	    echo $$? > status; }
+	@[ "$$(cat $(2)/status)" != 0 ] && grep -q '$(4)' $(2)/sim.log \
+	    || { echo "$(1): FAIL, the fault in $(2) went unseen"; exit 1; }
+	@echo "$(1): fault seen: $(4)"
+endef
