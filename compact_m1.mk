@@ -59,6 +59,16 @@ $(B)/gds_layers.rpt: $(PRODUCTION)/final.gds $(B)/final.gds scripts/gds_layer_di
 	@$(PYTHON) scripts/gds_layer_diff.py $(PRODUCTION)/final.gds $(B)/final.gds $@ > $(B)/gds_layers.log 2>&1 \
 	    || { tail -20 $(B)/gds_layers.log; exit 1; }
 	@grep -E '^(masks|layers below|library|via)' $@
+
+# Picture of the spare islands on the final layout. Give the title of
+# another run on the command line when the layout is built again.
+SPARES_PICTURE_TITLE ?= $(COMPACT_M1) spare cells, final layout of trial E4 (run S11)
+
+.PHONY: spares-picture
+spares-picture: doc/$(COMPACT_M1)_spares.png
+
+doc/$(COMPACT_M1)_spares.png: $(B)/final.def $(B)/sram_512x32.lef scripts/spare_picture.py
+	@$(PYTHON) scripts/spare_picture.py $(B)/final.def $(B)/sram_512x32.lef $@ --title "$(SPARES_PICTURE_TITLE)"
 endif
 
 # Any target of the flow, for the stepping
