@@ -39,6 +39,7 @@ LATE_COMMON = $(FLOW_COMMON) $(B)/sram_512x32_tt_fast.lib
 include fast.mk
 include compact.mk
 include compact_m1.mk
+include lp.mk
 export FLOW_FUNC_SDC := $(FUNC_SDC)
 export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 
@@ -174,7 +175,7 @@ $(B)/early_ir.rpt: $(B)/place.odb scripts/early_ir.tcl
 # Clock trees, timing repair at both corners, and the tree's own figures
 cts: $(B)/cts.odb
 
-$(B)/cts.inputs: $(B)/place.odb flow/cts.tcl flow/synchronizers.tcl scripts/clock_tree_report.tcl $(LATE_COMMON) FORCE
+$(B)/cts.inputs: $(B)/place.odb flow/cts.tcl flow/spare_flop_leaves.tcl flow/synchronizers.tcl scripts/clock_tree_report.tcl $(LATE_COMMON) FORCE
 	$(call record_inputs,$(PNR_VERSION))
 
 $(B)/cts.odb: $(B)/cts.inputs

@@ -64,7 +64,7 @@ hold-share: $(HOLD_LAYOUT)/final.gds
 	    > $(HOLD_LAYOUT)/hold_share.log 2>&1 || { tail -5 $(HOLD_LAYOUT)/hold_share.log; exit 1; }
 	@grep '^hold_share:' $(HOLD_LAYOUT)/hold_share.log
 
-# Build the five revisions to GDS with their views, run the project's own
+# Build the six revisions to GDS with their views, run the project's own
 # checks on each, then the whole sign-off run of each, two at a time,
 # because three side by side ran out of the machine's 48 GB. Each run
 # starts at least a minute after the one before, so that no two write the
@@ -75,7 +75,8 @@ SIGNOFF_PARALLEL ?= 2
 F := $(BUILD)/$(FAST)
 C := $(BUILD)/$(COMPACT)
 M1 := $(BUILD)/$(COMPACT_M1)
-SIGNOFF_DESIGNS := hampi_pna hampi_pna_eco $(FAST) $(COMPACT) $(COMPACT_M1)
+L := $(BUILD)/$(LP)
+SIGNOFF_DESIGNS := hampi_pna hampi_pna_eco $(FAST) $(COMPACT) $(COMPACT_M1) $(LP)
 
 signoff:
 	@status=0; \
@@ -83,6 +84,7 @@ signoff:
 	$(MAKE) fast-final fast-views fast-clock-reports || status=1; \
 	$(MAKE) compact-final compact-views compact-clock-reports || status=1; \
 	$(MAKE) compact-m1-final compact-m1-views compact-m1-clock-reports compact-m1-gds-layers || status=1; \
+	$(MAKE) lp-final lp-views lp-clock-reports || status=1; \
 	$(MAKE) check-floorplan equiv four-state hold-share eco-margin slots4 || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(B)/final.v || status=1; \
 	$(MAKE) check-floorplan CHECK_PLACED_DEF=$(E)/final.def || status=1; \
@@ -104,6 +106,12 @@ signoff:
 	$(MAKE) REVISION=$(COMPACT) check-floorplan CHECK_PLACED_DEF=$(M1)/final.def || status=1; \
 	$(MAKE) REVISION=$(COMPACT_M1) equiv four-state hold-share synchronizer-hold || status=1; \
 	$(MAKE) REVISION=$(COMPACT_M1) scan-sim SCAN_NETLIST=$(M1)/checks/final.v SCAN_POLARITY=$(M1)/checks/final_scan_polarity.txt SCAN_OUT=$(M1)/checks/scan_sim_final || status=1; \
+	$(MAKE) REVISION=$(LP) check-floorplan || status=1; \
+	$(MAKE) REVISION=$(LP) check-floorplan CHECK_PLACED_DEF=$(L)/final.def || status=1; \
+	$(MAKE) REVISION=$(LP) equiv equiv-layout || status=1; \
+	$(MAKE) REVISION=$(LP) four-state hold-share sram-read-paths scan-enable-slack sram-gate-check || status=1; \
+	$(MAKE) REVISION=$(LP) scan-sim SCAN_NETLIST=$(L)/final.v SCAN_POLARITY=$(L)/checks/final_scan_polarity.txt SCAN_OUT=$(L)/checks/scan_sim_final || status=1; \
+	$(MAKE) REVISION=$(LP) synchronizer-hold || status=1; \
 	running=0; \
 	for design in $(SIGNOFF_DESIGNS); do \
 	    if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then wait -n; running=$$((running - 1)); fi; \

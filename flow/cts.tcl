@@ -34,14 +34,33 @@ keep_port_buffers
 
 # Take the SRAM clock pins off the tree. The tree builder would put them on
 # a macro tree of their own, clocked ahead of the registers that capture
-# their read data, so they are hung on the register tree below.
+# their read data, so they are hung on the register tree below. Where a
+# clock gate drives the pin, the gate's clock pin takes the macro pin's
+# place, and the gate drives the macro pin alone.
+proc pin_clock_gate {net} {
+    global clock_gate_cells
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match $clock_gate_cells [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     foreach pin {clk0 clk1} {
         set iterm [$inst findITerm $pin]
-        lappend sram_clock_pins [list $inst $pin [[$iterm getNet] getName]]
-        $iterm disconnect
+        set gate [pin_clock_gate [$iterm getNet]]
+        if {$gate ne ""} {
+            set gate_clock [$gate findITerm CLK]
+            lappend sram_clock_pins [list $inst $pin [[$gate_clock getNet] getName] $gate]
+            $gate_clock disconnect
+        } else {
+            lappend sram_clock_pins [list $inst $pin [[$iterm getNet] getName] ""]
+            $iterm disconnect
+        }
     }
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
@@ -147,6 +166,13 @@ if {$clock_gate_split_sinks > 0} {
     detailed_placement
 }
 
+# Take the spare flops near ungated registers off the clock nets, where
+# they join the nearest ungated leaves once the tree is built
+if {$spare_island_pitch > 0 && $spare_flop_leaves eq "nearest"} {
+    source flow/spare_flop_leaves.tcl
+    set spare_flops [take_spare_flops_off $spare_flop_reach]
+}
+
 # Put the sample clock trunk at the butterfly engine, so that the tree
 # branches from there to the zoom, phase history and spectrum regions
 if {$clock_trunk_at_butterfly} {
@@ -163,6 +189,9 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells \
     -max_slew $clock_tree_slew -max_skew $clock_tree_skew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts -out_file $build_dir/cts_tree.rpt
+if {$spare_island_pitch > 0 && $spare_flop_leaves eq "nearest"} {
+    set joined_spare_flops [join_spare_flops $spare_flops]
+}
 
 # Keep the spare flops, now sinks of the tree, out of the repairs
 if {$spare_island_pitch > 0} {
@@ -227,7 +256,7 @@ proc distance_to {inst x y} {
 }
 
 foreach entry $sram_clock_pins {
-    lassign $entry inst pin old_net
+    lassign $entry inst pin old_net gate
     regsub {\.u_macro$} [$inst getName] {} wrapper
     set iterm [$inst findITerm $pin]
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -250,11 +279,21 @@ foreach entry $sram_clock_pins {
 
     set branch_buffer [[net_driver [[$leaf_buffer findITerm A] getNet]] getInst]
     set source [[$branch_buffer findITerm A] getNet]
-    $iterm connect $source
     set name [string map {. _} $wrapper]_$pin
-    set pin_buffer [insert_buffer -buffer_cell $sram_clock_cell -load_pins [get_pins [$inst getName]/$pin] \
-        -location [beside_pin $inst $iterm] -buffer_name ${name}_pin -net_name ${name}_pin]
-    insert_buffer -buffer_cell $sram_wire_cell -load_pins [get_pins [get_full_name $pin_buffer]/A] \
+    if {$gate ne ""} {
+        # Put the gate where the pin buffer would stand
+        [$gate findITerm CLK] connect $source
+        lassign [beside_pin $inst $iterm] gate_x gate_y
+        $gate setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu $gate_y]
+        $gate setPlacementStatus PLACED
+        set pin_stage [$gate getName]/CLK
+    } else {
+        $iterm connect $source
+        set pin_buffer [insert_buffer -buffer_cell $sram_clock_cell -load_pins [get_pins [$inst getName]/$pin] \
+            -location [beside_pin $inst $iterm] -buffer_name ${name}_pin -net_name ${name}_pin]
+        set pin_stage [get_full_name $pin_buffer]/A
+    }
+    insert_buffer -buffer_cell $sram_wire_cell -load_pins [get_pins $pin_stage] \
         -location [instance_centre $branch_buffer] -buffer_name ${name}_wire -net_name ${name}_wire
     puts [format "cts: %s/%s from %s, beside the leaf %s at %.0f um" \
         [$inst getName] $pin [$source getName] [$leaf getName] $distance]
@@ -265,7 +304,11 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 
-# Even out the trees with the SRAM branches in them
+# Mend the leaves that the spare flops joined, then even out the trees
+# with the SRAM branches in them
+if {$spare_island_pitch > 0 && $spare_flop_leaves eq "nearest"} {
+    mend_spare_leaves $joined_spare_flops $clock_tree_cells $clock_tree_slew
+}
 repair_clock_tree -max_slew $clock_tree_slew -max_skew $clock_tree_skew
 
 # Put both stages of each synchronizer on one leaf of the evened tree
@@ -281,6 +324,13 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
+
+# Give setup slack back as smaller cells, where the revision asks for it.
+# A setup margin here stops the power recovery altogether.
+if {$recover_power_percent > 0} {
+    repair_timing -recover_power $recover_power_percent
+    repair_timing -setup -setup_margin $setup_margin
+}
 
 # Repair hold with the scan enable free, so that the shift paths from each
 # flop into the next one's scan input get their hold padding too

@@ -125,6 +125,14 @@ set sram_wire_cell sky130_fd_sc_hd__clkbuf_16
 set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
 set clock_gate_split_sinks 0
 set clock_gate_split_clocks {samp_clk fab_clk}
+# Spare flops as sinks of the tree builder, or joined to the nearest
+# ungated leaf after it where an ungated register lies within reach
+set spare_flop_leaves tree
+set spare_flop_reach 150.0
+
+# Repair after the clock tree: share of the paths with slack whose cells
+# may be made smaller for power, none at 0
+set recover_power_percent 0
 
 # Repair after the clock tree
 set setup_margin 0.05

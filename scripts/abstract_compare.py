@@ -46,6 +46,10 @@ def main():
     say(f"{len(committed)} and {len(built)} pins, {len(missing)} missing, {len(added)} added")
     failed |= bool(missing or added)
 
+    order_same = [name for name in committed if name in built] == [name for name in built if name in committed]
+    say(f"pin order: {'same' if order_same else 'DIFFERENT'}")
+    failed |= not order_same
+
     shapes = [name for name in sorted(set(committed) & set(built)) if committed[name][0] != built[name][0]]
     antennas = [name for name in sorted(set(committed) & set(built)) if committed[name][1] != built[name][1]]
     say(f"pin direction, use and shapes: {len(shapes)} pins differ" + (f" ({', '.join(shapes[:5])})" if shapes else ""))
@@ -55,9 +59,9 @@ def main():
         say(f"  {name}: {' | '.join(committed[name][1])}  ->  {' | '.join(built[name][1])}")
 
     if failed:
-        say("FAILED, the outline or a pin's shape changed")
+        say("FAILED, the outline, the pin order or a pin's shape changed")
         return 1
-    say(f"PASSED, outline and pin shapes unchanged{', antenna figures changed on ' + str(len(antennas)) + ' pins' if antennas else ', antenna figures too'}")
+    say(f"PASSED, outline, pin order and pin shapes unchanged{', antenna figures changed on ' + str(len(antennas)) + ' pins' if antennas else ', antenna figures too'}")
     return 0
 
 

@@ -1,0 +1,36 @@
+# Flow settings of the power recovery revision, over the base's
+
+# Spare islands on a 210 um grid, and synchronizer pairs on one leaf, as
+# in the compact derivative's production layout
+set spare_island_pitch 210.0
+set place_synchronizer_pairs 1
+
+# Islands for reach stand 10 um inside it, since the repairs after the
+# islands are laid out add cells up to 6 um beyond the margin of 5 um
+set spare_reach_margin 10.0
+
+# Spare island trials name their grid pitch through the environment
+if {[info exists ::env(LP_SPARE_PITCH)]} {
+    set spare_island_pitch $::env(LP_SPARE_PITCH)
+}
+
+# Clock trees: each SRAM port's clock gate takes the place of the macro
+# pin on the tree, and every gate keeps its whole subtree
+set clock_gate_split_sinks 0
+
+# Leaf cluster trials name their diameter through the environment, each
+# in a build folder of its own
+if {[info exists ::env(LP_CLUSTER_DIAMETER)]} {
+    set clock_cluster_diameter $::env(LP_CLUSTER_DIAMETER)
+}
+
+# Power trials name their measures through the environment
+if {[info exists ::env(LP_SPARE_FLOP_LEAVES)]} {
+    set spare_flop_leaves $::env(LP_SPARE_FLOP_LEAVES)
+}
+if {[info exists ::env(LP_SPARE_FLOP_REACH)]} {
+    set spare_flop_reach $::env(LP_SPARE_FLOP_REACH)
+}
+if {[info exists ::env(LP_RECOVER_POWER)]} {
+    set recover_power_percent $::env(LP_RECOVER_POWER)
+}
