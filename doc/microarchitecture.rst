@@ -17,7 +17,9 @@ A port request (enable, write enable, address, write data) is presented
 during cycle ``t`` from registers of the unit. The macro takes it at the
 rising edge that ends cycle ``t``. Read data is valid in the wrapper's
 output register during cycle ``t + 2``. A write presented in cycle ``t`` is
-seen by a read presented in cycle ``t + 1`` or later.
+seen by a read presented in cycle ``t + 1`` or later. In ``hampi_pna_lp``
+that rising edge reaches the macro through the port's own clock gate (see
+SRAM port clock gates).
 
 mixdec
 ------
@@ -463,3 +465,219 @@ each into the other domain itself.
      - out, out, in, in
      - 1, 10, 1, 32
      - sum readout through ``xspec``
+
+SRAM port clock gates
+---------------------
+
+In ``hampi_pna_lp`` each of the 16 clock pins of the eight SRAMs is driven
+through a clock gate of its own inside ``sram_512x32``. The macro's
+Liberty charges every edge at a clock pin, whether or not the port is
+selected, so each gate passes only the edges of the cycles that select
+its port. ``u_clk0_gate`` drives ``clk0`` and is enabled by ``p0_en``, and
+``u_clk1_gate`` drives ``clk1`` and is enabled by ``p1_en``. Both are the
+``clock_gate`` wrapper around the kit's ``sdlclkp`` cell, with
+``scan_en`` on the test enable. The patch ``lp/sram_clock_gates.patch``
+adds them, and make applies it to a copy of the RTL in
+``build/hampi_pna_lp/rtl/``. The wrapper has two more inputs in this
+revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``test_en``
+     - in
+     - 1
+     - ``scan_en``, opens both gates
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized sample reset ``samp_rst_sync_n``, used only to
+       disable the assertions
+
+The gates and their enables, as connected at the top level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate cell
+     - Macro pin
+     - Enable
+   * - ``u_zoom_0.u_clk0_gate.u_cell``
+     - ``u_zoom_0.u_macro/clk0``
+     - ``zoom_p0_en[0]``
+   * - ``u_zoom_0.u_clk1_gate.u_cell``
+     - ``u_zoom_0.u_macro/clk1``
+     - ``zoom_p1_en[0]``
+   * - ``u_zoom_1.u_clk0_gate.u_cell``
+     - ``u_zoom_1.u_macro/clk0``
+     - ``zoom_p0_en[1]``
+   * - ``u_zoom_1.u_clk1_gate.u_cell``
+     - ``u_zoom_1.u_macro/clk1``
+     - ``zoom_p1_en[1]``
+   * - ``u_zoom_2.u_clk0_gate.u_cell``
+     - ``u_zoom_2.u_macro/clk0``
+     - ``zoom_p0_en[2]``
+   * - ``u_zoom_2.u_clk1_gate.u_cell``
+     - ``u_zoom_2.u_macro/clk1``
+     - ``zoom_p1_en[2]``
+   * - ``u_zoom_3.u_clk0_gate.u_cell``
+     - ``u_zoom_3.u_macro/clk0``
+     - ``zoom_p0_en[3]``
+   * - ``u_zoom_3.u_clk1_gate.u_cell``
+     - ``u_zoom_3.u_macro/clk1``
+     - ``zoom_p1_en[3]``
+   * - ``u_phist_0.u_clk0_gate.u_cell``
+     - ``u_phist_0.u_macro/clk0``
+     - ``phist_p0_en[0]``
+   * - ``u_phist_0.u_clk1_gate.u_cell``
+     - ``u_phist_0.u_macro/clk1``
+     - ``phist_p1_en[0]``
+   * - ``u_phist_1.u_clk0_gate.u_cell``
+     - ``u_phist_1.u_macro/clk0``
+     - ``phist_p0_en[1]``
+   * - ``u_phist_1.u_clk1_gate.u_cell``
+     - ``u_phist_1.u_macro/clk1``
+     - ``phist_p1_en[1]``
+   * - ``u_xspec_0.u_clk0_gate.u_cell``
+     - ``u_xspec_0.u_macro/clk0``
+     - ``xs0_en``
+   * - ``u_xspec_0.u_clk1_gate.u_cell``
+     - ``u_xspec_0.u_macro/clk1``
+     - ``xs1_en``
+   * - ``u_xspec_1.u_clk0_gate.u_cell``
+     - ``u_xspec_1.u_macro/clk0``
+     - ``xs0_en``
+   * - ``u_xspec_1.u_clk1_gate.u_cell``
+     - ``u_xspec_1.u_macro/clk1``
+     - ``xs1_en``
+
+The two spectrum memories share their selects, so ``u_xspec_0`` and
+``u_xspec_1`` open their gates in the same cycles.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A select is decoded from registers of the units on ``samp_clk`` (see
+Memory timing), so it changes just after the rising edge that starts
+cycle ``t``. The gate's latch is transparent while the gate's clock is low
+and holds while it is high. The select must therefore reach the latch
+before the rising edge of the gate's clock that ends cycle ``t``. This is
+the clock gating setup check on the gate's enable. Because the gate stands
+beside its macro, the select reaches it by about the same path that takes
+it to the macro's chip select (``csb0``, ``csb1``), which must meet the
+same edge. The latch then holds the gate open through the high phase, so
+a select that changes after the edge can't cut the pulse short.
+
+The gate stands beside its macro, where the base places the buffer next to
+the pin, and its clock pin takes the macro pin's place on the sample
+clock tree (see the back-end document, Clock trees). The gate's clock is
+taken two stages above the leaf that clocks the wrapper's registers,
+through the long-wire buffer beside the branch buffer, and the gate drives
+the macro pin alone. The macro therefore sees the rising edge about where
+it does in the base. It registers its inputs at that edge and still drives
+read data after the falling edge, and the wrapper's read registers, on
+the free-running sample clock, capture the data at the next rising edge,
+half a cycle later.
+
+A port can stay unselected for many blocks, as the spectrum ports do
+between passes. The gate keeps no state but its latch, and its clock input
+runs in every cycle, so the latch is open during the low phase before the
+first selected edge and that edge passes. The first access after a long
+idle takes its request at the same edge as any other.
+
+Assertions
+~~~~~~~~~~
+
+The wrapper holds four assertions, two for each port. Together they check
+that a port clock passes exactly the edges of the cycles that select the
+port, and every edge while ``test_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sampled at
+     - Holds that
+     - Message on failure
+   * - every rising edge of ``clk0_gated`` (``clk1_gated``)
+     - ``p0_en || test_en`` (``p1_en || test_en``) was high in the cycle
+       that the edge ends
+     - ``port 0 clocked in a cycle that does not select it``
+   * - every falling edge of ``clk``
+     - if ``p0_en || test_en`` was high at the previous falling edge,
+       ``clk0_gated`` is high
+     - ``port 0 selected in a cycle whose clock edge was stopped``
+
+The first catches an edge that costs power for nothing, the second an
+access that is lost. A stopped edge leaves no event to sample at, so the
+second checks the high phase that follows the rising edge, which shows
+whether the edge passed.
+
+The assertions are disabled only while ``rst_n`` is low or unknown. In
+reset the units clear their select registers asynchronously, so a select
+can fall in the low phase after it was sampled. The gate then stops an
+edge at which the macro's chip select is inactive too, as in the base,
+but the second assertion would report it. Before the first reset the
+selects and the latches are unknown. Outside reset the assertions run in
+every mode, because ``test_en`` is part of the expected select and not a
+disable condition, so shift and capture are checked too.
+
+Scan shift and capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+In shift ``scan_en`` is high, so every gate is open and both pins of
+every macro see every shift edge, as in the base. The macro's chip
+selects follow the shifted register values, as in the base. In the
+capture cycle ``scan_en`` is low, and each gate follows its select as in a
+functional cycle. The latch takes the select decoded from the loaded
+state during the low phase before the capture edge. ``scan_en`` reaches
+the test enables of these gates as it reaches every other clock gate, and
+the shift mode times it as an input (see the specification, Timing
+modes).
+
+Port duty on the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each zoom bank is filled in one block and processed in the next, so over
+two blocks (16,384 cycles) at 8 slots its ports are selected as follows,
+from the work per block in the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Selected for
+     - Cycles in two blocks
+   * - zoom bank, port 0
+     - 512 mixer writes in the filling block and 3,072 butterfly
+       write-backs in the processing block
+     - 3,584 (21.9%)
+   * - zoom bank, port 1
+     - 3,072 butterfly reads and the estimator's read-backs in the
+       processing block
+     - about 3,100 (19%)
+   * - phase history, both ports
+     - unwrap writes, and in every 128th block the phase transforms and
+       the accumulator's reads
+     - under 1%
+   * - spectrum sums, both ports
+     - the accumulator's pass in every 128th block, and host readout
+     - under 1%
+
+The zoom pins therefore see about a fifth of the edges that they see in
+the base, and the phase history and spectrum pins almost none.
+
+Clock tree
+~~~~~~~~~~
+
+In this revision every clock gate keeps the tree below it, and no gate
+is split into copies (``clock_gate_split_sinks`` is 0, as in the base).
+The speed grade and the compact derivative instead split each gate of the
+sample clock with more than 20 registers into copies near its registers.
+With copies, the free-running tree must reach every copy in every cycle,
+so a gate that is closed in most cycles no longer stops the buffers below
+it. The 16 SRAM port gates each drive one macro pin and have no tree
+below them.

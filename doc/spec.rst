@@ -475,10 +475,12 @@ Memories
 --------
 
 All eight memories are ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind the
-wrapper ``sram_512x32``. Both ports are clocked by ``samp_clk``. The macro
-registers its inputs on the rising edge and drives read data after the
-falling edge. The wrapper registers the read data beside the macro on the
-next rising edge, so read data is available two cycles after the address.
+wrapper ``sram_512x32``. Both ports are clocked by ``samp_clk``, in
+``hampi_pna_lp`` each through a clock gate of its own (see Power recovery
+revision). The macro registers its inputs on the rising edge and drives
+read data after the falling edge. The wrapper registers the read data
+beside the macro on the next rising edge, so read data is available two
+cycles after the address.
 
 .. list-table::
    :header-rows: 1
@@ -689,3 +691,92 @@ a copy in ``build/hampi_pna_compact_m1/rtl/`` by the ``compact-m1-`` make
 targets, so the released RTL and netlists stay as they are. The reference
 model takes the stepping as an option (``stepping=True``), and a case that
 needs it names the revision in its ``case.txt``.
+
+Power recovery revision
+-----------------------
+
+The revision ``hampi_pna_lp`` is the base's function at lower power, for
+the analyzer's main chip, which can take either part. It is a new layout
+on the base's outline, with the base's ports, pin positions and pin order
+and the base's met5 straps, which are the block's supply pins. Its
+sign-off holds the ports, the pins and their order, the outline and met5
+against the base's routed layout. The clocks, the modes, the port budgets,
+the registers and ``ID`` (0x4850_0100) are the base's, and so are every
+cycle count and everything in this document before Speed grade. The
+testbench and its test inputs are those of the base. You can therefore
+fit either part without a change to the chip's floorplan, wiring or
+software.
+
+The power saving comes from the SRAM clock pins. The macro's Liberty
+charges every edge at a clock pin, whether or not the port is selected.
+In this revision each of the 16 pins is driven through a clock gate of its
+own, which passes the edges of the cycles that select that port and every
+edge in scan shift. A selected port takes its request at the same rising
+edge and gives its read data in the same cycle as in the base, so no cycle
+of the function changes. The microarchitecture guide describes the gates
+(SRAM port clock gates).
+
+Because it is laid out after the foundry's review of the ss libraries, the
+revision takes the second stepping's hold uncertainty and data transition
+limit, and its constraints are those of the second stepping
+(``eco/func.sdc``, ``eco/shift.sdc``). It goes to tapeout as a production
+layout with spare islands and with the stages of each synchronizer on one
+clock leaf, as the compact derivative's production layout does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Power recovery revision
+   * - Outline
+     - L, 2,660 x 2,720 um with the notch
+     - the base's, die area at most 7,235,200 um2
+   * - Pins, pin order, met5 straps
+     - notch, west and south edges, straps on the chip's pitch
+     - the base's
+   * - Sample clock, fabric clock, scan shift
+     - 12.207 ns, 20 ns, 50 ns
+     - 12.207 ns, 20 ns, 50 ns
+   * - Setup uncertainty, sample and fabric clock
+     - 0.35 ns, 0.6 ns
+     - 0.35 ns, 0.6 ns
+   * - Hold uncertainty at ss and ff
+     - 40 ps
+     - 60 ps
+   * - Data transition limit
+     - 1.5 ns
+     - 1.0 ns
+   * - Clock transition and fanout limits
+     - 0.75 ns, 20
+     - 0.75 ns, 20
+   * - Port budgets outside the block
+     - 4.9, 6.1 and 10 ns
+     - 4.9, 6.1 and 10 ns
+   * - Static IR drop per rail, SRAM power counted
+     - 3%, 4 mW each
+     - 3%, 4 mW each
+   * - Hold buffer share
+     - under 8% of cell area
+     - under 8% of cell area
+   * - Layers
+     - signals on met1 to met4, grid on met4 and met5
+     - signals on met1 to met4, grid on met4 and met5
+   * - Power at tt on the workload run
+     - no limit
+     - at most 70.0 mW
+
+The crossing bound, the reset pin bound and the scan port budget are the
+base's, since they derive from the sample period. The power goal applies
+to the sign-off command's power figure at the typical corner, with the
+activity of the testbench's workload run (``+test=workload``) on the final
+netlist and 4 mW counted for each SRAM. The SRAM has a typical-only
+Liberty view, so that figure is an estimate. The measured figures are
+kept in ``runs/`` and the README, not here.
+
+Its RTL is the released RTL with the patch ``lp/sram_clock_gates.patch``,
+applied to a copy in ``build/hampi_pna_lp/rtl/`` by the ``lp-`` make
+targets (for example ``make lp-final``) or with ``REVISION=hampi_pna_lp``,
+so the released RTL and netlists stay as they are. The revision
+synthesizes that copy itself, and its flow settings are in
+``lp/settings.tcl``.

@@ -1,0 +1,157 @@
+Power recovery revision: first layouts and power trials
+=======================================================
+
+The revision ``hampi_pna_lp`` puts each of the 16 SRAM clock pins behind
+its own clock gate (``lp/sram_clock_gates.patch``) and lays the base's
+floorplan out again at the second stepping's limits, with spare islands
+and synchronizer pairs as in the compact derivative's production layout.
+Each trial below was built with ``make lp-final`` in a build folder of its
+own, with the trial's settings given through the environment hooks of
+``lp/settings.tcl``, and judged by ``signoff run --only`` on its routed and
+extracted layout. Power is sign-off's ``power_mw`` at tt on the workload
+run, the clock pin slew sign-off's ``clock_slew_ps`` at tt (limit 150 ps).
+The base's figures are from run S11 (``runs/lp-power.rst``).
+
+The revision is **not signed off**. No trial has met the power goal of
+70.0 mW and the clock pin slew limit together, and no whole sign-off run
+of the revision has been made.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Measures
+     - Power mW
+     - Clock mW
+     - Clock pin slew ps
+     - Setup WNS ns
+     - Taken
+   * - S11 (base)
+     - none
+     - 101.699
+     - 10.354
+     - 129.1
+     - 1.072
+     - released
+   * - LP1
+     - SRAM port gates; base tree (clusters of 20 within 60 um)
+     - 71.224
+     - 12.154
+     - 125.0
+     - 0.679
+     - yes (gates)
+   * - K100
+     - LP1, clusters within 100 um
+     - 70.553
+     - 11.397
+     - 130.4
+     - 0.463
+     - no
+   * - K150
+     - LP1, clusters within 150 um
+     - 70.447
+     - 11.432
+     - 132.4
+     - 0.763
+     - trial default
+   * - F
+     - K150, power recovery by cell sizing after the tree
+     - 70.247
+     - 11.269
+     - 126.5
+     - 0.028
+     - no
+   * - B2
+     - K150, spare flops within 150 um of an ungated register joined
+       to the nearest ungated leaf after the tree
+     - 69.032
+     - 9.990
+     - 223.4 (28 pins over)
+     - 0.408
+     - no
+   * - G
+     - B2 and F
+     - 68.891
+     - 9.987
+     - 226.7
+     - 0.153
+     - no
+   * - K60j
+     - K150, spare flops within 60 um joined, the joined leaves'
+       buffers made larger where the slew estimate is over the aim
+     - 69.720
+     - 10.645
+     - 199.4 (2 pins over)
+     - 1.173
+     - no
+   * - K100j
+     - as K60j within 100 um
+     - 69.137
+     - 9.969
+     - 189.0 (1 pin over, ``spare_4_sdfrtp_1_0/CLK``)
+     - 0.869
+     - no
+
+Every trial passed sign-off's ``slack`` check. LP1 also passed
+``bench`` (10 of 10), ``frozen`` (6 of 6 against the base's routed DEF),
+``electrical`` (19 of 19) and ``clocks`` (16 of 16), and failed ``goals``
+on ``power_mw`` 71.224.
+
+What the figures show
+---------------------
+
+The SRAM port gates work as planned. On LP1 the SRAM clock pins take
+3.84 mW against 36.36 mW in the base, and each gate's open fraction equals
+its port's select duty (zoom port 0 21.4 to 21.5%, port 1 18.5 to 18.6%,
+phase history 0.38%, spectrum 0.10 and 0.21%). The rest of the revision
+gives power back: clock buffers 11.79 mW against 10.04 mW in the base
+(2,927 against 2,753 buffers), flip-flops 15.46 against 15.29 mW.
+
+The extra clock power comes from the spare flops. Each of the 92 islands
+of LP1 holds one spare flop on an ungated leaf, and 57 of them ended alone
+on a leaf of their own, at the end of branches that reach the far
+islands. Their leaf buffers take 0.73 mW and the flops 0.36 mW. Larger
+leaf clusters save 0.8 mW (K150). Joining the spare flops to existing
+ungated leaves after the tree saves another 1.3 mW (K100j), but a joined
+flop far from its leaf's other sinks slows that leaf's edges beyond the
+150 ps limit at tt. Power recovery by cell sizing saved only 0.2 mW for
+0.7 ns of setup slack.
+
+A last trial, M, moves a joined flop whose slew estimate stays over the
+aim to the next nearest leaf that meets it. It was started and had not
+been judged when this record was written.
+
+Checks on LP1
+-------------
+
+- ``make lp-sram-gate-check``: the wrapper's assertions pass on a clean
+  run (798 and 1,051 gated edges, equal to the selected cycles, with a
+  shift window and an asynchronous reset pulse) and stop the simulator on
+  a gate held closed and on a gate held open.
+- Sign-off's ``gatesim`` on LP1's synthesized and final netlists: 12 of
+  12 runs passed.
+- Equivalence of the placed netlist with the revision's RTL: equivalent.
+- Four-state run: passed. Hold buffers 2.07% of cell area (limit 8%).
+  Synchronizer hold at ff +0.175 ns in both modes.
+- Router markers: the same 68 notch-edge markers as the base's, byte for
+  byte in the router's report.
+- Floorplan check: every rule passed but ``spare_reach``, where one cell
+  lay 155.8 um from an island against 150 um. The reach margin of the
+  islands was raised to 10 um since, which has not been checked on a
+  full build. The spare cells take 1.86% of the standard cell area
+  (92 islands), against about 1% asked, because the L's core spreads the
+  logic over 6.1 mm2.
+
+Not run
+-------
+
+No whole sign-off run of the revision, so coverage, mutants, equiv,
+rtl, structure, crossings, the layout checks, the decks, ``rebuilt`` and
+``record`` have not been judged. Its views are not committed. The final
+netlist's proof against the placed one, the scan shift through the
+final netlist, the abstract comparison, the second review of the
+revision as built, and the release run of the six revisions have not
+been made.

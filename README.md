@@ -180,6 +180,38 @@ base's with the patches in `fast/`, which make applies to a copy, and its
 sample clock tree splits each clock gate into copies beside groups of up to
 20 registers ([runs/fast-clock-tree.rst](runs/fast-clock-tree.rst)).
 
+### Power recovery revision (release 1.4, in progress)
+
+`hampi_pna_lp`, the base's function, outline, pins and straps at lower
+power with each SRAM clock pin behind its own clock gate, is **not signed
+off**, and release 1.4 has not been made. Its RTL patch, flow settings,
+sign-off configuration and project checks are in the tree (`lp.mk`,
+`lp/`, `signoff/hampi_pna_lp.toml`), and its first layouts and power
+trials are in [runs/lp-trials.rst](runs/lp-trials.rst); the base's power
+by group is in [runs/lp-power.rst](runs/lp-power.rst) (run S11).
+
+| Group, mW at tt on the workload | Base (S11) | Revision, trial LP1 | Revision, trial K100j |
+|---|---|---|---|
+| SRAMs, counted | 32.000 | 32.000 | 32.000 |
+| SRAM clock pins | 36.360 | 3.840 | 3.840 |
+| Flip-flops | 15.287 | 15.460 | 15.491 |
+| Clock buffers and gates | 10.354 | 12.154 | 9.969 |
+| Other logic | 7.698 | 7.770 | 7.838 |
+| Total (goal at most 70.0) | 101.699 | 71.224 | 69.137 |
+
+The SRAM port gates cut the pins' power from 36.4 to 3.8 mW, each gate
+open in exactly its port's selected cycles (zoom ports 18.5 to 21.5%).
+LP1, with the base's clock tree settings, misses the goal by 1.2 mW, most
+of it the clock branches that reach the spare flops of 92 islands.
+Larger leaf clusters and spare flops joined to existing ungated leaves
+bring it to 69.1 mW (K100j), but one joined spare flop's clock edge is
+then 189 ps at tt against the 150 ps limit. No trial has met both yet.
+The revision's clock tree, hold and spare figures, a whole sign-off run,
+its views, the second review and the release run of six revisions are
+still to come. The five released revisions are unchanged: the flow
+changes take effect only where the revision's settings ask for them, and
+the base rebuilt byte-identical after the clock tree script was changed.
+
 ### Open items
 
 - The stepping's final netlist is proved against its RTL in two steps
