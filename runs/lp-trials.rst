@@ -12,9 +12,10 @@ extracted layout. Power is sign-off's ``power_mw`` at tt on the workload
 run, the clock pin slew sign-off's ``clock_slew_ps`` at tt (limit 150 ps).
 The base's figures are from run S11 (``runs/lp-power.rst``).
 
-The revision is **not signed off**. No trial has met the power goal of
-70.0 mW and the clock pin slew limit together, and no whole sign-off run
-of the revision has been made.
+The revision is **not signed off**. Trial M is the first to meet the
+power goal of 70.0 mW (69.109 mW) and the clock pin slew limit together,
+on the checks it was judged by; no whole sign-off run of the revision has
+been made.
 
 Trials
 ------
@@ -94,6 +95,14 @@ Trials
      - 189.0 (1 pin over, ``spare_4_sdfrtp_1_0/CLK``)
      - 0.869
      - no
+   * - M
+     - K100j, a joined flop still over the slew aim moved to the next
+       nearest leaf that meets it
+     - 69.109
+     - 9.979
+     - 138.6
+     - 0.869
+     - yes
 
 Every trial passed sign-off's ``slack`` check. LP1 also passed
 ``bench`` (10 of 10), ``frozen`` (6 of 6 against the base's routed DEF),
@@ -120,9 +129,14 @@ flop far from its leaf's other sinks slows that leaf's edges beyond the
 150 ps limit at tt. Power recovery by cell sizing saved only 0.2 mW for
 0.7 ns of setup slack.
 
-A last trial, M, moves a joined flop whose slew estimate stays over the
-aim to the next nearest leaf that meets it. It was started and had not
-been judged when this record was written.
+Trial M adds one step to K100j: a joined flop whose slew estimate stays
+over the aim after its leaf buffer is made larger moves to the next
+nearest leaf that meets the aim (one flop moved, worst estimate 0.209 ns
+at ss). It gives 69.109 mW with the clock pin slew at 138.6 ps, and
+passed sign-off's ``power``, ``clocks`` (16 of 16) and ``slack`` (48 of
+48). Its settings are now the revision's defaults in
+``lp/settings.tcl``. Its sign-off clock skew figure is 1.264 ns, against
+0.437 ns on LP1, and its other checks have not been run.
 
 Checks on LP1
 -------------

@@ -190,22 +190,24 @@ sign-off configuration and project checks are in the tree (`lp.mk`,
 trials are in [runs/lp-trials.rst](runs/lp-trials.rst); the base's power
 by group is in [runs/lp-power.rst](runs/lp-power.rst) (run S11).
 
-| Group, mW at tt on the workload | Base (S11) | Revision, trial LP1 | Revision, trial K100j |
+| Group, mW at tt on the workload | Base (S11) | Revision, trial LP1 | Revision, trial M |
 |---|---|---|---|
 | SRAMs, counted | 32.000 | 32.000 | 32.000 |
 | SRAM clock pins | 36.360 | 3.840 | 3.840 |
-| Flip-flops | 15.287 | 15.460 | 15.491 |
-| Clock buffers and gates | 10.354 | 12.154 | 9.969 |
-| Other logic | 7.698 | 7.770 | 7.838 |
-| Total (goal at most 70.0) | 101.699 | 71.224 | 69.137 |
+| Flip-flops | 15.287 | 15.460 | 15.487 |
+| Clock buffers and gates | 10.354 | 12.154 | 9.979 |
+| Other logic | 7.698 | 7.770 | 7.803 |
+| Total (goal at most 70.0) | 101.699 | 71.224 | 69.109 |
 
 The SRAM port gates cut the pins' power from 36.4 to 3.8 mW, each gate
 open in exactly its port's selected cycles (zoom ports 18.5 to 21.5%).
 LP1, with the base's clock tree settings, misses the goal by 1.2 mW, most
 of it the clock branches that reach the spare flops of 92 islands.
-Larger leaf clusters and spare flops joined to existing ungated leaves
-bring it to 69.1 mW (K100j), but one joined spare flop's clock edge is
-then 189 ps at tt against the 150 ps limit. No trial has met both yet.
+Larger leaf clusters and spare flops joined to existing ungated leaves,
+with a joined flop moved where its leaf's edge would be too slow, bring
+it to 69.109 mW with the clock pin slew at 138.6 ps against 150 ps
+(trial M, now the revision's settings); that trial passed sign-off's
+power, clocks and slack checks, and its other checks have not been run.
 The revision's clock tree, hold and spare figures, a whole sign-off run,
 its views, the second review and the release run of six revisions are
 still to come. The five released revisions are unchanged: the flow
