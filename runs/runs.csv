@@ -40,3 +40,4 @@ run,record,outline_um,stage,samp_wns_ns,tns_ns,hold_ns,global_route,drc,std_cell
 39,compact-m1-eco.rst,"1,960 x 2,390",metal stepping E4 rewire (taken) on P1: final,0.253 (flow),0.00,0.054 (flow),changed nets only,0,541519,2843937
 40,signoff-release-1.3.rst,"2,660 x 2,720 L / 1,960 x 2,390",signoff of base / ECO / grade / compact / stepping on bedf4e4 (run S11),1.072 / 1.086 / 0.748 / 0.895 / 0.585,0.00 / 0.00 / 0.00 / 0.00 / 0.00,0.038 / 0.018 / 0.050 / 0.035 / 0.035 (60 ps),no overflow / incremental / no overflow / no overflow / changed nets only,0 / 0 / 0 / 0 / 0,519617 / 519782 / 552734 / 541519 / 541519,7235200 / 7235200 / 7235200 / 4684400 / 4684400
 41,lp-trials.rst,"2,660 x 2,720 L",power recovery trials LP1 / K150 / K100j (none taken as final): final,0.679 / 0.763 / 0.869,0.00,0.032 / 0.026 / 0.039 (60 ps),no overflow,68 notch-edge markers as the base (LP1),not measured,7235200
+42,lp-trials.rst,"2,660 x 2,720 L",power recovery trial M (taken as the revision's settings): power/clocks/slack sign-off only,0.869,0.00,0.048 (60 ps),no overflow,not measured,not measured,7235200
