@@ -118,7 +118,7 @@ $(B)/pdn.odb: $(B)/pdn.inputs
 # Global placement, scan chains, repair and detailed placement
 place: $(B)/place.odb
 
-$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/read_registers.tcl flow/spare_cells.tcl flow/synchronizers.tcl flow/sram_input_buffers.tcl $(FLOW_COMMON) FORCE
+$(B)/place.inputs: $(B)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/read_registers.tcl flow/spare_cells.tcl flow/synchronizers.tcl flow/sram_input_buffers.tcl flow/spare_reach.tcl $(FLOW_COMMON) FORCE
 	$(call record_inputs,$(PNR_VERSION))
 
 $(B)/place.odb: $(B)/place.inputs
@@ -175,7 +175,7 @@ $(B)/early_ir.rpt: $(B)/place.odb scripts/early_ir.tcl
 # Clock trees, timing repair at both corners, and the tree's own figures
 cts: $(B)/cts.odb
 
-$(B)/cts.inputs: $(B)/place.odb flow/cts.tcl flow/spare_flop_leaves.tcl flow/synchronizers.tcl scripts/clock_tree_report.tcl $(LATE_COMMON) FORCE
+$(B)/cts.inputs: $(B)/place.odb flow/cts.tcl flow/macro_pins.tcl flow/spare_flop_leaves.tcl flow/spare_reach.tcl flow/synchronizers.tcl scripts/clock_tree_report.tcl $(LATE_COMMON) FORCE
 	$(call record_inputs,$(PNR_VERSION))
 
 $(B)/cts.odb: $(B)/cts.inputs

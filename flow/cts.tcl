@@ -3,6 +3,7 @@
 set start_from place
 set both_corners 1
 source flow/setup.tcl
+source flow/macro_pins.tcl
 set block [ord::get_db_block]
 
 proc instance_centre {inst} {
@@ -37,16 +38,6 @@ keep_port_buffers
 # their read data, so they are hung on the register tree below. Where a
 # clock gate drives the pin, the gate's clock pin takes the macro pin's
 # place, and the gate drives the macro pin alone.
-proc pin_clock_gate {net} {
-    global clock_gate_cells
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match $clock_gate_cells [[[$iterm getInst] getMaster] getName]]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -228,28 +219,6 @@ proc net_driver {net} {
     error "cts: [$net getName] has no driver"
 }
 
-# Place the buffer outside the halo, opposite the pin's macro edge
-proc beside_pin {inst iterm} {
-    global macro_halo
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set box [$inst getBBox]
-    set x [ord::dbu_to_microns $pin_x]
-    set y [ord::dbu_to_microns $pin_y]
-    set reach [expr {$macro_halo + 10.0}]
-    set distances [list \
-        [list west [expr {$x - [ord::dbu_to_microns [$box xMin]]}]] \
-        [list east [expr {[ord::dbu_to_microns [$box xMax]] - $x}]] \
-        [list south [expr {$y - [ord::dbu_to_microns [$box yMin]]}]] \
-        [list north [expr {[ord::dbu_to_microns [$box yMax]] - $y}]]]
-    switch [lindex [lsort -real -index 1 $distances] 0 0] {
-        west { set x [expr {[ord::dbu_to_microns [$box xMin]] - $reach}] }
-        east { set x [expr {[ord::dbu_to_microns [$box xMax]] + $reach}] }
-        south { set y [expr {[ord::dbu_to_microns [$box yMin]] - $reach}] }
-        north { set y [expr {[ord::dbu_to_microns [$box yMax]] + $reach}] }
-    }
-    list $x $y
-}
-
 proc distance_to {inst x y} {
     lassign [instance_centre $inst] inst_x inst_y
     expr {abs($inst_x - $x) + abs($inst_y - $y)}
@@ -357,6 +326,13 @@ enter_shift_mode
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 report_check_types -min_delay -removal -digits 3 > $build_dir/cts_shift.rpt
+
+# Move the tree's and the repairs' cells that stand beyond reach of every
+# spare island back within it
+if {$spare_island_pitch > 0 && $spare_reach_draw > 0} {
+    source flow/spare_reach.tcl
+    draw_into_reach $spare_reach $spare_reach_draw
+}
 
 # Legalize and check. A tie cell abutting some cells breaks the kit's
 # npc.2 rule, so tie cells keep a site free on each side.

@@ -61,6 +61,10 @@ if {$spare_island_pitch > 0} {
 improve_placement
 estimate_parasitics -placement
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+if {$spare_island_pitch > 0 && $spare_reach_draw > 0} {
+    source flow/spare_reach.tcl
+    draw_into_reach $spare_reach $spare_reach_draw
+}
 detailed_placement
 check_placement -verbose
 

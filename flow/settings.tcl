@@ -99,6 +99,9 @@ set spare_island_pitch 0.0
 set spare_tile_cells 20
 set spare_reach 150.0
 set spare_reach_margin 5.0
+# Cells that later repairs or the clock tree put beyond reach are moved
+# back this far inside it, none at 0
+set spare_reach_draw 0.0
 set spare_ties 2
 set spare_tie_cell sky130_fd_sc_hd__conb_1
 set spare_mix {

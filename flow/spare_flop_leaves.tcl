@@ -71,16 +71,22 @@ proc ungated_port {net} {
 
 # Hang each spare flop on the ungated leaf of its clock whose nearest sink
 # lies nearest to it and that has room for one more load, so that the leaf
-# grows by a short wire
+# grows by a short wire. A net that feeds a clock gate is a trunk, earlier
+# than the leaves by the gate's share of the tree, and takes no spare flop.
 proc join_spare_flops {taken} {
-    global block fanout_limit
+    global block fanout_limit clock_gate_cells
     set leaves [dict create]
+    set trunks [dict create]
     foreach inst [$block getInsts] {
         set clock_pin [$inst findITerm CLK]
         if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
         if {[[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
         set net [$clock_pin getNet]
         set name [$net getName]
+        if {[string match $clock_gate_cells [[$inst getMaster] getName]]} {
+            dict set trunks $name 1
+            continue
+        }
         if {![dict exists $leaves $name]} {
             set port [ungated_port $net]
             dict set leaves $name [list $net $port {}]
@@ -89,6 +95,9 @@ proc join_spare_flops {taken} {
         if {$port eq ""} continue
         lappend sinks [instance_centre $inst]
         dict set leaves $name [list $net $port $sinks]
+    }
+    foreach name [dict keys $trunks] {
+        dict unset leaves $name
     }
     global spare_leaf_choices
     set spare_leaf_choices [dict create]

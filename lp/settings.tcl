@@ -6,8 +6,13 @@ set spare_island_pitch 210.0
 set place_synchronizer_pairs 1
 
 # Islands for reach stand 10 um inside it, since the repairs after the
-# islands are laid out add cells up to 6 um beyond the margin of 5 um
+# islands are laid out add cells up to 6 um beyond the margin of 5 um.
+# A tie cell that repair moves to its SRAM pin, an SRAM port's clock gate
+# hung beside its pin and the tree's buffers can still land beyond reach,
+# so those are moved back 4 um inside it after placement and after the
+# tree.
 set spare_reach_margin 10.0
+set spare_reach_draw 4.0
 
 # Spare island trials name their grid pitch through the environment
 if {[info exists ::env(LP_SPARE_PITCH)]} {
