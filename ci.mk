@@ -13,13 +13,15 @@ HOLD_LIMIT_PCT ?= 8
 # through placement with its own checks and the equivalence of the placed
 # netlist with the RTL, for the base, the speed grade and the compact
 # derivative, whose RTL and bench are the base's. It also holds the metal
-# stepping's bench and the proof of its synthesized netlist. The stepping's
-# layout needs the derivative's routed one, which CI leaves to the sign-off
-# run.
+# stepping's bench and the proof of its synthesized netlist, and the power
+# recovery revision's bench and SRAM clock gate check. The stepping's
+# layout needs the derivative's routed one, and the power recovery
+# revision's layout and proofs take another ten minutes, so CI leaves both
+# to the sign-off run.
 CI_CHAINS := bench flow
 CI_CHAIN_bench := ci-bench fast-ci-bench
 CI_CHAIN_flow := ci-flow equiv fast-ci-flow fast-equiv compact-ci-flow compact-check-floorplan-faults compact-equiv \
-    compact-m1-ci-bench compact-m1-equiv
+    compact-m1-ci-bench compact-m1-equiv lp-ci-bench lp-sram-gate-check
 CI_LOGS := $(BUILD)/ci
 
 # Share out CI_CORES. The flow chain's tools run on 4 cores, and the bench
@@ -27,7 +29,7 @@ CI_LOGS := $(BUILD)/ci
 CI_CORES_flow := 4
 CI_CORES_bench = $(shell echo $$(( $(CI_CORES) > $(CI_CORES_flow) ? $(CI_CORES) - $(CI_CORES_flow) : 1 )))
 
-ci: ci-rtl fast-ci-rtl compact-m1-ci-rtl
+ci: ci-rtl fast-ci-rtl compact-m1-ci-rtl lp-ci-rtl
 	$(MAKE) -j 2 $(addprefix ci-chain-,$(CI_CHAINS))
 
 # Patched RTL copies, made before the chains start, since both chains read
@@ -68,8 +70,9 @@ hold-share: $(HOLD_LAYOUT)/final.gds
 # checks on each, then the whole sign-off run of each, two at a time,
 # because three side by side ran out of the machine's 48 GB. Each run
 # starts at least a minute after the one before, so that no two write the
-# record file at once. Each step runs even if one before it fails, and the
-# target fails if any did.
+# record file at once. The base's and the power recovery revision's power
+# by group come from their runs. Each step runs even if one before it
+# fails, and the target fails if any did.
 SIGNOFF_CORES ?= 7
 SIGNOFF_PARALLEL ?= 2
 F := $(BUILD)/$(FAST)
@@ -111,7 +114,8 @@ signoff:
 	$(MAKE) REVISION=$(LP) equiv equiv-layout || status=1; \
 	$(MAKE) REVISION=$(LP) four-state hold-share sram-read-paths scan-enable-slack sram-gate-check || status=1; \
 	$(MAKE) REVISION=$(LP) scan-sim SCAN_NETLIST=$(L)/final.v SCAN_POLARITY=$(L)/checks/final_scan_polarity.txt SCAN_OUT=$(L)/checks/scan_sim_final || status=1; \
-	$(MAKE) REVISION=$(LP) synchronizer-hold || status=1; \
+	$(MAKE) REVISION=$(LP) synchronizer-hold abstract-compare || status=1; \
+	$(MAKE) released-unchanged || status=1; \
 	running=0; \
 	for design in $(SIGNOFF_DESIGNS); do \
 	    if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then wait -n; running=$$((running - 1)); fi; \
@@ -126,6 +130,8 @@ signoff:
 	    echo "signoff: $$design"; grep -E '^(PASS|FAIL|ERROR|N/A|OPEN)|^SIGNOFF' $(BUILD)/signoff_$$design.log; \
 	    [ "$$(cat $(BUILD)/signoff_$$design.status 2>/dev/null)" = 0 ] || { echo "signoff: $$design did not pass"; status=1; }; \
 	done; \
+	$(MAKE) power-groups || status=1; \
+	$(MAKE) REVISION=$(LP) power-groups || status=1; \
 	exit $$status
 
 include tools/bench_sim.mk

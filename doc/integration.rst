@@ -8,12 +8,16 @@ sample clock across the notch edge. The host reaches the block over
 AHB-Lite on the west edge, and the phase stream leaves on the south edge.
 One supply, ``VPWR`` and ``VGND``, feeds the standard cells and the SRAMs.
 
-Three revisions are delivered. The base revision is signed off at the
-base limits and is the one for first silicon. The ECO revision is the same
-layout re-signed at a tighter hold uncertainty and transition limit. The
-speed grade is a new layout of the same function at a 98.304 MHz sample
-clock. All three keep the outline, pins and supply straps of the base, and
-you can exchange them without touching the floorplan of the chip. The
+Four revisions share the base's outline. The base revision is signed off
+at the base limits and is the one for first silicon. The ECO revision is
+the same layout re-signed at a tighter hold uncertainty and transition
+limit. The speed grade is a new layout of the same function at a 98.304
+MHz sample clock. The power recovery revision (``hampi_pna_lp``) is a new
+layout of the same function with each SRAM clock pin behind a clock gate
+of its own, at the ECO revision's limits, with spare cell islands for
+metal changes. All four keep the outline, pins, pin order and supply
+straps of the base, and you can exchange them without touching the
+floorplan of the chip. The
 figures below belong to the base revision unless they say otherwise. The
 compact derivative, for a chip that puts the acquisition block against the
 block's north edge, is a further layout of the same function with an
@@ -997,9 +1001,10 @@ the base into ``build/hampi_pna/views/`` and those of the ECO revision into
 grade into ``build/hampi_pna_fast/views/``. In the table, ``NAME`` is
 ``hampi_pna`` for the base, ``hampi_pna_eco`` for the ECO revision and
 ``hampi_pna_fast`` for the speed grade, ``hampi_pna_compact`` for the
-compact derivative and ``hampi_pna_compact_m1`` for its metal stepping.
-The LEF and Liberty views of all five are also committed under
-``views/``.
+compact derivative, ``hampi_pna_compact_m1`` for its metal stepping and
+``hampi_pna_lp`` for the power recovery revision (``make lp-views``, into
+``build/hampi_pna_lp/views/``). The LEF and Liberty views of all six are
+also committed under ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -1053,5 +1058,7 @@ leaves out the fill and tap cells.
    * - ``make compact-m1-views``
      - the views folder of the metal stepping, after ``make
        compact-m1-final`` has made its layout from the derivative's
+   * - ``make lp-views``
+     - the views folder of the power recovery revision
    * - ``make signoff``
-     - the five revisions from a clean checkout, and the sign-off of each
+     - the six revisions from a clean checkout, and the sign-off of each

@@ -269,7 +269,7 @@ Identification
    * - Revision
      - ``ID``
    * - ``hampi_pna``, ``hampi_pna_eco``, ``hampi_pna_fast``,
-       ``hampi_pna_compact``
+       ``hampi_pna_compact``, ``hampi_pna_lp``
      - 0x4850_0100
    * - ``hampi_pna_compact_m1``
      - 0x4850_0101
