@@ -191,7 +191,7 @@ $(B)/cts.odb: $(B)/cts.inputs
 # Global route, antenna repair and detailed route
 route: $(B)/route.odb
 
-$(B)/route.inputs: $(B)/cts.odb flow/route.tcl $(LATE_COMMON) FORCE
+$(B)/route.inputs: $(B)/cts.odb flow/route.tcl flow/slow_nets.tcl $(LATE_COMMON) FORCE
 	$(call record_inputs,$(PNR_VERSION))
 
 $(B)/route.odb: $(B)/route.inputs
@@ -224,7 +224,7 @@ MODES := func shift
 
 eco: $(E)/final.gds eco-measure
 
-$(E)/eco.inputs: $(B)/final.odb eco/eco.tcl $(ECO_SDC) $(LATE_COMMON) FORCE
+$(E)/eco.inputs: $(B)/final.odb eco/eco.tcl flow/slow_nets.tcl $(ECO_SDC) $(LATE_COMMON) FORCE
 	$(call record_inputs,$(PNR_VERSION))
 
 $(E)/final.odb: $(E)/eco.inputs

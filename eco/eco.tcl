@@ -18,56 +18,13 @@ keep_port_buffers
 set slew_target 0.93
 set resize_rounds 4
 
+source flow/slow_nets.tcl
+
 # Record every standard cell's master, place and status before the change
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match *__fill_* $master]} continue
-    dict set start_cells [$inst getName] [list $master [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-}
+set start_cells [record_cells]
 
 # Time the scan enable tree too, which the functional mode holds constant
 unset_case_analysis [get_ports {scan_en scan_mode}]
-
-# List the data nets whose slowest load is over the target
-proc slow_data_nets {} {
-    set slow {}
-    foreach net [get_nets *] {
-        set worst 0.0
-        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            if {[get_property $pin is_clock]} {
-                set worst -1
-                break
-            }
-            set slew [get_property $pin slew_max]
-            if {$slew ne "" && $slew > $worst} {
-                set worst $slew
-            }
-        }
-        if {$worst > $::slew_target} {
-            lappend slow [list [get_full_name $net] $worst]
-        }
-    }
-    return [lsort -real -decreasing -index 1 $slow]
-}
-
-# Find the next drive strength of a cell's own family that may be used
-proc next_drive {master} {
-    if {![regexp {^(.*)_([0-9]+)$} $master all family drive]} {
-        return ""
-    }
-    set larger {}
-    foreach cell [get_lib_cells -quiet */${family}_*] {
-        set name [get_name $cell]
-        if {[regexp "^${family}_(\[0-9\]+)\$" $name all size] && $size > $drive && ![get_property $cell dont_use]} {
-            lappend larger [list $name $size]
-        }
-    }
-    if {[llength $larger] == 0} {
-        return ""
-    }
-    return [lindex [lsort -integer -index 1 $larger] 0 0]
-}
 
 # Lock every placed cell, so that only the cells that the change touches move
 remove_fillers
@@ -78,26 +35,7 @@ foreach inst [$block getInsts] {
 }
 
 # Upsize the driver of each slow net by one drive step a round
-set resized {}
-for {set round 1} {$round <= $resize_rounds} {incr round} {
-    set nets [slow_data_nets]
-    puts "eco: round $round, [llength $nets] data nets over $slew_target ns"
-    set changed 0
-    foreach entry $nets {
-        set driver [lindex [get_pins -quiet -of_objects [get_nets [lindex $entry 0]] -filter "direction == output"] 0]
-        if {$driver eq ""} continue
-        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-        if {[$inst isDoNotTouch]} continue
-        set bigger [next_drive [[$inst getMaster] getName]]
-        if {$bigger eq ""} continue
-        puts "eco: [$inst getName] [[$inst getMaster] getName] to $bigger, [lindex $entry 0] at [format %.3f [lindex $entry 1]] ns"
-        $inst setPlacementStatus PLACED
-        replace_cell [$inst getName] $bigger
-        lappend resized [$inst getName]
-        incr changed
-    }
-    if {$changed == 0} break
-}
+upsize_slow_drivers $resize_rounds eco
 
 # Buffer what resizing could not mend
 set nets [slow_data_nets]
@@ -119,60 +57,11 @@ if {min([worst_slack -min -corner $slow_corner], [worst_slack -min -corner $fast
 }
 
 # List the cells that the change added or resized
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_cells $name]} {
-        lappend touched $inst
-    } elseif {[[$inst getMaster] getName] ne [lindex [dict get $start_cells $name] 0]} {
-        lappend touched $inst
-    }
-}
-puts "eco: [llength $touched] cells added or resized"
+set touched [changed_cells $start_cells eco]
 
-# Legalize the touched cells alone, the rest locked where they stand
-foreach inst $touched {
-    $inst setPlacementStatus PLACED
-}
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -start_incremental
-detailed_placement
-check_placement
-
-# Remove the wires of every net on a touched or moved cell
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name]} {
-        set start [dict get $start_cells $name]
-        if {[$inst getLocation] ne [lindex $start 1] || [$inst getOrient] ne [lindex $start 2]} {
-            incr moved
-            if {$inst ni $touched} {
-                lappend touched $inst
-            }
-        }
-    }
-}
-set rerouted {}
-foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        lappend rerouted $net
-    }
-}
-set rerouted [lsort -unique $rerouted]
-foreach net $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: $moved start cells moved, [llength $rerouted] nets to route again"
-global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion.rpt
+# Legalize the touched cells alone, the rest locked where they stand, and
+# route again every net on a touched or moved cell
+unroute_changed $start_cells $touched $eco_dir/eco_congestion.rpt eco
 
 # Route the changed nets in detail, and check antennas on them
 detailed_route -output_drc $eco_dir/eco_drc.rpt -droute_time_limit $route_time_limit -or_seed $route_seed

@@ -60,6 +60,61 @@ report_design_area
 # Route in detail, and stop a route that does not converge
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_time_limit $route_time_limit -or_seed $route_seed
 check_antennas -report_file $build_dir/route_antennas.rpt
+
+# Mend the data nets whose extracted wires are slower than the aim. On
+# one long net the global route's estimate read 0.72 ns where extraction
+# read 1.00 ns, far beyond the repairs' margin. The session is in the
+# shift mode by now, and with the scan controls free every data net is
+# timed there; both modes hold data to the same transition.
+if {$route_slew_target > 0} {
+    source flow/slow_nets.tcl
+    set ::slew_target $route_slew_target
+    foreach {corner rules} [list $slow_corner max $fast_corner min] {
+        extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
+        write_spef $build_dir/route_$corner.spef
+    }
+    foreach corner [list $slow_corner $fast_corner] {
+        read_spef -corner $corner $build_dir/route_$corner.spef
+    }
+    set start_cells [record_cells]
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    upsize_slow_drivers 4 route
+    set nets [slow_data_nets]
+    puts "route: [llength $nets] data nets over $route_slew_target ns after resizing"
+    if {[llength $nets] > 0} {
+        repair_design -slew_margin [expr {100.0 * (1.0 - $route_slew_target)}]
+    }
+
+    # Repair setup and hold in shift only where the change made them fail
+    foreach corner [list $slow_corner $fast_corner] {
+        puts "route: $corner setup [format %.3f [worst_slack -max -corner $corner]] hold [format %.3f [worst_slack -min -corner $corner]]"
+    }
+    if {[worst_slack -max -corner $slow_corner] < 0.0} {
+        repair_timing -setup -setup_margin 0.0
+    }
+    if {min([worst_slack -min -corner $slow_corner], [worst_slack -min -corner $fast_corner]) < 0.0} {
+        repair_timing -hold -hold_margin 0.0
+    }
+
+    # Route the changed nets again, and give every cell its status back
+    set touched [changed_cells $start_cells route]
+    if {[llength $touched] > 0} {
+        unroute_changed $start_cells $touched $build_dir/route_mend_congestion.rpt route
+        detailed_route -output_drc $build_dir/route_drc.rpt -droute_time_limit $route_time_limit -or_seed $route_seed
+        check_antennas -report_file $build_dir/route_antennas.rpt
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_cells $name]} {
+            $inst setPlacementStatus [lindex [dict get $start_cells $name] 3]
+        }
+    }
+}
 stage_end route
 
 write_db $build_dir/route.odb

@@ -146,6 +146,9 @@ set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set route_time_limit 3600
+# After detailed routing, data nets over this transition on extracted
+# wires get a larger driver or a buffer, none at 0
+set route_slew_target 0.0
 set route_seed 1
 
 # Final layout

@@ -45,3 +45,8 @@ if {[info exists ::env(LP_SPARE_FLOP_REACH)]} {
 if {[info exists ::env(LP_RECOVER_POWER)]} {
     set recover_power_percent $::env(LP_RECOVER_POWER)
 }
+
+# Routing: data nets are mended to 0.93 ns on extracted wires after
+# detailed routing, as in the second stepping's change. Sign-off read the
+# slowest net of run L1 4.4% slower than the flow's extraction.
+set route_slew_target 0.93
