@@ -44,6 +44,32 @@ sram-gate-check: $(GATE_CHECK_FILES)
 	$(call check_sim_fails,sram_gate_tb,$(GATE_CHECK_DIR)/sram_gate_open,$(GATE_CHECK_FILES) +fault=2,clocked in a cycle that does not select it)
 endif
 
+# The zoom port select assertions of the revision's top: the bench's
+# resets run passes, and fails once a zoom bank's port 0 is selected in
+# the filling half without the mixer's write, a select that the bench's
+# own checks can't see
+ZOOM_CHECK_DIR := $(BUILD)/$(LP)/checks/zoom_select
+ZOOM_FAULT := s/zw_en & (zw_half == bank_index\[1\]) & (zw_bank == bank_index\[0\])/1'b1 \& (zw_bank == bank_index[0])/
+
+ifeq ($(REVISION),$(LP))
+.PHONY: zoom-select-check
+zoom-select-check: $(RTL) $(GATE_CHECK_DIR)/sram_model.v
+	@mkdir -p $(ZOOM_CHECK_DIR)/fault
+	@printf '%s\n' $(RTL) $(GATE_CHECK_DIR)/sram_model.v tb/cells/sky130_fd_sc_hd__sdlclkp_1.sv $(TB_FILES) > $(ZOOM_CHECK_DIR)/files.f
+	@echo "zoom_select: bench run resets, log in $(ZOOM_CHECK_DIR)/clean.log"
+	@$(call SIM_BENCH,$(ZOOM_CHECK_DIR)/files.f,+test=resets +period_ns=12.207) > $(ZOOM_CHECK_DIR)/clean.log 2>&1 \
+	    && grep -q '^BENCH PASS' $(ZOOM_CHECK_DIR)/clean.log || { tail -5 $(ZOOM_CHECK_DIR)/clean.log; echo "zoom_select: FAIL"; exit 1; }
+	@sed "$(ZOOM_FAULT)" $(B)/rtl/hampi_pna.sv > $(ZOOM_CHECK_DIR)/fault/hampi_pna.sv
+	@! cmp -s $(B)/rtl/hampi_pna.sv $(ZOOM_CHECK_DIR)/fault/hampi_pna.sv || { echo "zoom_select: FAIL, the fault was not planted"; exit 1; }
+	@sed 's#^$(B)/rtl/hampi_pna.sv$$#$(ZOOM_CHECK_DIR)/fault/hampi_pna.sv#' $(ZOOM_CHECK_DIR)/files.f > $(ZOOM_CHECK_DIR)/fault.f
+	@echo "zoom_select: bench run resets on a planted fault, log in $(ZOOM_CHECK_DIR)/fault.log"
+	@! $(call SIM_BENCH,$(ZOOM_CHECK_DIR)/fault.f,+test=resets +period_ns=12.207) > $(ZOOM_CHECK_DIR)/fault.log 2>&1 \
+	    || { echo "zoom_select: FAIL, the fault went unseen"; exit 1; }
+	@grep -q 'zoom bank 0 port 0 selected without an access' $(ZOOM_CHECK_DIR)/fault.log \
+	    || { tail -5 $(ZOOM_CHECK_DIR)/fault.log; echo "zoom_select: FAIL, the run failed for another reason"; exit 1; }
+	@echo "zoom_select: PASS, clean run passed, fault seen: $$(grep -c 'selected without an access' $(ZOOM_CHECK_DIR)/fault.log) selects without an access"
+endif
+
 # Power by group, unit, clock gate and SRAM port, from a sign-off run's
 # per-instance power and the workload activity it was computed with
 POWER_RUN ?= $(BUILD)/signoff/$(REVISION)
