@@ -14,14 +14,14 @@ HOLD_LIMIT_PCT ?= 8
 # netlist with the RTL, for the base, the speed grade and the compact
 # derivative, whose RTL and bench are the base's. It also holds the metal
 # stepping's bench and the proof of its synthesized netlist, and the power
-# recovery revision's bench and SRAM clock gate check. The stepping's
-# layout needs the derivative's routed one, and the power recovery
-# revision's layout and proofs take another ten minutes, so CI leaves both
-# to the sign-off run.
+# recovery revision's bench, SRAM clock gate check and zoom select check.
+# The stepping's layout needs the derivative's routed one, and the power
+# recovery revision's layout and proofs take another ten minutes, so CI
+# leaves both to the sign-off run.
 CI_CHAINS := bench flow
 CI_CHAIN_bench := ci-bench fast-ci-bench
 CI_CHAIN_flow := ci-flow equiv fast-ci-flow fast-equiv compact-ci-flow compact-check-floorplan-faults compact-equiv \
-    compact-m1-ci-bench compact-m1-equiv lp-ci-bench lp-sram-gate-check
+    compact-m1-ci-bench compact-m1-equiv lp-ci-bench lp-sram-gate-check lp-zoom-select-check
 CI_LOGS := $(BUILD)/ci
 
 # Share out CI_CORES. The flow chain's tools run on 4 cores, and the bench
@@ -112,7 +112,7 @@ signoff:
 	$(MAKE) REVISION=$(LP) check-floorplan || status=1; \
 	$(MAKE) REVISION=$(LP) check-floorplan CHECK_PLACED_DEF=$(L)/final.def || status=1; \
 	$(MAKE) REVISION=$(LP) equiv equiv-layout || status=1; \
-	$(MAKE) REVISION=$(LP) four-state hold-share sram-read-paths scan-enable-slack sram-gate-check || status=1; \
+	$(MAKE) REVISION=$(LP) four-state hold-share sram-read-paths scan-enable-slack sram-gate-check zoom-select-check || status=1; \
 	$(MAKE) REVISION=$(LP) scan-sim SCAN_NETLIST=$(L)/final.v SCAN_POLARITY=$(L)/checks/final_scan_polarity.txt SCAN_OUT=$(L)/checks/scan_sim_final || status=1; \
 	$(MAKE) REVISION=$(LP) synchronizer-hold abstract-compare || status=1; \
 	$(MAKE) released-unchanged || status=1; \
