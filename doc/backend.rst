@@ -483,3 +483,52 @@ production layout and changes only wiring:
 The router otherwise moves routed neighbours to make way, ``dont_touch``
 or not: a first try rerouted 13 nets outside the change, two clock nets
 among them.
+
+Power recovery revision
+-----------------------
+
+The power recovery revision ``hampi_pna_lp`` runs the base's stages on its
+own RTL (the released RTL with ``lp/sram_clock_gates.patch``) into
+``build/hampi_pna_lp/``, with the prefix ``lp-`` (as in ``make
+lp-final``), the base's floorplan and pins, the second stepping's
+constraints and the settings in ``lp/settings.tcl``. Every setting that
+the revision changes is off in ``flow/settings.tcl``, so the released
+revisions build as before.
+
+Placement lays out spare islands and synchronizer pairs as in the compact
+derivative's production layout, with the islands for reach planned 10 um
+inside the 150 um reach. The repairs after the islands and the clock tree
+can still leave a cell beyond reach (a tie cell moved to its SRAM pin, an
+SRAM port's clock gate hung beside its pin), so after placement and again
+after the tree each such cell is moved back 4 um inside reach of the
+nearest island's centroid and the design is legalized
+(``flow/spare_reach.tcl``).
+
+Clock trees
+~~~~~~~~~~~
+
+The tree stage takes each SRAM port's clock gate off the tree with the
+macro pins, and hangs the gate's clock pin where the base hangs the macro
+pin: two stages above the leaf that clocks the wrapper's registers, with
+the gate beside the pin in place of the base's pin buffer. Every logic
+gate keeps its whole subtree, and leaf clusters reach 150 um against the
+base's 60 um. Spare flops within 100 um of an ungated register are taken
+off before the tree is built and joined afterwards to the ungated leaf
+whose nearest register lies nearest (``flow/spare_flop_leaves.tcl``). A
+net that feeds a clock gate is not a leaf and takes none, since it is
+clocked about 1.2 ns ahead of the leaves. A joined leaf whose slew
+estimate passes the 0.21 ns aim gets the next larger buffer, and a flop
+whose leaf still misses the aim moves to the next nearest leaf. The other
+48 spare flops are sinks of the tree builder, as in the derivative.
+
+Routing
+~~~~~~~
+
+After detailed routing the stage extracts both corners and mends every
+data net over 0.93 ns on those wires, first by larger drivers and then by
+buffers, and routes the changed nets again
+(``route_slew_target``, the steps shared with the second stepping's
+change in ``flow/slow_nets.tcl``). The global route's estimate can read a
+long net far faster than extraction does (0.72 against 1.00 ns on one net
+of four loads over 1.3 mm), beyond what the margins of the earlier
+repairs cover.

@@ -633,3 +633,43 @@ other 40 being the changed ones and two removed tie nets.
      - low
      - Removed; the stage writes the same DEF and netlist.
      - ``compact_m1/eco.tcl``
+
+Power recovery revision
+-----------------------
+
+The plan of the power recovery revision ``hampi_pna_lp`` was reviewed
+before it was built. Its two findings, each with the test or run that
+answers it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 26 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - LP-1
+     - A clock tree slew aim near the 0.75 ns limit fails sign-off's
+       150 ps clock pin slew at tt: an aim of 0.25 ns at ss already gave
+       152.9 ps at tt.
+     - high
+     - The aim stays at 0.21 ns at ss. The saving comes from leaf
+       clusters of 150 um and from spare flops joined to existing
+       ungated leaves, each judged at tt on an extracted layout.
+     - Sign-off's ``clock_slew_ps`` and ``power_mw`` for every tree trial
+       in ``runs/lp-trials.rst`` (trials B2, K60j and K100j failed the
+       slew and were not taken); run L2 gives 69.249 mW and 126.1 ps
+   * - LP-2
+     - Gates split into copies of 20 registers, as in the speed grade
+       and the derivative, make the free-running tree reach every copy,
+       for about 2.3 mW more.
+     - high
+     - Every gate keeps its whole subtree (``clock_gate_split_sinks``
+       0), and each SRAM port's gate takes the place on the tree that
+       the base gives its macro pin. No gate is split or removed: the
+       workload opens 133 of the 136 logic gates in under 10% of cycles.
+     - Each gate's open fraction in ``runs/lp-power.rst``; clock power
+       per trial in ``runs/lp-trials.rst`` (10.144 mW in run L2 against
+       the base's 10.354 mW); sign-off's ``equiv`` check, 6 of 6 items

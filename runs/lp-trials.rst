@@ -12,10 +12,10 @@ extracted layout. Power is sign-off's ``power_mw`` at tt on the workload
 run, the clock pin slew sign-off's ``clock_slew_ps`` at tt (limit 150 ps).
 The base's figures are from run S11 (``runs/lp-power.rst``).
 
-The revision is **not signed off**. Trial M is the first to meet the
-power goal of 70.0 mW (69.109 mW) and the clock pin slew limit together,
-on the checks it was judged by; no whole sign-off run of the revision has
-been made.
+Trial M was the first to meet the power goal of 70.0 mW (69.109 mW) and
+the clock pin slew limit together. Its settings, with the three mends
+below (rows N, L1 and L2), make the revision as built; its layout and
+whole sign-off runs are in ``runs/lp-layout.rst``.
 
 Trials
 ------
@@ -103,6 +103,37 @@ Trials
      - 138.6
      - 0.869
      - yes
+   * - N
+     - M, no spare flop joined to a net that feeds a clock gate
+     - 69.244
+     - 10.131
+     - 127.2
+     - 0.859
+     - yes
+   * - P
+     - N, each SRAM port's clock gate moved beside its macro pin before
+       the spare islands are laid out
+     - 70.350
+     - 11.175
+     - 127.1
+     - 0.974
+     - no
+   * - L1
+     - N, cells beyond spare reach after placement and after the tree
+       moved back 4 um inside it (whole sign-off run)
+     - 69.256
+     - 10.145
+     - 126.1
+     - 0.888
+     - yes
+   * - L2
+     - L1, data nets over 0.93 ns on extracted wires mended after
+       detailed routing (whole sign-off run)
+     - 69.249
+     - 10.144
+     - 126.1
+     - 0.888
+     - yes, the revision as built
 
 Every trial passed sign-off's ``slack`` check. LP1 also passed
 ``bench`` (10 of 10), ``frozen`` (6 of 6 against the base's routed DEF),
@@ -136,7 +167,37 @@ at ss). It gives 69.109 mW with the clock pin slew at 138.6 ps, and
 passed sign-off's ``power``, ``clocks`` (16 of 16) and ``slack`` (48 of
 48). Its settings are now the revision's defaults in
 ``lp/settings.tcl``. Its sign-off clock skew figure is 1.264 ns, against
-0.437 ns on LP1, and its other checks have not been run.
+0.437 ns on LP1.
+
+That skew came from three spare flops joined to nets that feed clock
+gates. Such a net lies above the leaves by a gate's share of the tree,
+so the flops were clocked about 1.2 ns early (sample clock minimum
+4.326 ns at ss against a mean of 5.499 ns, in the tree stage's report).
+From trial N on, a net that feeds a clock gate takes no spare flop: the
+spread at ss fell to 0.494 ns (minimum 5.001, mean 5.319 ns) and the
+sign-off skew figure to 0.521 ns (run L1), for 0.14 mW more.
+
+Trial N's floorplan check failed ``spare_reach`` twice: a tie cell that
+repair moved to its SRAM pin after the islands were laid out (151.2 um
+at placement), and an SRAM port's clock gate that the tree stage hangs
+beside its macro pin (153.5 um on the final layout). Trial P placed the
+gates beside their pins before the islands were laid out, which kept
+them in reach, but the placement then gave a tree of 1,637 clock
+buffers against 1,492, and 70.350 mW. It was not taken. L1 keeps N's
+placement and moves each cell beyond reach back 4 um inside it, after
+placement and after the tree, then legalizes: one tie cell at
+placement, that tie and the gate after the tree. The farthest logic cell
+is then 149.9 um from an island at placement and 148.7 um on the final
+layout.
+
+L1's whole sign-off run failed ``electrical`` on two pins of one net at
+1.044 ns against 1.0 ns at ss (``net3553``, a ``clkinv_8`` driving four
+loads over about 1.3 mm, 0.339 pF of wire). The global route had
+estimated that net at 0.72 ns, so no margin of the repairs before
+detailed routing would have caught it. The routing stage now mends the
+data nets over 0.93 ns on its own extraction after detailed routing, as
+the second stepping's change does, which made four drivers larger and
+rerouted 13 nets (run L2, in ``runs/lp-layout.rst``).
 
 Checks on LP1
 -------------
@@ -159,13 +220,6 @@ Checks on LP1
   (92 islands), against about 1% asked, because the L's core spreads the
   logic over 6.1 mm2.
 
-Not run
--------
-
-No whole sign-off run of the revision, so coverage, mutants, equiv,
-rtl, structure, crossings, the layout checks, the decks, ``rebuilt`` and
-``record`` have not been judged. Its views are not committed. The final
-netlist's proof against the placed one, the scan shift through the
-final netlist, the abstract comparison, the second review of the
-revision as built, and the release run of the six revisions have not
-been made.
+The checks of the revision as built, its whole sign-off runs and the
+release run are in ``runs/lp-layout.rst``. The trials above other than
+L1 were judged by ``power``, ``clocks`` and ``slack`` alone.
