@@ -31,8 +31,9 @@ lp-%:
 	$(MAKE) REVISION=$(LP) $*
 
 # The SRAM port clock gates and their assertions, on the revision's own
-# wrapper: a clean run, then a gate held closed and a gate held open,
-# each of which the assertions must stop
+# wrapper: a clean run, then a gate held closed, a gate held open and a
+# gate that drops the edge after a select, each of which the assertions
+# must stop
 GATE_CHECK_DIR := $(BUILD)/$(LP)/checks
 GATE_CHECK_FILES := tb/cells/sky130_fd_sc_hd__sdlclkp_1.sv $(GATE_CHECK_DIR)/sram_model.v \
     $(BUILD)/$(LP)/rtl/clock_gate.sv $(BUILD)/$(LP)/rtl/sram_512x32.sv checks/sram_gate_tb.sv
@@ -41,7 +42,8 @@ ifeq ($(REVISION),$(LP))
 sram-gate-check: $(GATE_CHECK_FILES)
 	$(call check_sim,sram_gate_tb,$(GATE_CHECK_DIR)/sram_gate,$(GATE_CHECK_FILES) +fault=0)
 	$(call check_sim_fails,sram_gate_tb,$(GATE_CHECK_DIR)/sram_gate_closed,$(GATE_CHECK_FILES) +fault=1,selected in a cycle whose clock edge was stopped)
-	$(call check_sim_fails,sram_gate_tb,$(GATE_CHECK_DIR)/sram_gate_open,$(GATE_CHECK_FILES) +fault=2,clocked in a cycle that does not select it)
+	$(call check_sim_fails,sram_gate_tb,$(GATE_CHECK_DIR)/sram_gate_open,$(GATE_CHECK_FILES) +fault=2,clocked in a cycle that neither selects it nor follows a select)
+	$(call check_sim_fails,sram_gate_tb,$(GATE_CHECK_DIR)/sram_gate_left_open,$(GATE_CHECK_FILES) +fault=3,row left open: the edge after its select was stopped)
 endif
 
 # The zoom port select assertions of the revision's top: the bench's

@@ -21,13 +21,17 @@ module sram_gate_tb;
 
   sram_512x32 #(.PORT0_READ(1'b1)) dut (.*);
 
-  // Count the edges that pass each gate, and the edges each port should get
+  // Count the edges that pass each gate, and the edges each port should
+  // get: its selected cycles and the cycles after them
   // The gates start unknown, so counting starts with the reset released.
+  bit          selected [2];
   always @(posedge dut.clk0_gated) if (rst_n) edges[0]++;
   always @(posedge dut.clk1_gated) if (rst_n) edges[1]++;
   always @(posedge clk) begin
-    if (rst_n && (p0_en || test_en)) expected[0]++;
-    if (rst_n && (p1_en || test_en)) expected[1]++;
+    if (rst_n && (p0_en || test_en || selected[0])) expected[0]++;
+    if (rst_n && (p1_en || test_en || selected[1])) expected[1]++;
+    selected[0] = p0_en || test_en;
+    selected[1] = p1_en || test_en;
   end
 
   // Drive random selects, a shift window and an asynchronous reset pulse
@@ -60,15 +64,17 @@ module sram_gate_tb;
     if (edges[0] != expected[0] || edges[1] != expected[1])
       $error("sram_gate_tb: edges %0d/%0d against %0d/%0d expected", edges[0], edges[1], expected[0], expected[1]);
     else
-      $display("sram_gate_tb: PASS, %0d and %0d edges passed, as selected", edges[0], edges[1]);
+      $display("sram_gate_tb: PASS, %0d and %0d edges passed, as selected and one after", edges[0], edges[1]);
     $finish;
   end
 
-  // Break one gate's latch: 1 holds port 0 closed, 2 holds port 1 open
+  // Break one gate: 1 holds port 0 closed, 2 holds port 1 open, 3 drops
+  // port 0's edge after each select
   initial begin
     #10000;
     if (fault == 1) force dut.u_clk0_gate.u_cell.enable_latched = 1'b0;
     if (fault == 2) force dut.u_clk1_gate.u_cell.enable_latched = 1'b1;
+    if (fault == 3) force dut.p0_close_q = 1'b0;
   end
 
 endmodule
