@@ -250,11 +250,15 @@ foreach entry $sram_clock_pins {
     set source [[$branch_buffer findITerm A] getNet]
     set name [string map {. _} $wrapper]_$pin
     if {$gate ne ""} {
-        # Put the gate where the pin buffer would stand
+        # Put the gate where the pin buffer would stand, with the pin
+        # buffer's drive where the revision names a gate cell for it
         [$gate findITerm CLK] connect $source
         lassign [beside_pin $inst $iterm] gate_x gate_y
         $gate setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu $gate_y]
         $gate setPlacementStatus PLACED
+        if {$sram_gate_cell ne ""} {
+            replace_cell [$gate getName] $sram_gate_cell
+        }
         set pin_stage [$gate getName]/CLK
     } else {
         $iterm connect $source

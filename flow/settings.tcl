@@ -125,6 +125,9 @@ set clock_cluster_diameter 60
 set clock_ndr none
 set sram_clock_cell sky130_fd_sc_hd__clkbuf_4
 set sram_wire_cell sky130_fd_sc_hd__clkbuf_16
+# Cell of a clock gate that drives an SRAM clock pin, as synthesized if
+# empty
+set sram_gate_cell ""
 set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
 set clock_gate_split_sinks 0
 set clock_gate_split_clocks {samp_clk fab_clk}
