@@ -673,3 +673,94 @@ answers it:
      - Each gate's open fraction in ``runs/lp-power.rst``; clock power
        per trial in ``runs/lp-trials.rst`` (10.144 mW in run L2 against
        the base's 10.354 mW); sign-off's ``equiv`` check, 6 of 6 items
+
+The revision as built (commit c349b18, run L1) was then reviewed by a
+reviewer who had no part in it, on sign-off's own layout and extraction,
+with concrete cases: each gate's enable setup at ss and hold at ff, the
+half-cycle read with the gated macro clock, shift and capture, the first
+access after 10,000 idle cycles, power by measure, clock pin slew at tt
+and the spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 26 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - LP-3
+     - The macro's own netlist drives each port's wordline from its
+       inverted clock and the select latched at the last edge. Once a
+       gate closes, the clock stays low, and the last row stays open
+       until the port's next select. On the workload, port 0 wrote into
+       a row that an idle port 1 held open 50,048 times in ``u_zoom_0``.
+       A transistor-level run of one column, built from the macro's own
+       subcircuits with an estimated bitline load, failed to write 0 over
+       a stored 1 at ss. The bench passes, because the behavioural model
+       always writes.
+     - high
+     - Each gate also passes the edge after every passed edge
+       (``p0_close_q``, ``p1_close_q`` in the wrapper), so the macro
+       latches its deselect and closes the row, as the base's
+       free-running clock does.
+     - The wrapper's assertion that every selected edge is followed by
+       one more, seen stopping a planted fault in ``make
+       lp-sram-gate-check``; trial R and run L3 in
+       ``runs/lp-trials.rst``. The column was not simulated again with
+       the macro's extracted load.
+   * - LP-4
+     - The layout of c349b18 failed sign-off's ``electrical`` check, two
+       pins of ``net3553`` at 1.044 ns against 1.0 ns at ss, and
+       ``record``.
+     - high
+     - The routing stage mends data nets over 0.93 ns on extracted wires
+       after detailed routing (commit c0f04f6).
+     - Run L2, ``electrical`` 19 of 19; ``record`` is written by the
+       release run
+   * - LP-5
+     - Each SRAM clock pin was driven by an ``sdlclkp_1`` over 25 to
+       102 um of wire: 234.3 ps at tt at the worst pin, 12 of 16 pins
+       over 150 ps, against 93.8 ps in the base's ``clkbuf_4``. Sign-off's
+       clock pin slew leaves macro pins out, and the macro's tables stop
+       at 0.04 ns.
+     - medium
+     - The tree stage gives each SRAM port's gate the ``sdlclkp_4``
+       (``sram_gate_cell``).
+     - The macro clock pin slew at tt on sign-off's extraction of trial R
+       (``runs/lp-trials.rst``)
+   * - LP-6
+     - 49 of the 152 clock gates' clock pins are over 150 ps at tt,
+       against 11 of 136 in the base; the worst is 275.5 ps at the
+       decimator's sum gate, open in 98% of cycles. Neither the tree's
+       aim nor sign-off's check covers gate clock pins.
+     - low
+     - Open. The tree's mend could hold gate clock pins to its aim.
+     - None yet
+   * - LP-7
+     - The 100 spare flops take 0.387 mW, and 37 leaf buffers that clock
+       only spare flops another 0.310 mW, against about 0.3 mW planned
+       for gates and islands together. The larger clusters gave back
+       0.473 mW against about 1 mW planned.
+     - low
+     - Open. The 48 far spare flops could join existing leaves with the
+       slew check of trial M.
+     - ``power_mw`` of a further trial
+
+The cases without a fault, on the layout of c349b18: every SRAM gate's
+enable meets setup at ss, the worst by 5.148 ns (``u_zoom_3`` port 0,
+from ``u_bfly.proc_half``), and hold at ff by at least 0.492 ns in both
+modes, and every scan enable pin of a gate by 0.651 ns in shift. Each
+gate's clock arrives 0.35 to 0.49 ns ahead of its macro pin. The macro
+pins sit -0.06 to +0.38 ns from their read registers (base -0.10 to
++0.38 ns), and the worst half-cycle read has 2.941 ns of setup at ss
+(base 2.885 ns). All 152 gate scan enables trace to ``scan_en`` through
+buffers alone, and each SRAM gate's enable to registers alone, so a gate
+follows its select in capture and passes every edge in shift. In a
+simulation of the wrapper, a word written before 10,000 idle cycles read
+back on each port, no edge passed while idle, and each first edge fell in
+its select's cycle. The SRAM gates saved 32.572 mW, every port's select
+duty matched its gated edge share within 0.0017 points, and the clock
+buffers fell from 2,753 (10.043 mW) to 1,493 (9.785 mW). The reviewer did
+not simulate the full macro, nor check the layouts built after c349b18.
