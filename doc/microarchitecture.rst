@@ -583,6 +583,17 @@ read data after the falling edge, and the wrapper's read registers, on
 the free-running sample clock, capture the data at the next rising edge,
 half a cycle later.
 
+The macro drives each port's wordline from its inverted clock and the
+select that it latched at the last rising edge, so while a stopped clock
+stays low after a selected edge, the row that the access opened stays
+open. A row held open by an idle port can break the other port's write
+into that row. The wrapper therefore registers each port's select, or
+``test_en``, into ``p0_close_q`` (``p1_close_q``) and opens the gate for
+``p0_en || p0_close_q``. The edge after every passed edge then passes too,
+the macro latches its chip select inactive there and closes the row, and
+the gate closes after it unless the port is selected again. This costs
+one edge at the end of each run of selected cycles.
+
 A port can stay unselected for many blocks, as the spectrum ports do
 between passes. The gate keeps no state but its latch, and its clock input
 runs in every cycle, so the latch is open during the low phase before the
@@ -592,9 +603,10 @@ idle takes its request at the same edge as any other.
 Assertions
 ~~~~~~~~~~
 
-The wrapper holds four assertions, two for each port. Together they check
-that a port clock passes exactly the edges of the cycles that select the
-port, and every edge while ``test_en`` is high.
+The wrapper holds six assertions, three for each port. Together they
+check that a port clock passes exactly the edges of the cycles that select
+the port and the edge after each of them, and every edge while
+``test_en`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -603,16 +615,21 @@ port, and every edge while ``test_en`` is high.
      - Holds that
      - Message on failure
    * - every rising edge of ``clk0_gated`` (``clk1_gated``)
-     - ``p0_en || test_en`` (``p1_en || test_en``) was high in the cycle
-       that the edge ends
-     - ``port 0 clocked in a cycle that does not select it``
+     - ``p0_en || p0_close_q || test_en`` was high in the cycle that the
+       edge ends
+     - ``port 0 clocked in a cycle that neither selects it nor follows a
+       select``
    * - every falling edge of ``clk``
      - if ``p0_en || test_en`` was high at the previous falling edge,
        ``clk0_gated`` is high
      - ``port 0 selected in a cycle whose clock edge was stopped``
+   * - every falling edge of ``clk``
+     - if ``p0_en || test_en`` was high two falling edges before,
+       ``clk0_gated`` is high
+     - ``port 0 row left open: the edge after its select was stopped``
 
 The first catches an edge that costs power for nothing, the second an
-access that is lost. A stopped edge leaves no event to sample at, so the
+access that is lost, the third a row left open. A stopped edge leaves no event to sample at, so the
 second checks the high phase that follows the rising edge, which shows
 whether the edge passed.
 

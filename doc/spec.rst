@@ -710,8 +710,10 @@ software.
 The power saving comes from the SRAM clock pins. The macro's Liberty
 charges every edge at a clock pin, whether or not the port is selected.
 In this revision each of the 16 pins is driven through a clock gate of its
-own, which passes the edges of the cycles that select that port and every
-edge in scan shift. A selected port takes its request at the same rising
+own, which passes the edges of the cycles that select that port, the
+edge after each of them and every edge in scan shift. The edge after a
+select latches the macro's deselect, which closes the row that the access
+opened, as the base's free-running clock does. A selected port takes its request at the same rising
 edge and gives its read data in the same cycle as in the base, so no cycle
 of the function changes. The microarchitecture guide describes the gates
 (SRAM port clock gates).

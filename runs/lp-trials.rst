@@ -133,6 +133,14 @@ Trials
      - 10.144
      - 126.1
      - 0.888
+     - replaced by R
+   * - R
+     - L2, the edge after every selected edge passed so the macro closes
+       its row (review LP-3), SRAM port gates as ``sdlclkp_4`` (LP-5)
+     - 69.570
+     - 10.414
+     - 136.6
+     - 0.649
      - yes, the revision as built
 
 Every trial passed sign-off's ``slack`` check. LP1 also passed
@@ -219,6 +227,19 @@ Checks on LP1
   full build. The spare cells take 1.86% of the standard cell area
   (92 islands), against about 1% asked, because the L's core spreads the
   logic over 6.1 mm2.
+
+The review of L1's layout (``doc/design_review.rst``, LP-3 to LP-7)
+found that a gated port leaves the row of its last access open while its
+clock stays low, which can break the other port's write into that row,
+and that the ``sdlclkp_1`` gates gave the macro clock pins up to
+234.2 ps at tt. Trial R passes one more edge after each run of selected
+cycles, which adds 0.144 mW on the SRAM pins (zoom port 0 clocked in
+22.38% of cycles for 21.52% selected), and gives the SRAM gates the
+``sdlclkp_4`` (macro clock pins 95.1 ps at worst at tt, on sign-off's
+extraction). The wrapper's 16 new registers moved the placement, and the
+tree came out with 1,562 clock buffers against 1,493, for 69.570 mW in
+all. Trial R was judged by ``power``, ``clocks``, ``slack``,
+``electrical``, ``bench`` and ``gatesim``, all passed.
 
 The checks of the revision as built, its whole sign-off runs and the
 release run are in ``runs/lp-layout.rst``. The trials above other than
