@@ -162,6 +162,48 @@ where the landing lies inside the cell's own pin. ``scripts/abstract_compare.py`
 compares two abstracts' ``SIZE`` and ``PIN`` sections and fails on a
 changed outline or pin shape.
 
+Power recovery revision
+-----------------------
+
+Every check runs on the power recovery revision with the prefix ``lp-``,
+on its RTL copy, netlists and DEF in ``build/hampi_pna_lp``, as on the
+compact derivative, with the floorplan check's spare and synchronizer
+rules. Four more are its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Seen to fail on
+   * - ``make lp-sram-gate-check``
+     - the wrapper with its two clock gates and the SRAM model, 3,000
+       cycles of random selects with a shift window and a reset pulse;
+       the assertions must stay quiet and every port must get the edges
+       of its selected cycles and the edge after each
+     - a gate held closed, a gate held open, and a gate that drops the
+       edge after a select
+   * - ``make lp-zoom-select-check``
+     - the bench's ``resets`` run on the revision's RTL; the top's
+       assertions must stay quiet
+     - a zoom port 0 select forced on in the filling half for bank 0,
+       which the bench's own checks pass
+   * - ``make lp-abstract-compare``
+     - the revision's LEF against the base's committed LEF: SIZE, pin
+       names, order, directions, uses, layers and shapes
+     - a LEF with two pins swapped
+   * - ``make power-groups``, ``make lp-power-groups``
+     - power by group, unit, gate and SRAM port from a sign-off run's
+       per-instance power and activity, summed against sign-off's
+       ``power_mw``
+     - nine kinds of bad input in its self-test (``make
+       power-groups-test``)
+
+``make released-unchanged`` compares the released revisions' synthesized
+netlists, final DEFs and final netlists with the digests of run S11 in
+``runs/released-digests.txt``, and their committed views and sign-off rows
+with release 1.3's commit. It was seen to fail on an incomplete build.
+
 Scan shift
 ----------
 
