@@ -638,6 +638,49 @@ base. Feed the straps at both ends where you can.
 ``build/hampi_pna_fast/views/`` with ``NAME`` = ``hampi_pna_fast`` in the
 table below, and its LEF and Liberty views are committed under ``views/``.
 
+Power recovery revision
+-----------------------
+
+The power recovery revision, ``hampi_pna_lp``, is a new layout of the
+base's function on the base's outline, with the base's pins, pin order and
+met5 straps. Each SRAM clock pin is driven through a clock gate of its
+own, so the block draws 69.6 mW at tt on the workload run against the
+base's 101.7 mW. It takes the ECO revision's limits (60 ps hold
+uncertainty, 1.0 ns data transition) and the base's clocks and port
+budgets. The figures below are from run S13 and trial R, the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Power recovery
+   * - Power at tt, workload run
+     - 101.7 mW
+     - 69.6 mW
+   * - Setup slack at ss, sample clock
+     - +1.072 ns
+     - +0.649 ns
+   * - Hold slack at ff, both modes
+     - +0.038 ns (40 ps)
+     - +0.038 ns (60 ps)
+   * - Sample clock arrival at ss / ff, mean
+     - 4.747 / 1.693 ns
+     - 5.202 / 1.874 ns
+   * - Fabric clock arrival at ss / ff, mean
+     - 1.465 / 0.529 ns
+     - 1.476 / 0.531 ns
+   * - Static IR drop, worse rail
+     - 2.20%
+     - 1.54%
+
+The revision's LEF has the base's SIZE and the same pin names, shapes,
+layers and order; only the antenna figures inside 208 pins' sections
+differ, so take its own LEF into the chip's antenna check. Its clock
+arrivals differ from the base's, so time the top with its own Liberty
+views. The block carries 105 islands of spare cells for later metal
+changes.
+
 Compact derivative
 ------------------
 

@@ -8,10 +8,12 @@ estimates each tone's frequency and phase every 512 samples, tracks and
 unwraps the phases, and accumulates the cross-spectrum of 128-block phase
 series for readout over AHB-Lite. The block is one flat level, `hampi_pna`,
 on an L-shaped outline of 2,660 by 2,720 um with the notch at the northeast
-corner. It comes in five revisions. Three share that outline, its pins and
+corner. It comes in six revisions. Four share that outline, its pins and
 supply straps: the base at an 81.92 MHz sample clock, its second stepping
-(`hampi_pna_eco`) at tighter hold and transition limits, and the speed
-grade (`hampi_pna_fast`) at 98.304 MHz. The compact derivative
+(`hampi_pna_eco`) at tighter hold and transition limits, the speed
+grade (`hampi_pna_fast`) at 98.304 MHz, and the power recovery revision
+(`hampi_pna_lp`), which clocks each SRAM port only when it is selected and
+draws 69.6 mW against the base's 101.7 mW. The compact derivative
 (`hampi_pna_compact`) lays out the base's netlist again on a rectangle of
 1,960 by 2,390 um at 60% starting utilization, for a chip that puts the
 acquisition block against its north edge; its production layout holds 65
@@ -19,66 +21,73 @@ islands of spare cells. Its first metal stepping (`hampi_pna_compact_m1`)
 adds a quarter-bin loss-of-lock threshold (`CONFIG[8]` `LOCK_QUARTER`) and
 reads `ID` 0x4850_0101, made from the derivative's routed layout with
 spare cells and metal alone. The AHB-Lite fabric clock runs at 50 MHz in
-all five.
+all six.
 
-![hampi_pna_compact, routed production layout, run S10](doc/hampi_pna_compact_routed.png)
+![hampi_pna_lp, routed layout, run S13](doc/hampi_pna_lp_routed.png)
 
-The picture is the compact derivative's routed production layout from run
-S10 (the same layout, byte for byte, as runs P1 and S11), without the supply wires (`make
-compact-routed-picture`): phase history and spectrum sums in the west
-column, zoom banks in the east column, and the logic in the spine between
-them. Its spare islands are drawn in
+The picture is the power recovery revision's routed layout from run S13,
+without the supply wires (`make lp-routed-picture`): the base's
+floorplan, with the phase history banks at the north, the spectrum sums
+in the west, the zoom banks in a block of four in the east, and the logic
+in the column between them and along the south edge. The compact derivative's routed layout is
+in [doc/hampi_pna_compact_routed.png](doc/hampi_pna_compact_routed.png)
+(run S10) and its spare islands in
 [doc/hampi_pna_compact_m1_spares.png](doc/hampi_pna_compact_m1_spares.png).
 
-## Status: release 1.3
+## Status: release 1.4
 
-All five revisions are **signed off**. `make signoff` on a clean clone of
-commit bedf4e4 rebuilt the five from the committed files and gave SIGNOFF
-PASS for `hampi_pna`, `hampi_pna_eco`, `hampi_pna_fast`,
-`hampi_pna_compact` and `hampi_pna_compact_m1`, with the project's own
-checks passing on each, in 127 minutes. That run is S11,
-[runs/signoff-release-1.3.rst](runs/signoff-release-1.3.rst), and every
-figure below comes from it unless it names another run. The base, the
-second stepping and the speed grade rebuilt byte-identical to release 1.1
-(commit c3cf33a), and their views and rows of `runs/signoff.csv` are
-unchanged ([runs/base-unchanged.rst](runs/base-unchanged.rst)). The
-commits after bedf4e4 change documents, records, the CI target and the
-stepping's layout script, from which unused code was removed; that script
-writes the same DEF and netlist.
+Release 1.4 is **not yet made**: the power recovery revision
+`hampi_pna_lp` is not signed off until its release run ends. `make
+signoff` on a clean clone of commit 42bf215 (run S13,
+[runs/signoff-release-1.4.rst](runs/signoff-release-1.4.rst)) rebuilt the
+six revisions from the committed files, passed every project check on
+each, and gave SIGNOFF PASS for `hampi_pna`, `hampi_pna_eco`,
+`hampi_pna_fast`, `hampi_pna_compact` and `hampi_pna_compact_m1`, which
+stay signed off as released. For `hampi_pna_lp` it had passed 29 checks
+(every one up to and including mutants) when these documents were
+committed; its DRC deck, `goals` and `record` were still running. Every
+figure below comes from S13 unless it names another run; the revision's
+figures not yet in S13's report (power, IR drop) are from trial R, whose
+layout S13 rebuilt byte for byte. The five
+released revisions rebuilt byte-identical to release 1.3 (run S11), and
+their views and rows of `runs/signoff.csv` are unchanged (`make
+released-unchanged`). The power recovery revision reached 69.570 mW in
+trial R against the base's 101.699 mW and the goal of 70.0 mW. The
+commits after 42bf215 change documents and records only.
 
-| Target | Limit | Base | ECO | Speed grade | Compact | Metal stepping |
-|---|---|---|---|---|---|---|
-| Sample clock setup, ss 1.60 V 100 C, func | slack >= 0 at 12.207 ns (grade 10.172 ns) | +1.072 ns | +1.086 ns | +0.748 ns | +0.895 ns | +0.585 ns (`u_unwrap.lost`, +0.986 ns before the change) |
-| Setup, ff, func | slack >= 0 | +4.427 ns | +4.427 ns | +2.866 ns | +4.898 ns | +4.897 ns |
-| Hold, ss and ff, both modes | slack >= 0 with 40 ps (base) or 60 ps uncertainty | +0.038 ns (ff) | +0.018 ns (ff) | +0.050 ns (ff) | +0.035 ns (ff) | +0.035 ns (ff) |
-| Shift mode, 20 MHz on both clocks | slack >= 0 | setup +21.78 ns | setup +21.77 ns | setup +21.95 ns | setup +22.99 ns | setup +22.99 ns |
-| Data transition | 1.5 ns (base) or 1.0 ns | worst pin 0.963 ns | worst pin 0.941 ns | worst pin 0.628 ns | worst pin 0.719 ns | worst pin 0.719 ns, as compact |
-| Clock transition, fanout | 0.75 ns, 20 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 |
-| Port budgets from mean clock arrival | 4.9, 6.1, 10 ns | sdc 23 of 23, port skew 0.222 ns | sdc 23 of 23, port skew 0.226 ns | sdc 23 of 23, port skew 0.150 ns | sdc 23 of 23, port skew 0.137 ns | sdc 23 of 23 |
-| Sample clock insertion, ss (project's report) | | 4.747 ns mean, 0.477 ns spread | as base | 4.022 ns mean, 0.486 ns spread | 3.916 ns mean, 0.509 ns spread (release 1.2: 3.807, 0.492) | as compact (tree kept) |
-| Sample clock insertion, ff (project's report) | | 1.693 ns mean, 0.145 ns spread | as base | | 1.424 ns mean, 0.151 ns spread (1.2: 1.400, 0.162) | as compact |
-| Fabric clock insertion, ss / ff | | 1.465 / 0.529 ns mean | as base | | 1.391 / 0.507 ns mean, 0.038 / 0.033 ns spread (1.2: 0.030 / 0.015) | as compact |
-| Outline | base and its revisions 7,235,200 um2 box; compact at most 4,780,000 um2 | goal met (L of 6,222,272 um2) | frozen outline and pins | frozen outline, pins and met5 | 4,684,400 um2, 1,960 by 2,390 um; abstract's SIZE and pin shapes as in release 1.2 | frozen: base layers, clock tree, pins, pin order, outline (5 of 5) |
-| Starting utilization | 46% of the L core; compact 60%, one point either way | 45.66% | unchanged | 45.77% | 60.23% with the spares (60.08% without) | unchanged |
-| Spare cells | compact: islands on about 200 um, every logic cell within about 150 um, about 1% of cell area | | | | 65 islands on a 210 um grid, 975 cells, 6,588 um2 (1.22% of final cell area), farthest logic cell 146.0 um | 34 taken (32 logic, 2 flops) from 10 islands |
-| Static IR drop | 3% per rail, 4 mW (grade 4.8 mW) per SRAM | VPWR 2.20%, VGND 1.76% | VPWR 2.20%, VGND 1.76% | VPWR 2.72%, VGND 2.19% | VPWR 1.61%, VGND 1.41% | VPWR 1.61%, VGND 1.41% |
-| Hold buffers | under 8% of cell area | 1.35% | 1.35% (no new hold buffer) | 0.50% | 1.23% | 1.23% (no new hold buffer) |
-| Changed instances | ECO: 3% of 44,302 logic cells; stepping: spares only | | 78: 3 added, 48 resized, 27 moved, 0 removed | | | 0 added, removed, resized or moved; 74 nets rerouted |
-| Masks changed | stepping: metal only, nothing below mcon | | | | | mcon, met1, via, met2, via2, met3, via3, met4; via4, met5 and every layer below mcon unchanged |
-| Synchronizer hold at ff, both modes | slack >= 0 | | | | +0.173 ns, 7 pairs on one leaf each | +0.173 ns |
-| Scan enable tree levels, placed / final | fanout 20 | 11 / 13 | 13 (final) | 22 / 24 | 9 / 9, planned from the west pin | 9, two new enables on leaves |
-| SRAM read register to its read pin | about 100 um (compact) | up to 1,357 um | as base | not measured | 62.1 um at most | as compact |
-| Block rate at full input rate | 8,192 cycles | 8,192 | 8,192 | 8,192 | 8,192 | 8,192 |
-| Samples dropped | 0 | 0 | 0 | 0 | 0 | 0 |
-| Coverage | 90% of lines and branches | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
-| Gate simulation, synthesized and final netlists | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 16 of 16 (eight runs) |
-| Final netlist against the synthesized one | proved | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6, against the stepping's own synthesized netlist |
-| Final netlist against the RTL, sign-off | compared | rtl 7 of 7, 451 of 31,397 compare points by simulation | rtl 7 of 7, 451 points by simulation | rtl 7 of 7, 452 points by simulation | rtl 7 of 7, 454 points by simulation | rtl 7 of 7, 639 of 31,403 points by simulation |
-| Netlist against the RTL, project's proof | proved | placed netlist proved | final netlist proved | placed netlist proved, final proved against it | placed netlist proved, final proved against it | synthesized netlist proved, final proved against it by sign-off |
-| DRC, LVS, antenna, routing | clean | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 |
-| Committed LEF and Liberty views | equal to the rebuilt ones | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 |
-| Power, typical corner, workload | | 101.7 mW | 101.7 mW | 125.4 mW | 104.2 mW | 104.2 mW |
+| Target | Limit | Base | ECO | Speed grade | Compact | Metal stepping | Power recovery |
+|---|---|---|---|---|---|---|---|
+| Sample clock setup, ss 1.60 V 100 C, func | slack >= 0 at 12.207 ns (grade 10.172 ns) | +1.072 ns | +1.086 ns | +0.748 ns | +0.895 ns | +0.585 ns (`u_unwrap.lost`, +0.986 ns before the change) | +0.649 ns |
+| Setup, ff, func | slack >= 0 | +4.427 ns | +4.427 ns | +2.866 ns | +4.898 ns | +4.897 ns | +4.457 ns |
+| Hold, ss and ff, both modes | slack >= 0 with 40 ps (base) or 60 ps uncertainty | +0.038 ns (ff) | +0.018 ns (ff) | +0.050 ns (ff) | +0.035 ns (ff) | +0.035 ns (ff) | +0.038 ns (ff) |
+| Shift mode, 20 MHz on both clocks | slack >= 0 | setup +21.78 ns | setup +21.77 ns | setup +21.95 ns | setup +22.99 ns | setup +22.99 ns | setup +21.51 ns |
+| Data transition | 1.5 ns (base) or 1.0 ns | worst pin 0.963 ns | worst pin 0.941 ns | worst pin 0.628 ns | worst pin 0.719 ns | worst pin 0.719 ns, as compact | worst pin 0.616 ns |
+| Clock transition, fanout | 0.75 ns, 20 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 |
+| Port budgets from mean clock arrival | 4.9, 6.1, 10 ns | sdc 23 of 23, port skew 0.222 ns | sdc 23 of 23, port skew 0.226 ns | sdc 23 of 23, port skew 0.150 ns | sdc 23 of 23, port skew 0.137 ns | sdc 23 of 23 | sdc 23 of 23, port skew 0.258 ns |
+| Sample clock insertion, ss (project's report) | | 4.747 ns mean, 0.477 ns spread | as base | 4.022 ns mean, 0.486 ns spread | 3.916 ns mean, 0.509 ns spread (release 1.2: 3.807, 0.492) | as compact (tree kept) | 5.202 ns mean, 0.610 ns spread |
+| Sample clock insertion, ff (project's report) | | 1.693 ns mean, 0.145 ns spread | as base | | 1.424 ns mean, 0.151 ns spread (1.2: 1.400, 0.162) | as compact | 1.874 ns mean, 0.199 ns spread |
+| Fabric clock insertion, ss / ff | | 1.465 / 0.529 ns mean | as base | | 1.391 / 0.507 ns mean, 0.038 / 0.033 ns spread (1.2: 0.030 / 0.015) | as compact | 1.476 / 0.531 ns mean |
+| Outline | base and its revisions 7,235,200 um2 box; compact at most 4,780,000 um2 | goal met (L of 6,222,272 um2) | frozen outline and pins | frozen outline, pins and met5 | 4,684,400 um2, 1,960 by 2,390 um; abstract's SIZE and pin shapes as in release 1.2 | frozen: base layers, clock tree, pins, pin order, outline (5 of 5) | frozen outline, pins, pin order, met5 (6 of 6); abstract SIZE, pin shapes and order as the base's |
+| Starting utilization | 46% of the L core; compact 60%, one point either way | 45.66% | unchanged | 45.77% | 60.23% with the spares (60.08% without) | unchanged | 45.68% |
+| Spare cells | compact and power recovery: islands on about 200 um, every logic cell within about 150 um, about 1% of cell area | | | | 65 islands on a 210 um grid, 975 cells, 6,588 um2 (1.22% of final cell area), farthest logic cell 146.0 um | 34 taken (32 logic, 2 flops) from 10 islands | 105 islands on a 210 um grid, 1,575 cells, 10,641 um2 (2.00% of final cell area), farthest logic cell 146.9 um |
+| Static IR drop | 3% per rail, 4 mW (grade 4.8 mW) per SRAM | VPWR 2.20%, VGND 1.76% | VPWR 2.20%, VGND 1.76% | VPWR 2.72%, VGND 2.19% | VPWR 1.61%, VGND 1.41% | VPWR 1.61%, VGND 1.41% | VPWR 1.54%, VGND 1.34% |
+| Hold buffers | under 8% of cell area | 1.35% | 1.35% (no new hold buffer) | 0.50% | 1.23% | 1.23% (no new hold buffer) | 1.32% |
+| Changed instances | ECO: 3% of 44,302 logic cells; stepping: spares only | | 78: 3 added, 48 resized, 27 moved, 0 removed | | | 0 added, removed, resized or moved; 74 nets rerouted | |
+| Masks changed | stepping: metal only, nothing below mcon | | | | | mcon, met1, via, met2, via2, met3, via3, met4; via4, met5 and every layer below mcon unchanged | all (a new layout) |
+| Synchronizer hold at ff, both modes | slack >= 0 | | | | +0.173 ns, 7 pairs on one leaf each | +0.173 ns | +0.182 ns, 7 pairs on one leaf each |
+| Scan enable tree levels, placed / final | fanout 20 | 11 / 13 | 13 (final) | 22 / 24 | 9 / 9, planned from the west pin | 9, two new enables on leaves | 31 / 35 |
+| SRAM read register to its read pin | about 100 um (compact) | up to 1,357 um | as base | not measured | 62.1 um at most | as compact | up to 1,380 um |
+| Block rate at full input rate | 8,192 cycles | 8,192 | 8,192 | 8,192 | 8,192 | 8,192 | 8,192 |
+| Samples dropped | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| Coverage | 90% of lines and branches | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | coverage 3 of 3 passed |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | mutants 2 of 2 passed, the base's survivors |
+| Gate simulation, synthesized and final netlists | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 16 of 16 (eight runs) | 12 of 12 |
+| Final netlist against the synthesized one | proved | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6, against the stepping's own synthesized netlist | equiv 6 of 6 |
+| Final netlist against the RTL, sign-off | compared | rtl 7 of 7, 451 of 31,397 compare points by simulation | rtl 7 of 7, 451 points by simulation | rtl 7 of 7, 452 points by simulation | rtl 7 of 7, 454 points by simulation | rtl 7 of 7, 639 of 31,403 points by simulation | rtl 7 of 7, 642 of 31,461 points by simulation |
+| Netlist against the RTL, project's proof | proved | placed netlist proved | final netlist proved | placed netlist proved, final proved against it | placed netlist proved, final proved against it | synthesized netlist proved, final proved against it by sign-off | placed netlist proved, final proved against it |
+| DRC, LVS, antenna, routing | clean | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | lvs 10 of 10, antenna and routing clean; DRC deck not finished |
+| Committed LEF and Liberty views | equal to the rebuilt ones | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 |
+| Power, typical corner, workload | power recovery at most 70.0 mW | 101.7 mW | 101.7 mW | 125.4 mW | 104.2 mW | 104.2 mW | 69.570 mW (trial R) |
 
 The base's read-register distance is from `make sram-read-paths` on its
 layout, held to the derivative's 100 um, which fails there; the scan
@@ -91,17 +100,21 @@ not as a full proof: some 450 of its 31,397 compare points (639 of
 31,403 in the stepping) rest on random runs of 20,000 cycles. The full
 proof against the RTL is the project's own equivalence run (`make equiv`, see
 [doc/checks.rst](doc/checks.rst)), on the placed netlist of the base, the
-grade and the derivative, on the final netlist of the ECO revision and on
-the stepping's synthesized netlist. The grade's and the derivative's
-final netlists hold copies of their clock gates, which that proof could
-not settle in its budget, so each is proved equal to its placed netlist
-instead (`make fast-equiv-layout`, `make compact-equiv-layout`); the
+grade, the derivative and the power recovery revision, on the final
+netlist of the ECO revision and on the stepping's synthesized netlist.
+The grade's and the derivative's final netlists hold copies of their
+clock gates, which that proof could not settle in its budget, so each is
+proved equal to its placed netlist instead (`make fast-equiv-layout`,
+`make compact-equiv-layout`), as the power recovery revision's is (`make
+lp-equiv-layout`); the
 stepping's final netlist, whose earlier form the proof could not settle
 either, rests on sign-off's equiv check against its synthesized netlist.
 
 The utilization, hold-buffer share, spare, synchronizer, netlist proofs,
-scan shift, four-state, floorplan, read-path, scan-enable and mask checks
-are the project's own scripts in the same run; the rest comes from the
+scan shift, four-state, floorplan, read-path, scan-enable, mask, SRAM
+gate, zoom select and abstract checks and the power by group are the
+project's own scripts in the same run, and the power recovery revision's
+SRAM clock pin slew was measured apart on trial R, the same layout; the rest comes from the
 sign-off command's reports. SRAM timing, power and IR drop rest on the
 SRAM's typical-only Liberty and are estimates.
 
@@ -180,41 +193,89 @@ base's with the patches in `fast/`, which make applies to a copy, and its
 sample clock tree splits each clock gate into copies beside groups of up to
 20 registers ([runs/fast-clock-tree.rst](runs/fast-clock-tree.rst)).
 
-### Power recovery revision (release 1.4, in progress)
+### The power recovery revision
 
-`hampi_pna_lp`, the base's function, outline, pins and straps at lower
-power with each SRAM clock pin behind its own clock gate, is **not signed
-off**, and release 1.4 has not been made. Its RTL patch, flow settings,
-sign-off configuration and project checks are in the tree (`lp.mk`,
-`lp/`, `signoff/hampi_pna_lp.toml`), and its first layouts and power
-trials are in [runs/lp-trials.rst](runs/lp-trials.rst); the base's power
-by group is in [runs/lp-power.rst](runs/lp-power.rst) (run S11).
+`hampi_pna_lp` is the base's function, outline, pins, pin order and met5
+straps at lower power, for the analyzer's main chip. Its RTL is the
+released RTL with `lp/sram_clock_gates.patch` (`make lp-TARGET`), which
+puts each of the 16 SRAM clock pins behind a clock gate of its own
+(`clock_gate`, test enable `scan_en`). A gate passes the edges of the
+cycles that select its port and the edge after each of them, at which the
+macro latches its deselect and closes the row that the access opened.
+Assertions in the wrapper check both, and that a zoom port is selected
+only for an access. It takes the second stepping's constraints, and it is
+a production layout with spare islands and synchronizer pairs as in the
+compact derivative's. Its trials are in
+[runs/lp-trials.rst](runs/lp-trials.rst), the layout as built in
+[runs/lp-layout.rst](runs/lp-layout.rst) and the base's power analysis in
+[runs/lp-power.rst](runs/lp-power.rst).
 
-| Group, mW at tt on the workload | Base (S11) | Revision, trial LP1 | Revision, trial M |
+Power by group at tt on the workload run (`make power-groups`, from
+sign-off's per-instance power):
+
+| Group, mW | Base (S11) | Power recovery (trial R, S13's layout) |
+|---|---|---|
+| SRAMs, counted | 32.000 | 32.000 |
+| SRAM clock pins | 36.360 | 3.984 |
+| Flip-flops | 15.287 | 15.546 |
+| Clock buffers | 10.043 (2,753) | 10.049 (1,562) |
+| Clock gates | 0.311 (136) | 0.365 (152) |
+| Other logic | 7.698 | 7.626 |
+| Total (goal at most 70.0) | 101.699 | 69.570 |
+
+The measures in the order they were taken, each with sign-off's
+`power_mw` of its trial:
+
+| Measure | Trial | Power, mW | Change, mW |
 |---|---|---|---|
-| SRAMs, counted | 32.000 | 32.000 | 32.000 |
-| SRAM clock pins | 36.360 | 3.840 | 3.840 |
-| Flip-flops | 15.287 | 15.460 | 15.487 |
-| Clock buffers and gates | 10.354 | 12.154 | 9.979 |
-| Other logic | 7.698 | 7.770 | 7.803 |
-| Total (goal at most 70.0) | 101.699 | 71.224 | 69.109 |
+| SRAM port gates, with the base's tree settings, spare islands and synchronizer pairs | LP1 | 71.224 | -30.475 |
+| Leaf clusters within 150 um | K150 | 70.447 | -0.777 |
+| Spare flops within 100 um of an ungated register joined to the nearest ungated leaf, a slow joined flop moved to the next leaf | M | 69.109 | -1.338 |
+| No spare flop on a net that feeds a clock gate | N | 69.244 | +0.135 |
+| Cells beyond spare reach moved back within it | L1 | 69.256 | +0.012 |
+| Data nets mended on extracted wires after routing | L2 | 69.249 | -0.007 |
+| The edge after each selected edge passed, SRAM gates as `sdlclkp_4` (review LP-3, LP-5) | R | 69.570 | +0.321 |
 
-The SRAM port gates cut the pins' power from 36.4 to 3.8 mW, each gate
-open in exactly its port's selected cycles (zoom ports 18.5 to 21.5%).
-LP1, with the base's clock tree settings, misses the goal by 1.2 mW, most
-of it the clock branches that reach the spare flops of 92 islands.
-Larger leaf clusters and spare flops joined to existing ungated leaves,
-with a joined flop moved where its leaf's edge would be too slow, bring
-it to 69.109 mW with the clock pin slew at 138.6 ps against 150 ps
-(trial M, now the revision's settings); that trial passed sign-off's
-power, clocks and slack checks, and its other checks have not been run.
-The revision's clock tree, hold and spare figures, a whole sign-off run,
-its views, the second review and the release run of six revisions are
-still to come. The five released revisions are unchanged: the flow
-changes take effect only where the revision's settings ask for them, and
-the base rebuilt byte-identical after the clock tree script was changed.
+The gates cut the SRAM clock pins from 36.4 to 4.0 mW: the zoom ports are
+selected in 18.5 to 21.5% of cycles and clocked in 19.1 to 22.4%, the
+phase history ports selected in 0.38% and clocked in 0.40 to 0.43%, the
+spectrum ports selected in 0.10 and 0.21% and clocked in 0.10 and 0.43%. Of
+the 136 logic gates, 133 are open in under 10% of cycles, the butterfly's
+in 42%, and the decimator's sum gate and the NCO ring gate in 98%; none is
+split. Cell sizing for power after the tree (trial F) saved 0.2 mW for
+0.7 ns of setup slack and was not taken. The sample clock tree has 1,562
+buffers against the base's 2,753, its clock pins see 136.6 ps at tt
+(limit 150 ps), and the SRAM clock pins 95.1 ps.
 
 ### Open items
+
+- In the power recovery revision, the fix of LP-3 (a gated port left its
+  last row open, and a column simulation at ss showed the other port's
+  write into that row failing) rests on the macro's netlist and on the
+  wrapper's assertion that the edge after every select passes. The column
+  was not simulated again, and never with the macro's extracted bitline
+  load.
+- Sign-off's clock pin slew leaves out the SRAM clock pins and the clock
+  gates' clock pins. The revision's SRAM pins were measured apart (95.1 ps
+  at tt), but 49 of its 152 gate clock pins were over 150 ps at tt in run
+  L1, the worst 275.5 ps at the decimator's sum gate (LP-6), and were not
+  measured again.
+- The revision's spare cells take 2.00% of the final cell area against
+  the plan's 1%: the 210 um grid alone needs 65 islands on the L, and the
+  long macro edges 40 more for reach. In run L1 the spare flops and the
+  37 leaf buffers that clock only spare flops took about 0.7 mW (LP-7).
+- An earlier mutant draw of the revision (run L2) left one survivor that
+  the base's does not have, the filling half's zoom port 0 select stuck on
+  for bank 0, which rewrites held data and shows only as power. The
+  revision's assertion stops it in `make lp-zoom-select-check`, but
+  sign-off's mutant runs read the RTL without assertions, and the locked
+  `tb/pending` doesn't list it. Run S13's draw left only the base's
+  survivors.
+- The revision's scan enable tree has 31 levels at placement and 35 on the
+  final layout, against 11 and 13 in the base, within the fanout of 20.
+- The revision's power figure rests on the SRAM's typical-only view and
+  the counted 4 mW a macro, as the base's does; the margin to the goal is
+  0.43 mW.
 
 - The stepping's final netlist is proved against its RTL in two steps
   (sign-off's equiv against its synthesized netlist, the project's proof
@@ -296,7 +357,7 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two chains side by side: the bench chain runs the sign-off bench checks of the base with coverage and mutants, and the speed grade's bench (its coverage and mutants repeat the base's, since its patches add only assertions); the flow chain runs the flow through placement with its floorplan and early sign-off checks and the proof of the placed netlist for the base and the grade, the same for the compact derivative with its spare islands and floorplan faults, and the metal stepping's bench and the proof of its synthesized netlist. The stepping's layout needs the derivative's routed one, and its coverage and mutants take about 15 minutes, so CI leaves them, and the grade's, to `make signoff` |
+| `make ci` | the test command, in two chains side by side: the bench chain runs the sign-off bench checks of the base with coverage and mutants, and the speed grade's bench (its coverage and mutants repeat the base's, since its patches add only assertions); the flow chain runs the flow through placement with its floorplan and early sign-off checks and the proof of the placed netlist for the base and the grade, the same for the compact derivative with its spare islands and floorplan faults, the metal stepping's bench and the proof of its synthesized netlist, and the power recovery revision's bench, SRAM clock gate check and zoom select check. The stepping's layout needs the derivative's routed one, and its coverage and mutants take about 15 minutes; the power recovery revision's layout and proofs take about ten minutes more, and its coverage and mutants would lengthen the bench chain, already the longer one. CI leaves all of these, and the grade's coverage and mutants, to `make signoff` |
 | `make final` | every stage of the base to GDS |
 | `make eco` | the ECO revision from the routed base, and the timing of both revisions at its limits |
 | `make views` | the hand-off views of the base and the ECO revision (GDS, LEF, Liberty at each corner, SPEF, SDC of both modes, netlist, runs table) |
@@ -307,10 +368,13 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 | `make synchronizer-hold` | the hold slack of each synchronizer's second stage at ff in both modes, on the routed layout |
 | `make floorplan-figures` | a trial global route of the placed design at the routing stage's capacity cuts, and a static IR drop estimate with the straps fed at their west ends |
 | `make sram-read-paths`, `make scan-enable-slack` | the SRAM read paths' slack and read register distances, and the shift-mode slack from `scan_en`, on the routed layout |
-| `make signoff` | a rebuild of the five revisions from the committed files, the project's own checks on each, and the whole sign-off run of each, two at a time |
+| `make lp-TARGET` | any target for the power recovery revision, such as `lp-final`, `lp-views`, `lp-commit-views`, `lp-sram-gate-check`, `lp-zoom-select-check` and `lp-abstract-compare` (its abstract against the base's) |
+| `make power-groups` | power by group, unit, clock gate and SRAM port from a sign-off run's per-instance power (`make lp-power-groups` for the revision) |
+| `make released-unchanged` | the released revisions' netlists and DEFs against their digests, and their views and sign-off rows against release 1.3 |
+| `make signoff` | a rebuild of the six revisions from the committed files, the project's own checks on each, the whole sign-off run of each, two at a time, and the power by group of the base and the power recovery revision |
 | `make slots4` | synthesis and three bench runs at `TONE_SLOTS` = 4 |
 
-`.ci/run` on a clean clone of 836fa76 with an empty home folder passed in 20.0 minutes (1,202 s) with nothing else running: the flow chain took 1,020 s and the bench chain 1,200 s. The same split on 5c45e9e took 19.6 minutes beside other jobs, against 38.5 minutes for the same targets run one after another ([runs/ci-time.rst](runs/ci-time.rst)).
+`.ci/run` on a clean clone of 5df23f0, with the power recovery revision's bench and gate check, passed in 17.4 minutes (1,047 s) beside two other runs: the flow chain took 998 s and the bench chain 1,045 s. On a clean clone of 836fa76 with nothing else running it passed in 20.0 minutes (1,202 s). The same split on 5c45e9e took 19.6 minutes beside other jobs, against 38.5 minutes for the same targets run one after another ([runs/ci-time.rst](runs/ci-time.rst)).
 
 The flow needs the tools listed in [tools/README.rst](tools/README.rst),
 the sky130A PDK in `$PDK_ROOT`, OpenROAD, KLayout, Verilator, GNU patch and
