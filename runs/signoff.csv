@@ -80,3 +80,19 @@ hampi_pna_fast,setup_slack_ns,0.747745
 hampi_pna_fast,synth_cells,37497
 hampi_pna_fast,timed_endpoints,56858
 hampi_pna_fast,wire_length_um,2.6479e+06
+hampi_pna_lp,bench_block_cycles,8192
+hampi_pna_lp,bench_samples_dropped,0
+hampi_pna_lp,bench_transform_window_cycles,7820
+hampi_pna_lp,cell_area_um2,532134
+hampi_pna_lp,core_area_um2,7.12195e+06
+hampi_pna_lp,die_area_um2,7.2352e+06
+hampi_pna_lp,excepted_endpoints,26660
+hampi_pna_lp,exceptions,9
+hampi_pna_lp,hold_slack_ns,0.038394
+hampi_pna_lp,max_delays_ns,68.3105
+hampi_pna_lp,period_ns,12.207
+hampi_pna_lp,power_mw,69.5697
+hampi_pna_lp,setup_slack_ns,0.649219
+hampi_pna_lp,synth_cells,35691
+hampi_pna_lp,timed_endpoints,55954
+hampi_pna_lp,wire_length_um,2.57462e+06
