@@ -168,7 +168,9 @@ Place the block so that its met5 straps fall on the chip's ``VPWR`` and
 below the notch also reach the east edge and can be fed there too.
 
 The block routes its signals and clocks on met1 to met4, and uses met5 for
-nothing but the supply straps. The top must not route any signal over the
+nothing but the supply straps. Its GDS holds filler and tap cells but no metal
+fill: the chip's fill and its density check must cover the block's area,
+since the block's own DRC runs without the kit's density rules. The top must not route any signal over the
 block, on any layer. On met5 the top may only continue its supply straps
 onto the block's straps at the same places. The LEF obstructs the rest of
 met5 over the block, and the space between the straps is not offered to
@@ -647,7 +649,7 @@ met5 straps. Each SRAM clock pin is driven through a clock gate of its
 own, so the block draws 69.6 mW at tt on the workload run against the
 base's 101.7 mW. It takes the ECO revision's limits (60 ps hold
 uncertainty, 1.0 ns data transition) and the base's clocks and port
-budgets. The figures below are from run S13 and trial R, the same layout.
+budgets. The figures below are from run S13, the release 1.4 sign-off.
 
 .. list-table::
    :header-rows: 1

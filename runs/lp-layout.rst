@@ -6,10 +6,10 @@ the settings of trial M, the three mends of trials N, L1 and L2, and the
 two fixes of the review (LP-3, LP-5 in ``doc/design_review.rst``). The
 release run S13 (``runs/signoff-release-1.4.rst``) rebuilt it from commit
 42bf215 and signed it off with ``--record``; the figures below are from
-that run and its build, which is byte-identical to trial R's. When this
-record was committed S13's sign-off run of the revision had passed 29
-checks, every one up to mutants, and its DRC deck, ``goals`` and
-``record`` were still running; power is trial R's.
+that run and its build, which is byte-identical to trial R's. S13's
+sign-off run of the revision passed every check (30 passed; lock, levels,
+faults and record not applicable, the last since ``--record`` writes the
+row), with 69.570 mW against the goal of 70.0 mW and 0 DRC markers.
 
 Two earlier whole sign-off runs judged the layout before the review's
 fixes. Run L1 (commit c349b18) failed ``electrical`` on two pins at
@@ -23,7 +23,7 @@ every check but ``record``, at 69.249 mW.
     SIGNOFF PASS hampi_pna_fast: 30 passed; not applicable: lock, levels, faults, record
     SIGNOFF PASS hampi_pna_compact: 29 passed; not applicable: lock, frozen, levels, faults, record
     SIGNOFF PASS hampi_pna_compact_m1: 30 passed; not applicable: lock, levels, faults, record
-    hampi_pna_lp: 29 checks passed up to mutants; drc, goals and record still running at 21:00
+    SIGNOFF PASS hampi_pna_lp: 30 passed; not applicable: lock, levels, faults, record
 
 Floorplan and abstract
 ----------------------

@@ -1,7 +1,7 @@
 Release sign-off of the six revisions, run S13
 ==============================================
 
-``make signoff`` was run on a clean clone of commit 42bf215 (started 17:57 on 15 cores). It rebuilt the base, the second stepping, the speed
+``make signoff`` was run on a clean clone of commit 42bf215 (17:57 to 21:03 on 15 cores, 186 minutes, exit 0). It rebuilt the base, the second stepping, the speed
 grade, the compact derivative's production layout, the metal stepping's
 layout and the power recovery revision from the committed files, the
 views and clock reports of all six, ran the project's own checks on each
@@ -16,7 +16,7 @@ the power recovery revision.
     SIGNOFF PASS hampi_pna_fast: 30 passed; not applicable: lock, levels, faults, record
     SIGNOFF PASS hampi_pna_compact: 29 passed; not applicable: lock, frozen, levels, faults, record
     SIGNOFF PASS hampi_pna_compact_m1: 30 passed; not applicable: lock, levels, faults, record
-    hampi_pna_lp: 29 checks passed up to mutants; drc, goals and record still running at 21:00
+    SIGNOFF PASS hampi_pna_lp: 30 passed; not applicable: lock, levels, faults, record
 
 The lock check has nothing to compare in a clone that lies away from the
 locked files, and says so; ``signoff lock`` in the working tree of the
@@ -86,11 +86,33 @@ take effect only where its settings ask for them.
 Power recovery revision
 -----------------------
 
-When this record was committed, the revision's sign-off run had passed
-29 checks, every one up to ``mutants``, and its DRC deck, ``goals`` and
-``record`` were still running; the run's end, the power by group and the
-recorded row of ``runs/signoff.csv`` are not in this record. Its figures
-so far (setup +0.649 ns at ss, hold +0.038 ns at ff, electrical 19 of 19,
-clocks 16 of 16, IR drop 1.54%) are those of trial R, whose layout S13
-rebuilt byte for byte, and trial R gave 69.570 mW. The revision is
-therefore not yet signed off, and release 1.4 is not made.
+The revision's sign-off run passed every check; the last to end were
+``mutants`` (34 minutes, the base's five survivors only), ``drc`` (55
+minutes, 236 rules, 0 markers; the SRAMs are the kit's black boxes, and
+the kit's density rules were not run, as on every revision) and
+``goals``::
+
+    PASS  goals        4 of 4 items passed, 0 s
+      bench_block_cycles: 8192 (at most 8192)
+      bench_samples_dropped: 0 (at most 0)
+      die_area_um2: 7.2352e+06 (at most 7.2352e+06)
+      power_mw: 69.57 (at most 70)
+    PASS  ir           2 of 2 items passed, 1408 s
+      drop/VGND: 1.3354 % (at most 3), 24 mV at clkbuf_7_8__f_samp_clk_trunk9265
+      drop/VPWR: 1.5416 % (at most 3), 27.7 mV at u_zoom_1.u_macro
+
+Its ``--record`` wrote the revision's 16 figures to ``runs/signoff.csv``
+(``power_mw`` 69.5697, ``setup_slack_ns`` 0.649219, ``hold_slack_ns``
+0.038394), committed as written. The power by group of its per-instance
+power (``make signoff`` runs ``scripts/power_groups.py`` on it)::
+
+    group SRAMs, counted: 32.000 mW, 8 instances
+    group SRAM clock pins: 3.984 mW, 8 instances
+    group flip-flops: 15.546 mW, 10,401 instances
+    group clock buffers: 10.049 mW, 1,562 instances
+    group clock gates: 0.365 mW, 152 instances
+    group other logic: 7.626 mW, 445,505 instances
+    power_groups: PASS 457629 table lines, 176795 activity lines, 222073 netlist lines read; total 69.570 mW, -0.0000% from power_mw 69.570
+
+These equal trial R's, whose layout S13 rebuilt byte for byte. With all
+six revisions at SIGNOFF PASS, release 1.4 is made from commit 42bf215.

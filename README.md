@@ -36,24 +36,20 @@ in [doc/hampi_pna_compact_routed.png](doc/hampi_pna_compact_routed.png)
 
 ## Status: release 1.4
 
-Release 1.4 is **not yet made**: the power recovery revision
-`hampi_pna_lp` is not signed off until its release run ends. `make
-signoff` on a clean clone of commit 42bf215 (run S13,
+Release 1.4 is **made**: `make signoff` on a clean clone of commit
+42bf215 (run S13, 17:57 to 21:03 on 15 cores,
 [runs/signoff-release-1.4.rst](runs/signoff-release-1.4.rst)) rebuilt the
 six revisions from the committed files, passed every project check on
-each, and gave SIGNOFF PASS for `hampi_pna`, `hampi_pna_eco`,
-`hampi_pna_fast`, `hampi_pna_compact` and `hampi_pna_compact_m1`, which
-stay signed off as released. For `hampi_pna_lp` it had passed 29 checks
-(every one up to and including mutants) when these documents were
-committed; its DRC deck, `goals` and `record` were still running. Every
-figure below comes from S13 unless it names another run; the revision's
-figures not yet in S13's report (power, IR drop) are from trial R, whose
-layout S13 rebuilt byte for byte. The five
+each, and gave SIGNOFF PASS for all six: `hampi_pna`, `hampi_pna_eco`,
+`hampi_pna_fast`, `hampi_pna_compact`, `hampi_pna_compact_m1` and the
+power recovery revision `hampi_pna_lp`, whose `power_mw` of 69.570 mW
+meets the goal of at most 70.0 mW against the base's 101.699 mW. Every
+figure below comes from S13 unless it names another run. The five
 released revisions rebuilt byte-identical to release 1.3 (run S11), and
 their views and rows of `runs/signoff.csv` are unchanged (`make
-released-unchanged`). The power recovery revision reached 69.570 mW in
-trial R against the base's 101.699 mW and the goal of 70.0 mW. The
-commits after 42bf215 change documents and records only.
+released-unchanged`). The commits after 42bf215 change documents and
+records only (the power recovery revision's row of `runs/signoff.csv` is
+the one S13 wrote).
 
 | Target | Limit | Base | ECO | Speed grade | Compact | Metal stepping | Power recovery |
 |---|---|---|---|---|---|---|---|
@@ -85,9 +81,9 @@ commits after 42bf215 change documents and records only.
 | Final netlist against the synthesized one | proved | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6, against the stepping's own synthesized netlist | equiv 6 of 6 |
 | Final netlist against the RTL, sign-off | compared | rtl 7 of 7, 451 of 31,397 compare points by simulation | rtl 7 of 7, 451 points by simulation | rtl 7 of 7, 452 points by simulation | rtl 7 of 7, 454 points by simulation | rtl 7 of 7, 639 of 31,403 points by simulation | rtl 7 of 7, 642 of 31,461 points by simulation |
 | Netlist against the RTL, project's proof | proved | placed netlist proved | final netlist proved | placed netlist proved, final proved against it | placed netlist proved, final proved against it | synthesized netlist proved, final proved against it by sign-off | placed netlist proved, final proved against it |
-| DRC, LVS, antenna, routing | clean | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | lvs 10 of 10, antenna and routing clean; DRC deck not finished |
+| DRC, LVS, antenna, routing | clean | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 |
 | Committed LEF and Liberty views | equal to the rebuilt ones | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 |
-| Power, typical corner, workload | power recovery at most 70.0 mW | 101.7 mW | 101.7 mW | 125.4 mW | 104.2 mW | 104.2 mW | 69.570 mW (trial R) |
+| Power, typical corner, workload | power recovery at most 70.0 mW | 101.7 mW | 101.7 mW | 125.4 mW | 104.2 mW | 104.2 mW | 69.570 mW |
 
 The base's read-register distance is from `make sram-read-paths` on its
 layout, held to the derivative's 100 um, which fails there; the scan
@@ -213,7 +209,7 @@ compact derivative's. Its trials are in
 Power by group at tt on the workload run (`make power-groups`, from
 sign-off's per-instance power):
 
-| Group, mW | Base (S11) | Power recovery (trial R, S13's layout) |
+| Group, mW | Base (S13, as in S11) | Power recovery (S13) |
 |---|---|---|
 | SRAMs, counted | 32.000 | 32.000 |
 | SRAM clock pins | 36.360 | 3.984 |
@@ -277,6 +273,11 @@ buffers against the base's 2,753, its clock pins see 136.6 ps at tt
   the counted 4 mW a macro, as the base's does; the margin to the goal is
   0.43 mW.
 
+- Sign-off's DRC of all six revisions runs the kit's deck without its
+  density rules (each run notes "density was not checked"): the
+  configurations leave that setting at its default, and the layouts carry
+  filler and tap cells but no metal fill, which is left to the
+  chip's assembly. Density was not checked here.
 - The stepping's final netlist is proved against its RTL in two steps
   (sign-off's equiv against its synthesized netlist, the project's proof
   of that netlist). The direct proof of the earlier form had no answer
