@@ -175,7 +175,7 @@ $(B)/early_ir.rpt: $(B)/place.odb scripts/early_ir.tcl
 # Clock trees, timing repair at both corners, and the tree's own figures
 cts: $(B)/cts.odb
 
-$(B)/cts.inputs: $(B)/place.odb flow/cts.tcl flow/macro_pins.tcl flow/spare_flop_leaves.tcl flow/spare_reach.tcl flow/synchronizers.tcl scripts/clock_tree_report.tcl $(LATE_COMMON) FORCE
+$(B)/cts.inputs: $(B)/place.odb flow/cts.tcl flow/gate_clock_pins.tcl flow/macro_pins.tcl flow/spare_flop_leaves.tcl flow/spare_reach.tcl flow/synchronizers.tcl scripts/clock_tree_report.tcl $(LATE_COMMON) FORCE
 	$(call record_inputs,$(PNR_VERSION))
 
 $(B)/cts.odb: $(B)/cts.inputs

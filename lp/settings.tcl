@@ -31,6 +31,16 @@ set clock_cluster_diameter 150
 set spare_flop_leaves nearest
 set spare_flop_reach 100.0
 
+# A clock gate whose clock pin is over the tree's slew aim once the tree
+# is evened gets a buffer of its own beside it, shared by the slow gates
+# of its net within the cluster diameter (review LP-6; trial GP in
+# runs/lp-trials.rst). Trials name the place, before or after the
+# tree's skew repair, through the environment.
+set gate_clock_pin_mend after
+if {[info exists ::env(LP_GATE_PINS)]} {
+    set gate_clock_pin_mend $::env(LP_GATE_PINS)
+}
+
 # Leaf cluster trials name their diameter through the environment, each
 # in a build folder of its own
 if {[info exists ::env(LP_CLUSTER_DIAMETER)]} {
