@@ -1,0 +1,74 @@
+# Clock gate and SRAM clock pin slew of a routed layout at tt, on
+# sign-off's extraction at that corner. Sign-off's clock pin slew covers
+# the registers' clock pins alone; this covers the clock pins of the
+# clock gates and of the SRAMs against the same limit, and fails on any
+# pin over it, or when it finds no pin to judge.
+
+source flow/settings.tcl
+set_thread_count $threads
+set layout_dir $::env(SLEW_LAYOUT)
+set spef_file $::env(SLEW_SPEF)
+set report_file $::env(SLEW_REPORT)
+set limit $::env(SLEW_LIMIT)
+set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+foreach file [list $typical_lib $sram_lib $layout_dir/final.odb $spef_file] {
+    if {![file readable $file]} {
+        error "clock_pin_slew: FAIL, $file can't be read"
+    }
+}
+read_liberty $typical_lib
+read_liberty $sram_lib
+read_db $layout_dir/final.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_FUNC_SDC)
+read_spef $spef_file
+set block [ord::get_db_block]
+
+set out [open $report_file w]
+puts $out [format "%-60s %-30s %9s" pin cell slew_ns]
+set counts [dict create gate 0 sram 0]
+set over [dict create gate 0 sram 0]
+set worst [dict create gate {0.0 none} sram {0.0 none}]
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {[string match $clock_gate_cells $cell]} {
+        set kind gate
+        set pins CLK
+    } elseif {[string match *sky130_sram* $cell]} {
+        set kind sram
+        set pins {clk0 clk1}
+    } else {
+        continue
+    }
+    foreach pin_name $pins {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "clock_pin_slew: FAIL, [$inst getName]/$pin_name has no net"
+        }
+        set pin [get_pins [$inst getName]/$pin_name]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        dict incr counts $kind
+        if {$slew > $limit} {
+            dict incr over $kind
+        }
+        if {$slew > [lindex [dict get $worst $kind] 0]} {
+            dict set worst $kind [list $slew [get_full_name $pin]]
+        }
+        puts $out [format "%-60s %-30s %9.4f" [get_full_name $pin] $cell $slew]
+    }
+}
+set status PASS
+set summary {}
+foreach kind {gate sram} name {"clock gate" "SRAM"} {
+    lassign [dict get $worst $kind] slew pin
+    if {[dict get $counts $kind] == 0 || [dict get $over $kind] > 0} {
+        set status FAIL
+    }
+    lappend summary [format "%s clock pins: %d of %d over %.3f ns, worst %.4f ns at %s" \
+        $name [dict get $over $kind] [dict get $counts $kind] $limit $slew $pin]
+}
+set line "clock_pin_slew: $status at tt, [join $summary {; }]"
+puts $out $line
+close $out
+puts $line
