@@ -282,16 +282,14 @@ estimate_parasitics -placement
 if {$spare_island_pitch > 0 && $spare_flop_leaves eq "nearest"} {
     mend_spare_leaves $joined_spare_flops $clock_tree_cells $clock_tree_slew
 }
+repair_clock_tree -max_slew $clock_tree_slew -max_skew $clock_tree_skew
+
 # A clock gate's clock pin over the slew aim gets a buffer of its own,
 # where the revision asks for it (flow/gate_clock_pins.tcl)
-if {$gate_clock_pin_mend eq "before"} {
+if {$gate_clock_pin_mend ne ""} {
     source flow/gate_clock_pins.tcl
-    mend_gate_clock_pins $clock_tree_slew {*}$gate_clock_pin_cells $clock_cluster_diameter
-}
-repair_clock_tree -max_slew $clock_tree_slew -max_skew $clock_tree_skew
-if {$gate_clock_pin_mend eq "after"} {
-    source flow/gate_clock_pins.tcl
-    mend_gate_clock_pins $clock_tree_slew {*}$gate_clock_pin_cells $clock_cluster_diameter
+    mend_gate_clock_pins $clock_tree_slew {*}$gate_clock_pin_cells $clock_cluster_diameter \
+        [expr {$gate_clock_pin_mend eq "balanced"}] $gate_clock_pin_tolerance
 }
 
 # Put both stages of each synchronizer on one leaf of the evened tree

@@ -7,9 +7,18 @@
 # slew aim a buffer of their own: the slow gates of one net that lie
 # within the cluster diameter of each other share one buffer at their
 # centre, the smaller cell for up to six gates.
-proc mend_gate_clock_pins {slew_limit small_cell large_cell diameter} {
+#
+# The buffer adds a stage above each gate's subtree. With balance set,
+# each buffer is tried in two places, inline on the gates' net and as a
+# sibling of their old driver on the net above it, and kept in the place
+# that leaves every clock's register arrivals within their range before
+# the mend (the earliest and latest, with the tolerance given), the one
+# with the nearer latest arrival where both do; where neither does, the
+# gates keep their old edge.
+proc mend_gate_clock_pins {slew_limit small_cell large_cell diameter balance tolerance} {
     global block clock_gate_cells
     estimate_parasitics -placement
+    set range [register_arrival_range]
     set slow [dict create]
     set gates 0
     set worst_before 0.0
@@ -23,8 +32,8 @@ proc mend_gate_clock_pins {slew_limit small_cell large_cell diameter} {
         if {$slew <= $slew_limit} continue
         dict lappend slow [[$clock_pin getNet] getName] [list $inst {*}[instance_centre $inst]]
     }
+    set counts [dict create inline 0 sibling 0 kept 0]
     set buffers 0
-    set moved 0
     dict for {net_name members} $slow {
         set members [lsort -real -index 1 $members]
         while {[llength $members] > 0} {
@@ -52,10 +61,64 @@ proc mend_gate_clock_pins {slew_limit small_cell large_cell diameter} {
             set count [llength $group]
             set cell [expr {$count <= 6 ? $small_cell : $large_cell}]
             set location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-            insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-                -buffer_name gate_pin_$buffers -net_name gate_pin_$buffers
+            set old_net [$block findNet $net_name]
+            set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+                -buffer_name gate_pin_$buffers -net_name gate_pin_$buffers]
             incr buffers
-            incr moved $count
+            if {!$balance} {
+                dict incr counts inline $count
+                continue
+            }
+            set buffer_inst [$block findInst [get_full_name $buffer]]
+            set input [$buffer_inst findITerm A]
+            estimate_parasitics -placement
+            set choices {}
+            set inline_range [register_arrival_range]
+            if {[within_range $inline_range $range $tolerance]} {
+                lappend choices [list [latest_arrival $inline_range] inline]
+            }
+            set parent NULL
+            if {![catch {net_driver $old_net} old_driver]} {
+                set parent_input [[$old_driver getInst] findITerm A]
+                if {$parent_input ne "NULL"} {
+                    set parent [$parent_input getNet]
+                }
+            }
+            set sibling_range {}
+            if {$parent ne "NULL"} {
+                $input disconnect
+                $input connect $parent
+                estimate_parasitics -placement
+                set sibling_range [register_arrival_range]
+                if {[within_range $sibling_range $range $tolerance]} {
+                    lappend choices [list [latest_arrival $sibling_range] sibling]
+                }
+            }
+            set choice kept
+            if {$choices ne ""} {
+                set choice [lindex [lsort -real -index 0 $choices] 0 1]
+            }
+            if {$choice eq "inline" && $parent ne "NULL"} {
+                $input disconnect
+                $input connect $old_net
+            }
+            if {$choice eq "kept"} {
+                # Take the buffer out again: the gates go back to their net
+                set output_net [[$buffer_inst findITerm X] getNet]
+                foreach iterm [$output_net getITerms] {
+                    if {[$iterm getInst] ne $buffer_inst} {
+                        $iterm disconnect
+                        $iterm connect $old_net
+                    }
+                }
+                $input disconnect
+                odb::dbInst_destroy $buffer_inst
+                odb::dbNet_destroy $output_net
+            }
+            dict incr counts $choice $count
+            puts [format "gate_pins: %s, %d gates: %s; latest register arrival %.3f ns before the mend, %.3f inline, %s as a sibling" \
+                $net_name $count $choice [latest_arrival $range] [latest_arrival $inline_range] \
+                [expr {$sibling_range eq "" ? "none" : [format %.3f [latest_arrival $sibling_range]]}]]
         }
     }
     estimate_parasitics -placement
@@ -71,6 +134,52 @@ proc mend_gate_clock_pins {slew_limit small_cell large_cell diameter} {
             puts [format "gate_pins: %s clock slew %.3f ns" [$inst getName] $slew]
         }
     }
-    puts [format "gate_pins: %d of %d clock gates behind %d new buffers; worst gate clock slew %.3f ns before, %.3f ns after, %d over %.3f ns" \
-        $moved $gates $buffers $worst_before $worst_after $over $slew_limit]
+    puts [format "gate_pins: of %d slow clock gates, %d behind an inline buffer, %d behind a sibling buffer, %d kept as they were" \
+        [dict size $slow] [dict get $counts inline] [dict get $counts sibling] [dict get $counts kept]]
+    puts [format "gate_pins: %d clock gates; worst gate clock slew %.3f ns before, %.3f ns after, %d over %.3f ns" \
+        $gates $worst_before $worst_after $over $slew_limit]
+    dict for {clock bounds} [register_arrival_range] {
+        lassign $bounds early late
+        lassign [dict get $range $clock] early_before late_before
+        puts [format "gate_pins: %s register arrivals %.3f to %.3f ns, before the mend %.3f to %.3f ns" \
+            $clock $early $late $early_before $late_before]
+    }
+}
+
+# The earliest and latest clock arrival at the registers of each clock
+proc register_arrival_range {} {
+    set range [dict create]
+    foreach pin [get_pins */CLK] {
+        if {![get_property $pin is_register_clock]} continue
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} continue
+        set clock [get_full_name [lindex $clocks 0]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[dict exists $range $clock]} {
+            lassign [dict get $range $clock] early late
+            dict set range $clock [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+        } else {
+            dict set range $clock [list $arrival $arrival]
+        }
+    }
+    return $range
+}
+
+proc within_range {range limits tolerance} {
+    dict for {clock bounds} $range {
+        lassign $bounds early late
+        lassign [dict get $limits $clock] low high
+        if {$early < $low - $tolerance || $late > $high + $tolerance} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc latest_arrival {range} {
+    set latest 0.0
+    dict for {clock bounds} $range {
+        set latest [expr {max($latest, [lindex $bounds 1])}]
+    }
+    return $latest
 }

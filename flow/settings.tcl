@@ -135,10 +135,14 @@ set clock_gate_split_clocks {samp_clk fab_clk}
 # ungated leaf after it where an ungated register lies within reach
 set spare_flop_leaves tree
 set spare_flop_reach 150.0
-# Clock gates whose clock pin is over the tree's slew aim get a buffer of
-# their own, before or after the tree's skew repair, none if empty
+# Clock gates whose clock pin is over the tree's slew aim after the
+# tree's skew repair get a buffer of their own: "inline" on their net, or
+# "balanced", inline or beside their old driver where that keeps the
+# register arrivals within their range and this tolerance (ns), or not at
+# all; none if empty
 set gate_clock_pin_mend ""
 set gate_clock_pin_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set gate_clock_pin_tolerance 0.02
 
 # Repair after the clock tree: share of the paths with slack whose cells
 # may be made smaller for power, none at 0

@@ -31,14 +31,16 @@ set clock_cluster_diameter 150
 set spare_flop_leaves nearest
 set spare_flop_reach 100.0
 
-# A clock gate whose clock pin is over the tree's slew aim once the tree
-# is evened gets a buffer of its own beside it, shared by the slow gates
-# of its net within the cluster diameter (review LP-6; trial GP in
-# runs/lp-trials.rst). Trials name the place, before or after the
-# tree's skew repair, through the environment.
-set gate_clock_pin_mend after
+# Clock gates whose clock pin is over the tree's slew aim keep their
+# edge: a buffer of their own (trials GP, GW and GX in runs/lp-trials.rst)
+# cost 0.10 to 0.17 mW and widened the clock spread or left the slowest
+# gates as they were (review LP-6). Trials name the mend and its
+# tolerance through the environment.
 if {[info exists ::env(LP_GATE_PINS)]} {
     set gate_clock_pin_mend $::env(LP_GATE_PINS)
+}
+if {[info exists ::env(LP_GATE_TOL)]} {
+    set gate_clock_pin_tolerance $::env(LP_GATE_TOL)
 }
 
 # Leaf cluster trials name their diameter through the environment, each
