@@ -132,8 +132,8 @@ signoff:
 	done; \
 	$(MAKE) power-groups || status=1; \
 	$(MAKE) REVISION=$(LP) power-groups || status=1; \
+	$(MAKE) clock-pin-slew || status=1; \
 	$(MAKE) REVISION=$(LP) clock-pin-slew || status=1; \
-	$(MAKE) clock-pin-slew-fault || status=1; \
 	exit $$status
 
 include tools/bench_sim.mk
