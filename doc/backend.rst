@@ -521,6 +521,17 @@ estimate passes the 0.21 ns aim gets the next larger buffer, and a flop
 whose leaf still misses the aim moves to the next nearest leaf. The other
 48 spare flops are sinks of the tree builder, as in the derivative.
 
+The tree builder hangs each clock gate high in the tree, where its
+subtree makes up the stages below, so a gate can share a long branch net
+with the next level's buffers: 40 of the 152 gate clock pins see over
+150 ps at tt on the routed layout. The tree stage can give the slow gates
+a buffer of their own after the skew repair (``gate_clock_pin_mend``,
+``flow/gate_clock_pins.tcl``): inline on their net, or, balanced, inline
+or beside their old driver wherever the register arrivals stay within
+their range. The revision leaves it off, since the trials (GP, GW, GX in
+``runs/lp-trials.rst``) cost 0.10 to 0.17 mW and either widened the
+clock spread or left the slowest gates as they were.
+
 Routing
 ~~~~~~~
 

@@ -168,7 +168,7 @@ Power recovery revision
 Every check runs on the power recovery revision with the prefix ``lp-``,
 on its RTL copy, netlists and DEF in ``build/hampi_pna_lp``, as on the
 compact derivative, with the floorplan check's spare and synchronizer
-rules. Four more are its own.
+rules. Five more are its own.
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +198,13 @@ rules. Four more are its own.
        ``power_mw``
      - nine kinds of bad input in its self-test (``make
        power-groups-test``)
+   * - ``make clock-pin-slew``, ``make lp-clock-pin-slew``
+     - a measurement, not a pass or fail: the slew at tt of every clock
+       gate's and SRAM's clock pin, which sign-off's clock pin slew leaves
+       out, on the extraction of the revision's sign-off run, with the
+       count over sign-off's 150 ps for register clock pins
+     - a missing extraction (it then fails); it counted 40 of 152 gate
+       pins over the limit on the revision and 13 of 136 on the base
 
 ``make released-unchanged`` compares the released revisions' synthesized
 netlists, final DEFs and final netlists with the digests of run S11 in

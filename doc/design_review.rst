@@ -736,8 +736,16 @@ and the spares.
        decimator's sum gate, open in 98% of cycles. Neither the tree's
        aim nor sign-off's check covers gate clock pins.
      - low
-     - Open. The tree's mend could hold gate clock pins to its aim.
-     - None yet
+     - Open. On the layout as built (run S13) 40 of 152 gate clock pins
+       are over 150 ps at tt, the worst 239.8 ps at the spectrum sums'
+       odd gate (the base, measured the same way: 13 of 136, 180.5 ps).
+       A buffer of its own for each slow gate (trials GP, GW and GX in
+       ``runs/lp-trials.rst``) either widened the sample clock spread to
+       0.93 ns with 1,198 more hold buffers, or, held to the arrival range,
+       left 10 to 22 pins over; each cost 0.10 to 0.17 mW, and none was
+       taken.
+     - ``make lp-clock-pin-slew``, a measurement on the sign-off run's
+       extraction at tt
    * - LP-7
      - The 100 spare flops take 0.387 mW, and 37 leaf buffers that clock
        only spare flops another 0.310 mW, against about 0.3 mW planned

@@ -142,6 +142,29 @@ Trials
      - 136.6
      - 0.649
      - yes, the revision as built
+   * - GP
+     - R, each slow gate clock pin behind a buffer of its own, inline on
+       its net (review LP-6)
+     - 69.669
+     - 10.505
+     - 139.3
+     - 0.526
+     - no
+   * - GW
+     - R, that buffer inline or beside the old driver where the register
+       arrivals stay within their range and 20 ps, else none
+     - 69.743
+     - 10.495
+     - 137.1
+     - 0.711
+     - no
+   * - GX
+     - GW with 50 ps
+     - 69.707
+     - 10.482
+     - 136.5
+     - 0.869
+     - no
 
 Every trial passed sign-off's ``slack`` check. LP1 also passed
 ``bench`` (10 of 10), ``frozen`` (6 of 6 against the base's routed DEF),
@@ -244,3 +267,78 @@ all. Trial R was judged by ``power``, ``clocks``, ``slack``,
 The checks of the revision as built, its whole sign-off runs and the
 release run are in ``runs/lp-layout.rst``. The trials above other than
 L1 were judged by ``power``, ``clocks`` and ``slack`` alone.
+
+Gate clock pins (review LP-6)
+-----------------------------
+
+Sign-off's clock pin slew covers the registers alone. Measured on run
+S13's extraction at tt (``make lp-clock-pin-slew``), 40 of the 152 clock
+gates' clock pins of R are over 150 ps, the worst 239.8 ps at
+``u_xspec.u_odd_gate`` (the base: 13 of 136, worst 180.5 ps). The tree
+builder hangs a gate high in the tree, where its own subtree makes up the
+stages below, so the gate shares a long branch net with the next level's
+buffers: the odd and run gates of the spectrum sums share a 1,000 um net
+with three clock buffers 400 um away, and the twelve phase tracking gates
+of ``u_unwrap`` a 680 um net with four.
+
+Trials GP, GW and GX give the slow gates of one net within the cluster
+diameter a buffer of their own after the tree's skew repair
+(``flow/gate_clock_pins.tcl``, ``LP_GATE_PINS`` and ``LP_GATE_TOL``); on
+R's tree the flow's estimate finds 58 gates on 14 nets over the aim of
+0.21 ns at ss. Each trial was judged by ``signoff run --only
+electrical,slack,clocks,power`` and the gate clock pins measured on that
+run's extraction at tt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Gate clock pins over 150 ps at tt, worst
+     - Sample clock at ss, mean / spread
+     - Sample clock at ff, mean / spread
+     - Hold buffers
+     - Hold WNS at ff
+   * - R (S13)
+     - 40 of 152, 239.8 ps
+     - 5.202 / 0.610 ns
+     - 1.874 / 0.199 ns
+     - 1,587 (1.32%)
+     - +0.038 ns
+   * - GP
+     - 0, 136.0 ps
+     - 5.288 / 0.931 ns
+     - 1.904 / 0.312 ns
+     - 2,785 (2.28%)
+     - +0.037 ns
+   * - GW
+     - 22, 235.3 ps
+     - 5.260 / 0.520 ns
+     - 1.889 / 0.184 ns
+     - 1,746 (1.46%)
+     - +0.038 ns
+   * - GX
+     - 10, 249.1 ps
+     - 5.206 / 0.639 ns
+     - 1.871 / 0.209 ns
+     - 1,785 (1.52%)
+     - +0.036 ns
+
+GP fixed every gate clock pin, but the buffer adds a stage above each
+mended gate's subtree: the registers behind the phase tracking gates
+became the latest of the sample clock, 0.29 ns later than R's latest, and
+hold repair took 1,198 more buffers. A buffer hung beside the old driver
+instead, on the net above it, keeps the stage count; where that net is
+weak, as above the phase tracking gates, its other loads slowed and the
+spread grew just as much (two forms of the step tried on the way to GW,
+not kept). GW and GX try both places for each buffer and keep it only
+where every clock's register arrivals stay within their range before the
+mend and a tolerance of 20 or 50 ps. Neither place passes for the
+slowest gates: the spectrum sums' odd and run gates, the decimator's sum
+gate, the history gate and four of the tracking gates stay over 150 ps,
+with two more just over it in GX (the even gate of the spectrum sums at
+150.6 ps), and with neighbours moved the worst pin is 249.1 ps there.
+
+None was taken. GX leaves 10 gate pins over the limit, and each costs
+0.10 to 0.17 mW of the 0.43 mW between R and the power goal. The gates'
+enable and hold checks are timed with these edges, and every one passes
+(the review's worked cases in ``doc/design_review.rst``); LP-6 stays open.

@@ -252,10 +252,18 @@ buffers against the base's 2,753, its clock pins see 136.6 ps at tt
   was not simulated again, and never with the macro's extracted bitline
   load.
 - Sign-off's clock pin slew leaves out the SRAM clock pins and the clock
-  gates' clock pins. The revision's SRAM pins were measured apart (95.1 ps
-  at tt), but 49 of its 152 gate clock pins were over 150 ps at tt in run
-  L1, the worst 275.5 ps at the decimator's sum gate (LP-6), and were not
-  measured again.
+  gates' clock pins (`make clock-pin-slew` measures them on a sign-off
+  run's extraction at tt). The revision's SRAM pins see 95.1 ps at worst,
+  but 40 of its 152 gate clock pins are over 150 ps, the worst 239.8 ps
+  at the spectrum sums' odd gate (the base: 13 of 136, 180.5 ps), since
+  the tree builder hangs gates on long branch nets (LP-6). A buffer of
+  its own for each slow gate (trials GP, GW and GX in
+  [runs/lp-trials.rst](runs/lp-trials.rst)) fixed them all only by
+  widening the sample clock spread at ss from 0.61 to 0.93 ns with 1,198
+  more hold buffers; held to the tree's arrival range it left 10 to 22
+  over. Each form cost 0.10 to 0.17 mW of the 0.43 mW margin, and none
+  was taken. The gates' enable and hold checks are timed with these
+  edges and pass.
 - The revision's spare cells take 2.00% of the final cell area against
   the plan's 1%: the 210 um grid alone needs 65 islands on the L, and the
   long macro edges 40 more for reach. In run L1 the spare flops and the
@@ -370,9 +378,10 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 | `make floorplan-figures` | a trial global route of the placed design at the routing stage's capacity cuts, and a static IR drop estimate with the straps fed at their west ends |
 | `make sram-read-paths`, `make scan-enable-slack` | the SRAM read paths' slack and read register distances, and the shift-mode slack from `scan_en`, on the routed layout |
 | `make lp-TARGET` | any target for the power recovery revision, such as `lp-final`, `lp-views`, `lp-commit-views`, `lp-sram-gate-check`, `lp-zoom-select-check` and `lp-abstract-compare` (its abstract against the base's) |
+| `make clock-pin-slew` | the slew at tt of the clock gates' and SRAMs' clock pins on a sign-off run's extraction, with the count over 150 ps (`make lp-clock-pin-slew` for the revision); a measurement, not a pass or fail |
 | `make power-groups` | power by group, unit, clock gate and SRAM port from a sign-off run's per-instance power (`make lp-power-groups` for the revision) |
 | `make released-unchanged` | the released revisions' netlists and DEFs against their digests, and their views and sign-off rows against release 1.3 |
-| `make signoff` | a rebuild of the six revisions from the committed files, the project's own checks on each, the whole sign-off run of each, two at a time, and the power by group of the base and the power recovery revision |
+| `make signoff` | a rebuild of the six revisions from the committed files, the project's own checks on each, the whole sign-off run of each, two at a time, and the power by group and clock pin slew of the base and the power recovery revision |
 | `make slots4` | synthesis and three bench runs at `TONE_SLOTS` = 4 |
 
 `.ci/run` on a clean clone of 5df23f0, with the power recovery revision's bench and gate check, passed in 17.4 minutes (1,047 s) beside two other runs: the flow chain took 998 s and the bench chain 1,045 s. On a clean clone of 836fa76 with nothing else running it passed in 20.0 minutes (1,202 s). The same split on 5c45e9e took 19.6 minutes beside other jobs, against 38.5 minutes for the same targets run one after another ([runs/ci-time.rst](runs/ci-time.rst)).
