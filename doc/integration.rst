@@ -169,8 +169,10 @@ below the notch also reach the east edge and can be fed there too.
 
 The block routes its signals and clocks on met1 to met4, and uses met5 for
 nothing but the supply straps. Its GDS holds filler and tap cells but no metal
-fill: the chip's fill and its density check must cover the block's area,
-since the block's own DRC runs without the kit's density rules. The top must not route any signal over the
+fill: the chip's fill and its density check must cover the block's area.
+The block's sign-off DRC runs without the kit's density rules; the kit's
+density deck, an upper bound over the whole die with no minimum, found
+nothing on the power recovery revision's GDS in the one run made (D1). The top must not route any signal over the
 block, on any layer. On met5 the top may only continue its supply straps
 onto the block's straps at the same places. The LEF obstructs the rest of
 met5 over the block, and the space between the straps is not offered to

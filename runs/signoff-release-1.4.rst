@@ -116,3 +116,19 @@ power (``make signoff`` runs ``scripts/power_groups.py`` on it)::
 
 These equal trial R's, whose layout S13 rebuilt byte for byte. With all
 six revisions at SIGNOFF PASS, release 1.4 is made from commit 42bf215.
+
+Density (run D1)
+----------------
+
+Sign-off's configurations leave the kit's density rules off, and every
+run above notes "density was not checked". Run D1 ran sign-off's
+``drc`` alone on the power recovery revision's final GDS of S13, from a
+copy of its configuration outside the repository with ``[decks] density
+= true`` (``signoff run --only drc -j 2``, 37 minutes)::
+
+    PASS  drc          3 of 3 items passed, 2210 s
+            note: black boxes, not checked inside: sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+            note: the kit's density deck bounds each metal from above, over the whole die; it has no minimum and no windows
+      deck: ran 236 KLayout rules, density; markers in .../drc
+
+The other five revisions were not run with density on.

@@ -284,8 +284,12 @@ buffers against the base's 2,753, its clock pins see 136.6 ps at tt
 - Sign-off's DRC of all six revisions runs the kit's deck without its
   density rules (each run notes "density was not checked"): the
   configurations leave that setting at its default, and the layouts carry
-  filler and tap cells but no metal fill, which is left to the
-  chip's assembly. Density was not checked here.
+  filler and tap cells but no metal fill, which is left to the chip's
+  assembly. The density deck, which bounds each metal's density from
+  above over the whole die and has no minimum or windows, was run once,
+  on the power recovery revision's final GDS (run D1, `signoff run --only
+  drc` with density on, 37 minutes): 0 markers. It was not run on the
+  other five.
 - The stepping's final netlist is proved against its RTL in two steps
   (sign-off's equiv against its synthesized netlist, the project's proof
   of that netlist). The direct proof of the earlier form had no answer
@@ -384,7 +388,7 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 | `make signoff` | a rebuild of the six revisions from the committed files, the project's own checks on each, the whole sign-off run of each, two at a time, and the power by group and clock pin slew of the base and the power recovery revision |
 | `make slots4` | synthesis and three bench runs at `TONE_SLOTS` = 4 |
 
-`.ci/run` on a clean clone of 5df23f0, with the power recovery revision's bench and gate check, passed in 17.4 minutes (1,047 s) beside two other runs: the flow chain took 998 s and the bench chain 1,045 s. On a clean clone of 836fa76 with nothing else running it passed in 20.0 minutes (1,202 s). The same split on 5c45e9e took 19.6 minutes beside other jobs, against 38.5 minutes for the same targets run one after another ([runs/ci-time.rst](runs/ci-time.rst)).
+`.ci/run` on a clean clone of 1e221d5 with an empty home passed in 17.2 minutes (1,029 s) beside the builds of release run S16. On a clean clone of 5df23f0, with the power recovery revision's bench and gate check, it passed in 17.4 minutes (1,047 s) beside two other runs: the flow chain took 998 s and the bench chain 1,045 s. On a clean clone of 836fa76 with nothing else running it passed in 20.0 minutes (1,202 s). The same split on 5c45e9e took 19.6 minutes beside other jobs, against 38.5 minutes for the same targets run one after another ([runs/ci-time.rst](runs/ci-time.rst)).
 
 The flow needs the tools listed in [tools/README.rst](tools/README.rst),
 the sky130A PDK in `$PDK_ROOT`, OpenROAD, KLayout, Verilator, GNU patch and
