@@ -128,7 +128,10 @@ The earliest sample clock sinks are spare flops on ungated leaves
 leaves out, see 95.1 ps at worst at tt (``u_zoom_3.u_macro/clk0``) on
 sign-off's extraction, from the ``sdlclkp_4`` gates, against 234.2 ps
 with the ``sdlclkp_1`` in run L1 and 93.8 ps from the base's pin buffers.
-No gate was split: 141 of
+The gates' own clock pins, which sign-off leaves out too, are 40 of 152
+over 150 ps at tt, the worst 239.8 ps at ``u_xspec.u_odd_gate`` (``make
+lp-clock-pin-slew`` in run S16; the base 13 of 136, 180.5 ps; review
+LP-6, open, trials in ``runs/lp-trials.rst``). No gate was split: 141 of
 the 152 gates are open in under 10% of the workload's cycles, and only
 the decimator's sum gate and the NCO ring gate are open in most (98.0%),
 with 1,280 registers between them.

@@ -45,3 +45,4 @@ run,record,outline_um,stage,samp_wns_ns,tns_ns,hold_ns,global_route,drc,std_cell
 44,signoff-release-1.4.rst,"2,660 x 2,720 L / 1,960 x 2,390",signoff of base / ECO / grade / compact / stepping / power recovery on 42bf215 (run S13; power recovery 69.570 mW),1.072 / 1.086 / 0.748 / 0.895 / 0.585 / 0.649,0.00 / 0.00 / 0.00 / 0.00 / 0.00 / 0.00,0.038 / 0.018 / 0.050 / 0.035 / 0.035 / 0.038 (60 ps),no overflow / incremental / no overflow / no overflow / changed nets only / no overflow,0 / 0 / 0 / 0 / 0 / 0,519617 / 519782 / 552734 / 541519 / 541519 / 532134,7235200 / 7235200 / 7235200 / 4684400 / 4684400 / 7235200
 45,lp-trials.rst,"2,660 x 2,720 L","power recovery trials GP / GW / GX, a buffer for each slow gate clock pin (none taken): power/clocks/slack sign-off only",0.526 / 0.711 / 0.869,0.00,0.037 / 0.038 / 0.036 (60 ps),no overflow,not run,not measured,7235200
 46,signoff-release-1.4.rst,"2,660 x 2,720 L","run D1: sign-off drc with the kit's density rules on the power recovery revision's final GDS of S13",not run,not run,not run,not run,0,not measured,7235200
+47,signoff-release-1.4.rst,"2,660 x 2,720 L / 1,960 x 2,390",signoff of base / ECO / grade / compact / stepping / power recovery on 2ad91d1 (run S16; as S13),1.072 / 1.086 / 0.748 / 0.895 / 0.585 / 0.649,0.00 / 0.00 / 0.00 / 0.00 / 0.00 / 0.00,0.038 / 0.018 / 0.050 / 0.035 / 0.035 / 0.038 (60 ps),no overflow / incremental / no overflow / no overflow / changed nets only / no overflow,0 / 0 / 0 / 0 / 0 / 0,519617 / 519782 / 552734 / 541519 / 541519 / 532134,7235200 / 7235200 / 7235200 / 4684400 / 4684400 / 7235200

@@ -132,3 +132,33 @@ copy of its configuration outside the repository with ``[decks] density
       deck: ran 236 KLayout rules, density; markers in .../drc
 
 The other five revisions were not run with density on.
+
+Repeat on the final flow (run S16)
+----------------------------------
+
+``make signoff`` was run again on a clean clone of commit 2ad91d1 (22:57
+to 01:50 on 15 cores, 172 minutes, exit 0). Against 42bf215 that commit
+adds the tree stage's gate clock pin step, which every revision leaves
+off, the clock pin slew measurement that ``make signoff`` now writes for
+the base and the power recovery revision, and documents. Every project
+check passed, ``make released-unchanged`` passed, the power recovery
+revision rebuilt with S13's digests (``3cefafeaf611229c``,
+``02ec2c44ba9cb6c7``, ``405df5d9c6e4f2c0``), and its ``--record`` runs
+left ``runs/signoff.csv`` as committed::
+
+    SIGNOFF PASS hampi_pna: 29 passed; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF PASS hampi_pna_eco: 30 passed; not applicable: lock, levels, faults, record
+    SIGNOFF PASS hampi_pna_fast: 30 passed; not applicable: lock, levels, faults, record
+    SIGNOFF PASS hampi_pna_compact: 29 passed; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF PASS hampi_pna_compact_m1: 30 passed; not applicable: lock, levels, faults, record
+    SIGNOFF PASS hampi_pna_lp: 30 passed; not applicable: lock, levels, faults, record
+
+    power_groups: PASS 457629 table lines, 176795 activity lines, 222073 netlist lines read; total 69.570 mW, -0.0000% from power_mw 69.570
+    clock_pin_slew: measured at tt, clock gate clock pins: 13 of 136 over 0.150 ns, worst 0.1805 ns at u_mixdec.u_words.g_nco[14].u_pending_gate.u_cell/CLK; SRAM clock pins: 0 of 16 over 0.150 ns, worst 0.0942 ns at u_zoom_3.u_macro/clk0
+    clock_pin_slew: measured at tt, clock gate clock pins: 40 of 152 over 0.150 ns, worst 0.2398 ns at u_xspec.u_odd_gate.u_cell/CLK; SRAM clock pins: 0 of 16 over 0.150 ns, worst 0.0951 ns at u_zoom_3.u_macro/clk0
+
+The first ``clock_pin_slew`` line is the base's, the second the power
+recovery revision's. The revision's sign-off figures in S16 equal S13's:
+setup +0.649 ns at ss, hold +0.038 ns at ff, 69.57 mW, IR drop VPWR
+1.54%, VGND 1.34%, 0 DRC markers, and the mutant draw left the base's
+five survivors.

@@ -43,13 +43,16 @@ six revisions from the committed files, passed every project check on
 each, and gave SIGNOFF PASS for all six: `hampi_pna`, `hampi_pna_eco`,
 `hampi_pna_fast`, `hampi_pna_compact`, `hampi_pna_compact_m1` and the
 power recovery revision `hampi_pna_lp`, whose `power_mw` of 69.570 mW
-meets the goal of at most 70.0 mW against the base's 101.699 mW. Every
-figure below comes from S13 unless it names another run. The five
-released revisions rebuilt byte-identical to release 1.3 (run S11), and
-their views and rows of `runs/signoff.csv` are unchanged (`make
-released-unchanged`). The commits after 42bf215 change documents and
-records only (the power recovery revision's row of `runs/signoff.csv` is
-the one S13 wrote).
+meets the goal of at most 70.0 mW against the base's 101.699 mW. The
+same command on a clean clone of commit 2ad91d1 (run S16, 172 minutes),
+which adds the gate clock pin step, left off, and the clock pin slew
+measurement, gave the same six verdicts and figures: it rebuilt the power
+recovery revision with S13's digests, and wrote the same rows of
+`runs/signoff.csv`. Every figure below comes from S13 unless it names
+another run. The five released revisions rebuilt byte-identical to
+release 1.3 (run S11) in both runs, and their views and rows of
+`runs/signoff.csv` are unchanged (`make released-unchanged`). The
+commits after 2ad91d1 change documents and records only.
 
 | Target | Limit | Base | ECO | Speed grade | Compact | Metal stepping | Power recovery |
 |---|---|---|---|---|---|---|---|
@@ -110,7 +113,7 @@ The utilization, hold-buffer share, spare, synchronizer, netlist proofs,
 scan shift, four-state, floorplan, read-path, scan-enable, mask, SRAM
 gate, zoom select and abstract checks and the power by group are the
 project's own scripts in the same run, and the power recovery revision's
-SRAM clock pin slew was measured apart on trial R, the same layout; the rest comes from the
+SRAM and gate clock pin slew were measured by `make lp-clock-pin-slew` in run S16 on the same layout; the rest comes from the
 sign-off command's reports. SRAM timing, power and IR drop rest on the
 SRAM's typical-only Liberty and are estimates.
 
