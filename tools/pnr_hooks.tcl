@@ -31,7 +31,11 @@ proc stage_end {stage} {
 # Fail on any router marker other than a notch-edge pin against the notch.
 # A rectangular outline has no notch, so every marker fails it.
 proc notch_pin_markers_only {report_file} {
-    set notch_y [expr {floor((1.0 - $::notch_height_share) * $::die_height / 0.005 + 1e-6) * 0.005}]
+    if {$::notch_height > 0} {
+        set notch_y [expr {$::die_height - $::notch_height}]
+    } else {
+        set notch_y [expr {floor((1.0 - $::notch_height_share) * $::die_height / 0.005 + 1e-6) * 0.005}]
+    }
     set stream [open $report_file]
     set text [read $stream]
     close $stream
@@ -40,7 +44,7 @@ proc notch_pin_markers_only {report_file} {
     foreach {match type sources y_low y_high layer} [regexp -all -inline \
         {violation type: (\S+)\s+srcs: ([^\n]*)\n\s+bbox = \([^,]+, ([0-9.]+)\) - \([^,]+, ([0-9.]+)\) on Layer (\S+)} $text] {
         incr markers
-        set on_notch [expr {$::notch_height_share > 0 && abs($y_low - $notch_y) < 0.01 && abs($y_high - $notch_y) < 0.01}]
+        set on_notch [expr {($::notch_height_share > 0 || $::notch_height > 0) && abs($y_low - $notch_y) < 0.01 && abs($y_high - $notch_y) < 0.01}]
         if {!($type eq "Short" && [string match "net:* obstruction:*" $sources] && $on_notch)} {
             lappend others "$type $sources at y $y_low on $layer"
         }
