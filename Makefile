@@ -28,11 +28,15 @@ SAMP_PERIOD_NS := 12.207
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 CORNERS := ss_100C_1v60 ff_n40C_1v95
-GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(B)/sram_512x32.lef
-GDS_CELLS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_VIEWS)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+# SRAM macro and the stem of the flow's copies of its views; the
+# four-slot derivative names its own
+SRAM_MACRO := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEW := sram_512x32
+GDS_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(B)/$(SRAM_VIEW).lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_VIEWS)/gds/$(SRAM_MACRO).gds
 LAYOUT_CHECKS := slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics,placement,macros,grid,routing,antenna,power,ir,drc,lvs
-FLOW_COMMON = flow/settings.tcl flow/setup.tcl $(FLOW_SETTINGS) $(FLOW_HOOKS) $(SDC) $(B)/sram_512x32_tt.lib $(B)/sram_512x32.lef
-LATE_COMMON = $(FLOW_COMMON) $(B)/sram_512x32_tt_fast.lib
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl $(FLOW_SETTINGS) $(FLOW_HOOKS) $(SDC) $(B)/$(SRAM_VIEW)_tt.lib $(B)/$(SRAM_VIEW).lef
+LATE_COMMON = $(FLOW_COMMON) $(B)/$(SRAM_VIEW)_tt_fast.lib
 
 # The speed grade's RTL, constraints and settings, and the compact
 # derivative's
@@ -40,6 +44,7 @@ include fast.mk
 include compact.mk
 include compact_m1.mk
 include lp.mk
+include s4.mk
 export FLOW_FUNC_SDC := $(FUNC_SDC)
 export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 
@@ -74,27 +79,27 @@ endef
 # limit on the address and mask pins, which no cell can meet; sign-off
 # lists those pins. The LEF copy gives every input pin a gate area, so that
 # antenna repair sees the macro's gates.
-$(B)/sram_512x32_tt.lib: $(SRAM_VIEWS)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+$(B)/$(SRAM_VIEW)_tt.lib: $(SRAM_VIEWS)/lib/$(SRAM_MACRO)_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
 # The timer takes a library once, so the fast corner reads the same
 # typical view under another library name.
-$(B)/sram_512x32_tt_fast.lib: $(B)/sram_512x32_tt.lib
+$(B)/$(SRAM_VIEW)_tt_fast.lib: $(B)/$(SRAM_VIEW)_tt.lib
 	sed '1s/^library (\([^)]*\))/library (\1_fast)/' $< > $@
 
-$(B)/sram_512x32.lef: $(SRAM_VIEWS)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+$(B)/$(SRAM_VIEW).lef: $(SRAM_VIEWS)/lef/$(SRAM_MACRO).lef
 	@mkdir -p $(@D)
 	sed '/DIRECTION INPUT/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # Synthesis
 synth: $(B)/synth.v
 
-$(B)/synth.inputs: $(RTL) $(SDC) tools/synth.tcl $(B)/sram_512x32_tt.lib FORCE
+$(B)/synth.inputs: $(RTL) $(SDC) tools/synth.tcl $(B)/$(SRAM_VIEW)_tt.lib FORCE
 	$(call record_inputs,$(SYNTH_VERSION) $(SYNTH_SDC))
 
 $(B)/synth.v: $(B)/synth.inputs
-	$(call run_stage,synth,$(SYNTH) $(B) $(SYNTH_SDC) $(B)/sram_512x32_tt.lib $(RTL))
+	$(call run_stage,synth,$(SYNTH) $(B) $(SYNTH_SDC) $(B)/$(SRAM_VIEW)_tt.lib $(RTL))
 	@tail -9 $(B)/synth_results.txt | head -4
 
 # Floorplan, pins, taps and scan flops

@@ -3,7 +3,7 @@
 CHECK_DIR := $(B)/checks
 CELL_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SLOW_CELL_LIB := $(CELL_VIEWS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-SRAM_MODEL := $(SRAM_VIEWS)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SRAM_MODEL = $(SRAM_VIEWS)/verilog/$(SRAM_MACRO).v
 
 include tools/check_tools.mk
 
@@ -38,7 +38,7 @@ $(CHECK_DIR)/sram_model.v: $(SRAM_MODEL)
 $(CHECK_DIR)/stages/synth.v: $(B)/synth.v tools/check_stages.tcl
 	@mkdir -p $(@D)
 	@echo "stages: synthesizing again into $(@D)"
-	@$(call CHECK_STAGES,$(@D)) $(SYNTH_SDC) $(B)/sram_512x32_tt.lib $(RTL) > $(@D)/synth.log 2>&1 || \
+	@$(call CHECK_STAGES,$(@D)) $(SYNTH_SDC) $(B)/$(SRAM_VIEW)_tt.lib $(RTL) > $(@D)/synth.log 2>&1 || \
 	    { tail -20 $(@D)/synth.log; echo "stages: FAILED"; exit 1; }
 	@cmp -s $@ $(B)/synth.v || { echo "stages: FAIL, the netlist differs from $(B)/synth.v"; rm -f $@; exit 1; }
 
@@ -67,23 +67,23 @@ endif
 EQUIV_NETLIST ?= $(CHECK_DIR)/place.v
 EQUIV_OUT ?= $(CHECK_DIR)/equiv
 
-equiv: $(EQUIV_NETLIST) $(CHECK_DIR)/stages/synth.v $(B)/sram_512x32_tt.lib $(RTL)
+equiv: $(EQUIV_NETLIST) $(CHECK_DIR)/stages/synth.v $(B)/$(SRAM_VIEW)_tt.lib $(RTL)
 	EQUIV_THREADS=$(CHECK_THREADS) $(CHECK_EQUIV) $(EQUIV_NETLIST) $(CHECK_DIR)/stages/stages $(EQUIV_OUT) \
-	    $(SLOW_CELL_LIB) $(B)/sram_512x32_tt.lib $(RTL)
+	    $(SLOW_CELL_LIB) $(B)/$(SRAM_VIEW)_tt.lib $(RTL)
 
 # Equivalence of the final netlist with the placed one, register by
 # register, with every input free. With equiv on the placed netlist it
 # proves the final netlist equal to the RTL in two steps, for a layout
 # whose clock tree splits the clock gates.
-equiv-layout: $(B)/final.odb $(CHECK_DIR)/place.v $(B)/sram_512x32_tt.lib
+equiv-layout: $(B)/final.odb $(CHECK_DIR)/place.v $(B)/$(SRAM_VIEW)_tt.lib
 	EQUIV_THREADS=$(CHECK_THREADS) $(CHECK_EQUIV_NETLISTS) $(CHECK_DIR)/place.v $(B)/final.v $(CHECK_DIR)/equiv_layout \
-	    $(SLOW_CELL_LIB) $(B)/sram_512x32_tt.lib
+	    $(SLOW_CELL_LIB) $(B)/$(SRAM_VIEW)_tt.lib
 
 # Equivalence of the late change's netlist with the base's, register by
 # register, with every input free
-equiv-eco: $(B)/final.odb $(E)/final.odb $(B)/sram_512x32_tt.lib
+equiv-eco: $(B)/final.odb $(E)/final.odb $(B)/$(SRAM_VIEW)_tt.lib
 	EQUIV_THREADS=$(CHECK_THREADS) $(CHECK_EQUIV_NETLISTS) $(B)/final.v $(E)/final.v $(E)/checks/equiv_netlists \
-	    $(SLOW_CELL_LIB) $(B)/sram_512x32_tt.lib
+	    $(SLOW_CELL_LIB) $(B)/$(SRAM_VIEW)_tt.lib
 
 # Scan shift through every chain of the final netlist. The flops switch
 # 1 ns after the clock edge, so flops behind a clock gate, whose edge comes

@@ -604,6 +604,78 @@ read register. On the layout of run L4, which run S8 signs off, the slack is 3.9
 at the least (zoom bank 1), and the farthest register stands 62.1 um from
 its pin.
 
+Four-slot derivative
+--------------------
+
+The four-slot derivative (``hampi_pna_s4``) has an L of its own, 2,250 by
+2,375 um with the base's notch of 1,064 by 952 um at the northeast corner,
+and eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros of 479.78 by
+397.5 um. The base's floorplan script places them
+(``flow/floorplan.tcl``, with ``notch_width`` and ``notch_height`` set),
+and its sizes are in ``s4/settings.tcl`` and its pins in ``s4/pins.tcl``.
+The derivation and the plans judged are in ``runs/s4-floorplan.rst``.
+
+The height follows the strap rule of the base's frozen die: the core's
+north edge (2,363.68 um) and its notch edge (1,411.68 um) each lie above a
+``VGND`` strap and below the next ``VPWR`` strap, 68.68 and 16.68 um above
+``VGND``, so the grid generator adds no strap off the pitch and the band
+under the notch sees both nets. The width makes the standard cells with
+scan flops, the taps and the SRAMs fill 45.73% of the L core (45.9% with
+the spare islands). The die box of 5,343,750 um2 is under the ceiling of
+5,500,000 um2.
+
+The macros stand as the base's, in the same orientations and channels:
+the zoom banks in two rows of two under the notch with the mixer's 150 um
+band above them, the spectrum sums in the west in the same rows, and the
+phase history pair in the upper arm, 100 um above the notch level and
+40 um from its west edge. The cell rows between the macro rows see both
+met5 straps, which lowers the lower row to a 209.7 um channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower-left corner
+     - Orientation
+   * - ``u_zoom_0.u_macro``
+     - 1,179.90, 859.10
+     - R0
+   * - ``u_zoom_1.u_macro``
+     - 1,719.94, 859.10
+     - MY
+   * - ``u_zoom_2.u_macro``
+     - 1,179.90, 251.90
+     - MX
+   * - ``u_zoom_3.u_macro``
+     - 1,719.94, 251.90
+     - R180
+   * - ``u_xspec_0.u_macro``
+     - 50.14, 859.10
+     - MY
+   * - ``u_xspec_1.u_macro``
+     - 50.14, 251.90
+     - R180
+   * - ``u_phist_0.u_macro``
+     - 115.92, 1,514.60
+     - R0
+   * - ``u_phist_1.u_macro``
+     - 655.96, 1,514.60
+     - MY
+
+The pins keep the base's sides in a new order. The notch's north-facing
+edge carries ``samp_clk`` and ``samp_rst_n`` at its inner corner, then
+``s_axis_tvalid``, ``s_axis_tready`` and the 64 data bits. The west edge
+carries the scan pins from its south end, then ``fab_clk``, ``fab_rst_n``,
+``irq`` and AHB-Lite up to the lower spectrum sum macro. The phase stream
+is centred on the south edge under the logic column.
+
+Each wrapper's read registers are placed just beyond the halo of their
+read pins (``read_register_reach``, as in the compact derivative), since
+the read gets half a cycle. The scan enable tree is planned from the west
+pin. Synthesis inverts ``scan_en`` into the SRAM port gates' select terms,
+and those 14 loads take it from one inverter on the tree
+(``scan_enable_inverted_loads``).
+
 Checks
 ------
 
@@ -648,6 +720,12 @@ replaces the notch and region rules, and fails on any of the following:
 * a channel between two macro rows whose cell rows do not see a ``VPWR``
   and a ``VGND`` met5 strap across its full width, with each strap's
   centre at least 3.6 um inside the halos.
+
+The four-slot derivative is held to the L rules above, with the notch
+rule taking the notch's size, and to the compact derivative's strap rule
+for both the core's north edge and its notch edge (``core_north``,
+``core_notch``). Its spare, synchronizer and scan enable rules are the
+power recovery revision's.
 
 To see each rule fail once, run ``make REVISION=hampi_pna_compact
 check-floorplan-faults``. It writes bad copies of the placed DEF (a wider

@@ -286,7 +286,10 @@ repair_clock_tree -max_slew $clock_tree_slew -max_skew $clock_tree_skew
 
 # A clock gate's clock pin over the slew aim gets a buffer of its own,
 # where the revision asks for it (flow/gate_clock_pins.tcl)
-if {$gate_clock_pin_mend ne ""} {
+if {$gate_clock_pin_mend eq "placed"} {
+    source flow/gate_clock_pins.tcl
+    place_gates_by_drivers $clock_tree_slew $gate_clock_pin_gate_cell $gate_clock_pin_tolerance
+} elseif {$gate_clock_pin_mend ne ""} {
     source flow/gate_clock_pins.tcl
     mend_gate_clock_pins $clock_tree_slew {*}$gate_clock_pin_cells $clock_cluster_diameter \
         [expr {$gate_clock_pin_mend eq "balanced"}] $gate_clock_pin_tolerance

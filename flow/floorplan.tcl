@@ -14,9 +14,15 @@ proc snap_up {value grid {offset 0.0}} {
     expr {ceil(($value - $offset) / $grid - 1e-6) * $grid + $offset}
 }
 
-# Cut the notch from the northeast corner
-set notch_x [snap_down [expr {(1.0 - $notch_width_share) * $die_width}] 0.005]
-set notch_y [snap_down [expr {(1.0 - $notch_height_share) * $die_height}] 0.005]
+# Cut the notch from the northeast corner, by its share of the die or by
+# its own size
+if {$notch_width > 0.0} {
+    set notch_x [expr {$die_width - $notch_width}]
+    set notch_y [expr {$die_height - $notch_height}]
+} else {
+    set notch_x [snap_down [expr {(1.0 - $notch_width_share) * $die_width}] 0.005]
+    set notch_y [snap_down [expr {(1.0 - $notch_height_share) * $die_height}] 0.005]
+}
 set die_outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 
 # Inset the core on every edge, on the site and row grid
@@ -119,7 +125,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # Place the pins and swap in scan flops
-source flow/pins.tcl
+source $pins_script
 source flow/scan_replace.tcl
 
 stage_end floorplan

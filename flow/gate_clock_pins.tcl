@@ -183,3 +183,72 @@ proc latest_arrival {range} {
     }
     return $latest
 }
+
+# Move each clock gate whose clock pin is over the slew aim beside the
+# driver of its clock net, at the larger gate cell, so that its clock pin
+# takes the edge at the driver and the gate drives the wire to its subtree.
+# A move is kept only where the gate's pin then meets the aim and every
+# clock's register arrivals stay within their range before the moves,
+# with the tolerance given.
+proc place_gates_by_drivers {slew_limit gate_cell tolerance} {
+    global block clock_gate_cells
+    estimate_parasitics -placement
+    set range [register_arrival_range]
+    set slow {}
+    set gates 0
+    set worst_before 0.0
+    foreach inst [$block getInsts] {
+        if {![string match $clock_gate_cells [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        incr gates
+        set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+        set worst_before [expr {max($worst_before, $slew)}]
+        if {$slew > $slew_limit} {
+            lappend slow [list $inst $slew]
+        }
+    }
+    set moved 0
+    set kept 0
+    foreach entry [lsort -real -decreasing -index 1 $slow] {
+        lassign $entry inst slew
+        set name [$inst getName]
+        set driver [net_driver [[$inst findITerm CLK] getNet]]
+        set driver_box [[$driver getInst] getBBox]
+        lassign [$inst getLocation] old_x old_y
+        set old_master [[$inst getMaster] getName]
+        $inst setLocation [$driver_box xMax] [$driver_box yMin]
+        if {$old_master ne $gate_cell} {
+            replace_cell $name $gate_cell
+        }
+        estimate_parasitics -placement
+        set new_slew [get_property [get_pins $name/CLK] slew_max]
+        set new_range [register_arrival_range]
+        if {$new_slew <= $slew_limit && [within_range $new_range $range $tolerance]} {
+            incr moved
+            puts [format "gate_pins: %s moved beside %s, clock slew %.3f ns, was %.3f ns" \
+                $name [[$driver getInst] getName] $new_slew $slew]
+            continue
+        }
+        $inst setLocation $old_x $old_y
+        if {$old_master ne $gate_cell} {
+            replace_cell $name $old_master
+        }
+        incr kept
+        puts [format "gate_pins: %s kept, clock slew %.3f ns beside its driver, latest register arrival %.3f ns" \
+            $name $new_slew [latest_arrival $new_range]]
+    }
+    estimate_parasitics -placement
+    set worst_after 0.0
+    set over 0
+    foreach inst [$block getInsts] {
+        if {![string match $clock_gate_cells [[$inst getMaster] getName]]} continue
+        if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+        set worst_after [expr {max($worst_after, [get_property [get_pins [$inst getName]/CLK] slew_max])}]
+        if {[get_property [get_pins [$inst getName]/CLK] slew_max] > $slew_limit} {
+            incr over
+        }
+    }
+    puts [format "gate_pins: %d clock gates, %d over the aim: %d moved beside their drivers, %d kept; worst gate clock slew %.3f ns before, %.3f ns after, %d over %.3f ns" \
+        $gates [llength $slow] $moved $kept $worst_before $worst_after $over $slew_limit]
+}

@@ -15,6 +15,7 @@ proc inverting {inst} {
 # Collect the loads of the tree that the placer's repair left, with the
 # number of inversions above each
 set loads {}
+set inverted_loads {}
 set old_cells {}
 set old_nets {}
 set pending [list [list $root_net 0]]
@@ -34,10 +35,13 @@ while {[llength $pending]} {
             lappend old_nets $output
             lappend pending [list $output [expr {$inversions + [inverting $inst]}]]
         } else {
-            if {$inversions % 2} {
+            if {$inversions % 2 == 0} {
+                lappend loads $iterm
+            } elseif {$scan_enable_inverted_loads} {
+                lappend inverted_loads $iterm
+            } else {
                 error "scan_enable_tree: [$inst getName]/[[$iterm getMTerm] getName] sees scan_en inverted"
             }
-            lappend loads $iterm
         }
     }
 }
@@ -47,7 +51,7 @@ set nodes [lmap iterm $loads {
     lassign [$iterm getAvgXY] found x y
     list $iterm $x $y
 }]
-foreach iterm $loads {
+foreach iterm [concat $loads $inverted_loads] {
     $iterm disconnect
 }
 foreach inst $old_cells {
@@ -82,6 +86,32 @@ proc group_centre {group} {
         set sum_y [expr {$sum_y + [lindex $node 2]}]
     }
     list [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+}
+
+# Drive the loads that take scan_en inverted, such as the SRAM port
+# gates' select terms, from one inverter at their centre, itself a load
+# of the tree
+if {[llength $inverted_loads]} {
+    if {[llength $inverted_loads] > $fanout_limit} {
+        error "scan_enable_tree: [llength $inverted_loads] inverted loads are over the fanout limit"
+    }
+    set inverted_nodes [lmap iterm $inverted_loads {
+        lassign [$iterm getAvgXY] found x y
+        list $iterm $x $y
+    }]
+    lassign [group_centre $inverted_nodes] x y
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_inverter_cell] scan_enable_inverter]
+    set inverted_net [odb::dbNet_create $block scan_enable_inverted]
+    [$inverter findITerm Y] connect $inverted_net
+    foreach iterm $inverted_loads {
+        $iterm connect $inverted_net
+    }
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    set inverter_input [$inverter findITerm A]
+    lassign [$inverter_input getAvgXY] found x y
+    lappend nodes [list $inverter_input $x $y]
+    puts "scan_enable_tree: [llength $inverted_loads] inverted loads on one $scan_enable_inverter_cell"
 }
 
 # Add a buffer at x y that drives the given input pins

@@ -29,6 +29,8 @@ set die_width 2660.0
 set die_height 2720.0
 set notch_width_share 0.40
 set notch_height_share 0.35
+set notch_width 0.0
+set notch_height 0.0
 set core_margin 10.0
 set utilization_target 46.0
 set utilization_tolerance 1.0
@@ -48,6 +50,7 @@ set gcell_pitch 6.9
 set gcell_offset 0.8
 
 # Floorplan: pins
+set pins_script flow/pins.tcl
 set pin_edge_clearance 50.0
 set phase_pin_pitch 10.0
 
@@ -89,6 +92,8 @@ set scan_enable_branch_cell sky130_fd_sc_hd__buf_8
 set scan_enable_branch_fanout 6
 set scan_enable_trunk_cell sky130_fd_sc_hd__buf_16
 set scan_enable_trunk_pitch 600.0
+set scan_enable_inverted_loads 0
+set scan_enable_inverter_cell sky130_fd_sc_hd__inv_2
 set scan_enable_slew 0.8
 
 # Placement: spare cell islands on a grid of this pitch, none at 0. An
@@ -139,9 +144,11 @@ set spare_flop_reach 150.0
 # tree's skew repair get a buffer of their own: "inline" on their net, or
 # "balanced", inline or beside their old driver where that keeps the
 # register arrivals within their range and this tolerance (ns), or not at
-# all; none if empty
+# all; or, "placed", are moved beside their clock net's driver at the
+# larger gate cell where that keeps the arrivals so; none if empty
 set gate_clock_pin_mend ""
 set gate_clock_pin_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set gate_clock_pin_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set gate_clock_pin_tolerance 0.02
 
 # Repair after the clock tree: share of the paths with slack whose cells

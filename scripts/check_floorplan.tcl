@@ -89,6 +89,23 @@ if {$rectangle} {
     set highest_phase [expr {$vpwr_strap5_y + $strap5_pitch - $vgnd_strap5_y - $strap_clearance}]
     verdict core_north [expr {$phase >= $strap_clearance && $phase <= $highest_phase}] \
         [format "core north edge at %.2f um, %.2f um above a VGND strap, allowed %.1f to %.1f" $core_top $phase $strap_clearance $highest_phase]
+} elseif {$notch_width > 0} {
+    lassign [outline $block] width height notch_x notch_y
+    verdict notch [expr {abs($width - $notch_x - $notch_width) < 0.01 && abs($height - $notch_y - $notch_height) < 0.01}] \
+        [format "die %.1f x %.1f um, notch %.1f x %.1f um" $width $height [expr {$width - $notch_x}] [expr {$height - $notch_y}]]
+
+    # Check the core's north and notch edges against the met5 strap phase
+    set core [$block getCoreArea]
+    set core_bottom [um [$core yMin]]
+    set core_top [um [$core yMax]]
+    set core_notch_y [expr {$core_bottom + floor(($notch_y - $core_margin - $core_bottom) / 2.72 + 1e-6) * 2.72}]
+    set strap_clearance [expr {$strap5_width / 2 + 1.0}]
+    set highest_phase [expr {$vpwr_strap5_y + $strap5_pitch - $vgnd_strap5_y - $strap_clearance}]
+    foreach rule {core_north core_notch} edge [list $core_top $core_notch_y] name {north notch} {
+        set phase [expr {fmod($edge - $vgnd_strap5_y, $strap5_pitch)}]
+        verdict $rule [expr {$phase >= $strap_clearance && $phase <= $highest_phase}] \
+            [format "core %s edge at %.2f um, %.2f um above a VGND strap, allowed %.1f to %.1f" $name $edge $phase $strap_clearance $highest_phase]
+    }
 } else {
     lassign [outline $block] width height notch_x notch_y
     verdict notch [expr {abs($notch_x - (1 - $notch_width_share) * $width) < 1 && abs($notch_y - (1 - $notch_height_share) * $height) < 1}] \

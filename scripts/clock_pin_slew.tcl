@@ -31,6 +31,7 @@ puts $out [format "%-60s %-30s %9s" pin cell slew_ns]
 set counts [dict create gate 0 sram 0]
 set over [dict create gate 0 sram 0]
 set worst [dict create gate {0.0 none} sram {0.0 none}]
+set slow_gates {}
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
     if {[string match $clock_gate_cells $cell]} {
@@ -52,6 +53,9 @@ foreach inst [$block getInsts] {
         dict incr counts $kind
         if {$slew > $limit} {
             dict incr over $kind
+            if {$kind eq "gate"} {
+                lappend slow_gates [list [get_full_name $pin] $slew [$iterm getNet] [$inst getName]]
+            }
         }
         if {$slew > [lindex [dict get $worst $kind] 0]} {
             dict set worst $kind [list $slew [get_full_name $pin]]
@@ -59,6 +63,26 @@ foreach inst [$block getInsts] {
         puts $out [format "%-60s %-30s %9.4f" [get_full_name $pin] $cell $slew]
     }
 }
+# List each gate over the limit with its clock net's routed length and
+# the setup slack of its enable
+puts $out ""
+puts $out [format "%-60s %9s %10s %11s" slow_gate_pin slew_ns net_um enable_ns]
+foreach entry [lsort -real -decreasing -index 1 $slow_gates] {
+    lassign $entry pin_name slew net inst_name
+    set length 0.0
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set length [ord::dbu_to_microns [$wire getLength]]
+    }
+    set paths [find_timing_paths -to [get_pins $inst_name/GATE] -path_delay max]
+    if {[llength $paths] == 0} {
+        error "clock_pin_slew: FAIL, no timing path to $inst_name/GATE"
+    }
+    set enable_slack [get_property [lindex $paths 0] slack]
+    puts $out [format "%-60s %9.4f %10.1f %11.3f" $pin_name $slew $length $enable_slack]
+}
+puts $out ""
+
 set summary {}
 foreach kind {gate sram} name {"clock gate" "SRAM"} {
     lassign [dict get $worst $kind] slew pin
