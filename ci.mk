@@ -14,14 +14,18 @@ HOLD_LIMIT_PCT ?= 8
 # netlist with the RTL, for the base, the speed grade and the compact
 # derivative, whose RTL and bench are the base's. It also holds the metal
 # stepping's bench and the proof of its synthesized netlist, and the power
-# recovery revision's bench, SRAM clock gate check and zoom select check.
-# The stepping's layout needs the derivative's routed one, and the power
-# recovery revision's layout and proofs take another ten minutes, so CI
-# leaves both to the sign-off run.
+# recovery revision's bench, SRAM clock gate check and zoom select check,
+# and the four-slot derivative's SRAM clock gate check and zoom select
+# check, the latter a bench run of its resets case. The stepping's layout
+# needs the derivative's routed one, the power recovery revision's and
+# the four-slot derivative's layouts and proofs take another ten minutes
+# each, and the four-slot derivative's whole bench eight, so CI leaves
+# them to the sign-off run.
 CI_CHAINS := bench flow
 CI_CHAIN_bench := ci-bench fast-ci-bench
 CI_CHAIN_flow := ci-flow equiv fast-ci-flow fast-equiv compact-ci-flow compact-check-floorplan-faults compact-equiv \
-    compact-m1-ci-bench compact-m1-equiv lp-ci-bench lp-sram-gate-check lp-zoom-select-check
+    compact-m1-ci-bench compact-m1-equiv lp-ci-bench lp-sram-gate-check lp-zoom-select-check \
+    s4-sram-gate-check s4-zoom-select-check
 CI_LOGS := $(BUILD)/ci
 
 # Share out CI_CORES. The flow chain's tools run on 4 cores, and the bench
@@ -29,7 +33,7 @@ CI_LOGS := $(BUILD)/ci
 CI_CORES_flow := 4
 CI_CORES_bench = $(shell echo $$(( $(CI_CORES) > $(CI_CORES_flow) ? $(CI_CORES) - $(CI_CORES_flow) : 1 )))
 
-ci: ci-rtl fast-ci-rtl compact-m1-ci-rtl lp-ci-rtl
+ci: ci-rtl fast-ci-rtl compact-m1-ci-rtl lp-ci-rtl s4-ci-rtl
 	$(MAKE) -j 2 $(addprefix ci-chain-,$(CI_CHAINS))
 
 # Patched RTL copies, made before the chains start, since both chains read
@@ -61,12 +65,12 @@ ci-bench: $(RTL)
 HOLD_LAYOUT ?= $(B)
 
 hold-share: $(HOLD_LAYOUT)/final.gds
-	@HOLD_DEF=$(HOLD_LAYOUT)/final.def HOLD_LEFS="$(TECH_LEF) $(CELL_LEF) $(B)/sram_512x32.lef" \
+	@HOLD_DEF=$(HOLD_LAYOUT)/final.def HOLD_LEFS="$(TECH_LEF) $(CELL_LEF) $(B)/$(SRAM_VIEW).lef" \
 	    HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) $(OPENROAD) -exit -no_init checks/hold_share.tcl \
 	    > $(HOLD_LAYOUT)/hold_share.log 2>&1 || { tail -5 $(HOLD_LAYOUT)/hold_share.log; exit 1; }
 	@grep '^hold_share:' $(HOLD_LAYOUT)/hold_share.log
 
-# Build the six revisions to GDS with their views, run the project's own
+# Build the seven revisions to GDS with their views, run the project's own
 # checks on each, then the whole sign-off run of each, two at a time,
 # because three side by side ran out of the machine's 48 GB. Each run
 # starts at least a minute after the one before, so that no two write the
@@ -79,7 +83,8 @@ F := $(BUILD)/$(FAST)
 C := $(BUILD)/$(COMPACT)
 M1 := $(BUILD)/$(COMPACT_M1)
 L := $(BUILD)/$(LP)
-SIGNOFF_DESIGNS := hampi_pna hampi_pna_eco $(FAST) $(COMPACT) $(COMPACT_M1) $(LP)
+S := $(BUILD)/$(S4)
+SIGNOFF_DESIGNS := $(S4) hampi_pna hampi_pna_eco $(FAST) $(COMPACT) $(COMPACT_M1) $(LP)
 
 signoff:
 	@status=0; \
@@ -88,6 +93,7 @@ signoff:
 	$(MAKE) compact-final compact-views compact-clock-reports || status=1; \
 	$(MAKE) compact-m1-final compact-m1-views compact-m1-clock-reports compact-m1-gds-layers || status=1; \
 	$(MAKE) lp-final lp-views lp-clock-reports || status=1; \
+	$(MAKE) s4-final s4-views s4-clock-reports || status=1; \
 	$(MAKE) check-floorplan equiv four-state hold-share eco-margin slots4 || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(B)/final.v || status=1; \
 	$(MAKE) check-floorplan CHECK_PLACED_DEF=$(E)/final.def || status=1; \
@@ -115,6 +121,12 @@ signoff:
 	$(MAKE) REVISION=$(LP) four-state hold-share sram-read-paths scan-enable-slack sram-gate-check zoom-select-check || status=1; \
 	$(MAKE) REVISION=$(LP) scan-sim SCAN_NETLIST=$(L)/final.v SCAN_POLARITY=$(L)/checks/final_scan_polarity.txt SCAN_OUT=$(L)/checks/scan_sim_final || status=1; \
 	$(MAKE) REVISION=$(LP) synchronizer-hold abstract-compare || status=1; \
+	$(MAKE) REVISION=$(S4) check-floorplan || status=1; \
+	$(MAKE) REVISION=$(S4) check-floorplan CHECK_PLACED_DEF=$(S)/final.def || status=1; \
+	$(MAKE) REVISION=$(S4) equiv equiv-layout || status=1; \
+	$(MAKE) REVISION=$(S4) four-state hold-share sram-read-paths scan-enable-slack sram-gate-check zoom-select-check || status=1; \
+	$(MAKE) REVISION=$(S4) scan-sim SCAN_NETLIST=$(S)/final.v SCAN_POLARITY=$(S)/checks/final_scan_polarity.txt SCAN_OUT=$(S)/checks/scan_sim_final || status=1; \
+	$(MAKE) REVISION=$(S4) synchronizer-hold || status=1; \
 	$(MAKE) released-unchanged || status=1; \
 	running=0; \
 	for design in $(SIGNOFF_DESIGNS); do \
@@ -134,6 +146,8 @@ signoff:
 	$(MAKE) REVISION=$(LP) power-groups || status=1; \
 	$(MAKE) clock-pin-slew || status=1; \
 	$(MAKE) REVISION=$(LP) clock-pin-slew || status=1; \
+	$(MAKE) REVISION=$(S4) power-groups || status=1; \
+	$(MAKE) REVISION=$(S4) clock-pin-slew || status=1; \
 	exit $$status
 
 include tools/bench_sim.mk
@@ -147,10 +161,10 @@ TB_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 # Synthesis and the bench at four tone slots, the smallest slot count
 # allowed. Sign-off's bench can't override a parameter, so this run is the
 # project's own.
-slots4: $(B)/sram_512x32_tt.lib
+slots4: $(B)/$(SRAM_VIEW)_tt.lib
 	@mkdir -p $(SLOTS4_DIR)
 	@echo "slots4: synthesis at TONE_SLOTS = 4"
-	@TONE_SLOTS=4 $(SYNTH) $(SLOTS4_DIR) constraints/func.sdc $(B)/sram_512x32_tt.lib $(RTL) \
+	@TONE_SLOTS=4 $(SYNTH) $(SLOTS4_DIR) constraints/func.sdc $(B)/$(SRAM_VIEW)_tt.lib $(RTL) \
 	    > $(SLOTS4_DIR)/synth.log 2>&1 || { tail -20 $(SLOTS4_DIR)/synth.log; echo "slots4: synthesis FAILED"; exit 1; }
 	@grep -i "cells" $(SLOTS4_DIR)/synth_results.txt | head -2
 	@sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' \

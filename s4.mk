@@ -33,3 +33,5 @@ endif
 # Any target of the flow, for the derivative
 s4-%:
 	$(MAKE) REVISION=$(S4) $*
+
+include s4_checks.mk

@@ -19,7 +19,11 @@ module sram_gate_tb;
 
   always #5 clk = ~clk;
 
-  sram_512x32 #(.PORT0_READ(1'b1)) dut (.*);
+  // Wrapper under test, the 512-word one unless a revision names its own
+`ifndef SRAM_GATE_WRAPPER
+`define SRAM_GATE_WRAPPER sram_512x32
+`endif
+  `SRAM_GATE_WRAPPER #(.PORT0_READ(1'b1)) dut (.*);
 
   // Count the edges that pass each gate, and the edges each port should
   // get: its selected cycles and the cycles after them
@@ -69,12 +73,14 @@ module sram_gate_tb;
   end
 
   // Break one gate: 1 holds port 0 closed, 2 holds port 1 open, 3 drops
-  // port 0's edge after each select
+  // port 0's edge after each select. 4 sets address bit 8 on port 1, which
+  // a 256-word wrapper must refuse.
   initial begin
     #10000;
     if (fault == 1) force dut.u_clk0_gate.u_cell.enable_latched = 1'b0;
     if (fault == 2) force dut.u_clk1_gate.u_cell.enable_latched = 1'b1;
     if (fault == 3) force dut.p0_close_q = 1'b0;
+    if (fault == 4) force p1_addr = 9'h105;
   end
 
 endmodule

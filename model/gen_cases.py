@@ -124,6 +124,8 @@ def table_writes(table_dut, table_ref, beat=0):
 
 # Cases
 WORKLOAD_TABLE = [-2210e3, -1490e3, -770e3, -50e3, 270e3, 670e3, 1390e3, 2110e3]
+FOUR_SLOT_TABLE = [-1570e3, -450e3, 670e3, 1790e3]
+BLOCK_COUNT_WORDS = {4: "four", 8: "eight"}
 
 
 def case_workload(rng):
@@ -195,19 +197,20 @@ def case_tracking(rng):
     return 8, beats, writes, description
 
 
-def case_short(rng, tone_slots=8):
+def case_short(rng, tone_slots=8, blocks=4):
     table = WORKLOAD_TABLE[:tone_slots]
     if tone_slots == 4:
-        table = [-1570e3, -450e3, 670e3, 1790e3]
+        table = FOUR_SLOT_TABLE
     tones = [Tone(hertz, (3000, 2000), (rng.random(), rng.random())) for hertz in table]
     tones[1].hertz += 2e3
     check_aliases(tones, table, tone_slots)
-    beats, _ = synthesize(tones, 4 * BLOCK, 20.0, rng)
+    beats, _ = synthesize(tones, blocks * BLOCK, 20.0, rng)
     writes = table_writes(table, table)
     if tone_slots == 4:
         writes.insert(0, (0, model.HOST_CONFIG, 0x1F))
-        description = ("four blocks of four tones in both channels at TONE_SLOTS = 4, "
-                       "slot 1 2 kHz off its table entry, CONFIG D written as 31 (acts as 30)")
+        description = (f"{BLOCK_COUNT_WORDS[blocks]} blocks of four tones in both channels at "
+                       "TONE_SLOTS = 4, slot 1 2 kHz off its table entry, CONFIG D written as 31 "
+                       "(acts as 30)")
     else:
         description = ("four blocks of eight tones in both channels, slot 1 2 kHz off its "
                        "table entry")
@@ -222,7 +225,7 @@ CONSTANT_REF_Q = [[10, -19, -19, 24, -11, -39, -15, 29], [-13, 32, -34, 23, 10, 
 CONSTANT_DUT_Q = [37, 61, 90, 143]
 
 
-def case_constant(rng):
+def case_constant(rng, tone_slots=8):
     # Mix constant inputs with every NCO word left at 0, so that each zoom
     # point is the same exact sum. DUT I of 1 puts the sum 8 below the
     # rounding step (real part 0) and reference I of 6 gives a real part of 3.
@@ -239,7 +242,9 @@ def case_constant(rng):
                    "leaves the real part of "
                    "each zoom point 8 below rounding up, so the peak bin lies on the imaginary "
                    "axis, and the reference Q repeats a pattern of eight per block")
-    return 8, beats, writes, description
+    if tone_slots == 4:
+        description += ", at TONE_SLOTS = 4"
+    return tone_slots, beats, writes, description
 
 
 # Loss-of-lock threshold of the metal stepping
@@ -306,6 +311,73 @@ def case_lock_midblock(rng):
     return 8, beats, writes, description
 
 
+# Four-slot derivative
+def case_s4_workload(rng):
+    table = FOUR_SLOT_TABLE
+    dut = [8000, 7400, 6800, 7600]
+    ref = [4200, 3800, 4500, 5200]
+    tones = [Tone(hertz, (dut[slot], ref[slot]), (rng.random(), rng.random()))
+             for slot, hertz in enumerate(table)]
+    for tone in tones:
+        tone.noise_units = 3.0
+
+    # Modulate at offset bins 1, 8 and 64, and at 1 mrad on bin 1
+    tones[0].modulation = (1, (300.0, 180.0), (0.3, 1.2))
+    tones[1].modulation = (8, (200.0, 350.0), (2.0, 0.5))
+    tones[2].modulation = (64, (250.0, 400.0), (0.7, -0.4))
+    milliradian = 65536 / (2 * math.pi * 1000)
+    tones[3].modulation = (1, (milliradian, milliradian), (1.0, 1.0))
+
+    # Drift one tone off its table entry and hit another with a phase pulse
+    tones[1].hertz += 40.0
+    tones[1].ramp_per_block = 120.0 / model.SERIES_LENGTH
+    tones[2].pulses = {70: 0.45, 71: 0.45}
+
+    check_aliases(tones, table, 4)
+    blocks = 2 * model.SERIES_LENGTH + 1
+    beats, peak = synthesize(tones, blocks * BLOCK, 20.0, rng)
+    writes = table_writes(table, table)
+    description = ("four tones in both channels at TONE_SLOTS = 4 for two accumulator passes, "
+                   "phase modulation at offset bins 1, 8 and 64 and 1 mrad at bin 1, slot 1 "
+                   "drifting off its table entry, a phase pulse beyond the detrend clamp on "
+                   f"slot 2, DUT channel near full scale (peak {peak})")
+    return 4, beats, writes, description
+
+
+def case_s4_tracking(rng):
+    table = [-1300e3, -500e3, 690e3, 1000e3]
+    amplitude = 2500
+    tones = [Tone(hertz, (amplitude, 0.6 * amplitude), (rng.random(), rng.random())) for hertz in table]
+
+    # Offset, ramp, step and jump
+    tones[0].hertz += 3e3
+    tones[1].ramp_per_block = 1e3
+    tones[2].steps = [(5, 4e3), (11, 8e3)]
+
+    # Slot 3 rewritten onto a line 10 dB below one 100 kHz away
+    weak = Tone(1100e3, (amplitude / math.sqrt(10), 0.6 * amplitude / math.sqrt(10)),
+                (rng.random(), rng.random()))
+    strong = Tone(1200e3, (amplitude, 0.6 * amplitude), (rng.random(), rng.random()))
+    tones += [weak, strong]
+    for tone in tones:
+        tone.noise_units = 3.0
+
+    check_aliases(tones, table, 4, margin=5)
+    check_aliases(tones, table[:3] + [weak.hertz], 4, margin=5)
+    blocks = 16
+    beats, _ = synthesize(tones, blocks * BLOCK, 20.0, rng)
+    writes = [(0, model.HOST_CONFIG, 4)] + table_writes(table, table)
+    rewrite_beat = 7 * BLOCK + 256
+    writes += [(rewrite_beat - 16, model.HOST_TONE_REF + 12, frequency_word(1300e3)),
+               (rewrite_beat, model.HOST_TONE_DUT + 12, frequency_word(weak.hertz)),
+               (rewrite_beat, model.HOST_TONE_REF + 12, frequency_word(weak.hertz))]
+    description = ("tracking at TONE_SLOTS = 4: slot 0 steady 3 kHz off the table, slot 1 ramps "
+                   "1 kHz a block, slot 2 steps 4 kHz at block 5 and jumps 8 kHz at block 11 "
+                   "(loss of lock), slot 3 rewritten from 1.0 to 1.1 MHz in block 7, onto a "
+                   "line 10 dB below one 100 kHz away, with CONFIG D = 4")
+    return 4, beats, writes, description
+
+
 CASES = {
     "workload": case_workload,
     "tracking": case_tracking,
@@ -315,8 +387,13 @@ CASES = {
     "lock_quarter": lambda rng: case_lock_quarter(True),
     "lock_quarter_clear": lambda rng: case_lock_quarter(False),
     "lock_midblock": case_lock_midblock,
+    "s4_workload": case_s4_workload,
+    "s4_tracking": case_s4_tracking,
+    "s4_short": lambda rng: case_short(rng, 4, 8),
+    "s4_constant": lambda rng: case_constant(rng, 4),
 }
 STEPPING_CASES = ("lock_quarter", "lock_quarter_clear", "lock_midblock")
+FOUR_SLOT_REVISION = "hampi_pna_s4"
 
 
 class RecordingModel(model.HampiModel):
@@ -366,6 +443,8 @@ def write_case(name, folder, trace):
                      f"passes={reference.passes}\n")
         if stepping:
             handle.write(f"revision={model.STEPPING_REVISION}\n")
+        elif name.startswith("s4_"):
+            handle.write(f"revision={FOUR_SLOT_REVISION}\n")
         handle.write(f"description={description}\n")
     print(f"gen_cases: {name}: {len(beats)} beats, {len(words)} words, "
           f"{reference.passes} passes, {time.time() - start:.1f} s")
