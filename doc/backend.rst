@@ -543,3 +543,39 @@ change in ``flow/slow_nets.tcl``). The global route's estimate can read a
 long net far faster than extraction does (0.72 against 1.00 ns on one net
 of four loads over 1.3 mm), beyond what the margins of the earlier
 repairs cover.
+
+Four-slot derivative
+--------------------
+
+The four-slot derivative ``hampi_pna_s4`` runs the base's stages on its
+own RTL (the power recovery revision's patch, then ``s4/*.patch``) into
+``build/hampi_pna_s4/``, with the prefix ``s4-`` (as in ``make
+s4-final``), the second stepping's constraints and the settings in
+``s4/settings.tcl``. The flow's copies of the SRAM views take the 1 kbyte
+macro's names (``SRAM_MACRO``, ``SRAM_VIEW`` in the Makefile). Its
+outline, macros and pins are described in the floorplan guide (Four-slot
+derivative).
+
+Placement plans the scan enable tree from the west pin and holds the read
+registers just beyond their macros' halos, as the compact derivative does,
+and lays out spare islands and synchronizer pairs as the power recovery
+revision does. Synthesis feeds ``scan_en`` inverted into the select terms
+of the 16 SRAM port gates' close registers (14 loads), so the planned tree
+drives those from one inverter of its own
+(``scan_enable_inverted_loads``).
+
+The clock trees are the power recovery revision's: each SRAM port's
+gate takes its macro pin's place two stages above the wrapper's leaf,
+every logic gate keeps its whole subtree, leaf clusters reach 150 um, and
+spare flops near an ungated register join the nearest ungated leaf. The
+tree builder still hangs some gates on long branch nets. Moving each slow
+gate beside its net's driver at the larger gate cell (trial G,
+``gate_clock_pin_mend`` set to ``placed``) brought 2 of the 15 gates over
+the 0.21 ns aim at ss under it. The other 13 still saw 0.17 to 0.28 ns
+beside the driver, because the slow edge is the whole branch net's. The
+step is left off, and the gates over 150 ps at tt are listed in the
+layout record.
+
+Routing mends data nets over 0.93 ns on extracted wires, as the power
+recovery revision does. The router leaves the base's notch-edge pin
+markers (68), and sign-off's DRC finds nothing there.

@@ -207,9 +207,43 @@ rules. Five more are its own.
        pins over the limit on the revision and 13 of 136 on the base
 
 ``make released-unchanged`` compares the released revisions' synthesized
-netlists, final DEFs and final netlists with the digests of run S11 in
-``runs/released-digests.txt``, and their committed views and sign-off rows
-with release 1.3's commit. It was seen to fail on an incomplete build.
+netlists, final DEFs and final netlists with the digests in
+``runs/released-digests.txt`` (run S11 for the five of release 1.3, run
+S16 for the power recovery revision), and their committed views and
+sign-off rows with release 1.4's commit. It was seen to fail on an
+incomplete build.
+
+Four-slot derivative
+--------------------
+
+Every check runs on the four-slot derivative with the prefix ``s4-``, on
+its RTL copy (the power recovery revision's patch, then ``s4/*.patch``),
+netlists and DEF in ``build/hampi_pna_s4``, with the power recovery
+revision's spare and synchronizer rules. The floorplan check holds the
+notch to its size and both the core's north edge and its notch edge to
+the strap phase. Two checks are the derivative's own (``s4_checks.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Seen to fail on
+   * - ``make s4-sram-gate-check``
+     - the 256-word wrapper with its two clock gates and the 1 kbyte
+       SRAM's model, as ``lp-sram-gate-check``; the wrapper's assertions
+       must also stay quiet, which hold address bit 8 at 0 on a select
+     - the power recovery revision's three broken gates, and a port 1
+       address of 261
+   * - ``make s4-zoom-select-check``
+     - the bench's ``resets`` run on the four-slot short case, on the
+       derivative's RTL
+     - the power recovery revision's planted zoom select
+
+``make s4-clock-pin-slew`` also lists each clock gate over the limit
+with its clock net's routed length and the setup slack of its enable at
+tt.
+
 
 Scan shift
 ----------

@@ -273,6 +273,8 @@ Identification
      - 0x4850_0100
    * - ``hampi_pna_compact_m1``
      - 0x4850_0101
+   * - ``hampi_pna_s4``
+     - 0x4850_0200
 
 CONFIG fields
 ~~~~~~~~~~~~~
@@ -298,6 +300,39 @@ CONFIG fields
        bit reads 0 and writes to it are ignored.
 
 The other bits are reserved. Write them as 0 and ignore them on reads.
+
+Four-slot derivative
+--------------------
+
+``hampi_pna_s4`` runs ``TONE_SLOTS`` at 4. Its ports and register offsets
+are the base's, and what you see differs only where the slot count
+shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - At 4 slots
+   * - Phase stream
+     - 8 words a block in NCO order, DUT slots 0 to 3 and then reference
+       slots 0 to 3. ``slot`` (bits 42:40) carries 0 to 3, so bit 42 is 0.
+   * - ``TONE_DUT[s]``, ``TONE_REF[s]``
+     - slots 0 to 3 are NCOs ``s`` and ``s + 4``. Slots 4 to 7 (0x0050 to
+       0x005C and 0x0070 to 0x007C) read 0 and ignore writes.
+   * - ``STATUS``
+     - [11:8] loss of lock of slots 0 to 3 (W1C). [15:12] read 0 and
+       ignore writes.
+   * - ``SUM_RE[i]``, ``SUM_IM[i]``
+     - ``i = 64 t + k - 1`` for tones 0 to 3, so the sums are indices 0 to
+       255 (0x1000 to 0x13FC and 0x1800 to 0x1BFC). Indices 256 to 511
+       (0x1400 to 0x17FC and 0x1C00 to 0x1FFC) read 0 with an OKAY
+       response.
+   * - ``ID``
+     - 0x4850_0200 (see Identification)
+
+A read of an index from 256 up takes as long as a read below 256 that
+does not wait. It never returns word ``i - 256`` and never waits for the
+accumulator's write of that word.
 
 Resets
 ------
@@ -395,6 +430,11 @@ Where requests meet
        fresh
    * - A new estimate at a full phase FIFO
      - the estimate is dropped and counted
+   * - A host read of ``SUM_RE[i]`` or ``SUM_IM[i]``, ``i`` from 256 up,
+       and an accumulator write of word ``i - 256`` in one cycle
+       (``hampi_pna_s4``)
+     - the read returns 0 without delay. A read below 256 meets the
+       accumulator's write as in the base.
    * - A write that changes ``LOCK_QUARTER`` while the estimates of a
        block are compared (``hampi_pna_compact_m1``)
      - every estimate of that block keeps the threshold loaded with its

@@ -18,8 +18,8 @@ during cycle ``t`` from registers of the unit. The macro takes it at the
 rising edge that ends cycle ``t``. Read data is valid in the wrapper's
 output register during cycle ``t + 2``. A write presented in cycle ``t`` is
 seen by a read presented in cycle ``t + 1`` or later. In ``hampi_pna_lp``
-that rising edge reaches the macro through the port's own clock gate (see
-SRAM port clock gates).
+and ``hampi_pna_s4`` that rising edge reaches the macro through the port's
+own clock gate (see SRAM port clock gates).
 
 mixdec
 ------
@@ -698,3 +698,145 @@ With copies, the free-running tree must reach every copy in every cycle,
 so a gate that is closed in most cycles no longer stops the buffers below
 it. The 16 SRAM port gates each drive one macro pin and have no tree
 below them.
+
+Four-slot derivative
+--------------------
+
+``hampi_pna_s4`` is the power recovery revision's RTL with ``TONE_SLOTS``
+at 4, so ``NCOS`` is 8. Every unit keeps its ports, and the widths that
+follow the parameter become:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Units
+     - Width at 4 slots
+   * - ``word_p1``, ``word_p2``
+     - ``mixdec``, ``unwrap``
+     - 8 x 32
+   * - ``epoch_p1``, ``epoch_p2``
+     - ``mixdec``, ``unwrap``
+     - 8 x 2
+   * - ``slope``
+     - ``unwrap``, ``bfly``
+     - 4 x 2 x 24
+   * - ``unlock``
+     - ``unwrap``, ``hostif``
+     - 4
+
+The NCO fields (``tt_nco``, ``rt_nco``, ``est_nco``, ``sn_nco``) keep
+their 4 bits and carry 0 to 7, and every memory address keeps its 9 bits
+with bit 8 at 0. Synthesis therefore warns that reads indexed by these
+fields in ``mixdec_nco_bank`` and ``unwrap`` can pass the end of their
+8-entry vectors. No unit produces such an index, so you can expect these
+warnings. ``bfly`` samples ``tone_slope`` for tone ``transform[2:0]`` in
+every cycle, and during the zoom transforms, where ``transform`` reaches
+7, that read passes the end of ``slope`` and the simulator gives x. Only
+the value sampled in a phase transform is used.
+
+256-word SRAM wrapper
+~~~~~~~~~~~~~~~~~~~~~
+
+``sram_256x32`` takes the place of ``sram_512x32`` at all eight memories.
+It has the power recovery revision's wrapper ports, ``test_en`` and
+``rst_n`` included, the parameter ``PORT0_READ``, and 9-bit addresses, of
+which it passes bits 7:0 to the macro. Its read registers sit beside the
+macro as before. The port clock gates, their enables and the registers
+``p0_close_q`` and ``p1_close_q`` are those of the power recovery
+revision, under the same instance names (see SRAM port clock gates).
+
+The 1 kbyte macro's netlist drives each port's wordline from its
+inverted clock and the select latched at the last rising edge, as the
+2 kbyte macro's does, so a stopped clock would again leave the last row
+open (see the run record Four-slot RTL at first synthesis). The edge
+after each select is therefore kept.
+
+The wrapper holds the six assertions of the power recovery revision and
+two more, which check that no access reaches past the macro's 256 words.
+They are disabled while ``rst_n`` is low or unknown, as the others are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sampled at
+     - Holds that
+     - Message on failure
+   * - every rising edge of ``clk``
+     - if ``p0_en`` is high, ``p0_addr[8]`` is 0
+     - ``port 0 address N is beyond the macro's 256 words``
+   * - every rising edge of ``clk``
+     - if ``p1_en`` is high, ``p1_addr[8]`` is 0
+     - ``port 1 address N is beyond the macro's 256 words``
+
+Host sum reads
+~~~~~~~~~~~~~~
+
+``xspec`` holds ``BINS`` = 64 x ``TONE_SLOTS`` sums, 256 at 4 slots, while
+the host's index ``hr_addr[8:0]`` still runs to 511. The unit compares the
+index with ``BINS`` (``host_in_range``) ahead of the collision compare,
+and ``collide`` takes ``host_in_range`` as a term. A read of an index from
+256 up sets ``host_zero`` instead of ``xs1_en``, so port 1 is not selected
+and its gate passes no edge. ``hr_ack`` follows in the same cycle as for a
+read that does not wait, with ``hr_data`` at 0. Without the early decode
+the macro would take bits 7:0 of such an index, so the read would return
+word ``i - 256`` and wait on its write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Index below 256
+     - Index below 256, meeting the accumulator's write
+     - Index from 256 up
+   * - ``t``
+     - ``hr_req``
+     - ``hr_req``, ``collide``
+     - ``hr_req``
+   * - ``t + 1``
+     - ``xs1_en``
+     - ``host_wait``
+     - ``host_zero``
+   * - ``t + 2``
+     - ``host_data``
+     - ``xs1_en``
+     - ``host_data``
+   * - ``t + 3``
+     - ``hr_ack``, sum from the read register
+     - ``host_data``
+     - ``hr_ack``, ``hr_data`` = 0
+   * - ``t + 4``
+     -
+     - ``hr_ack``, new sum from the read register
+     -
+
+``collide`` is high in at most every other cycle, because the accumulator
+writes only in even cycles, so a read waits once at most.
+
+Port duty at four slots
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Over two blocks (16,384 cycles) the zoom ports carry half the base's
+accesses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Selected for
+     - Cycles in two blocks
+   * - zoom bank, port 0
+     - 256 mixer writes in the filling block and 1,536 butterfly
+       write-backs in the processing block
+     - 1,792 (10.9%)
+   * - zoom bank, port 1
+     - 1,536 butterfly reads and the estimator's read-backs in the
+       processing block
+     - about 1,548 (9.5%)
+   * - phase history and spectrum sums, both ports
+     - as in the power recovery revision
+     - under 1%
+
+The mixer writes the points of all 8 NCOs in consecutive cycles, and the
+butterfly's reads and write-backs run for a stage at a time, so the edge
+after each run adds only about 5% to a zoom pin's edges.

@@ -10,7 +10,9 @@ and accumulated into saturating sums, which you read over AHB-Lite.
 
 The block is implemented flat as one level, ``hampi_pna``. The number of
 tone slots is the parameter ``TONE_SLOTS`` (8, allowed range 4 to 8). Every
-size in this document that names 8 slots or 16 NCOs scales with it.
+size in this document that names 8 slots or 16 NCOs scales with it. The
+four-slot derivative ``hampi_pna_s4`` runs it at 4 (see Four-slot
+derivative).
 
 The ports, registers and word formats are given in the interface
 description (doc/interface.rst). The floorplan is derived in the floorplan
@@ -475,9 +477,10 @@ Memories
 --------
 
 All eight memories are ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind the
-wrapper ``sram_512x32``. Both ports are clocked by ``samp_clk``, in
-``hampi_pna_lp`` each through a clock gate of its own (see Power recovery
-revision). The macro registers its inputs on the rising edge and drives
+wrapper ``sram_512x32``, except in ``hampi_pna_s4``, which takes the
+256-word macro (see Four-slot derivative). Both ports are clocked by
+``samp_clk``, in ``hampi_pna_lp`` and ``hampi_pna_s4`` each through a
+clock gate of its own (see Power recovery revision). The macro registers its inputs on the rising edge and drives
 read data after the falling edge. The wrapper registers the read data
 beside the macro on the next rising edge, so read data is available two
 cycles after the address.
@@ -782,3 +785,188 @@ targets (for example ``make lp-final``) or with ``REVISION=hampi_pna_lp``,
 so the released RTL and netlists stay as they are. The revision
 synthesizes that copy itself, and its flow settings are in
 ``lp/settings.tcl``.
+
+Four-slot derivative
+--------------------
+
+The revision ``hampi_pna_s4`` serves the analyzer's four-tone model, a
+smaller chip with the same acquisition block and ADC. It runs
+``TONE_SLOTS`` at 4, the lowest count that the architecture allows, so
+that every memory holds 256 words and takes the smaller
+``sky130_sram_1kbyte_1rw1r_32x256_8``. It is built on the power recovery
+revision's RTL, so each of the 16 SRAM clock pins keeps its own gate with
+the edge after each select. The clocks, the modes, the port names and the
+port budgets are the base's. ``ID`` reads 0x4850_0200 (design revision 2,
+stepping 0).
+
+The derivative is a new layout on an L of its own. Because it is laid out
+after the foundry's review of the ss libraries, it takes the second
+stepping's hold uncertainty and data transition limit, and its
+constraints are those of the second stepping (``eco/func.sdc``,
+``eco/shift.sdc``). It goes to tapeout as a production layout with spare
+islands and with the stages of each synchronizer on one clock leaf, as
+the power recovery revision does.
+
+Function at four slots
+~~~~~~~~~~~~~~~~~~~~~~
+
+Everything in this document before Speed grade holds with ``TONE_SLOTS``
+at 4, and the sizes that name 8 slots or 16 NCOs are halved. The mixer
+runs 8 NCOs, and NCO ``k`` (0 to 7) serves slot ``k mod 4`` of channel
+``k div 4``. Every block gives 8 phase words in NCO order, the DUT slots
+first. The cycle budgets are the base's: one beat in
+16 cycles, 8,192 cycles a block, and at most 7 cycles from read to
+write-back in the butterfly engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work per block at 4 slots
+   * - Mixer and decimator
+     - 8 NCOs, 512 zoom buffer writes
+   * - Butterfly engine
+     - 8 zoom transforms (1,536 butterflies), and every 128th block 4
+       phase transforms (1,792 butterflies)
+   * - Tone estimator
+     - 8 peak searches, interpolations, divisions and CORDIC phase
+       calculations
+   * - Unwrap and tracking
+     - 8 predictions, residuals and NCO retunes, 4 phase history writes
+   * - Cross-spectrum accumulator
+     - every 128th block, 4 tones by 64 offset bins
+
+The memory addresses are those given above. With ``k`` below 8 and ``t``
+below 4, bit 8 of every address is 0, so each memory uses words 0 to 255:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Contents
+     - Address
+   * - ``u_zoom_0`` to ``u_zoom_3``
+     - 8 NCOs by 64 points in each half, two banks of 256 words
+     - ``{k[3:0], d[5:1]}`` in bank ``parity(d)``
+   * - ``u_phist_0``, ``u_phist_1``
+     - 4 tones by 128 entries, two banks of 256 words
+     - ``{t[2:0], e[6:1]}`` in bank ``parity(e)``
+   * - ``u_xspec_0``, ``u_xspec_1``
+     - 4 tones by 64 offset bins, real and imaginary sums
+     - ``{t[2:0], (k - 1)[5:0]}``
+
+The unwrap unit's holding register has 4 words, one per tone. The host
+reads sums through 512 indices as in the base, and the indices from 256
+up are answered with 0 without a memory access (see the interface
+description, Four-slot derivative).
+
+Block schedule at four slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work in the processing window
+     - Butterflies
+     - Cycles
+   * - 8 zoom transforms of 64 points, 6 stages each
+     - 1,536
+     - 1,536
+   * - 4 phase transforms of 128 points, 7 stages each, every 128th block
+     - 1,792
+     - 1,792
+   * - Stage turnarounds, 76 stages at up to 8 cycles
+     -
+     - 608
+   * - Estimator read-backs, 2 stall cycles in each of 8 zoom transforms
+     -
+     - 16
+   * - Estimator tail after the last transform
+     -
+     - about 60
+   * - Worst window
+     - 3,328
+     - about 4,012
+
+The worst window takes about half of the 8,192 cycles. The window must
+still end within 8,192 + 128 cycles, as in the base.
+
+Memories at four slots
+~~~~~~~~~~~~~~~~~~~~~~
+
+The eight memories are ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 by
+397.5 um, against 683.1 by 416.54 um for the 2 kbyte macro) behind the
+wrapper ``sram_256x32``. The wrapper has the 512-word wrapper's ports,
+with 9-bit addresses, and its clocking and read register, so read data is
+still available two cycles after the address. It passes address bits 7:0
+to the macro. Each port clock passes through a gate of its own, which
+passes the edges of the selected cycles, the edge after each of them and
+every edge in scan shift, as in the power recovery revision. The
+microarchitecture guide gives the wrapper and its assertions (Four-slot
+derivative).
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Four-slot derivative
+   * - Outline
+     - L, 2,660 x 2,720 um with the notch
+     - L of about 2,265 x 2,375 um with the base's 1,064 x 952 um notch,
+       die area at most 5,500,000 um2
+   * - Starting utilization (standard cells with scan flops, taps,
+       spares, SRAMs)
+     - 46%
+     - 46% of the L core, within one point
+   * - Pins
+     - notch, west and south edges
+     - the base's sides in an order of its own, and none on the notch's
+       east-facing edge
+   * - Hold uncertainty at ss and ff
+     - 40 ps
+     - 60 ps
+   * - Data transition limit
+     - 1.5 ns
+     - 1.0 ns
+
+The other targets are the base's, with 4 mW counted in each SRAM for
+static IR drop. The floorplan guide derives the outline, the macro plan
+and the pin order (Four-slot derivative). The notch keeps
+the base's size because it holds the same acquisition block beside the
+same ADC pins.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The power at tt on the workload run is estimated at about 60 mW, against
+69.6 mW for the power recovery revision. The eight SRAMs are counted at
+4 mW each, 32.0 mW together. The 1 kbyte macro's Liberty charges 9.59 pJ
+at every rising and falling edge of a clock pin (13.81 pJ in the 2 kbyte
+macro), so a pin clocked in every cycle would cost 1.57 mW. At 4 slots a
+zoom bank's port 0 is selected in 1,792 of 16,384 cycles (10.9%) and its
+port 1 in about 1,548 (9.5%), half the base's duty. With the edge after
+each run of selects, the 16 gated clock pins come to about 1.4 mW. The
+registers, the clock tree and the logic are taken at about 80% of the
+power recovery revision's 33.6 mW, because the mixer's sums and NCO ring,
+the unwrap unit's track state and its phase history holding register
+halve.
+
+This is an estimate made before layout, and it rests on the SRAM's
+typical-only Liberty view. The measured figures will come from the layout
+and are kept in ``runs/`` and the README, not here.
+
+Building the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Its RTL is the released RTL with ``lp/sram_clock_gates.patch`` and then
+the patches in ``s4/``, applied to a copy in ``build/hampi_pna_s4/rtl/``
+by the ``s4-`` make targets (for example ``make s4-final``) or with
+``REVISION=hampi_pna_s4``, so the released RTL and netlists stay as they
+are. The patches set ``TONE_SLOTS`` to 4 and put in the 256-word wrapper,
+set ``ID``, and decode the host's sum indices from 256 up. The revision
+synthesizes that copy itself, and its flow settings are in
+``s4/settings.tcl`` and its pin order in ``s4/pins.tcl``.
