@@ -772,3 +772,75 @@ its select's cycle. The SRAM gates saved 32.572 mW, every port's select
 duty matched its gated edge share within 0.0017 points, and the clock
 buffers fell from 2,753 (10.043 mW) to 1,493 (9.785 mW). The reviewer did
 not simulate the full macro, nor check the layouts built after c349b18.
+
+Four-slot derivative
+--------------------
+
+The plan of the four-slot derivative ``hampi_pna_s4`` was reviewed before
+it was built. The review recomputed the addressing at four slots, the
+schedule, the macro's timing and energy, the area and the pin counts, and
+found them right. Its three findings and two corrections, each with the
+test or run that answers it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 26 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S4-1
+     - A die near 2,320 um square puts the core's notch edge at
+       1,357.28 um, between the ``VPWR`` strap at 1,305 um and the
+       ``VGND`` strap at 1,395 um, the arrangement that added a strap off
+       the pitch on a 2,690 um base die.
+     - medium
+     - The core's north edge and its notch edge each lie above a
+       ``VGND`` strap and below the next ``VPWR`` strap, which holds for
+       die heights of about 2,179 to 2,213 or 2,359 to 2,393 um. The die
+       is 2,375 um tall and 2,250 um wide.
+     - The floorplan check's ``core_north``, ``core_notch`` and
+       ``met5_straps`` rules on the placed and final DEF (68.68 and
+       16.68 um above ``VGND``, 26 straps, none off the pitch); sign-off's
+       ``ir`` check on both rails; ``runs/s4-floorplan.rst``
+   * - S4-2
+     - The power recovery revision's tree left 40 of 152 gate clock pins
+       over 150 ps at tt, and a buffer for each slow gate cost 1,198 hold
+       buffers and 0.32 ns of spread there.
+     - low
+     - Register clock pins stay at sign-off's 150 ps. Gate and SRAM clock
+       pins are measured at tt, and each gate over 150 ps is listed with
+       its net length and enable slack. Gates moved beside their net's
+       driver (trial G) met the aim in 2 of 15 cases, so the step is off.
+     - ``make s4-clock-pin-slew`` on the sign-off run's extraction at tt;
+       trial G in ``runs/s4-layout.rst``
+   * - S4-3
+     - 105 islands of 101.35 um2 in the power recovery revision are 2.0%
+       of its cell area, so about 1% can't keep every logic cell within
+       150 um of an island.
+     - low
+     - The island count follows the logic area and the macro edges, and
+       the spares are counted in the outline (about 1.9%).
+     - The floorplan check's spare rules on the final DEF (79 islands,
+       52 on the grid and 27 for reach, 1.81% of the final cell area,
+       farthest logic cell 147.9 um)
+   * - S4-C1
+     - The host's sum read takes ``hr_addr[8:0]``, so at four slots
+       ``SUM_RE[256 + j]`` would read word ``j`` and wait on its write.
+     - correction
+     - The index is decoded before the collision compare, and indices
+       of 256 and up read 0 with no memory access
+       (``s4/30_sum_index.patch``).
+     - The bench's ``sum_index`` run: 16 reads at 256 and up, each in
+       the cycle of the aliased word's write, read 0 after 28 wait states
+       (``runs/s4-testbench.rst``)
+   * - S4-C2
+     - In the 1 kbyte macro ``addr0[1]`` is on the west edge and
+       ``addr1[1]`` on the east, so only ``addr1[0]`` lies on the north
+       edge.
+     - correction
+     - The plan and the floorplan guide give the macro's pin edges so.
+     - The macro's LEF read by ``runs/s4-floorplan.rst``; sign-off's
+       ``routing`` check

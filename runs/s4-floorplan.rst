@@ -98,9 +98,11 @@ its write data into the channel between its macros, and the orientations
 are the base's. The channels are the base's: 40 um at the core edge, 60 um
 between the columns of a pair and 140 um between macro rows, widened to
 209.7 um so that the cell rows between the rows see a ``VPWR`` and a
-``VGND`` strap. The 1 kbyte macro has the 2 kbyte macro's pins on the
-same edges but ``clk0`` and four ``addr1`` bits, now on the south edge,
-so the channels carry the base's pin counts.
+``VGND`` strap. The 1 kbyte macro's LEF puts its pins on the 2 kbyte
+macro's edges, except ``clk0`` and four ``addr1`` bits, which are on the
+south edge. Of the address bits, ``addr0`` has seven on the west edge and
+one on the south, and ``addr1`` three on the east, four on the south and
+only ``addr1[0]`` on the north. The channels carry the base's pin counts.
 
 Two other plans were judged at placement and after a trial global route
 with the routing stage's capacity cuts, with static IR drop from the
