@@ -121,7 +121,7 @@ signoff:
 	$(MAKE) REVISION=$(LP) four-state hold-share sram-read-paths scan-enable-slack sram-gate-check zoom-select-check || status=1; \
 	$(MAKE) REVISION=$(LP) scan-sim SCAN_NETLIST=$(L)/final.v SCAN_POLARITY=$(L)/checks/final_scan_polarity.txt SCAN_OUT=$(L)/checks/scan_sim_final || status=1; \
 	$(MAKE) REVISION=$(LP) synchronizer-hold abstract-compare || status=1; \
-	$(MAKE) REVISION=$(S4) check-floorplan || status=1; \
+	$(MAKE) REVISION=$(S4) check-floorplan check-outline-faults || status=1; \
 	$(MAKE) REVISION=$(S4) check-floorplan CHECK_PLACED_DEF=$(S)/final.def || status=1; \
 	$(MAKE) REVISION=$(S4) equiv equiv-layout || status=1; \
 	$(MAKE) REVISION=$(S4) four-state hold-share sram-read-paths scan-enable-slack sram-gate-check zoom-select-check || status=1; \

@@ -30,6 +30,15 @@ $(RTL) &: $(BASE_RTL) $(LP_PATCHES) $(S4_PATCHES)
 	@rm $(B)/rtl/sram_512x32.sv
 endif
 
+# Bad copies of the placed DEF, a narrower notch, a core north edge and a
+# notch edge below their VGND straps, each of which the floorplan check
+# must fail on its own rule
+.PHONY: check-outline-faults
+ifeq ($(REVISION),$(S4))
+check-outline-faults: $(B)/place.odb scripts/check_outline_faults.py
+	OPENROAD=$(OPENROAD) $(PYTHON) scripts/check_outline_faults.py
+endif
+
 # Any target of the flow, for the derivative
 s4-%:
 	$(MAKE) REVISION=$(S4) $*

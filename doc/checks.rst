@@ -221,7 +221,10 @@ its RTL copy (the power recovery revision's patch, then ``s4/*.patch``),
 netlists and DEF in ``build/hampi_pna_s4``, with the power recovery
 revision's spare and synchronizer rules. The floorplan check holds the
 notch to its size and both the core's north edge and its notch edge to
-the strap phase. Two checks are the derivative's own (``s4_checks.mk``).
+the strap phase, and ``make s4-check-outline-faults`` sees each of those
+three rules fail on a bad copy of the placed DEF (a notch 20 um narrower,
+the top 70 um of rows dropped, the notch corner 20 um lower). Two checks
+are the derivative's own (``s4_checks.mk``).
 
 .. list-table::
    :header-rows: 1

@@ -365,7 +365,8 @@ the reset ends.
        synchronizer passes the level again
    * - both
      - as above
-     - as above
+     - as above, except that the first access to a sample-domain
+       register is served with the reset values (see below)
 
 The bridge's held address, write data and read data registers have no
 reset. Each domain leaves reset two cycles of its own clock after its pin
@@ -377,6 +378,12 @@ is still in reset. An access started in the first cycle after
 then served normally. A sample-domain access also needs the sample domain
 out of reset, which the fabric half sees two to three fabric cycles after
 the sample domain's own release. Until then it ends with ERROR.
+
+When both pins are released together, the fabric half's copy of the
+sample reset leaves reset as released, so the first sample-domain access
+is not refused. It waits for the slave to leave reset and crosses the
+bridge, which takes longer than the sample domain's own release, and it
+ends OKAY with the reset values (``CONFIG`` reads 0x0000_0004).
 
 Crossings
 ~~~~~~~~~

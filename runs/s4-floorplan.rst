@@ -163,7 +163,12 @@ revision.
 Not done
 --------
 
-The floorplan check's new rules for this outline (notch size, core north
-and notch edges against the strap phase) were not yet run on a bad copy
-of the DEF. Plans with the spectrum sums elsewhere than the west were not
-tried.
+Plans with the spectrum sums elsewhere than the west were not tried. The
+floorplan check's new rules for this outline (notch size, core north and
+notch edges against the strap phase) were each seen to fail on a bad copy
+of the placed DEF (``make s4-check-outline-faults``)::
+
+    check_outline_faults: narrower_notch: seen by notch, failed rules ['notch']
+    check_outline_faults: lower_core_top: seen by core_north, failed rules ['core_north']
+    check_outline_faults: lower_notch_edge: seen by core_notch, failed rules ['core_notch', 'notch', 'pin_side']
+    check_outline_faults: PASSED
