@@ -844,3 +844,81 @@ test or run that answers it:
      - The plan and the floorplan guide give the macro's pin edges so.
      - The macro's LEF read by ``runs/s4-floorplan.rst``; sign-off's
        ``routing`` check
+
+The revision as built (layout of run F1, commit 7a9c8d5 with the
+bench, cases and documents then in the working tree) was then reviewed by
+a reviewer who had no part in it, on sign-off's own layout and extraction
+of runs F1 and F2, with concrete cases: the half-cycle read on the new
+macro at ss, each SRAM gate's enable at ss and hold at ff, a sum read at
+index 256 and up, the first access after each reset, IR drop on both
+rails, power by group and clock pin slew at tt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 26 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S4-4
+     - Commit 7a9c8d5's sign-off configuration names ``s4/design.json``,
+       which was not committed, nor were the cases, the bench's revision
+       define or the ``sum_index`` run: ``--only design`` on that commit
+       stops with "there is no file s4/design.json", and its bench reads
+       ``ID`` 0x4850_0200 against 0x4850_0100.
+     - high
+     - The bench, cases, checks and documents were committed (7c33423,
+       ba37d82).
+     - Release run S18 on a clean clone of 3b60805
+   * - S4-5
+     - Gate clock pins over 150 ps at tt: 12 of 108, the ring gate at
+       198.9 ps on a 1,231 um net, the eight tone-table gates at 177.7 to
+       179.6 ps on one 803 um net, two word gates at 170.6 ps on 482 um and
+       one input FIFO gate at 166.5 ps on 822 um, for LP-6's cause (gates
+       on long branch nets). None is near the 0.75 ns limit.
+     - low
+     - Open. Moving the slow gates beside their net's driver (trial G)
+       met the aim for 2 of 15, since the slow edge is the net's; hanging
+       them on local leaves, or one shared buffer for the tone-table
+       gates, was not tried. The list with net length and enable slack
+       is in the layout record.
+     - ``make s4-clock-pin-slew``; trial G in ``runs/s4-layout.rst``
+   * - S4-6
+     - The SRAM pin exception's reason said the drivers stand beside the
+       pins, but at ss 116 of the 128 address pins are driven from more
+       than 100 um, the farthest ``u_zoom_3`` ``addr0[3]`` from 941 um,
+       the worst slew 0.619 ns at ``addr1[6]`` (limit 1.0 ns), as in the
+       compact derivative (CR-1).
+     - low
+     - The reason gives the distance (commit 3b60805). The input
+       buffers of the compact derivative's trial C6 were not tried.
+     - Sign-off's ``electrical`` and ``exceptions`` checks
+   * - S4-7
+     - The interface said a sample-domain access ends with ERROR until
+       the fabric half sees the sample domain's release, but after both
+       resets that half's copy of the sample reset starts out released,
+       and a ``CONFIG`` read in the first cycle ended OKAY with 0x4 in all
+       40 release phases tried. The bench read only ``ID`` after both
+       resets.
+     - low
+     - The interface states the outcome; no transfer is taken while the
+       slave is in reset, so the RTL stays.
+     - The bench's ``resets`` run reads ``CONFIG`` (every other step)
+       and writes the tone table right after both resets (commit 3b60805)
+
+The cases without a fault: the worst half-cycle read, ``u_phist_1`` port
+1, has 4.367 ns of setup at ss recomputed by hand (the project's report
+4.346 ns), every port 4.367 to 4.823 ns, the farthest read register
+40.8 um from its pin; every SRAM gate's enable meets setup at ss by
+4.980 ns at worst (``u_zoom_1`` port 0) and hold at ff by 0.360 ns
+(``u_xspec_0`` port 0), each gate within 41 um of its macro pin; a sum
+read at index 256 and up never reaches the macro nor waits and returns 0
+in the cycles of a normal read; ``samp_rst_n`` alone gives ERROR, ERROR,
+OKAY, OKAY on fabric edges 2 to 5, as stated; IR drop 1.20% and 1.21%;
+power by group sums to sign-off's 55.827 mW; register clock pins 131.5 ps
+and SRAM clock pins 73.2 ps at tt; the strap rule, 26 straps none off the
+pitch, a 2,320 um copy failing ``core_notch``; 79 islands, 1.81%, 147.9 um;
+both corrections as built. The reviewer did not simulate the macro, nor
+review the mutant survivors.
