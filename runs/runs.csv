@@ -46,3 +46,6 @@ run,record,outline_um,stage,samp_wns_ns,tns_ns,hold_ns,global_route,drc,std_cell
 45,lp-trials.rst,"2,660 x 2,720 L","power recovery trials GP / GW / GX, a buffer for each slow gate clock pin (none taken): power/clocks/slack sign-off only",0.526 / 0.711 / 0.869,0.00,0.037 / 0.038 / 0.036 (60 ps),no overflow,not run,not measured,7235200
 46,signoff-release-1.4.rst,"2,660 x 2,720 L","run D1: sign-off drc with the kit's density rules on the power recovery revision's final GDS of S13",not run,not run,not run,not run,0,not measured,7235200
 47,signoff-release-1.4.rst,"2,660 x 2,720 L / 1,960 x 2,390",signoff of base / ECO / grade / compact / stepping / power recovery on 2ad91d1 (run S16; as S13),1.072 / 1.086 / 0.748 / 0.895 / 0.585 / 0.649,0.00 / 0.00 / 0.00 / 0.00 / 0.00 / 0.00,0.038 / 0.018 / 0.050 / 0.035 / 0.035 / 0.038 (60 ps),no overflow / incremental / no overflow / no overflow / changed nets only / no overflow,0 / 0 / 0 / 0 / 0 / 0,519617 / 519782 / 552734 / 541519 / 541519 / 532134,7235200 / 7235200 / 7235200 / 4684400 / 4684400 / 7235200
+48,s4-floorplan.rst,"2,250 x 2,375 L",four-slot plans A (taken) / B / C: place and trial global route,0.999 / 0.956 / 0.536,0.00,0.259 / 0.257 / 0.259,68 / 26 / 18 gcells over,not run,not measured,5343750
+49,s4-layout.rst,"2,250 x 2,375 L",four-slot run F1 (final) and its whole sign-off run F2 (55.827 mW; record failed for want of a row),1.171,0.00,0.056 (60 ps),no overflow,0,443548,5343750
+50,s4-layout.rst,"2,250 x 2,375 L",four-slot trial G: slow gates moved beside their clock drivers (not taken): final,0.875,0.00,0.066 (60 ps),no overflow,not run,not measured,5343750

@@ -8,7 +8,7 @@ estimates each tone's frequency and phase every 512 samples, tracks and
 unwraps the phases, and accumulates the cross-spectrum of 128-block phase
 series for readout over AHB-Lite. The block is one flat level, `hampi_pna`,
 on an L-shaped outline of 2,660 by 2,720 um with the notch at the northeast
-corner. It comes in six revisions. Four share that outline, its pins and
+corner. It comes in seven revisions. Four share that outline, its pins and
 supply straps: the base at an 81.92 MHz sample clock, its second stepping
 (`hampi_pna_eco`) at tighter hold and transition limits, the speed
 grade (`hampi_pna_fast`) at 98.304 MHz, and the power recovery revision
@@ -20,73 +20,79 @@ acquisition block against its north edge; its production layout holds 65
 islands of spare cells. Its first metal stepping (`hampi_pna_compact_m1`)
 adds a quarter-bin loss-of-lock threshold (`CONFIG[8]` `LOCK_QUARTER`) and
 reads `ID` 0x4850_0101, made from the derivative's routed layout with
-spare cells and metal alone. The AHB-Lite fabric clock runs at 50 MHz in
-all six.
+spare cells and metal alone. The four-slot derivative (`hampi_pna_s4`)
+is the analyzer's four-tone model: the power recovery revision's RTL at
+`TONE_SLOTS` 4 on eight `sky130_sram_1kbyte_1rw1r_32x256_8` SRAMs,
+`ID` 0x4850_0200, on an L of its own of 2,250 by 2,375 um with the
+base's notch of 1,064 by 952 um, at 55.8 mW. The AHB-Lite fabric clock
+runs at 50 MHz in all seven.
 
-![hampi_pna_lp, routed layout, run S13](doc/hampi_pna_lp_routed.png)
+![hampi_pna_s4, routed layout, run F1](doc/hampi_pna_s4_routed.png)
 
-The picture is the power recovery revision's routed layout from run S13,
-without the supply wires (`make lp-routed-picture`): the base's
-floorplan, with the phase history banks at the north, the spectrum sums
-in the west, the zoom banks in a block of four in the east, and the logic
-in the column between them and along the south edge. The compact derivative's routed layout is
-in [doc/hampi_pna_compact_routed.png](doc/hampi_pna_compact_routed.png)
+The picture is the four-slot derivative's routed layout from run F1,
+which release run S18 rebuilds, without the supply wires (`make
+s4-routed-picture`): the zoom banks in two rows of two under the notch,
+the spectrum sums in the west, the phase history pair in the upper arm,
+and the logic in the column between them and under the notch edge. The
+power recovery revision's routed layout is in
+[doc/hampi_pna_lp_routed.png](doc/hampi_pna_lp_routed.png) (run S13), the
+compact derivative's in
+[doc/hampi_pna_compact_routed.png](doc/hampi_pna_compact_routed.png)
 (run S10) and its spare islands in
 [doc/hampi_pna_compact_m1_spares.png](doc/hampi_pna_compact_m1_spares.png).
 
-## Status: release 1.4
+## Status: release 1.5
 
-Release 1.4 is **made**: `make signoff` on a clean clone of commit
-42bf215 (run S13, 17:57 to 21:03 on 15 cores,
-[runs/signoff-release-1.4.rst](runs/signoff-release-1.4.rst)) rebuilt the
-six revisions from the committed files, passed every project check on
-each, and gave SIGNOFF PASS for all six: `hampi_pna`, `hampi_pna_eco`,
-`hampi_pna_fast`, `hampi_pna_compact`, `hampi_pna_compact_m1` and the
-power recovery revision `hampi_pna_lp`, whose `power_mw` of 69.570 mW
-meets the goal of at most 70.0 mW against the base's 101.699 mW. The
-same command on a clean clone of commit 2ad91d1 (run S16, 172 minutes),
-which adds the gate clock pin step, left off, and the clock pin slew
-measurement, gave the same six verdicts and figures: it rebuilt the power
-recovery revision with S13's digests, and wrote the same rows of
-`runs/signoff.csv`. Every figure below comes from S13 unless it names
-another run. The five released revisions rebuilt byte-identical to
-release 1.3 (run S11) in both runs, and their views and rows of
-`runs/signoff.csv` are unchanged (`make released-unchanged`). The
-commits after 2ad91d1 change documents and records only.
+Release 1.5 adds the four-slot derivative `hampi_pna_s4`. Its release
+run S18, `make signoff` on a clean clone of commit 3b60805 (started 05:53
+on 15 cores, [runs/signoff-release-1.5.rst](runs/signoff-release-1.5.rst)),
+rebuilds the seven revisions from the committed files, runs every project
+check on each, and signs off each with `--record`. Release 1.5 is **not yet made**: S18 had not ended when this README was written, and the release record gives its end.
 
-| Target | Limit | Base | ECO | Speed grade | Compact | Metal stepping | Power recovery |
-|---|---|---|---|---|---|---|---|
-| Sample clock setup, ss 1.60 V 100 C, func | slack >= 0 at 12.207 ns (grade 10.172 ns) | +1.072 ns | +1.086 ns | +0.748 ns | +0.895 ns | +0.585 ns (`u_unwrap.lost`, +0.986 ns before the change) | +0.649 ns |
-| Setup, ff, func | slack >= 0 | +4.427 ns | +4.427 ns | +2.866 ns | +4.898 ns | +4.897 ns | +4.457 ns |
-| Hold, ss and ff, both modes | slack >= 0 with 40 ps (base) or 60 ps uncertainty | +0.038 ns (ff) | +0.018 ns (ff) | +0.050 ns (ff) | +0.035 ns (ff) | +0.035 ns (ff) | +0.038 ns (ff) |
-| Shift mode, 20 MHz on both clocks | slack >= 0 | setup +21.78 ns | setup +21.77 ns | setup +21.95 ns | setup +22.99 ns | setup +22.99 ns | setup +21.51 ns |
-| Data transition | 1.5 ns (base) or 1.0 ns | worst pin 0.963 ns | worst pin 0.941 ns | worst pin 0.628 ns | worst pin 0.719 ns | worst pin 0.719 ns, as compact | worst pin 0.616 ns |
-| Clock transition, fanout | 0.75 ns, 20 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 |
-| Port budgets from mean clock arrival | 4.9, 6.1, 10 ns | sdc 23 of 23, port skew 0.222 ns | sdc 23 of 23, port skew 0.226 ns | sdc 23 of 23, port skew 0.150 ns | sdc 23 of 23, port skew 0.137 ns | sdc 23 of 23 | sdc 23 of 23, port skew 0.258 ns |
-| Sample clock insertion, ss (project's report) | | 4.747 ns mean, 0.477 ns spread | as base | 4.022 ns mean, 0.486 ns spread | 3.916 ns mean, 0.509 ns spread (release 1.2: 3.807, 0.492) | as compact (tree kept) | 5.202 ns mean, 0.610 ns spread |
-| Sample clock insertion, ff (project's report) | | 1.693 ns mean, 0.145 ns spread | as base | | 1.424 ns mean, 0.151 ns spread (1.2: 1.400, 0.162) | as compact | 1.874 ns mean, 0.199 ns spread |
-| Fabric clock insertion, ss / ff | | 1.465 / 0.529 ns mean | as base | | 1.391 / 0.507 ns mean, 0.038 / 0.033 ns spread (1.2: 0.030 / 0.015) | as compact | 1.476 / 0.531 ns mean |
-| Outline | base and its revisions 7,235,200 um2 box; compact at most 4,780,000 um2 | goal met (L of 6,222,272 um2) | frozen outline and pins | frozen outline, pins and met5 | 4,684,400 um2, 1,960 by 2,390 um; abstract's SIZE and pin shapes as in release 1.2 | frozen: base layers, clock tree, pins, pin order, outline (5 of 5) | frozen outline, pins, pin order, met5 (6 of 6); abstract SIZE, pin shapes and order as the base's |
-| Starting utilization | 46% of the L core; compact 60%, one point either way | 45.66% | unchanged | 45.77% | 60.23% with the spares (60.08% without) | unchanged | 45.68% |
-| Spare cells | compact and power recovery: islands on about 200 um, every logic cell within about 150 um, about 1% of cell area | | | | 65 islands on a 210 um grid, 975 cells, 6,588 um2 (1.22% of final cell area), farthest logic cell 146.0 um | 34 taken (32 logic, 2 flops) from 10 islands | 105 islands on a 210 um grid, 1,575 cells, 10,641 um2 (2.00% of final cell area), farthest logic cell 146.9 um |
-| Static IR drop | 3% per rail, 4 mW (grade 4.8 mW) per SRAM | VPWR 2.20%, VGND 1.76% | VPWR 2.20%, VGND 1.76% | VPWR 2.72%, VGND 2.19% | VPWR 1.61%, VGND 1.41% | VPWR 1.61%, VGND 1.41% | VPWR 1.54%, VGND 1.34% |
-| Hold buffers | under 8% of cell area | 1.35% | 1.35% (no new hold buffer) | 0.50% | 1.23% | 1.23% (no new hold buffer) | 1.32% |
-| Changed instances | ECO: 3% of 44,302 logic cells; stepping: spares only | | 78: 3 added, 48 resized, 27 moved, 0 removed | | | 0 added, removed, resized or moved; 74 nets rerouted | |
-| Masks changed | stepping: metal only, nothing below mcon | | | | | mcon, met1, via, met2, via2, met3, via3, met4; via4, met5 and every layer below mcon unchanged | all (a new layout) |
-| Synchronizer hold at ff, both modes | slack >= 0 | | | | +0.173 ns, 7 pairs on one leaf each | +0.173 ns | +0.182 ns, 7 pairs on one leaf each |
-| Scan enable tree levels, placed / final | fanout 20 | 11 / 13 | 13 (final) | 22 / 24 | 9 / 9, planned from the west pin | 9, two new enables on leaves | 31 / 35 |
-| SRAM read register to its read pin | about 100 um (compact) | up to 1,357 um | as base | not measured | 62.1 um at most | as compact | up to 1,380 um |
-| Block rate at full input rate | 8,192 cycles | 8,192 | 8,192 | 8,192 | 8,192 | 8,192 | 8,192 |
-| Samples dropped | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| Coverage | 90% of lines and branches | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | coverage 3 of 3 passed |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | mutants 2 of 2 passed, the base's survivors |
-| Gate simulation, synthesized and final netlists | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 16 of 16 (eight runs) | 12 of 12 |
-| Final netlist against the synthesized one | proved | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6, against the stepping's own synthesized netlist | equiv 6 of 6 |
-| Final netlist against the RTL, sign-off | compared | rtl 7 of 7, 451 of 31,397 compare points by simulation | rtl 7 of 7, 451 points by simulation | rtl 7 of 7, 452 points by simulation | rtl 7 of 7, 454 points by simulation | rtl 7 of 7, 639 of 31,403 points by simulation | rtl 7 of 7, 642 of 31,461 points by simulation |
-| Netlist against the RTL, project's proof | proved | placed netlist proved | final netlist proved | placed netlist proved, final proved against it | placed netlist proved, final proved against it | synthesized netlist proved, final proved against it by sign-off | placed netlist proved, final proved against it |
-| DRC, LVS, antenna, routing | clean | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 |
-| Committed LEF and Liberty views | equal to the rebuilt ones | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 |
-| Power, typical corner, workload | power recovery at most 70.0 mW | 101.7 mW | 101.7 mW | 125.4 mW | 104.2 mW | 104.2 mW | 69.570 mW |
+Until S18 ends, the derivative's figures below come from run F2, the
+whole sign-off run of the same layout (run F1, rebuilt byte for byte by
+the committed flow), which passed 30 checks and failed only `record`, for
+want of the row that a `--record` run writes
+([runs/s4-layout.rst](runs/s4-layout.rst)). The other six revisions'
+figures come from release 1.4's run S13 (`make signoff` on a clean clone
+of 42bf215, SIGNOFF PASS for all six), repeated by run S16 on 2ad91d1.
+`make released-unchanged` holds their synthesized netlists, final DEFs
+and final netlists to those builds' digests, and their views and rows of
+`runs/signoff.csv` to release 1.4's commit 213ba4d.
+
+| Target | Limit | Base | ECO | Speed grade | Compact | Metal stepping | Power recovery | Four-slot (F2) |
+|---|---|---|---|---|---|---|---|---|
+| Sample clock setup, ss 1.60 V 100 C, func | slack >= 0 at 12.207 ns (grade 10.172 ns) | +1.072 ns | +1.086 ns | +0.748 ns | +0.895 ns | +0.585 ns (`u_unwrap.lost`, +0.986 ns before the change) | +0.649 ns | +1.171 ns |
+| Setup, ff, func | slack >= 0 | +4.427 ns | +4.427 ns | +2.866 ns | +4.898 ns | +4.897 ns | +4.457 ns | +4.429 ns |
+| Hold, ss and ff, both modes | slack >= 0 with 40 ps (base) or 60 ps uncertainty | +0.038 ns (ff) | +0.018 ns (ff) | +0.050 ns (ff) | +0.035 ns (ff) | +0.035 ns (ff) | +0.038 ns (ff) | +0.056 ns (ff) |
+| Shift mode, 20 MHz on both clocks | slack >= 0 | setup +21.78 ns | setup +21.77 ns | setup +21.95 ns | setup +22.99 ns | setup +22.99 ns | setup +21.51 ns | setup +23.27 ns |
+| Data transition | 1.5 ns (base) or 1.0 ns | worst pin 0.963 ns | worst pin 0.941 ns | worst pin 0.628 ns | worst pin 0.719 ns | worst pin 0.719 ns, as compact | worst pin 0.616 ns | worst pin 0.618 ns |
+| Clock transition, fanout | 0.75 ns, 20 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 | electrical 19 of 19 |
+| Port budgets from mean clock arrival | 4.9, 6.1, 10 ns | sdc 23 of 23, port skew 0.222 ns | sdc 23 of 23, port skew 0.226 ns | sdc 23 of 23, port skew 0.150 ns | sdc 23 of 23, port skew 0.137 ns | sdc 23 of 23 | sdc 23 of 23, port skew 0.258 ns | sdc 23 of 23, port skew 0.267 ns |
+| Sample clock insertion, ss (project's report) | | 4.747 ns mean, 0.477 ns spread | as base | 4.022 ns mean, 0.486 ns spread | 3.916 ns mean, 0.509 ns spread (release 1.2: 3.807, 0.492) | as compact (tree kept) | 5.202 ns mean, 0.610 ns spread | 4.594 ns mean, 0.536 ns spread |
+| Sample clock insertion, ff (project's report) | | 1.693 ns mean, 0.145 ns spread | as base | | 1.424 ns mean, 0.151 ns spread (1.2: 1.400, 0.162) | as compact | 1.874 ns mean, 0.199 ns spread | 1.668 ns mean, 0.146 ns spread |
+| Fabric clock insertion, ss / ff | | 1.465 / 0.529 ns mean | as base | | 1.391 / 0.507 ns mean, 0.038 / 0.033 ns spread (1.2: 0.030 / 0.015) | as compact | 1.476 / 0.531 ns mean | 1.654 / 0.596 ns mean |
+| Outline | base and its revisions 7,235,200 um2 box; compact at most 4,780,000 um2; four-slot at most 5,500,000 um2 | goal met (L of 6,222,272 um2) | frozen outline and pins | frozen outline, pins and met5 | 4,684,400 um2, 1,960 by 2,390 um; abstract's SIZE and pin shapes as in release 1.2 | frozen: base layers, clock tree, pins, pin order, outline (5 of 5) | frozen outline, pins, pin order, met5 (6 of 6); abstract SIZE, pin shapes and order as the base's | 5,343,750 um2 box, 2,250 by 2,375 um L, the base's notch of 1,064 by 952 um; core north and notch edges above a VGND strap (S4-1) |
+| Starting utilization | 46% of the L core; compact 60%, one point either way | 45.66% | unchanged | 45.77% | 60.23% with the spares (60.08% without) | unchanged | 45.68% | 45.73% (45.9% with the spares) |
+| Spare cells | compact and power recovery: islands on about 200 um, every logic cell within about 150 um, about 1% of cell area | | | | 65 islands on a 210 um grid, 975 cells, 6,588 um2 (1.22% of final cell area), farthest logic cell 146.0 um | 34 taken (32 logic, 2 flops) from 10 islands | 105 islands on a 210 um grid, 1,575 cells, 10,641 um2 (2.00% of final cell area), farthest logic cell 146.9 um | 79 islands (52 on the 210 um grid, 27 for reach), 1,185 cells, 8,006 um2 (1.81% of final cell area), farthest logic cell 147.9 um |
+| Static IR drop | 3% per rail, 4 mW (grade 4.8 mW) per SRAM | VPWR 2.20%, VGND 1.76% | VPWR 2.20%, VGND 1.76% | VPWR 2.72%, VGND 2.19% | VPWR 1.61%, VGND 1.41% | VPWR 1.61%, VGND 1.41% | VPWR 1.54%, VGND 1.34% | VPWR 1.20%, VGND 1.21% |
+| Hold buffers | under 8% of cell area | 1.35% | 1.35% (no new hold buffer) | 0.50% | 1.23% | 1.23% (no new hold buffer) | 1.32% | 2.63% |
+| Changed instances | ECO: 3% of 44,302 logic cells; stepping: spares only | | 78: 3 added, 48 resized, 27 moved, 0 removed | | | 0 added, removed, resized or moved; 74 nets rerouted | | |
+| Masks changed | stepping: metal only, nothing below mcon | | | | | mcon, met1, via, met2, via2, met3, via3, met4; via4, met5 and every layer below mcon unchanged | all (a new layout) | all (a new layout) |
+| Synchronizer hold at ff, both modes | slack >= 0 | | | | +0.173 ns, 7 pairs on one leaf each | +0.173 ns | +0.182 ns, 7 pairs on one leaf each | +0.184 ns, 7 pairs on one leaf each |
+| Scan enable tree levels, placed / final | fanout 20 | 11 / 13 | 13 (final) | 22 / 24 | 9 / 9, planned from the west pin | 9, two new enables on leaves | 31 / 35 | 10 / 12, planned from the west pin |
+| SRAM read register to its read pin | about 100 um (compact) | up to 1,357 um | as base | not measured | 62.1 um at most | as compact | up to 1,380 um | 40.8 um at most |
+| Block rate at full input rate | 8,192 cycles | 8,192 | 8,192 | 8,192 | 8,192 | 8,192 | 8,192 | 8,192 |
+| Samples dropped | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| Coverage | 90% of lines and branches | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | 99.6%, 99.2% | coverage 3 of 3 passed | 99.6%, 99.2% |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | mutants 2 of 2 passed, the base's survivors | 27 of 30, 19 of 20 |
+| Gate simulation, synthesized and final netlists | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 16 of 16 (eight runs) | 12 of 12 | 14 of 14 |
+| Final netlist against the synthesized one | proved | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6 | equiv 6 of 6, against the stepping's own synthesized netlist | equiv 6 of 6 | equiv 6 of 6 |
+| Final netlist against the RTL, sign-off | compared | rtl 7 of 7, 451 of 31,397 compare points by simulation | rtl 7 of 7, 451 points by simulation | rtl 7 of 7, 452 points by simulation | rtl 7 of 7, 454 points by simulation | rtl 7 of 7, 639 of 31,403 points by simulation | rtl 7 of 7, 642 of 31,461 points by simulation | rtl 7 of 7, 679 of 23,552 compare points by simulation |
+| Netlist against the RTL, project's proof | proved | placed netlist proved | final netlist proved | placed netlist proved, final proved against it | placed netlist proved, final proved against it | synthesized netlist proved, final proved against it by sign-off | placed netlist proved, final proved against it | placed netlist proved, final proved against it |
+| DRC, LVS, antenna, routing | clean | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 | 0 markers, lvs 10 of 10 |
+| Committed LEF and Liberty views | equal to the rebuilt ones | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 | rebuilt 3 of 3 |
+| Power, typical corner, workload | power recovery at most 70.0 mW; none for the four-slot | 101.7 mW | 101.7 mW | 125.4 mW | 104.2 mW | 104.2 mW | 69.570 mW | 55.827 mW |
 
 The base's read-register distance is from `make sram-read-paths` on its
 layout, held to the derivative's 100 um, which fails there; the scan
@@ -246,8 +252,69 @@ split. Cell sizing for power after the tree (trial F) saved 0.2 mW for
 buffers against the base's 2,753, its clock pins see 136.6 ps at tt
 (limit 150 ps), and the SRAM clock pins 95.1 ps.
 
+### The four-slot derivative
+
+`hampi_pna_s4` is the power recovery revision's RTL with the patches in
+`s4/` (`make s4-TARGET`): `TONE_SLOTS` 4 as the top's value, each memory
+a 256-word wrapper (`sram_256x32`) with the 512-word wrapper's ports, port
+clock gates and assertions, on the 1 kbyte macro, `ID` 0x4850_0200, and
+the host's sum index decoded before the compare with the accumulator's
+write, so that `SUM_RE` and `SUM_IM` at 256 and up read 0 without waiting.
+Every released revision's netlist is unchanged. Synthesis gives 31,138
+cells and 7,665 registers against the plan's about 31,000 and the base's
+35,643 ([runs/s4-rtl.rst](runs/s4-rtl.rst)); the 1 kbyte macro's netlist
+keeps a row open while its clock is low, as the 2 kbyte's does, so the
+edge after each select stays. The testbench takes the revision by a
+define, with four new case folders and a `sum_index` run
+([runs/s4-testbench.rst](runs/s4-testbench.rst)).
+
+The L is 2,375 um tall, so that the core's north edge and its notch edge
+each lie above a `VGND` strap and below the next `VPWR` strap, and 2,250
+um wide, so that cells, taps and SRAMs fill 45.73% of the L core
+([runs/s4-floorplan.rst](runs/s4-floorplan.rst)). The macros keep the
+base's plan (zoom banks under the notch, spectrum sums west, phase history
+in the upper arm), taken over two other plans for its setup slack at
+global route. The read registers stand within 40.8 um of their pins, and
+the scan enable tree, planned from the west pin, has 12 levels. The clock
+tree, spare islands and synchronizer pairs are the power recovery
+revision's ([runs/s4-layout.rst](runs/s4-layout.rst)).
+
+Power by group at tt on the workload run (`make s4-power-groups`, run
+F2), beside the base's and the power recovery revision's from run S13:
+
+| Group, mW | Base | Power recovery | Four-slot |
+|---|---|---|---|
+| SRAMs, counted | 32.000 | 32.000 | 32.000 |
+| SRAM clock pins | 36.360 | 3.984 | 1.428 |
+| Flip-flops | 15.287 | 15.546 | 10.031 |
+| Clock buffers | 10.043 (2,753) | 10.049 (1,562) | 8.241 (1,139) |
+| Clock gates | 0.311 (136) | 0.365 (152) | 0.250 (108) |
+| Other logic | 7.698 | 7.626 | 3.876 |
+| Total | 101.699 | 69.570 | 55.827 |
+
+The zoom ports are clocked in 9.6 to 11.4% of cycles. The register clock
+pins see 131.5 ps at tt (limit 150 ps), the SRAM clock pins 73.2 ps, and
+12 of the 108 gate clock pins are over 150 ps, the worst 198.9 ps (review
+S4-5, open).
+
 ### Open items
 
+- In the four-slot derivative, 12 of 108 gate clock pins see over 150 ps
+  at tt, the worst 198.9 ps at the NCO ring gate, each on a long branch
+  net that the tree builder shares with the next level's buffers (S4-5,
+  listed with net length and enable slack in
+  [runs/s4-layout.rst](runs/s4-layout.rst)). Moving the slow gates beside
+  their net's driver (trial G) fixed 2 of 15 and was not taken; hanging
+  them on local leaves was not tried. All are far under the 0.75 ns clock
+  limit.
+- The derivative's SRAM address and mask drivers stand up to about 940 um
+  from their pins (worst 0.62 ns at ss against 1.0 ns), as in the compact
+  derivative (S4-6); its spare islands take 1.81% of the cell area, and
+  its hold buffers 2.63% against the power recovery revision's 1.32%.
+- The derivative's power, 55.8 mW, and its IR drop rest on the 1 kbyte
+  SRAM's typical-only view and the counted 4 mW a macro. Its LP-3 fix
+  rests on the macro's netlist, read but not simulated.
+- The kit's density deck was not run on the derivative.
 - In the power recovery revision, the fix of LP-3 (a gated port left its
   last row open, and a column simulation at ss showed the other port's
   write into that row failing) rests on the macro's netlist and on the
@@ -373,7 +440,7 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two chains side by side: the bench chain runs the sign-off bench checks of the base with coverage and mutants, and the speed grade's bench (its coverage and mutants repeat the base's, since its patches add only assertions); the flow chain runs the flow through placement with its floorplan and early sign-off checks and the proof of the placed netlist for the base and the grade, the same for the compact derivative with its spare islands and floorplan faults, the metal stepping's bench and the proof of its synthesized netlist, and the power recovery revision's bench, SRAM clock gate check and zoom select check. The stepping's layout needs the derivative's routed one, and its coverage and mutants take about 15 minutes; the power recovery revision's layout and proofs take about ten minutes more, and its coverage and mutants would lengthen the bench chain, already the longer one. CI leaves all of these, and the grade's coverage and mutants, to `make signoff` |
+| `make ci` | the test command, in two chains side by side: the bench chain runs the sign-off bench checks of the base with coverage and mutants, and the speed grade's bench (its coverage and mutants repeat the base's, since its patches add only assertions); the flow chain runs the flow through placement with its floorplan and early sign-off checks and the proof of the placed netlist for the base and the grade, the same for the compact derivative with its spare islands and floorplan faults, the metal stepping's bench and the proof of its synthesized netlist, the power recovery revision's bench, SRAM clock gate check and zoom select check, and the four-slot derivative's SRAM clock gate check and zoom select check (a bench run of its resets case on its RTL). The stepping's layout needs the derivative's routed one, and its coverage and mutants take about 15 minutes; the power recovery revision's layout and proofs take about ten minutes more, and its coverage and mutants would lengthen the bench chain, already the longer one. CI leaves all of these, the grade's coverage and mutants, and the four-slot derivative's layout, proofs and whole bench, to `make signoff` |
 | `make final` | every stage of the base to GDS |
 | `make eco` | the ECO revision from the routed base, and the timing of both revisions at its limits |
 | `make views` | the hand-off views of the base and the ECO revision (GDS, LEF, Liberty at each corner, SPEF, SDC of both modes, netlist, runs table) |
@@ -385,10 +452,11 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 | `make floorplan-figures` | a trial global route of the placed design at the routing stage's capacity cuts, and a static IR drop estimate with the straps fed at their west ends |
 | `make sram-read-paths`, `make scan-enable-slack` | the SRAM read paths' slack and read register distances, and the shift-mode slack from `scan_en`, on the routed layout |
 | `make lp-TARGET` | any target for the power recovery revision, such as `lp-final`, `lp-views`, `lp-commit-views`, `lp-sram-gate-check`, `lp-zoom-select-check` and `lp-abstract-compare` (its abstract against the base's) |
-| `make clock-pin-slew` | the slew at tt of the clock gates' and SRAMs' clock pins on a sign-off run's extraction, with the count over 150 ps (`make lp-clock-pin-slew` for the revision); a measurement, not a pass or fail |
-| `make power-groups` | power by group, unit, clock gate and SRAM port from a sign-off run's per-instance power (`make lp-power-groups` for the revision) |
-| `make released-unchanged` | the released revisions' netlists and DEFs against their digests, and their views and sign-off rows against release 1.3 |
-| `make signoff` | a rebuild of the six revisions from the committed files, the project's own checks on each, the whole sign-off run of each, two at a time, and the power by group and clock pin slew of the base and the power recovery revision |
+| `make s4-TARGET` | any target for the four-slot derivative, such as `s4-final`, `s4-views`, `s4-commit-views`, `s4-sram-gate-check`, `s4-zoom-select-check` and `s4-check-outline-faults` |
+| `make clock-pin-slew` | the slew at tt of the clock gates' and SRAMs' clock pins on a sign-off run's extraction, with the count over 150 ps and each slow gate's net length and enable slack (`make lp-clock-pin-slew`, `make s4-clock-pin-slew` for the revisions); a measurement, not a pass or fail |
+| `make power-groups` | power by group, unit, clock gate and SRAM port from a sign-off run's per-instance power (`make lp-power-groups`, `make s4-power-groups` for the revisions) |
+| `make released-unchanged` | the six released revisions' netlists and DEFs against their digests, and their views and sign-off rows against release 1.4 |
+| `make signoff` | a rebuild of the seven revisions from the committed files, the project's own checks on each, the whole sign-off run of each, two at a time, and the power by group and clock pin slew of the base, the power recovery revision and the four-slot derivative |
 | `make slots4` | synthesis and three bench runs at `TONE_SLOTS` = 4 |
 
 `.ci/run` on a clean clone of 1e221d5 with an empty home passed in 17.2 minutes (1,029 s) beside the builds of release run S16. On a clean clone of 5df23f0, with the power recovery revision's bench and gate check, it passed in 17.4 minutes (1,047 s) beside two other runs: the flow chain took 998 s and the bench chain 1,045 s. On a clean clone of 836fa76 with nothing else running it passed in 20.0 minutes (1,202 s). The same split on 5c45e9e took 19.6 minutes beside other jobs, against 38.5 minutes for the same targets run one after another ([runs/ci-time.rst](runs/ci-time.rst)).
