@@ -21,7 +21,9 @@ floorplan of the chip. The
 figures below belong to the base revision unless they say otherwise. The
 compact derivative, for a chip that puts the acquisition block against the
 block's north edge, is a further layout of the same function with an
-outline and pins of its own (see Compact derivative).
+outline and pins of its own (see Compact derivative). The four-slot
+derivative, for the analyzer's four-tone chip, runs four tone slots on
+smaller SRAMs on an L of its own (see Four-slot derivative).
 
 Outline
 -------
@@ -1039,6 +1041,84 @@ beside the unwrap unit's compare, keeps 4 logic spares (both buffers
 among them), island 25 keeps 9, and islands 4, 7 and 14 have no buffer
 left.
 
+Four-slot derivative
+--------------------
+
+The four-slot derivative, ``hampi_pna_s4``, is the power recovery
+revision's function at four tone slots for the analyzer's four-tone chip,
+with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` SRAMs. Its ports, clocks,
+modes and port budgets are the base's, and its limits the ECO revision's
+(60 ps hold uncertainty, 1.0 ns data transition). ``ID`` reads
+0x4850_0200, and the register map is the base's with tone slots 4 to 7
+and sum indices 256 to 511 reading 0 (see the interface description,
+Four-slot derivative). It carries 79 islands of spare cells for metal
+changes.
+
+The die is an L of 2,250 by 2,375 um, 5,343,750 um2 over its box, with
+the base's notch of 1,064 by 952 um at the northeast corner, whose inner
+corner lies at (1,186, 1,423) um. The core is inset 10 um. The met5
+straps keep the chip's pitch: ``VPWR`` at y = 45 + 180k um and ``VGND``
+at y = 135 + 180k um, 3.2 um wide, up to ``VPWR`` at 2,205 um and
+``VGND`` at 2,295 um. The pins keep the base's layers and sizes, in the
+order below. Bit 0 of a bus is its westernmost or southernmost pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Layer
+     - Span (um)
+     - Pitch (um)
+   * - Notch's north-facing edge, y = 1,423
+     - ``samp_clk``, ``samp_rst_n``, ``s_axis_tvalid``,
+       ``s_axis_tready``, ``s_axis_tdata[0:63]``, west to east
+     - met2
+     - x = 1,235.8 to 2,200.0
+     - 14.39
+   * - West, x = 0
+     - ``scan_en``, ``scan_mode``, ``scan_in[0:7]``, ``scan_out[0:7]``,
+       ``fab_clk``, ``fab_rst_n``, ``irq``, ``hsel``, ``htrans``,
+       ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hready``,
+       ``hreadyout``, ``hresp``, ``haddr``, ``hwdata``, ``hrdata``, each
+       bus from bit 0, south to north
+     - met3
+     - y = 50.0 to 209.1
+     - 1.36
+   * - South, y = 0
+     - ``ph_valid``, ``ph_ready``, ``ph_data[0:47]``, west to east,
+       centred under the logic column
+     - met2
+     - x = 609.7 to 1,099.6
+     - 10.0
+
+The figures below are from run F2, the derivative's whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Power recovery
+     - Four-slot
+   * - Power at tt, workload run
+     - 69.6 mW
+     - 55.8 mW
+   * - Setup slack at ss, sample clock
+     - +0.649 ns
+     - +1.171 ns
+   * - Hold slack at ff, both modes (60 ps)
+     - +0.038 ns
+     - +0.056 ns
+   * - Sample clock arrival at ss / ff, mean
+     - 5.202 / 1.874 ns
+     - 4.594 / 1.668 ns
+   * - Fabric clock arrival at ss / ff, mean
+     - 1.476 / 0.531 ns
+     - 1.654 / 0.596 ns
+   * - Static IR drop, worse rail
+     - 1.54%
+     - 1.21%
+
 Hand-off files
 --------------
 
@@ -1050,8 +1130,9 @@ grade into ``build/hampi_pna_fast/views/``. In the table, ``NAME`` is
 ``hampi_pna_fast`` for the speed grade, ``hampi_pna_compact`` for the
 compact derivative, ``hampi_pna_compact_m1`` for its metal stepping and
 ``hampi_pna_lp`` for the power recovery revision (``make lp-views``, into
-``build/hampi_pna_lp/views/``). The LEF and Liberty views of all six are
-also committed under ``views/``.
+``build/hampi_pna_lp/views/``) and ``hampi_pna_s4`` for the four-slot
+derivative (``make s4-views``, into ``build/hampi_pna_s4/views/``). The
+LEF and Liberty views of all seven are also committed under ``views/``.
 
 .. list-table::
    :header-rows: 1
