@@ -27,7 +27,7 @@ edited by hand.
    * - Command
      - Action
    * - ``python3 model/gen_cases.py``
-     - regenerate every case (about 3 s)
+     - regenerate every case (about 13 s)
    * - ``python3 model/gen_cases.py --check``
      - regenerate into a temporary folder and compare byte for byte with
        ``tests/cases``, exit status 1 on any difference

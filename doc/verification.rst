@@ -63,6 +63,20 @@ The metal stepping's bench (``compact_m1/design.json``, which defines
 
    +test=lock_quarter  +test=lock_midblock
 
+The four-slot derivative's bench (``s4/design.json``) defines
+``HAMPI_TB_DESIGN_REVISION`` as 2, which expects ``ID`` 0x4850_0200 and
+four tone slots, and runs each kind of run on a case generated at four
+slots, with one run of its own::
+
+   +test=workload +case=s4_workload   +test=regs +case=s4_constant
+   +test=tracking +case=s4_tracking   +test=holdoff +case=s4_short
+   +test=resets +case=s4_short        +test=clockstop +case=s4_short
+   +test=sum_index +case=s4_workload
+
+The workload run must stay first, because sign-off takes the power
+activity from the first run whose name holds ``workload``. The cases and
+the derivative's runs are described in ``runs/s4-testbench.rst``.
+
 The commands that run the same testbench in the project's own simulator
 are kept in ``tools/``.
 
@@ -243,6 +257,16 @@ workload run takes most of that.
      - LM-1
      - 0.5 s
 
+   * - ``test=sum_index``
+     - On the four-slot derivative only. The first series of
+       ``s4_workload``, with the sample clock locked to three fabric
+       cycles before the pass. Sixteen reads of ``SUM_RE`` and ``SUM_IM``
+       at 256 and up, each issued in the cycle of the accumulator's write
+       of the word it would alias, must read 0 after 28 wait states, and
+       the aliased word's own read in that cycle must wait 31 and return
+       the model's sum. After the pass all 512 sums are compared.
+     - S4-C1
+     -
    * - ``test=lock_quarter``
      - On the metal stepping only. ``LOCK_QUARTER`` resets to 0, reads back
        in ``CONFIG[8]``, survives a fabric reset and is cleared by a sample
