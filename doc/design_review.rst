@@ -871,7 +871,8 @@ rails, power by group and clock pin slew at tt.
      - high
      - The bench, cases, checks and documents were committed (7c33423,
        ba37d82).
-     - Release run S18 on a clean clone of 3b60805
+     - Release run S19 on a clean clone of 2ff382e (S18 on 3b60805 was
+       cut off by a machine shutdown before its end)
    * - S4-5
      - Gate clock pins over 150 ps at tt: 12 of 108, the ring gate at
        198.9 ps on a 1,231 um net, the eight tone-table gates at 177.7 to

@@ -49,3 +49,5 @@ run,record,outline_um,stage,samp_wns_ns,tns_ns,hold_ns,global_route,drc,std_cell
 48,s4-floorplan.rst,"2,250 x 2,375 L",four-slot plans A (taken) / B / C: place and trial global route,0.999 / 0.956 / 0.536,0.00,0.259 / 0.257 / 0.259,68 / 26 / 18 gcells over,not run,not measured,5343750
 49,s4-layout.rst,"2,250 x 2,375 L",four-slot run F1 (final) and its whole sign-off run F2 (55.827 mW; record failed for want of a row),1.171,0.00,0.056 (60 ps),no overflow,0,443548,5343750
 50,s4-layout.rst,"2,250 x 2,375 L",four-slot trial G: slow gates moved beside their clock drivers (not taken): final,0.875,0.00,0.066 (60 ps),no overflow,not run,not measured,5343750
+51,signoff-release-1.5.rst,"2,660 x 2,720 L / 1,960 x 2,390 / 2,250 x 2,375 L",release 1.5: signoff of four-slot / base / ECO / grade / compact / stepping / power recovery on 2ff382e (run S19),1.171 / 1.072 / 1.086 / 0.748 / 0.895 / 0.585 / 0.649,0.00 / 0.00 / 0.00 / 0.00 / 0.00 / 0.00 / 0.00,"0.056 / 0.038 / 0.018 / 0.050 / 0.035 / 0.035 / 0.038 (base 40 ps, the others 60 ps)",no overflow,0,not measured,5343750 / 7235200 / 4684400
+52,signoff-release-1.5.rst,"2,250 x 2,375 L","run D2: sign-off drc with the kit's density rules on the four-slot derivative's final GDS of S19",not run,not run,not run,not run,0,not measured,5343750

@@ -96,3 +96,19 @@ hampi_pna_lp,setup_slack_ns,0.649219
 hampi_pna_lp,synth_cells,35691
 hampi_pna_lp,timed_endpoints,55954
 hampi_pna_lp,wire_length_um,2.57462e+06
+hampi_pna_s4,bench_block_cycles,8192
+hampi_pna_s4,bench_samples_dropped,0
+hampi_pna_s4,bench_transform_window_cycles,3936
+hampi_pna_s4,cell_area_um2,443548
+hampi_pna_s4,core_area_um2,5.24585e+06
+hampi_pna_s4,die_area_um2,5.34375e+06
+hampi_pna_s4,excepted_endpoints,19072
+hampi_pna_s4,exceptions,9
+hampi_pna_s4,hold_slack_ns,0.056102
+hampi_pna_s4,max_delays_ns,68.3105
+hampi_pna_s4,period_ns,12.207
+hampi_pna_s4,power_mw,55.827
+hampi_pna_s4,setup_slack_ns,1.17122
+hampi_pna_s4,synth_cells,31130
+hampi_pna_s4,timed_endpoints,41485
+hampi_pna_s4,wire_length_um,2.13271e+06

@@ -30,7 +30,7 @@ runs at 50 MHz in all seven.
 ![hampi_pna_s4, routed layout, run F1](doc/hampi_pna_s4_routed.png)
 
 The picture is the four-slot derivative's routed layout from run F1,
-which release run S18 rebuilds, without the supply wires (`make
+which release run S19 rebuilt byte for byte, without the supply wires (`make
 s4-routed-picture`): the zoom banks in two rows of two under the notch,
 the spectrum sums in the west, the phase history pair in the upper arm,
 and the logic in the column between them and under the notch edge. The
@@ -43,24 +43,32 @@ compact derivative's in
 
 ## Status: release 1.5
 
-Release 1.5 adds the four-slot derivative `hampi_pna_s4`. Its release
-run S18, `make signoff` on a clean clone of commit 3b60805 (started 05:53
-on 15 cores, [runs/signoff-release-1.5.rst](runs/signoff-release-1.5.rst)),
-rebuilds the seven revisions from the committed files, runs every project
-check on each, and signs off each with `--record`. Release 1.5 is **not yet made**: S18 had not ended when this README was written, and the release record gives its end.
+Release 1.5 adds the four-slot derivative `hampi_pna_s4`, and is made
+from commit 2ff382e. Its release run S19, `make signoff` on a clean clone
+of that commit (08:19 to 11:40 on 15 cores, 200 minutes, exit 0,
+[runs/signoff-release-1.5.rst](runs/signoff-release-1.5.rst)), rebuilt the
+seven revisions from the committed files, ran every project check on each
+(all passed), held the six released revisions to release 1.4 (`make
+released-unchanged`: 17 netlists and DEFs, 18 views and the sign-off rows
+of 6 revisions as in 213ba4d), and gave SIGNOFF PASS for all seven with
+`--record`:
 
-Until S18 ends, the derivative's figures below come from run F2, the
-whole sign-off run of the same layout (run F1, rebuilt byte for byte by
-the committed flow), which passed 30 checks and failed only `record`, for
-want of the row that a `--record` run writes
-([runs/s4-layout.rst](runs/s4-layout.rst)). The other six revisions'
-figures come from release 1.4's run S13 (`make signoff` on a clean clone
-of 42bf215, SIGNOFF PASS for all six), repeated by run S16 on 2ad91d1.
-`make released-unchanged` holds their synthesized netlists, final DEFs
-and final netlists to those builds' digests, and their views and rows of
-`runs/signoff.csv` to release 1.4's commit 213ba4d.
+    SIGNOFF PASS hampi_pna_s4: 29 passed; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF PASS hampi_pna: 29 passed; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF PASS hampi_pna_eco: 30 passed; not applicable: lock, levels, faults, record
+    SIGNOFF PASS hampi_pna_fast: 30 passed; not applicable: lock, levels, faults, record
+    SIGNOFF PASS hampi_pna_compact: 29 passed; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF PASS hampi_pna_compact_m1: 30 passed; not applicable: lock, levels, faults, record
+    SIGNOFF PASS hampi_pna_lp: 30 passed; not applicable: lock, levels, faults, record
 
-| Target | Limit | Base | ECO | Speed grade | Compact | Metal stepping | Power recovery | Four-slot (F2) |
+The four-slot derivative's figures below come from S19, whose layout is
+run F1's byte for byte (its whole sign-off run F2 gave the same figures,
+[runs/s4-layout.rst](runs/s4-layout.rst)); its row of
+`runs/signoff.csv` is S19's. The other six revisions' figures come from
+release 1.4's run S13 (`make signoff` on a clean clone of 42bf215), which
+runs S16 and S19 repeated with the same digests and sign-off rows.
+
+| Target | Limit | Base | ECO | Speed grade | Compact | Metal stepping | Power recovery | Four-slot |
 |---|---|---|---|---|---|---|---|---|
 | Sample clock setup, ss 1.60 V 100 C, func | slack >= 0 at 12.207 ns (grade 10.172 ns) | +1.072 ns | +1.086 ns | +0.748 ns | +0.895 ns | +0.585 ns (`u_unwrap.lost`, +0.986 ns before the change) | +0.649 ns | +1.171 ns |
 | Setup, ff, func | slack >= 0 | +4.427 ns | +4.427 ns | +2.866 ns | +4.898 ns | +4.897 ns | +4.457 ns | +4.429 ns |
@@ -280,7 +288,7 @@ tree, spare islands and synchronizer pairs are the power recovery
 revision's ([runs/s4-layout.rst](runs/s4-layout.rst)).
 
 Power by group at tt on the workload run (`make s4-power-groups`, run
-F2), beside the base's and the power recovery revision's from run S13:
+S19, as F2), beside the base's and the power recovery revision's from run S13:
 
 | Group, mW | Base | Power recovery | Four-slot |
 |---|---|---|---|
@@ -314,7 +322,6 @@ S4-5, open).
 - The derivative's power, 55.8 mW, and its IR drop rest on the 1 kbyte
   SRAM's typical-only view and the counted 4 mW a macro. Its LP-3 fix
   rests on the macro's netlist, read but not simulated.
-- The kit's density deck was not run on the derivative.
 - In the power recovery revision, the fix of LP-3 (a gated port left its
   last row open, and a column simulation at ss showed the other port's
   write into that row failing) rests on the macro's netlist and on the
@@ -351,15 +358,16 @@ S4-5, open).
   the counted 4 mW a macro, as the base's does; the margin to the goal is
   0.43 mW.
 
-- Sign-off's DRC of all six revisions runs the kit's deck without its
+- Sign-off's DRC of all seven revisions runs the kit's deck without its
   density rules (each run notes "density was not checked"): the
   configurations leave that setting at its default, and the layouts carry
   filler and tap cells but no metal fill, which is left to the chip's
   assembly. The density deck, which bounds each metal's density from
   above over the whole die and has no minimum or windows, was run once,
   on the power recovery revision's final GDS (run D1, `signoff run --only
-  drc` with density on, 37 minutes): 0 markers. It was not run on the
-  other five.
+  drc` with density on, 37 minutes), and on the four-slot derivative's
+  final GDS of run S19 (run D2, 30 minutes): 0 markers in both. It was
+  not run on the five revisions of release 1.3.
 - The stepping's final netlist is proved against its RTL in two steps
   (sign-off's equiv against its synthesized netlist, the project's proof
   of that netlist). The direct proof of the earlier form had no answer
@@ -459,7 +467,7 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 | `make signoff` | a rebuild of the seven revisions from the committed files, the project's own checks on each, the whole sign-off run of each, two at a time, and the power by group and clock pin slew of the base, the power recovery revision and the four-slot derivative |
 | `make slots4` | synthesis and three bench runs at `TONE_SLOTS` = 4 |
 
-`.ci/run` on a clean clone of 1e221d5 with an empty home passed in 17.2 minutes (1,029 s) beside the builds of release run S16. On a clean clone of 5df23f0, with the power recovery revision's bench and gate check, it passed in 17.4 minutes (1,047 s) beside two other runs: the flow chain took 998 s and the bench chain 1,045 s. On a clean clone of 836fa76 with nothing else running it passed in 20.0 minutes (1,202 s). The same split on 5c45e9e took 19.6 minutes beside other jobs, against 38.5 minutes for the same targets run one after another ([runs/ci-time.rst](runs/ci-time.rst)).
+`.ci/run` on a clean clone of c041359, with the four-slot derivative's gate and select checks, passed with an empty home in 19.1 minutes (1,147 s; flow chain 1,113 s, bench chain 1,145 s) beside the builds of release run S18, and on ba37d82 in 17.5 minutes (1,050 s). On a clean clone of 1e221d5 it passed in 17.2 minutes (1,029 s) beside the builds of release run S16. On a clean clone of 5df23f0, with the power recovery revision's bench and gate check, it passed in 17.4 minutes (1,047 s) beside two other runs: the flow chain took 998 s and the bench chain 1,045 s. On a clean clone of 836fa76 with nothing else running it passed in 20.0 minutes (1,202 s). The same split on 5c45e9e took 19.6 minutes beside other jobs, against 38.5 minutes for the same targets run one after another ([runs/ci-time.rst](runs/ci-time.rst)).
 
 The flow needs the tools listed in [tools/README.rst](tools/README.rst),
 the sky130A PDK in `$PDK_ROOT`, OpenROAD, KLayout, Verilator, GNU patch and
