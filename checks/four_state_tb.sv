@@ -23,7 +23,13 @@ module four_state_tb;
   logic s_axis_tready;
   logic ph_valid;
   logic hreadyout;
+  logic hready;
   logic hresp;
+
+  // The bus's HREADY: the slave's own response while it holds the data
+  // phase, and high on an idle bus, as the bus's multiplexor gives it
+  logic data_phase = 1'b0;
+  assign hready = data_phase ? hreadyout : 1'b1;
   logic irq;
 
   // Take the revision's sample period from +period_ns, 12.207 ns unless given
@@ -61,7 +67,7 @@ module four_state_tb;
     .hburst        (3'd0),
     .hprot         (4'b0011),
     .hwdata        (32'd0),
-    .hready        (hreadyout),
+    .hready        (hready),
     .hreadyout     (hreadyout),
     .hrdata        (hrdata),
     .hresp         (hresp),
@@ -116,6 +122,7 @@ module four_state_tb;
     haddr = CONFIG_ADDRESS;
     htrans = 2'b10;
     @(posedge fab_clk);
+    data_phase = 1'b1;
     @(negedge fab_clk);
     hsel = 1'b0;
     htrans = 2'b00;
@@ -130,6 +137,8 @@ module four_state_tb;
     end else begin
       $display("four_state_tb: CONFIG read in %0d fabric cycles, hresp=%b hrdata=%h", waited, hresp, hrdata);
     end
+    @(posedge fab_clk);
+    data_phase = 1'b0;
 
     repeat (100) @(posedge samp_clk);
     if (unknowns == 0)

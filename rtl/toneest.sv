@@ -78,6 +78,25 @@ module toneest #(
     end
   end
 
+  // Search distance of the transform being snooped
+  // The distance is held from the first write-back of a last stage to its
+  // last, so that every bin of one peak search is screened with one D. A
+  // CONFIG write that lands meanwhile applies from the next transform.
+  logic       in_last_stage;
+  logic [4:0] held_dist;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_last_stage <= 1'b0;
+      held_dist     <= '0;
+    end else begin
+      if (sn_valid)
+        in_last_stage <= !sn_last;
+      if (!in_last_stage && !sn_valid)
+        held_dist <= search_dist;
+    end
+  end
+
   // Lane stage tags
   logic [1:0] a_valid;
   logic       a_last;
@@ -100,7 +119,7 @@ module toneest #(
       c_last   <= 1'b0;
     end else begin
       for (int lane = 0; lane < 2; lane++)
-        a_valid[lane] <= sn_valid && in_search(bitrev6(sn_pos[lane]), search_dist);
+        a_valid[lane] <= sn_valid && in_search(bitrev6(sn_pos[lane]), held_dist);
       a_last   <= sn_valid && sn_last;
       a_center <= center_ret;
       a_other  <= other_ret;
