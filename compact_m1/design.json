@@ -86,7 +86,9 @@
       "+test=resets",
       "+test=clockstop",
       "+test=lock_quarter",
-      "+test=lock_midblock"
+      "+test=lock_midblock",
+      "+test=search_distance",
+      "+test=reset_transfers"
     ],
     "timescale": "1ns/1ps"
   },

@@ -27,7 +27,7 @@ edited by hand.
    * - Command
      - Action
    * - ``python3 model/gen_cases.py``
-     - regenerate every case (about 13 s)
+     - regenerate every case (about 8 s)
    * - ``python3 model/gen_cases.py --check``
      - regenerate into a temporary folder and compare byte for byte with
        ``tests/cases``, exit status 1 on any difference
@@ -125,6 +125,20 @@ Every case runs at the specified input rate of one beat every 16 cycles.
      - 0
      - constant inputs with every word at its reset value 0, so that each
        DUT zoom point's real part lies 8 below a rounding step
+   * - ``search_distance``
+     - 8
+     - 3
+     - 48
+     - 0
+     - slot words (k mod 8) << 28, each with a line 10.3 bins above it and
+       one 8 dB weaker 3.2 bins below in both channels, ``CONFIG`` D = 12;
+       ``phase_alt.hex`` holds the words with D = 5 in the window of block 1
+   * - ``s4_search_distance``
+     - 4
+     - 3
+     - 24
+     - 0
+     - the same at four slots
 
 A pass needs 128 blocks of phase history and the following block, whose
 window runs the phase transforms, so the second pass of ``workload`` needs
@@ -180,8 +194,10 @@ either way.
 * The retune from block b arrives during block b + 1, before the boundary
   of block b + 2. It is accepted when block b and block b + 1 were mixed
   with the same epoch.
-* ``CONFIG`` is written only at beat 0 in the cases. The specification
-  does not say which window first uses a new search distance.
+* ``CONFIG`` is written only at beat 0 in the cases. A transform uses
+  the search distance held as its last stage starts writing back; the
+  ``search_distance`` cases give the words for either of two distances in
+  one window, and the testbench judges which one each NCO used.
 * The phase stream never drops a word. The testbench keeps ``ph_ready``
   high.
 * The slope of a channel is latched from ``U`` after the update of entry
@@ -346,5 +362,3 @@ unwrap's bit widths and the truncated table index. These remain.
   It is low by the factor ``(pi/64) / tan(pi/64)``, 0.08%, which gives
   9 phase units at 0.4 bin. Scaling ``q`` by ``tan(pi/64) / (pi/64)``
   would remove it.
-* The specification does not say which window first uses a new search
-  distance written to ``CONFIG``.

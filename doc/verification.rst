@@ -26,10 +26,13 @@ Files
      - register offsets, reset values, block figures, the shared failure
        count
    * - ``tb/hampi_pna_tb.sv``
-     - clocks, resets, the design, the case loader and every run
+     - clocks, resets, the design, the case loader, the fabric edge count
+       of each address phase and every run
    * - ``tb/ahb_master.sv``
      - AHB-Lite master: single, pipelined, burst, idle and busy transfers,
-       and wait states from another slave
+       and wait states from another slave. It drives ``hready`` as the
+       bus's HREADY, which is the slave's ``hreadyout`` while the slave
+       holds a data phase and high on an idle bus.
    * - ``tb/ahb_checker.sv``
      - the two-cycle ERROR response, ``hreadyout``, ``hresp``, ``hrdata``
        and ``irq`` moving only on ``fab_clk`` edges, and the fabric
@@ -57,9 +60,11 @@ the sample clock added last. Each run prints its progress, ends with
 
    +test=workload  +test=regs  +test=tracking
    +test=holdoff   +test=resets  +test=clockstop
+   +test=search_distance  +test=reset_transfers
 
-The metal stepping's bench (``compact_m1/design.json``, which defines
-``HAMPI_TB_METAL_STEPPING``) adds two runs::
+The speed grade, the power recovery revision and the metal stepping run
+the same entries. The metal stepping's bench (``compact_m1/design.json``,
+which defines ``HAMPI_TB_METAL_STEPPING``) adds two runs::
 
    +test=lock_quarter  +test=lock_midblock
 
@@ -72,6 +77,12 @@ slots, with one run of its own::
    +test=tracking +case=s4_tracking   +test=holdoff +case=s4_short
    +test=resets +case=s4_short        +test=clockstop +case=s4_short
    +test=sum_index +case=s4_workload
+   +test=search_distance +case=s4_search_distance +distance_start=173
+   +test=reset_transfers +case=s4_short
+
+``+distance_start`` sets the cycle of block 2 at which the search distance
+run starts its ``CONFIG`` writes (181 unless given). The derivative's
+window runs on its own schedule, so it takes 173.
 
 The workload run must stay first, because sign-off takes the power
 activity from the first run whose name holds ``workload``. The cases and
@@ -112,6 +123,15 @@ The minimum reset length is 8 cycles of each clock. The testbench holds a
 reset for 8 times the longer period plus 0.25 ns, which is 160.25 ns at the
 nominal clocks.
 
+The AHB-Lite master has its own reset, which follows ``fab_rst_n``, so the
+master abandons its transfers as a fabric reset falls.
+``test=reset_transfers`` holds it out of reset, so that transfers are
+addressed and left waiting while the slave is in reset. The testbench
+counts ``fab_clk`` edges from the rise of the ``fab_rst_n`` pin (edge 1 is
+the first rising edge after it, edge 0 stands for an address phase taken
+while the pin is low) and notes the edge of each address phase, so that
+every transfer around a fabric reset is judged by that edge.
+
 Vectors
 ~~~~~~~
 
@@ -123,7 +143,9 @@ The model writes each case into ``tests/cases/NAME/``.
    * - File
      - Contents
    * - ``case.txt``
-     - ``beats``, ``tone_slots``, ``words``, ``passes`` and a description
+     - ``beats``, ``tone_slots``, ``words``, ``passes`` and a description,
+       and in a case with a second list of words ``alternate_block`` and
+       ``alternate_search``
    * - ``stim.hex``
      - one beat of ``s_axis_tdata`` a line
    * - ``host.txt``
@@ -131,6 +153,9 @@ The model writes each case into ``tests/cases/NAME/``.
        next, and writes at beat 0 end before the first beat
    * - ``phase.hex``
      - the phase words in output order
+   * - ``phase_alt.hex``
+     - the phase words in output order with the search distance
+       ``alternate_search`` in the window of block ``alternate_block``
    * - ``sums1.hex``
      - ``RE IM`` of each sum after the first pass, in index order, for a
        case with more than one pass
@@ -143,8 +168,9 @@ Runs
 ----
 
 Times are processor seconds of each run in Verilator on the RTL, from the
-sign-off command's bench check. All six take 34 s together, and the
-workload run takes most of that.
+sign-off command's bench check. The six timed runs take 34 s together, and
+the workload run takes most of that. A run without a time has not been
+timed there.
 
 .. list-table::
    :header-rows: 1
@@ -233,9 +259,15 @@ workload run takes most of that.
        acknowledge was already on its way) and return every register to its
        reset value. A fabric reset must leave ``CONFIG`` and the tone table
        as they were, but for the write in flight, which may be old or new.
-       Each is followed by an access in the first fabric cycle after the
-       reset ends, or in the second when the reset ends in the low half of
-       a fabric cycle. Then both resets together, accesses during a sample
+       Each is followed by an access addressed on the first fabric edge
+       after the reset ends, or on the second when the reset ends in the
+       low half of a fabric cycle. An ``ID`` read there must end OKAY with
+       the ID. After a fabric reset every other step makes a ``CONFIG``
+       read or write instead, which is taken before edge 4 and so must end
+       with ERROR on edge 5. The ``CONFIG`` read after it must be served
+       and show the write not performed. Then both resets together, with
+       the same ``ID`` or ``CONFIG`` access right after them and a tone
+       write behind it that must be served, accesses during a sample
        reset (``ID`` OKAY, others ERROR), a ``LOST`` clear and an
        ``IRQ_STATUS`` clear followed by a fabric reset (a repeated write
        would clear them again), each with ``irq`` high as the reset falls,
@@ -256,6 +288,42 @@ workload run takes most of that.
        match.
      - LM-1
      - 0.5 s
+   * - ``test=search_distance``
+     - The ``search_distance`` case. Every NCO word is
+       ``(k mod TONE_SLOTS) << 28``, each channel carries a line 10.3 zoom
+       bins above every word (amplitude 3,000) and one 3.2 bins below
+       (1,200), and ``CONFIG`` holds D = 12. From cycle 181 after the first
+       beat of block 2, ``CONFIG`` is written with 5 and 12 by turns, back
+       to back, until every estimate of block 1 has come out, so D changes
+       about every 13 cycles while each last zoom stage of that window is
+       written back. The start puts one change between the snoops of NCO
+       0's bins 10 and 11. Each transform must use one D, so every NCO's
+       words must all equal the model's words with D = 12 throughout or
+       all those with D = 5 in block 1's window. NCO 0's word of block 1
+       is printed with its D. A search that drops bin 10 and keeps bin 11
+       gives frequency 0x054000, which neither list holds. ``STATUS``
+       loss-of-lock bits must equal the slots that the words flag, and
+       ``CONFIG`` must read 12 after the writes.
+     - search distance held per transform
+     -
+   * - ``test=reset_transfers``
+     - Transfers addressed around a fabric reset with the master kept out
+       of reset. A ``CONFIG`` write or read left waiting as ``fab_rst_n``
+       falls, in each cycle of the transfer, must end with ERROR on edge 5,
+       and a write may have taken effect. One that ended before the reset
+       must have been served. Single transfers, each in a reset of its own:
+       a ``CONFIG`` write of 0x10 addressed while ``fab_rst_n`` is low, and
+       a ``CONFIG`` write of 8, an ``ID`` read and a ``CONFIG`` read
+       addressed on each of edges 1, 2 and 3. ``ID`` must end OKAY with the
+       ID, every other one with ERROR on edge 5, and ``CONFIG`` must keep
+       its value. Then a write of ``TONE_DUT[0]`` = 0x11 on edge 3 with a
+       ``CONFIG`` write of 7 right behind it. The tone write must end with
+       ERROR and leave the entry unchanged, the ``CONFIG`` write is taken
+       on edge 5 and must be served, and ``CONFIG`` must never read 0x11.
+       Last, a ``CONFIG`` write on edge 5, a ``CONFIG`` read on edge 6 and
+       an ``ID`` read on edge 5 without wait states are served normally.
+     - AHB-Lite transfers around a fabric reset
+     -
 
    * - ``test=sum_index``
      - On the four-slot derivative only. The first series of
@@ -298,12 +366,13 @@ Checks in every run
   ``hreadyout`` and ``irq`` during fabric reset, after the first half
   cycle. ``irq`` must be low 0.1 ns after ``fab_rst_n`` falls.
 * After every release of a reset, ``s_axis_tready`` must rise on the third
-  ``samp_clk`` edge and ``hreadyout`` on the third ``fab_clk`` edge after
+  ``samp_clk`` edge and ``hreadyout`` on the fourth ``fab_clk`` edge after
   the pin rises. Each domain leaves reset on the second edge of its own
-  clock, and both outputs are registers, so they follow on the next edge
-  (``hreadyout`` stays low for that one cycle). ``irq`` passes two more
-  flops and returns on the fourth edge. A release in the same time step
-  as an edge is not judged.
+  clock. ``s_axis_tready`` is a register and follows on the next edge.
+  ``hreadyout`` stays low one more cycle, in which the slave answers a
+  transfer taken while it was in reset. ``irq`` passes two more flops and
+  returns on the fourth edge. A release in the same time step as an edge
+  is not judged.
 * A phase word offered with ``ph_ready`` low stays until it is taken.
 * Every AHB-Lite transfer gets a response within 200 cycles.
 
@@ -345,6 +414,14 @@ six runs on the grade's RTL with ``+period_ns=10.172``, and all pass, with
 the same block rate and transform window (runs G1, G4 and S6). The netlist runs of the sign-off command
 have not been made on a current netlist.
 
+The Verilator column gives the sign-off command's bench check, except for
+``test=resets``, ``test=search_distance`` and ``test=reset_transfers``,
+which were run in a Verilator build of the same files outside it. In the
+project's simulator ``test=resets``, ``test=search_distance`` and
+``test=reset_transfers`` also pass on the RTL of the speed grade (at
+10.172 ns), the power recovery revision, the metal stepping and the
+four-slot derivative (with its own cases and ``+distance_start=173``).
+
 .. list-table::
    :header-rows: 1
 
@@ -367,6 +444,12 @@ have not been made on a current netlist.
      - pass
      - pass
    * - ``test=clockstop``
+     - pass
+     - pass
+   * - ``test=search_distance``
+     - pass
+     - pass
+   * - ``test=reset_transfers``
      - pass
      - pass
    * - ``test=lock_quarter``, ``test=lock_midblock`` (stepping)
@@ -435,8 +518,9 @@ Readings of the specification
 Where the specification leaves a choice, the testbench reads it as
 follows.
 
-* An access whose address phase is on the first ``fab_clk`` edge after a
-  fabric reset ends must be served normally.
+* A ``CONFIG`` write left waiting as ``fab_rst_n`` falls may have taken
+  effect or not. The testbench takes the value that ``CONFIG`` then reads
+  back as the new reference.
 * After a sample reset, an access to a sample-domain register in the first
   fabric cycle may end with ERROR, since the bridge learns of the release
   through its synchronizer, but never with OKAY and wrong data. A register
@@ -476,6 +560,16 @@ Not checked
 * A repeated start command would not show until the next pass, so the
   repeat of a write after a fabric reset is checked on ``LOST`` and
   ``IRQ_STATUS`` instead.
+* The cycle in which a zoom transform's last stage starts writing back
+  can't be seen from the ports, so the search distance run accepts either
+  distance for each transform and checks only that each NCO's words follow
+  one of them.
+* No bridge transfer is addressed exactly on edge 4 after a fabric reset.
+  Such a transfer is served, but it keeps ``hreadyout`` low until it ends,
+  and the checker expects the first rise on edge 4.
+* The testbench's bus is ready when idle, so the single ERROR response
+  without a transfer that a bus with this slave alone can see after
+  power-up is not exercised.
 * Scan is not exercised. The four-slot design is run from the ``slots4``
   case by a separate build.
 
@@ -483,8 +577,8 @@ Checks seen to fail
 -------------------
 
 Each checker was seen to fail once on a bad input, in a copy of the
-testbench or of the vectors kept outside the repository. The failures that
-the RTL itself shows (see ``tb/pending``) are not repeated here.
+testbench, of the vectors or of the RTL kept outside the repository. The
+failures that the RTL itself shows (see ``tb/pending``) are not repeated here.
 
 .. list-table::
    :header-rows: 1
@@ -540,11 +634,11 @@ the RTL itself shows (see ``tb/pending``) are not repeated here.
      - ``s_axis_tready high during sample reset``, ``ph_valid high during
        sample reset``
    * - reset release edges
-     - the expected edges taken as 2 for ``s_axis_tready`` and 4 for
+     - the expected edges taken as 2 for ``s_axis_tready`` and 5 for
        ``hreadyout``
      - ``s_axis_tready rose on sample edge 3 after the reset pin, expected
-       2``, ``hreadyout rose on fabric edge 3 after the reset pin, expected
-       4``
+       2``, ``hreadyout rose on fabric edge 4 after the reset pin, expected
+       5``
    * - ``irq`` in fabric reset
      - ``irq`` delayed by one ``fab_clk`` edge, without reset, into the
        checker
@@ -564,3 +658,30 @@ the RTL itself shows (see ``tb/pending``) are not repeated here.
    * - watchdog
      - the ``tracking`` run given 3,000 cycles
      - ``BENCH FAIL: watchdog expired after 36621 ns in test tracking``
+   * - words of two distances
+     - bit 0 of NCO 0's word of block 1 flipped in ``phase.hex`` of the
+       ``search_distance`` case
+     - ``phase word 16 is 20052650489b ... neither 20052650489a ... with
+       D = 12 nor 30fe6610cd27 ... with D = 5 in block 1``
+   * - one distance for each NCO
+     - NCO 0's words of block 1 exchanged between ``phase.hex`` and
+       ``phase_alt.hex``
+     - ``the words of NCO 0 follow neither distance throughout``
+   * - search distance held per transform
+     - ``toneest.sv`` screening each bin against the live ``CONFIG``
+       value
+     - ``phase word 16 is 200540002e9a (block 1, channel 0, slot 0,
+       unlock 0, freq 054000, phase 2e9a), neither ...``
+   * - second list of words
+     - a bit of ``phase_alt.hex`` flipped, for ``gen_cases.py --check``
+     - ``search_distance/phase_alt.hex differs from the regenerated file``
+   * - transfers after a fabric reset
+     - ``hostif_ahb.sv`` raising ``hreadyout`` on edge 3 and ending a
+       transfer taken in reset with OKAY
+     - ``write of 10 to 0004 after a fabric reset taken on fabric edge 0
+       ended OKAY with 00000000 on edge 4``, ``CONFIG read waiting at a
+       fabric reset in cycle 2 of a CONFIG read (step 11) ended OKAY with
+       00000000 on fabric edge 4, expected ERROR on edge 5``, and in
+       ``test=resets`` ``write of 17 to 0004 in the second cycle after a
+       fabric reset in cycle 2 of a read (step 23) taken on fabric edge 2
+       ended OKAY``

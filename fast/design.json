@@ -81,7 +81,9 @@
       "+test=tracking",
       "+test=holdoff",
       "+test=resets",
-      "+test=clockstop"
+      "+test=clockstop",
+      "+test=search_distance",
+      "+test=reset_transfers"
     ],
     "timescale": "1ns/1ps"
   },

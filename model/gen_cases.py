@@ -18,7 +18,7 @@ BIN_HZ = 10e3
 BLOCK = model.SAMPLES_PER_BLOCK
 SERIES_SAMPLES = BLOCK * model.SERIES_LENGTH
 SEED = 20240611
-CASE_FILES = ("stim.hex", "host.txt", "phase.hex", "sums1.hex", "sums.hex", "case.txt")
+CASE_FILES = ("stim.hex", "host.txt", "phase.hex", "phase_alt.hex", "sums1.hex", "sums.hex", "case.txt")
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_FOLDER = os.path.join(REPOSITORY, "tests", "cases")
 TRACE_FOLDER = "/var/cache/hampi/model/trace"
@@ -378,6 +378,55 @@ def case_s4_tracking(rng):
     return 4, beats, writes, description
 
 
+# Search distance changed in mid-transform
+# The testbench writes CONFIG = 5 and 12 by turns while the window of block
+# 1 runs, so each estimate of that window may use either distance.
+DISTANCE_SEARCH = 12
+DISTANCE_OTHER = 5
+DISTANCE_BLOCK = 1
+
+
+def split_search_peak(beats, block):
+    # Zoom transform of NCO 0's DUT channel, whose word is 0
+    chunk = beats[block * BLOCK:(block + 1) * BLOCK]
+    samples = [(model.wrap16(beat), model.wrap16(beat >> 16)) for beat in chunk]
+    positions = model.fft_in_place(model.mix_block(samples, 0))
+
+    # Screen bin 10 with the short distance and bin 11 with the long one
+    kept = list(range(-DISTANCE_OTHER, DISTANCE_OTHER + 1)) + [11]
+    return max(kept, key=lambda m: model.power(model.bin_at(positions, m)))
+
+
+def case_search_distance(rng, tone_slots=8):
+    # Each slot's word is slot << 28, with a line 10.3 bins above it and a
+    # weaker one 3.2 bins below in both channels. Lines of the slots two
+    # apart alias onto the same bins through the decimator, far weaker, so
+    # the alias check does not apply.
+    table = [slot * SAMPLE_RATE / 16 for slot in range(tone_slots)]
+
+    # Draw the phases again until a search that changes distance between
+    # bins 10 and 11 finds bin 11, a peak that neither distance gives. The
+    # aliases decide whether bin 11 outweighs the weak line's bin -3.
+    for _ in range(16):
+        tones = []
+        for hertz in table:
+            tones.append(Tone(hertz + 10.3 * BIN_HZ, (3000, 3000), (rng.random(), rng.random())))
+            tones.append(Tone(hertz - 3.2 * BIN_HZ, (1200, 1200), (rng.random(), rng.random())))
+        beats, _ = synthesize(tones, 3 * BLOCK, 20.0, rng)
+        if split_search_peak(beats, DISTANCE_BLOCK) == 11:
+            break
+    else:
+        raise ValueError("no draw of phases puts the split search's peak on bin 11")
+    writes = [(0, model.HOST_CONFIG, DISTANCE_SEARCH)] + table_writes(table, table)
+    description = (f"slot words (k mod {tone_slots}) << 28, each with a line 10.3 bins above it "
+                   "and one 8 dB weaker 3.2 bins below in both channels, CONFIG D = 12, "
+                   "written as 5 and 12 by turns during the window of block 1 by the testbench; "
+                   "phase_alt.hex holds the words with D = 5 in that window")
+    if tone_slots == 4:
+        description += ", at TONE_SLOTS = 4"
+    return tone_slots, beats, writes, description
+
+
 CASES = {
     "workload": case_workload,
     "tracking": case_tracking,
@@ -391,9 +440,17 @@ CASES = {
     "s4_tracking": case_s4_tracking,
     "s4_short": lambda rng: case_short(rng, 4, 8),
     "s4_constant": lambda rng: case_constant(rng, 4),
+    "search_distance": case_search_distance,
+    "s4_search_distance": lambda rng: case_search_distance(rng, 4),
 }
 STEPPING_CASES = ("lock_quarter", "lock_quarter_clear", "lock_midblock")
 FOUR_SLOT_REVISION = "hampi_pna_s4"
+
+# Cases with a second list of words, from another search distance in one window
+ALTERNATES = {
+    "search_distance": (DISTANCE_BLOCK, DISTANCE_OTHER),
+    "s4_search_distance": (DISTANCE_BLOCK, DISTANCE_OTHER),
+}
 
 
 class RecordingModel(model.HampiModel):
@@ -406,6 +463,22 @@ class RecordingModel(model.HampiModel):
     def accumulate(self, last_block):
         super().accumulate(last_block)
         self.pass_sums.append([list(pair) for pair in self.sums])
+
+
+class DistanceModel(model.HampiModel):
+    """The reference model with another search distance in the window of one block."""
+
+    def __init__(self, tone_slots, block, distance):
+        super().__init__(tone_slots)
+        self.block = block
+        self.distance = distance
+
+    def process_block(self, block, zoom, mixed, lock_quarter=0):
+        held = self.search
+        if block == self.block:
+            self.search = self.distance
+        super().process_block(block, zoom, mixed, lock_quarter)
+        self.search = held
 
 
 def write_case(name, folder, trace):
@@ -425,6 +498,14 @@ def write_case(name, folder, trace):
         handle.write("".join(f"{beat} {address:04x} {data:08x}\n" for beat, address, data in writes))
     with open(os.path.join(folder, "phase.hex"), "w") as handle:
         handle.write(model.format_words(words))
+    alternate_path = os.path.join(folder, "phase_alt.hex")
+    alternate = ALTERNATES.get(name)
+    if alternate:
+        other = DistanceModel(tone_slots, *alternate).run(beats, writes)
+        with open(alternate_path, "w") as handle:
+            handle.write(model.format_words(other))
+    elif os.path.exists(alternate_path):
+        os.remove(alternate_path)
     # Keep the first pass's sums when a later pass adds to them
     first_path = os.path.join(folder, "sums1.hex")
     if reference.passes > 1:
@@ -445,6 +526,8 @@ def write_case(name, folder, trace):
             handle.write(f"revision={model.STEPPING_REVISION}\n")
         elif name.startswith("s4_"):
             handle.write(f"revision={FOUR_SLOT_REVISION}\n")
+        if alternate:
+            handle.write(f"alternate_block={alternate[0]}\nalternate_search={alternate[1]}\n")
         handle.write(f"description={description}\n")
     print(f"gen_cases: {name}: {len(beats)} beats, {len(words)} words, "
           f"{reference.passes} passes, {time.time() - start:.1f} s")

@@ -85,7 +85,9 @@
       "+test=holdoff +case=s4_short",
       "+test=resets +case=s4_short",
       "+test=clockstop +case=s4_short",
-      "+test=sum_index +case=s4_workload"
+      "+test=sum_index +case=s4_workload",
+      "+test=search_distance +case=s4_search_distance +distance_start=173",
+      "+test=reset_transfers +case=s4_short"
     ],
     "timescale": "1ns/1ps"
   },
