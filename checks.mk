@@ -7,7 +7,7 @@ SRAM_MODEL = $(SRAM_VIEWS)/verilog/$(SRAM_MACRO).v
 
 include tools/check_tools.mk
 
-.PHONY: equiv equiv-layout equiv-eco scan-sim four-state checks
+.PHONY: equiv equiv-layout equiv-eco scan-sim four-state checks abstract-outline abstract-outline-test
 
 checks: equiv scan-sim four-state
 
@@ -115,3 +115,17 @@ FOUR_STATE_RTL ?= $(RTL)
 four-state: $(FOUR_STATE_RTL) $(CHECK_DIR)/sram_model.v checks/four_state_tb.sv
 	$(call check_sim,four_state_tb,$(CHECK_DIR)/four_state,tb/cells/sky130_fd_sc_hd__sdlclkp_1.sv \
 	    $(CHECK_DIR)/sram_model.v $(FOUR_STATE_RTL) checks/four_state_tb.sv +period_ns=$(SAMP_PERIOD_NS))
+
+# The built abstract's obstructions against the layout's die outline, layer
+# by layer, and its pins clear of them. ABSTRACT_LAYOUT and ABSTRACT_VIEW
+# name another build's abstract, such as the second stepping's.
+ABSTRACT_LAYOUT ?= $(B)
+ABSTRACT_VIEW ?= $(REVISION)
+
+abstract-outline: $(ABSTRACT_LAYOUT)/views/$(ABSTRACT_VIEW).lef scripts/abstract_outline.py
+	@$(PYTHON) scripts/abstract_outline.py $< $(ABSTRACT_LAYOUT)/final.def | tee $(ABSTRACT_LAYOUT)/abstract_outline.rpt
+
+# Good abstracts that the outline check must pass, and planted faults and
+# unreadable inputs that it must fail on
+abstract-outline-test: scripts/abstract_outline.py scripts/test_abstract_outline.py
+	@$(PYTHON) scripts/test_abstract_outline.py

@@ -95,9 +95,11 @@ abstract-compare: $(B)/views/$(LP).lef views/hampi_pna.lef scripts/abstract_comp
 	python3 scripts/abstract_compare.py views/hampi_pna.lef $(B)/views/$(LP).lef | tee $(B)/abstract_compare.rpt
 endif
 
-# The six released revisions against release 1.4: the netlists and DEFs
-# of a new build against their digests, and the committed views and rows
-# of the sign-off record against the release commit
+# The six revisions of release 1.4 against that release: the netlists and
+# DEFs of a new build against their digests, and the committed views and
+# rows of the sign-off record against the release commit. Release 1.6
+# changes the RTL of every revision, so the check holds only up to release
+# 1.5 (commit 6034c16), and make signoff no longer runs it.
 RELEASED_COMMIT := 213ba4d
 RELEASED := hampi_pna hampi_pna_eco hampi_pna_fast hampi_pna_compact hampi_pna_compact_m1 hampi_pna_lp
 RELEASED_VIEWS := $(foreach name,$(RELEASED),views/$(name).lef $(foreach corner,$(CORNERS),views/$(name)_$(corner).lib))

@@ -295,6 +295,78 @@ The run does not check the data outputs (``ph_data``, ``hrdata``,
 ``scan_out``), the behaviour of one reset alone, or the netlist. The
 testbench of the design covers the resets.
 
+Abstract outline
+----------------
+
+The abstract writer obstructs every occupied layer over the whole bounding
+box, and ``flow/views.tcl`` cuts each of these obstructions to the L, so
+that the acquisition block can be placed in the notch. The notch is taken
+as the floorplan takes it: from ``notch_width`` and ``notch_height`` where
+the settings give them, else from the shares of the die on the 5 nm grid.
+
+``make abstract-outline`` holds a revision's built abstract
+(``views/REVISION.lef`` in its build folder) to the die outline in
+``DIEAREA`` of its ``final.def``. It fails when any of the following holds:
+
+- ``SIZE`` differs from the bounding box of the outline.
+- On a layer that ``OBS`` names, the union of that layer's rectangles is
+  not exactly the outline. The check reports, for each layer, the area of
+  the notch that is obstructed, the area beyond the bounding box, and the
+  area of the die left open.
+- A pin shape is buried in its own layer's obstruction.
+
+Every pin overlaps the obstruction in a good abstract, because the pins
+end on the die and notch edges. A shape therefore counts as buried only
+where it still lies wholly inside the obstruction after it is grown by one
+database unit, so that no edge of it reaches the border. The check also
+fails when the macro is not the DEF's design, when the abstract has no
+``OBS`` or no pin, and on any statement that it does not read (a
+``POLYGON``, an ``ORIGIN`` other than 0 0, a statement before ``DIEAREA``
+outside the DEF header), a truncated file or a missing one. Its lines go to
+``abstract_outline.rpt`` beside the DEF.
+
+The revision prefixes apply (``make s4-abstract-outline``). For the second
+stepping, set ``ABSTRACT_LAYOUT=build/hampi_pna_eco`` and
+``ABSTRACT_VIEW=hampi_pna_eco``. ``make signoff`` runs the check on all
+seven revisions once their views are built.
+
+``make abstract-outline-test`` runs in CI and takes about a second. It
+must see the check pass on four good inputs (a small L, a rectangle, an L
+drawn as overlapping rectangles, and the base's committed abstract) and
+fail, each with its own message, on 18 bad ones. These are an uncut
+obstruction, a notch cut too small and one cut too large, one layer left
+uncut, an obstruction beyond the die, an L abstract on a rectangular die,
+a ``SIZE`` taller than the die, a pin inside the block, the base's abstract
+uncut and cut 120 um too high, an abstract without ``OBS``, one of another
+block, and six inputs that can't be read (a ``POLYGON``, a truncated
+abstract, a diagonal die edge, an unknown header statement, a DEF without
+``DIEAREA`` and a missing DEF).
+
+The committed abstracts were checked against DEF headers written from the
+outline settings, with these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - Die outline
+     - Result
+   * - base, second stepping, speed grade, power recovery revision
+     - L of 2,660 by 2,720 um, notch corner at (1,596, 1,768)
+     - pass
+   * - compact derivative, metal stepping
+     - rectangle of 1,960 by 2,390 um
+     - pass
+   * - four-slot derivative, release 1.5
+     - L of 2,250 by 2,375 um, notch corner at (1,186, 1,423)
+     - fail: 264,803 um2 of the notch obstructed on all eight layers
+       (nwell to met5), and the 68 notch pins on met2 (y = 1,422 to
+       1,423) buried
+
+That four-slot abstract was cut at (1,350, 1,543.75), the base's shares of
+its die, before ``flow/views.tcl`` took the notch by size. The corrected
+script cuts it at (1,186, 1,423), and the check passes on that abstract.
+
 Testing the checks
 ------------------
 

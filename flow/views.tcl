@@ -49,14 +49,22 @@ if {[info exists ::env(VIEW_CORNER)]} {
     exit
 }
 
+# Take the notch as the floorplan cuts it, by its own size where the
+# settings give one, else by its share of the die
+if {$notch_width > 0.0} {
+    set notch_x [expr {$die_width - $notch_width}]
+    set notch_y [expr {$die_height - $notch_height}]
+} else {
+    set notch_x [expr {floor((1.0 - $notch_width_share) * $die_width / 0.005 + 1e-6) * 0.005}]
+    set notch_y [expr {floor((1.0 - $notch_height_share) * $die_height / 0.005 + 1e-6) * 0.005}]
+}
+
 # Write the abstract. The writer covers the whole bounding box, so on an
 # L each full obstruction is cut to the L, leaving the notch to the
 # neighbour.
 set lef_file $view_dir/$view_name.lef
 write_abstract_lef -bloat_occupied_layers $lef_file
-if {$notch_width_share > 0} {
-    set notch_x [expr {floor((1.0 - $notch_width_share) * $die_width / 0.005 + 1e-6) * 0.005}]
-    set notch_y [expr {floor((1.0 - $notch_height_share) * $die_height / 0.005 + 1e-6) * 0.005}]
+if {$notch_width > 0.0 || $notch_width_share > 0} {
     set full_box [format "RECT  0 0 %g %g ;" $die_width $die_height]
     set l_boxes [format "RECT  0 0 %g %g ;\n     RECT  0 %g %g %g ;" $die_width $notch_y $notch_y $notch_x $die_height]
     set stream [open $lef_file]
