@@ -89,6 +89,11 @@ set read_register_reach 100.0
 set sram_input_reach 200.0
 set sram_input_buffer_cell sky130_fd_sc_hd__buf_4
 
+# Repair the loss-of-lock register's paths to 0.6 ns above the clock's
+# 0.35 ns setup uncertainty. The metal stepping's quarter test adds its
+# spare gates between the released compare and this register.
+set setup_reserve {u_unwrap.lost 0.95}
+
 # Spare islands on a 210 um grid, and synchronizer pairs on one leaf
 set spare_island_pitch 210.0
 set place_synchronizer_pairs 1

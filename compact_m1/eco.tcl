@@ -77,6 +77,10 @@ set spare_kinds {
     buf {sky130_fd_sc_hd__buf_2}
     flop {sky130_fd_sc_hd__sdfrtp_1}
 }
+# Leave out spares whose output the production layout's wires shut in,
+# which the router can't reach
+set shut_spares {spare_4_inv_1_0}
+
 set free [dict create]
 set island_place [dict create]
 foreach inst [$block getInsts] {
@@ -84,6 +88,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     dict lappend island_place $island [centre $inst]
     if {$master eq $spare_tie_cell || [output_net $inst] ne "NULL"} continue
+    if {[$inst getName] in $shut_spares} continue
     dict lappend free $island $master $inst
 }
 foreach island [dict keys $island_place] {
@@ -228,7 +233,7 @@ foreach {name kind inputs home} $eco_gates {
     set master [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
     set input_nets [lmap input $inputs {net_of $input}]
     switch $master {
-        inv_1 { join_pin $inst A [lindex $input_nets 0] }
+        inv_1 - buf_2 { join_pin $inst A [lindex $input_nets 0] }
         xor2_1 {
             join_pin $inst A [lindex $input_nets 0]
             join_pin $inst B [tie_net $inst hi]

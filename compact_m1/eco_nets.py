@@ -446,10 +446,12 @@ def chain_start(netlist, cell, pin):
 
 def rewire_compare(netlist, simulation, patch, half, low_all, changes, signed):
     """Take the threshold into three inputs of the released compare. With
-    the threshold set, the f[21] input of |f[21:0] reads f[22], the f[22]
-    input of the gate that joins them reads f[22] | f[21], and one input
-    of the test of f[30:22] for all ones also needs f[21], so that the same
-    gates give |f| > 0x200000. Returns the pins taken over."""
+    the threshold set, the f[21] input of its test of the low bits reads
+    f[22], the f[22] input of the gate that joins f[22] to that test reads
+    f[22] | f[21], and one input of its test of f[30:22] for all ones also
+    needs f[21], so that the same gates give |f| > 0x200000. The three
+    pins are found by simulation, whatever gates synthesis chose. Returns
+    the pins taken over."""
     everything = simulation.all
     signature = {}
     for number in range(32):
@@ -488,33 +490,17 @@ def rewire_compare(netlist, simulation, patch, half, low_all, changes, signed):
                     found.append((cell, pin, net, literal[net][1]))
         return found
 
-    if low_all is None:
-        fail("no net for |f[21:0]; the rewired form needs the released compare's own")
     compare = fanin(netlist, half[0])
-    low_cone = fanin(netlist, low_all[0])
-
-    # The f[21] input of |f[21:0]
-    low_pins = pins_with(low_cone, 21)
-    if len(low_pins) != 1:
-        fail(f"|f[21:0] reads f[21] at {len(low_pins)} pins, expected one")
-    low_pin = low_pins[0]
-
-    # The f[22] input of the gate that joins f[22] and |f[21:0]
-    joins = [(cell, pin) for cell, pin in netlist.loads[low_all[0]] if cell in compare]
-    join_pins = [found for cell, pin in joins for found in pins_with({cell}, 22)]
-    if len(join_pins) != 1:
-        fail(f"{len(join_pins)} gates join f[22] and |f[21:0], expected one")
-    join_pin = join_pins[0]
 
     # Values of each new input over the patterns, with the threshold set
     f21, f22 = signature[21], signature[22]
 
-    def low_value(threshold):
+    def low_value(low_pin, threshold):
         original = simulation.values[low_pin[2]]
         replaced = f22 if low_pin[3] else everything ^ f22
         return replaced if threshold else original
 
-    def join_value(threshold):
+    def join_value(join_pin, threshold):
         value = f22 | (f21 if threshold else 0)
         return value if join_pin[3] else everything ^ value
 
@@ -527,25 +513,38 @@ def rewire_compare(netlist, simulation, patch, half, low_all, changes, signed):
     quarter = sum((1 if abs(value) > 0x200000 else 0) << index for index, value in enumerate(signed))
     quarter_value = quarter if half[1] else everything ^ quarter
 
-    # Try each input of the compare that reads a bit of f[30:22], other
-    # than those above, for the all-ones test; keep those that give both
-    # tests exactly over the patterns
-    candidates = []
-    for number in range(22, 31):
-        for cell, pin, net, polarity in pins_with(compare - low_cone, number):
-            if (cell, pin) == join_pin[:2]:
-                continue
-            candidate = (cell, pin, net, polarity, number)
-            results = []
-            for threshold in (False, True):
-                overrides = {low_pin[:2]: low_value(threshold), join_pin[:2]: join_value(threshold),
-                             (cell, pin): ones_value(candidate, threshold)}
-                results.append(reevaluate(netlist, simulation, half[0], overrides))
-            if results == [half_value, quarter_value]:
-                candidates.append(candidate)
-    if not candidates:
-        fail("no input of the released compare takes f[21] into its test for all ones")
-    # Take the one nearest the compare's output, since f[21] comes late
+    # Try every input of the compare that reads f[21] for the low bits'
+    # test, every one that reads f[22] for the gate that joins f[22] to it,
+    # and every other one that reads a bit of f[30:22] for the all-ones
+    # test; keep the sets that give both tests exactly over the patterns
+    low_pins = pins_with(compare, 21)
+    join_choices = pins_with(compare, 22)
+    ones_choices = [(cell, pin, net, polarity, number) for number in range(22, 31)
+                    for cell, pin, net, polarity in pins_with(compare, number)]
+    say(f"rewire: the compare reads f[21] at {len(low_pins)} pins, f[22] at {len(join_choices)}, "
+        f"f[30:22] at {len(ones_choices)}")
+    sets = []
+    for low_pin in low_pins:
+        for join_pin in join_choices:
+            for candidate in ones_choices:
+                if candidate[:2] in (join_pin[:2], low_pin[:2]):
+                    continue
+                results = []
+                for threshold in (False, True):
+                    overrides = {low_pin[:2]: low_value(low_pin, threshold), join_pin[:2]: join_value(join_pin, threshold),
+                                 candidate[:2]: ones_value(candidate, threshold)}
+                    results.append(reevaluate(netlist, simulation, half[0], overrides))
+                if results == [half_value, quarter_value]:
+                    sets.append((low_pin, join_pin, candidate))
+    if not sets:
+        fail("no three inputs of the released compare give the quarter test")
+    if len({(low_pin[:2], join_pin[:2]) for low_pin, join_pin, _ in sets}) != 1:
+        fail("more than one pair of inputs serves for the low bits and their join; the choice is not settled")
+    low_pin, join_pin = sets[0][0], sets[0][1]
+    candidates = [candidate for _, _, candidate in sets]
+
+    # Take the one whose bit, through the compare's own gates, reaches the
+    # output at the least depth, since f[21] comes late
     steps = {netlist.driver[half[0]][0]: 0}
     frontier = [netlist.driver[half[0]][0]]
     while frontier:
@@ -557,8 +556,12 @@ def rewire_compare(netlist, simulation, patch, half, low_all, changes, signed):
                 continue
             steps[found[0]] = steps[cell] + 1
             frontier.append(found[0])
-    ones_pin = min(candidates, key=lambda candidate: (steps.get(candidate[0], 99), netlist.level(candidate[2]),
-                                                      candidate[0], candidate[1]))
+    for candidate in candidates:
+        say(f"rewire: all-ones candidate f[{candidate[4]}] at {candidate[0]}/{candidate[1]}, "
+            f"{'inverted' if candidate[3] else 'direct'}, depth {netlist.level(candidate[2])}, "
+            f"{steps.get(candidate[0], 99)} gates from the output")
+    ones_pin = min(candidates, key=lambda candidate: (netlist.level(candidate[2]) + steps.get(candidate[0], 99) + candidate[3],
+                                                      steps.get(candidate[0], 99), candidate[0], candidate[1]))
     say(f"rewire: {len(candidates)} inputs of the all-ones test serve; taking f[{ones_pin[4]}] at {ones_pin[0]}/{ones_pin[1]}")
 
     # Build the three inputs from spare gates beside the pins they drive.
@@ -567,7 +570,7 @@ def rewire_compare(netlist, simulation, patch, half, low_all, changes, signed):
     # takes it last, from a stand-in, since the threshold is static.
     threshold_net = "quarter_threshold"
     first = len(patch.gates)
-    threshold_low = patch.gate("inv", [threshold_net], join_pin[0]) if join_pin[3] else None
+    threshold_low = patch.gate("inv", [threshold_net], join_pin[0])
 
     cell, pin, net, polarity, number = ones_pin
     either = patch.gate("nand2", [literal_net(21, False, cell), threshold_net], cell)
@@ -575,11 +578,14 @@ def rewire_compare(netlist, simulation, patch, half, low_all, changes, signed):
     if polarity:
         ones_next = patch.gate("inv", [ones_next], cell)
 
+    # The join of the complement takes two NOR2 rather than an AOI21, which
+    # an island holds only one of and the low bits' input needs
     cell, pin, net, polarity = join_pin
     if polarity:
         join_next = patch.gate("oai21", [threshold_low, literal_net(21, False, cell), literal_net(22, False, cell)], cell)
     else:
-        join_next = patch.gate("aoi21", [threshold_net, literal_net(21, True, cell), literal_net(22, True, cell)], cell)
+        both = patch.gate("nor2", [threshold_low, literal_net(21, False, cell)], cell)
+        join_next = patch.gate("nor2", [literal_net(22, True, cell), both], cell)
 
     cell, pin, net, polarity = low_pin
     kept = patch.gate("nor2", [threshold_net, literal_net(21, polarity, cell)], cell)
@@ -708,14 +714,16 @@ def main():
     hr_ack = register("u_xspec.hr_ack", read_home)
     write_data = register("u_hostif.u_bridge_fab.held_wdata[8]", config_home)
 
-    # The released compare's one load, the gate before the lost register
+    # The released compare's one load, the gate before the lost register,
+    # which every form but rewire replaces
     lost_mux = [(cell, pin) for cell, pin in netlist.loads[half[0]]]
-    if len(lost_mux) != 1:
-        fail(f"the released compare {half[0]} has {len(lost_mux)} loads, expected the one before the lost register")
-    lost_d = netlist.pin("u_unwrap.lost", "D")
-    master, pins = netlist.cells[lost_mux[0][0]]
-    if lost_d not in pins.values():
-        fail(f"{lost_mux[0][0]}, the load of the released compare, does not drive the lost register")
+    if arguments.form != "rewire":
+        if len(lost_mux) != 1:
+            fail(f"the released compare {half[0]} has {len(lost_mux)} loads, expected the one before the lost register")
+        lost_d = netlist.pin("u_unwrap.lost", "D")
+        master, pins = netlist.cells[lost_mux[0][0]]
+        if lost_d not in pins.values():
+            fail(f"{lost_mux[0][0]}, the load of the released compare, does not drive the lost register")
 
     # Build the patch. The home of each gate is the cell it serves.
     patch = Patch(netlist)

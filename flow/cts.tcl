@@ -307,6 +307,7 @@ report_clock_skew -hold -digits 3 >> $build_dir/cts_skew.rpt
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+reserve_setup 1
 repair_timing -setup -setup_margin $setup_margin
 
 # Give setup slack back as smaller cells, where the revision asks for it.
@@ -315,6 +316,7 @@ if {$recover_power_percent > 0} {
     repair_timing -recover_power $recover_power_percent
     repair_timing -setup -setup_margin $setup_margin
 }
+reserve_setup 0
 
 # Repair hold with the scan enable free, so that the shift paths from each
 # flop into the next one's scan input get their hold padding too

@@ -159,6 +159,10 @@ set recover_power_percent 0
 set setup_margin 0.05
 set hold_margin 0.03
 
+# Registers whose setup repair works to a larger uncertainty, as pairs of
+# register and uncertainty in ns, to hold slack for a planned metal change
+set setup_reserve {}
+
 # Routing
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set diode_cell sky130_fd_sc_hd__diode_2

@@ -65,6 +65,19 @@ proc keep_port_buffers {} {
 
 # Switch the session to the scan shift constraints. The functional mode's
 # constraints are dropped, so this comes after its repairs and reports.
+# Hold or release the setup reserve of flow/settings.tcl
+proc reserve_setup {held} {
+    global setup_reserve
+    foreach {register uncertainty} $setup_reserve {
+        set pins [get_pins "${register}\$*/CLK"]
+        if {$held} {
+            set_clock_uncertainty -setup $uncertainty $pins
+        } else {
+            unset_clock_uncertainty -setup $pins
+        }
+    }
+}
+
 proc enter_shift_mode {} {
     set_mode shift
     global shift_sdc
