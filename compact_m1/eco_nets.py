@@ -538,13 +538,8 @@ def rewire_compare(netlist, simulation, patch, half, low_all, changes, signed):
                     sets.append((low_pin, join_pin, candidate))
     if not sets:
         fail("no three inputs of the released compare give the quarter test")
-    if len({(low_pin[:2], join_pin[:2]) for low_pin, join_pin, _ in sets}) != 1:
-        fail("more than one pair of inputs serves for the low bits and their join; the choice is not settled")
-    low_pin, join_pin = sets[0][0], sets[0][1]
-    candidates = [candidate for _, _, candidate in sets]
 
-    # Take the one whose bit, through the compare's own gates, reaches the
-    # output at the least depth, since f[21] comes late
+    # Gates from each cell of the compare to its output
     steps = {netlist.driver[half[0]][0]: 0}
     frontier = [netlist.driver[half[0]][0]]
     while frontier:
@@ -556,6 +551,19 @@ def rewire_compare(netlist, simulation, patch, half, low_all, changes, signed):
                 continue
             steps[found[0]] = steps[cell] + 1
             frontier.append(found[0])
+
+    # Where a repair left an inverter ahead of a pin, both serve; take the
+    # pair nearest the compare's output
+    pairs = sorted({(low_pin, join_pin) for low_pin, join_pin, _ in sets},
+                   key=lambda pair: (steps.get(pair[0][0], 99) + steps.get(pair[1][0], 99), pair))
+    for low_pin, join_pin in pairs:
+        say(f"rewire: low bits at {low_pin[0]}/{low_pin[1]} with the join at {join_pin[0]}/{join_pin[1]} serve")
+    low_pin, join_pin = pairs[0]
+    sets = [entry for entry in sets if entry[0] == low_pin and entry[1] == join_pin]
+    candidates = [candidate for _, _, candidate in sets]
+
+    # Take the one whose bit, through the compare's own gates, reaches the
+    # output at the least depth, since f[21] comes late
     for candidate in candidates:
         say(f"rewire: all-ones candidate f[{candidate[4]}] at {candidate[0]}/{candidate[1]}, "
             f"{'inverted' if candidate[3] else 'direct'}, depth {netlist.level(candidate[2])}, "

@@ -122,8 +122,22 @@ if {$clock_gate_split_sinks > 0} {
         set groups [split_sinks $sinks $clock_gate_split_sinks]
         if {[llength $groups] == 1} continue
 
-        # Keep the first group on the gate, and give each other one a copy
-        $gate setLocation {*}[group_centre [lindex $groups 0]]
+        # Keep the first group on the gate, and give each other one a copy.
+        # A gate moved so far from a planned scan enable leaf joins the
+        # nearest leaf with room, as its copies do.
+        set centre [group_centre [lindex $groups 0]]
+        $gate setLocation {*}$centre
+        set enable [$gate findITerm SCE]
+        set enable_net [$enable getNet]
+        if {[$enable_net isDoNotTouch]} {
+            $enable_net setDoNotTouch 0
+            $enable disconnect
+            $enable_net setDoNotTouch 1
+            set net [scan_enable_leaf {*}$centre]
+            $net setDoNotTouch 0
+            $enable connect $net
+            $net setDoNotTouch 1
+        }
         set index 0
         foreach group [lrange $groups 1 end] {
             incr index
