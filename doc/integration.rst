@@ -379,15 +379,24 @@ A start-up sequence is:
 #. Release them, in either order.
 #. Send the first beat once ``s_axis_tready`` is high. It and ``ph_valid``
    stay low until the sample domain has left reset.
-#. Start the first AHB-Lite transfer at any time after ``fab_rst_n``
-   rises. ``hreadyout`` stays low while the fabric domain is in reset and
-   for one cycle after.
+#. Start the first AHB-Lite transfer with its address phase on the fourth
+   rising edge of ``fab_clk`` after ``fab_rst_n`` rises or later, for
+   example by waiting for ``hreadyout`` to rise or by counting 4 edges.
+   Every later transfer is served. A transfer taken earlier ends with
+   ERROR on the fifth edge and is not performed, except an ``ID`` word
+   access, which ends OKAY.
 
-``ID`` answers as soon as the fabric domain is out of reset. An access to
-any other register ends with ERROR until the fabric side has seen the
-sample domain leave reset, two to three cycles of ``fab_clk`` after the
-sample domain's release. With the nominal clocks that is less than 85 ns
-after ``samp_rst_n`` rises.
+``hready`` must be the bus's HREADY, which is high on an idle bus. On a bus
+with this slave alone it stays low through the reset, so after power-up
+the slave can give one ERROR response with no transfer on the third to
+fifth edges, which a master with no data phase open ignores.
+
+An access to any register but ``ID`` also needs the fabric side to have
+seen the sample domain leave reset, two to three cycles of ``fab_clk``
+after the sample domain's release, and ends with ERROR before that. With
+the nominal clocks that is less than 85 ns after ``samp_rst_n`` rises. If
+``samp_rst_n`` rises no later than ``fab_rst_n``, the first access from the
+fourth edge on is served.
 
 Scan
 ----

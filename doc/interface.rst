@@ -115,9 +115,11 @@ Sample stream
 
 A beat is taken on a rising edge of ``samp_clk`` with ``s_axis_tvalid`` and
 ``s_axis_tready`` both high. The specified rate is one beat every 16
-cycles. A four-beat FIFO absorbs beats that arrive early, so
-``s_axis_tready`` falls only when beats arrive faster than one per 16
-cycles for a while. No beat that was accepted is ever dropped.
+cycles. The mixer takes at most one beat every 2 x ``TONE_SLOTS`` cycles
+(16, or 8 in ``hampi_pna_s4``, whose blocks then shorten to 4,096 cycles).
+The input FIFO's four entries hold the beat being mixed and up to three
+early ones, and ``s_axis_tready`` falls as the third early beat is taken.
+No beat that was accepted is ever dropped.
 
 Phase stream
 ~~~~~~~~~~~~
@@ -165,7 +167,8 @@ transfers. ``ID`` answers with no wait state. Every other register lives in
 the sample domain and is reached through the bridge: ``hreadyout`` stays
 low while the access crosses, and the response is OKAY once the sample
 domain has acknowledged it. An ERROR response takes two cycles, as AHB-Lite
-requires.
+requires. ``hready`` must be the bus's HREADY, which is high on an idle
+bus.
 
 Register map
 ~~~~~~~~~~~~
@@ -249,9 +252,12 @@ Register map
      - imaginary spectrum sum, same index
 
 Slots at or above ``TONE_SLOTS`` read 0 and ignore writes. Other offsets
-read 0 and ignore writes, with an OKAY response. ``irq`` is high while any
-enabled ``IRQ_STATUS`` bit is set. It reaches the pin through a
-synchronizer, two to three fabric cycles after the status changes.
+read 0 and ignore writes, with an OKAY response. They are decoded in the
+sample domain, so they end with ERROR whenever a sample-domain register
+would. A write to a read-only register or field is ignored with an OKAY
+response. ``irq`` is high while any enabled ``IRQ_STATUS`` bit is set. It
+reaches the pin through a synchronizer, two to three fabric cycles after
+the status changes.
 
 A tone table write is loaded into its NCO at the next block boundary (see
 the specification, Frequency words and retunes). Reading ``TONE_DUT`` or
@@ -289,7 +295,10 @@ CONFIG fields
    * - 4:0
      - ``D``
      - 4
-     - peak search distance in zoom bins. Values above 30 act as 30.
+     - peak search distance in zoom bins. Values above 30 act as 30. Each
+       zoom transform's peak search uses the ``D`` held as its last stage
+       starts writing back, so a write that lands later applies from the
+       next transform.
    * - 8
      - ``LOCK_QUARTER``
      - 0
@@ -355,35 +364,46 @@ the reset ends.
        restarts at 0 with the next beat, the spectrum SRAMs keep their
        contents
      - the bridge's fabric half is cleared: a pending access ends with
-       ERROR, and every access to a sample-domain register ends with ERROR
-       until the sample domain has left reset. ``ID`` still answers OKAY.
+       ERROR unless the sample domain has already answered it (see Where
+       requests meet), and every access to a sample-domain register ends
+       with ERROR until the sample domain has left reset. ``ID`` still
+       answers OKAY.
    * - ``fab_rst_n`` alone
      - the bridge's sample half is cleared: a request in flight is dropped
        or completed, and its acknowledge is never seen as a new one.
        Registers, tone table and data path keep running.
-     - the AHB-Lite slave returns to idle, ``irq`` is low until the
-       synchronizer passes the level again
+     - the AHB-Lite slave holds ``hreadyout`` low and ends a transfer
+       left waiting with ERROR after the reset (see below), ``irq`` is low
+       until the synchronizer passes the level again
    * - both
      - as above
-     - as above, except that the first access to a sample-domain
-       register is served with the reset values (see below)
+     - as above, and the order of release decides whether the first
+       sample-domain access is served (see below)
 
 The bridge's held address, write data and read data registers have no
 reset. Each domain leaves reset two cycles of its own clock after its pin
 rises, through its reset synchronizer. ``s_axis_tready`` and ``ph_valid``
-stay low until then. ``hreadyout`` is low while the fabric domain is in
-reset and for one cycle after, so that no transfer is taken while the slave
-is still in reset. An access started in the first cycle after
-``fab_rst_n`` rises therefore waits until the slave leaves reset, and is
-then served normally. A sample-domain access also needs the sample domain
-out of reset, which the fabric half sees two to three fabric cycles after
-the sample domain's own release. Until then it ends with ERROR.
+stay low until then.
 
-When both pins are released together, the fabric half's copy of the
-sample reset leaves reset as released, so the first sample-domain access
-is not refused. It waits for the slave to leave reset and crosses the
-bridge, which takes longer than the sample domain's own release, and it
-ends OKAY with the reset values (``CONFIG`` reads 0x0000_0004).
+Edges of ``fab_clk`` are counted from the first rising edge after
+``fab_rst_n`` rises (edge 1). ``hreadyout`` is low while ``fab_rst_n`` is
+low and rises on edge 4. A transfer whose address phase is on edge 4 or
+later is served normally. A transfer taken earlier, or left waiting when
+``fab_rst_n`` falls, ends with ERROR on edge 5, except an ``ID`` word
+access, which ends OKAY. A transfer taken before edge 4 is not performed,
+while a write left waiting may already have taken effect. On a bus with
+this slave alone, ``hready`` stays low through the reset, so after
+power-up the slave can give one ERROR response with no transfer on edges
+3 to 5, which a master with no data phase open ignores.
+
+A sample-domain access also needs the fabric half to have seen the sample
+domain out of reset, two to three fabric cycles after the sample domain's
+own release, and ends with ERROR otherwise. The fabric half's copy of the
+sample reset reads as released while the fabric domain is in reset. If
+``samp_rst_n`` rises no later than ``fab_rst_n``, the first sample-domain
+access from edge 4 on is therefore served. If it rises later,
+sample-domain accesses may end with ERROR until two to three ``fab_clk``
+cycles after the sample domain leaves reset.
 
 Crossings
 ~~~~~~~~~
@@ -428,10 +448,17 @@ Where requests meet
      - ends with ERROR. From then on every sample-domain access ends with
        ERROR, the held registers unchanged, until the late acknowledge
        returns or a reset clears both halves. A write that timed out may
-       still take effect.
+       still take effect. An access waits this long only while
+       ``samp_clk`` is stopped, which is allowed outside reset in its low
+       phase. The sample domain resumes when the clock restarts.
    * - A host access while the sample domain is in reset, or pending when
        it enters reset
-     - ends with ERROR
+     - ends with ERROR. An access that the sample domain has already
+       answered when ``samp_rst_n`` falls may still end OKAY, a read with
+       its value from before the reset.
+   * - A write that clears a ``STATUS`` or ``IRQ_STATUS`` bit, or
+       ``LOST``, and a new event of that bit in one cycle
+     - the event wins. The bit stays set, and ``LOST`` reads 1.
    * - A start command during a pass
      - the pass in progress is finished as it began, and the next pass is
        fresh

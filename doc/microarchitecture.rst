@@ -250,7 +250,8 @@ toneest
    * - ``search_dist``
      - in
      - 5
-     - peak search distance ``D``
+     - peak search distance ``D``, taken in the cycle before each
+       transform's first snoop and held to its last
    * - ``er_en``, ``er_addr``
      - out
      - [1:0], [1:0][8:0]
@@ -417,6 +418,15 @@ hostif
 ``fab_clk``, and the bridge's sample half, the registers and the interrupt
 logic on ``samp_clk``. It takes both synchronized resets and synchronizes
 each into the other domain itself.
+
+The slave holds ``hreadyout`` low until the second ``fab_clk`` edge after
+its synchronized reset is released, which is edge 4 after the pin (see the
+interface description, Resets). Two flops without reset, set by a taken
+address phase and cleared by any edge with ``hready`` high, keep a data
+phase that the slave owns through the reset. A transfer kept so, or taken
+before the second edge, ends on the third, with ERROR or, for an ``ID``
+word access, OKAY. The bridge captures accesses only from the second edge
+on.
 
 .. list-table::
    :header-rows: 1

@@ -152,8 +152,8 @@ Mixer and decimator
 
 Each input beat carries one sample of each channel: the DUT channel's I and
 Q in ``s_axis_tdata[15:0]`` and ``[31:16]``, the reference channel's in
-``[47:32]`` and ``[63:48]``. A four-beat FIFO absorbs beats that arrive
-early.
+``[47:32]`` and ``[63:48]``. The beats wait in a four-entry input FIFO
+(see the interface description, Sample stream).
 
 The mixer uses only bits 31:22 of each word, a grid of 5 kHz, so the sine
 table index below is exact and the mixer adds no error that depends on the
@@ -208,14 +208,16 @@ epoch. The estimator and the unwrap unit use the word that mixed the block
 that they work on.
 
 A tone table write is loaded into the NCO at the next block boundary, and
-the NCO's epoch is then incremented. Until the first beat after reset is
-taken, a write is loaded at once, so that words written before the stream
-starts mix block 0. A pending retune of that NCO is
-discarded at that boundary. A retune computed from block ``b`` is accepted
-only if block ``b`` was mixed with the epoch that the NCO holds when the
-retune arrives, so estimates still in the two-block loop cannot undo a
-table write. The first estimate from a block mixed with the new word
-restarts phase prediction (see Unwrap and tracking).
+the NCO's epoch is then incremented. The boundary is the mixer's last write
+of a block, so a write that lands after it, even while the stream pauses,
+mixes the block after next. Until the first beat after reset is taken, a
+write is loaded at once, so that words written before the stream starts mix
+block 0. A pending retune of that NCO is discarded at that boundary. A
+retune computed from block ``b`` is accepted only if block ``b`` was mixed
+with the epoch that the NCO holds when the retune arrives, so estimates
+still in the two-block loop cannot undo a table write. The first estimate
+from a block mixed with the new word restarts phase prediction (see Unwrap
+and tracking).
 
 Butterfly engine
 ----------------
@@ -279,10 +281,12 @@ Tone estimator
 
 The estimator takes the last stage's writebacks of each zoom transform as
 they are written. Bin ``m`` (-32 to 31) is at position
-``bitrev6(m mod 64)``. With ``D`` the search distance (the ``SEARCH``
-register, at most 30), the peak ``m`` is the bin of largest power
+``bitrev6(m mod 64)``. With ``D`` the search distance (``CONFIG[4:0]``,
+at most 30), the peak ``m`` is the bin of largest power
 ``P = re^2 + im^2`` (unsigned 32 bits) among ``-D <= m <= D``. Among equal
-powers the lowest ``m`` wins. The search stays within ``D`` bins so that a
+powers the lowest ``m`` wins. Each transform's search uses the ``D`` held
+as its last stage starts writing back, so a write that lands later applies
+from the next transform. The search stays within ``D`` bins so that a
 stronger neighbouring tone cannot take over a slot's estimate. You must set
 ``D`` below the spacing, in zoom bins, to the nearest other tone.
 
