@@ -405,8 +405,8 @@ def stimulus(netlist, simulation, seed):
         simulation.set(f"hsize[{bit}]", [value >> bit & 1 for value in sizes])
     for bit in range(2, 16):
         simulation.set(f"haddr[{bit}]", [value >> (bit - 2) & 1 for value in words])
-    figures["id_cond"] = [ports["hsel"][i] and transfers[i] >> 1 and ports["hready"][i] and sizes[i] == 2
-                          and words[i] == 0 for i in range(PATTERNS)]
+    figures["address_phase"] = [ports["hsel"][i] and transfers[i] >> 1 and ports["hready"][i] for i in range(PATTERNS)]
+    figures["id_cond"] = [figures["address_phase"][i] and sizes[i] == 2 and words[i] == 0 for i in range(PATTERNS)]
     return figures
 
 def layout_places(path):
@@ -719,6 +719,18 @@ def main():
     config_write = find("CONFIG write", [access[i] and figures["u_hostif.u_bridge_fab.held_write"][i]
                                          and addresses[i] == 1 for i in range(PATTERNS)], near=config_home)
     id_read = find("ID read", figures["id_cond"], near=id_home)
+
+    # The slave also loads ID as it leaves reset, for an ID access that it
+    # owned through the reset or that is taken on that edge: out of reset
+    # low, and the owned or new data phase an ID word access
+    held = {name: simulation.values[netlist.q(name)] for name in
+            ("u_hostif.u_ahb.owned", "u_hostif.u_ahb.owned_id", "u_hostif.u_ahb.out_of_reset")}
+    bit_of = lambda name, index: held[name] >> index & 1
+    leaving = find("ID as reset ends", [not bit_of("u_hostif.u_ahb.out_of_reset", i) and
+                                        (figures["id_cond"][i] or (not figures["address_phase"][i]
+                                                                   and bit_of("u_hostif.u_ahb.owned", i)
+                                                                   and bit_of("u_hostif.u_ahb.owned_id", i)))
+                                        for i in range(PATTERNS)], near=id_home)
     hr_ack = register("u_xspec.hr_ack", read_home)
     write_data = register("u_hostif.u_bridge_fab.held_wdata[8]", config_home)
 
@@ -791,10 +803,11 @@ def main():
                 widened = patch.gate("aoi21", ["quarter_threshold", band, patch.positive(half, threshold_home)], threshold_home)
                 lost = (widened, False)
             lost_next = patch.positive(lost, threshold_home) if half[1] else patch.negative(lost, threshold_home)
+    id_load = patch.any_of([id_read, leaving], id_home)
     if id_polarity:
-        id_next = patch.any_of([id_read, (id_bit, True)], id_home)
+        id_next = patch.any_of([id_load, (id_bit, True)], id_home)
     else:
-        id_next = patch.all_of([(id_read[0], not id_read[1]), (id_bit, True)], id_home)
+        id_next = patch.all_of([(id_load[0], not id_load[1]), (id_bit, True)], id_home)
 
     patch.rewires = taken + ([(lost_mux[0][0], lost_mux[0][1], lost_next)] if lost_next else []) + [
         (read_cell, read_pin, patch.positive(read_next, read_home)),
