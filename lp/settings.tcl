@@ -22,14 +22,15 @@ if {[info exists ::env(LP_SPARE_PITCH)]} {
 # Clock trees: each SRAM port's clock gate takes the place of the macro
 # pin on the tree, with the drive of the base's pin buffer, and every
 # gate keeps its whole subtree. Leaf clusters
-# reach 150 um, and spare flops within 100 um of an ungated register join
+# reach 150 um, and spare flops within 150 um of an ungated register join
 # the nearest ungated leaf after the tree, rather than each taking a
-# branch of its own (trial M, runs/lp-trials.rst).
+# branch of its own (trials B2 and M, runs/lp-trials.rst). A joined flop
+# that would slow its leaf beyond the aim moves to the next leaf.
 set clock_gate_split_sinks 0
 set sram_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_cluster_diameter 150
 set spare_flop_leaves nearest
-set spare_flop_reach 100.0
+set spare_flop_reach 150.0
 
 # Clock gates whose clock pin is over the tree's slew aim keep their
 # edge: a buffer of their own (trials GP, GW and GX in runs/lp-trials.rst)

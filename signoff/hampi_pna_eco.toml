@@ -109,11 +109,11 @@ names = ["haddr[0]", "haddr[1]", "hburst", "hprot", "htrans[0]"]
 reason = "the slave takes word transfers only and serves bursts as single transfers, so the byte address, burst type, protection and the SEQ/NONSEQ distinction are not needed (interface description, AHB-Lite slave)"
 
 # Instances added, resized and moved by the change, against 3% of the
-# base's 44,302 logic cells (taps, fill, antenna diodes and SRAMs aside)
+# base's 43,846 logic cells (taps, fill, antenna diodes and SRAMs aside)
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 1329
+max = 1315
 
 # Committed hand-off views, equal to the ones just built
 [[rebuilt]]
