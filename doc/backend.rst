@@ -204,11 +204,13 @@ base's and then set the two changed figures.
 
 The change may add, resize or move at most 3% of the base's standard-cell
 instances. The count is taken over the logic cells alone: the base holds
-456,340 instances, of which 366,426 are fill, 45,503 taps, 101 antenna
-diodes and 8 SRAMs, which leaves 44,302 logic cells and a cap of 1,329
-instances. The revision's sign-off configuration holds that cap as a goal
-on ``cells_added + cells_resized + cells_moved``, so that a resized cell
-that also moved counts twice.
+456,383 instances, of which 366,949 are fill, 45,503 taps, 77 antenna
+diodes and 8 SRAMs, which leaves 43,846 logic cells and a cap of 1,315
+instances. The revision's sign-off configuration holds a cap as a goal on
+``cells_added + cells_resized + cells_moved``, so that a resized cell that
+also moved counts twice. The goal there is 1,329, 3% of the 44,302
+logic cells of an earlier layout of the base, and lies 14 above the cap of
+this layout.
 
 The stage works in this order:
 
@@ -295,26 +297,23 @@ on each revision's own extraction, late arrivals with the 5% derate.
      - Spread at ss
      - Mean insertion at ff
      - Spread at ff
-   * - Base (the layout of run S3, rebuilt)
-     - 4.747 ns
-     - 0.477 ns
-     - 1.693 ns
-     - 0.145 ns
-   * - Grade with the base's tree (run G1)
-     - 4.730 ns
-     - 0.396 ns
-     - 1.717 ns
-     - 0.120 ns
-   * - Grade (run S6)
-     - 4.022 ns
-     - 0.486 ns
-     - 1.477 ns
-     - 0.159 ns
+   * - Base
+     - 4.215 ns
+     - 0.514 ns
+     - 1.538 ns
+     - 0.152 ns
+   * - Speed grade
+     - 4.519 ns
+     - 0.468 ns
+     - 1.629 ns
+     - 0.151 ns
 
-The trials that led there, failed ones too, are in
-``runs/fast-clock-tree.rst``. The routed spread is about twice the tree
-builder's figure in every revision, because the builder balances on the
-placement estimate of the wires, whose error differs between long, sparse
+The grade's sample clock reaches its registers 0.30 ns later than the
+base's at ss and 0.09 ns later at ff, with a spread 0.05 ns smaller at ss.
+The trials that led to the grade's tree, failed ones too, are in
+``runs/fast-clock-tree.rst``. The routed spread is two to three times the
+tree builder's figure in every revision, because the builder balances on
+the placement estimate of the wires, whose error differs between long, sparse
 branches and dense ones; ``make clock-spread`` compares the two stages
 register by register (``runs/clock-spread.rst``). Scan replacement and stitching, the repairs
 at both corners, the antenna repair and the fill run as for the base,
@@ -350,8 +349,7 @@ stays at the west pins. The 16 SRAM clock pins hang two stages above the
 leaf that clocks their wrapper's registers, as in the base.
 
 The routed trees, from the project's clock report on each layout's own
-extraction (late arrivals with the 5% derate), are as follows. The base and
-the grade are their released layouts, the derivative is run L4.
+extraction (late arrivals with the 5% derate), are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -361,26 +359,25 @@ the grade are their released layouts, the derivative is run L4.
      - Speed grade, mean / spread
      - Compact, mean / spread
    * - ``samp_clk`` at ss
-     - 4.747 / 0.477 ns
-     - 4.022 / 0.486 ns
-     - 3.807 / 0.492 ns
+     - 4.215 / 0.514 ns
+     - 4.519 / 0.468 ns
+     - 4.027 / 0.368 ns
    * - ``samp_clk`` at ff
-     - 1.693 / 0.145 ns
-     - 1.477 / 0.159 ns
-     - 1.400 / 0.162 ns
+     - 1.538 / 0.152 ns
+     - 1.629 / 0.151 ns
+     - 1.458 / 0.131 ns
    * - ``fab_clk`` at ss
-     - 1.465 / 0.026 ns
-     - 1.498 / 0.044 ns
-     - 1.419 / 0.030 ns
+     - 1.242 / 0.028 ns
+     - 1.477 / 0.013 ns
+     - 1.235 / 0.032 ns
    * - ``fab_clk`` at ff
-     - 0.529 / 0.014 ns
-     - 0.538 / 0.020 ns
-     - 0.513 / 0.015 ns
+     - 0.454 / 0.025 ns
+     - 0.532 / 0.017 ns
+     - 0.449 / 0.019 ns
 
-The mean insertion of the sample clock is 0.94 ns shorter at ss than the
-base's, because the pin lies at the spine's end and the tree has no trunk.
-The spread stays near 0.5 ns at ss, as in the base and the grade, since
-the builder balances on the placement estimate of the wires.
+At ss the derivative's sample clock reaches its registers 0.19 ns sooner
+than the base's and 0.49 ns sooner than the grade's, with the smallest
+spread of the three.
 
 Scan enable tree
 ~~~~~~~~~~~~~~~~
@@ -388,12 +385,12 @@ Scan enable tree
 Under a 1.0 ns transition limit, the repair inside the timing-driven
 global placement builds the ``scan_en`` tree from chains of small cells,
 because ``scan_en`` is held by case analysis and its tree has no required
-time. It gave the derivative 17 levels, as it gave the grade 22. The
-derivative therefore plans its own tree (``flow/scan_enable_tree.tcl``),
-right after that placement step:
+time. It gives the speed grade 16 levels at placement. The derivative
+therefore plans its own tree (``flow/scan_enable_tree.tcl``), right after
+that placement step:
 
-#. Take out the repair's tree, 907 cells in run L4, and keep
-   its 10,416 scan enables.
+#. Take out the repair's tree, 896 cells in the production layout, and
+   keep its 10,425 scan enables.
 #. Cluster the scan enables by location into leaves of at most 18, each
    driven by a ``buf_4`` at its centre, and those buffers into branches of
    at most 6, each driven by a ``buf_8``, until one group is left.
@@ -406,7 +403,11 @@ right after that placement step:
 
 The clock tree stage adds the scan enables of the gate copies after the
 tree is fixed. Each copy joins the nearest leaf with room, and the leaves
-take 18 loads to leave that room under the fanout limit of 20.
+take 18 loads to leave that room under the fanout limit of 20. The stage
+also moves each split gate to the centre of its first group, and a gate
+so moved leaves its planned leaf and joins the nearest leaf with room in
+the same way. The final tree drives 10,769 scan enables, 344 of them on
+the copies, and its widest net has 20 loads, the fanout limit.
 
 .. list-table::
    :header-rows: 1
@@ -415,19 +416,19 @@ take 18 loads to leave that room under the fanout limit of 20.
      - Levels at placement
      - Levels in the final DEF
    * - Base
-     - 11
-     - 13
+     - 15
+     - 15
    * - Speed grade
-     - 22
-     - 24
+     - 16
+     - 18
    * - Compact
      - 9
      - 9
 
 Levels are those that the floorplan check counts on ``scan_en``. On the
-routed layout of run L4 the worst transition at a scan enable pin is
-0.946 ns, and the worst shift-mode slack from ``scan_en`` is 31.749 ns for
-setup and 3.026 ns for hold at ss, and 37.032 ns and 1.100 ns at ff
+routed production layout the worst transition at a scan enable pin is
+0.673 ns, and the worst shift-mode slack from ``scan_en`` is 31.602 ns for
+setup and 2.913 ns for hold at ss, and 36.981 ns and 1.047 ns at ff
 (``make compact-scan-enable-slack``).
 
 Repair
@@ -436,9 +437,8 @@ Repair
 The repairs run as in the base, at both corners and with the base's
 margins, under the derivative's constraints. Hold is therefore repaired at
 60 ps of uncertainty and transitions at 1.0 ns. On the final layout the
-flow's own timing (run L4) gives a setup WNS of +0.404 ns and a hold WNS of
-+0.041 ns, and sign-off (run S8) gives +0.673 ns at ss and +0.031 ns at ff
-on its own extraction. The 913 hold buffers take 0.76% of the cell area. The read
+flow's own timing gives a setup WNS of +1.067 ns and a hold WNS of
++0.032 ns. The 734 hold buffers take 0.57% of the cell area. The read
 registers are placed before the repairs (see the floorplan document,
 Compact derivative), and 312 of the 320 read-data nets run straight from
 the SRAM pin into the register's input gate.
@@ -448,29 +448,55 @@ Production layout and metal stepping
 
 The derivative's production layout places spare islands after the first
 legalization (``flow/spare_cells.tcl``) and synchronizer pairs after the
-timing-driven placement (``flow/synchronizers.tcl``); the figures are in
-``runs/compact-production.rst``. The spares are held (``FIRM``; the layout
-tool takes no ``FIXED`` status on an instance) and ``dont_touch``, their
-tie nets too, so no repair resizes, buffers or moves them. Each spare
+timing-driven placement (``flow/synchronizers.tcl``), as
+``runs/compact-production.rst`` describes. It holds 66 islands, 56 on the
+210 um grid and 10 added for logic cells out of reach, with 990 spare
+cells: 15 in each island, of which 12 are logic, one is an ``sdfrtp_1``
+and two are tie cells. The spares are held (``FIRM``; the layout tool
+takes no ``FIXED`` status on an instance) and ``dont_touch``, their tie
+nets too, so no repair resizes, buffers or moves them. Each spare
 flop's clock is on the flop's nearest ungated clock net before the tree is
 built, and the flop becomes ``dont_touch`` once the tree stands. The
 synchronizer stages are joined on one leaf after ``repair_clock_tree``,
 which may split them again if it runs later.
 
+The setup repairs after the clock tree and after global routing work to
+0.95 ns of setup uncertainty at ``u_unwrap.lost``, 0.6 ns above the
+clock's (``setup_reserve`` in ``compact/settings.tcl``). The metal
+stepping puts its spare gates between the released compare and that
+register, and a metal change can't resize the compare's own weak drivers,
+so the production layout holds the slack for it. Timed without the
+reserve on the layout's own extraction, the compare's path has +1.921 ns.
+
 The metal stepping's stage (``compact_m1/``) works on the routed
 production layout and changes only wiring:
 
 #. ``eco_nets.py`` simulates the routed netlist over 2,048 patterns and
-   takes the net for each signal the change needs, then builds the patch
-   as a netlist of NAND, NOR, inverter, AOI21 and mux gates over those
-   nets, joining the shallowest inputs first.
+   takes the net for each signal the change needs. The quarter test takes
+   over three inputs of the released compare, which the script also finds
+   by simulation over every input of the compare that reads ``f[21]``,
+   ``f[22]`` or ``f[30:22]``: the ``f[21]`` input of its test of the low
+   bits, the ``f[22]`` input of the gate that joins ``f[22]`` to that
+   test, and one input of its all-ones test. Of the pairs that serve for
+   the first two it takes the one nearest the compare's output, and of the
+   all-ones inputs the one whose bit reaches the output at the least
+   depth. It then builds the patch as a netlist of NAND2, NOR2, inverter,
+   AOI21, OAI21 and mux gates over those nets, joining the shallowest
+   inputs first. The patch is 22 gates and 2 registers, and takes over
+   5 pins: the three compare inputs, the ``CONFIG`` read-back of bit 8
+   and the ``ID`` bit.
 #. ``eco.tcl`` takes each gate's spare, nearest to the register it serves
    (the tightest register's first), counts them by island, connects them,
-   puts a spare buffer on each wire over 300 um, joins each new register's
-   data, reset, scan enable and scan input, and stitches it into its chain.
-   Stand-ins are tied at their unused inputs (an XOR as an inverter, an
-   OAI21 as a NOR2, an AOI21 as a NAND2). Tie nets that lose every load are
-   removed.
+   joins each new register's data, reset, scan enable and scan input, and
+   stitches it into its chain. It leaves out ``spare_4_inv_1_0``, whose
+   output the production layout's wires shut in. A patch wire over 250 um,
+   or one that a flop drives over more than 50 um, is driven through spare
+   buffers from island to island, and a wire that taps a routed net starts
+   at a buffer in the island nearest that net's driver. The stepping takes
+   12 buffers this way, and 36 spares in all (34 logic, 2 flops) from nine
+   islands. Stand-ins are tied at their unused inputs (an XOR as an
+   inverter, an OAI21 as a NOR2, an AOI21 as a NAND2). Tie nets that lose
+   every load are removed.
 #. Every signal net with pins within 60 um of a changed net's pins is made
    special, its wires fixed shapes; the changed nets are routed globally
    and in detail, with antennas cured by metal bridges alone.
@@ -483,6 +509,11 @@ production layout and changes only wiring:
 The router otherwise moves routed neighbours to make way, ``dont_touch``
 or not: a first try rerouted 13 nets outside the change, two clock nets
 among them.
+
+The stepping routes 75 nets (39 whose pins changed and 36 new ones),
+adds, removes, moves or resizes no cell, and changes 8 masks, ``mcon`` to
+``met4``. Its setup WNS in the flow's final timing is +1.005 ns, on the
+compare's path.
 
 Power recovery revision
 -----------------------
@@ -512,19 +543,19 @@ macro pins, and hangs the gate's clock pin where the base hangs the macro
 pin: two stages above the leaf that clocks the wrapper's registers, with
 the gate beside the pin in place of the base's pin buffer. Every logic
 gate keeps its whole subtree, and leaf clusters reach 150 um against the
-base's 60 um. Spare flops within 100 um of an ungated register are taken
+base's 60 um. Spare flops within 150 um of an ungated register are taken
 off before the tree is built and joined afterwards to the ungated leaf
 whose nearest register lies nearest (``flow/spare_flop_leaves.tcl``). A
 net that feeds a clock gate is not a leaf and takes none, since it is
 clocked about 1.2 ns ahead of the leaves. A joined leaf whose slew
 estimate passes the 0.21 ns aim gets the next larger buffer, and a flop
 whose leaf still misses the aim moves to the next nearest leaf. The other
-48 spare flops are sinks of the tree builder, as in the derivative.
+29 spare flops are sinks of the tree builder, as in the derivative.
 
 The tree builder hangs each clock gate high in the tree, where its
 subtree makes up the stages below, so a gate can share a long branch net
-with the next level's buffers: 40 of the 152 gate clock pins see over
-150 ps at tt on the routed layout. The tree stage can give the slow gates
+with the next level's buffers: 54 of the 152 gate clock pins see over
+150 ps at tt on the routed layout, the worst 239.7 ps. The tree stage can give the slow gates
 a buffer of their own after the skew repair (``gate_clock_pin_mend``,
 ``flow/gate_clock_pins.tcl``): inline on their net, or, balanced, inline
 or beside their old driver wherever the register arrivals stay within

@@ -42,22 +42,22 @@ included. For a die of width ``W`` and height ``H`` with the notch corner at
    * - Eight SRAMs, 683.1 x 416.54 um each
      - 2,276,308
    * - Standard cells after the scan swap
-     - 458,901
+     - 459,597
    * - 45,503 taps
      - 56,933
    * - Total
-     - 2,792,142
+     - 2,792,838
    * - Core at W = 2,660 um, H = 2,720 um
      - 6,115,072
    * - Utilization
-     - 45.66%
+     - 45.67%
 
 The taps grow with the core, so the outline was solved with the tap count
-scaled by the row area. The cell area is that of the frozen RTL (35,643
-cells from synthesis). The die is 60 um taller than wide for a reason of
-the grid: the notch's inner edge must clear a whole pair of met5 straps.
-With the core's notch edge between the VPWR strap at y = 1,665 um and the
-VGND strap at y = 1,755 um, the grid generator adds a met5 strap off the
+scaled by the row area. The cell area is that of the current netlist
+(35,586 cells from synthesis). The die is 60 um taller than wide for a
+reason of the grid: the notch's inner edge must clear a whole pair of met5
+straps. With the core's notch edge between the VPWR strap at y = 1,665 um
+and the VGND strap at y = 1,755 um, the grid generator adds a met5 strap off the
 chip's pitch below the notch (seen on square dies of 2,680 to 2,700 um). At
 a height of 2,720 um the core's notch edge lies at 1,758 um, above both.
 The outline is frozen with the RTL, and ``make check-floorplan`` fails if
@@ -161,7 +161,8 @@ Regions
 ~~~~~~~
 
 The logic is not fenced. The placer puts it where the macros and pins draw
-it:
+it, and the table gives the median position of each unit's named cells in
+the placed DEF.
 
 .. list-table::
    :header-rows: 1
@@ -169,23 +170,27 @@ it:
    * - Unit
      - Median cell position
    * - Input FIFO (``u_mixdec.u_input``)
-     - 1,874, 1,716, at the notch edge
+     - 1,725, 1,724, at the notch edge
    * - Mixer and decimator (``u_mixdec.u_cmul``, ``u_decimator``)
-     - 1,300 to 1,418, about 1,710, along the notch edge
+     - 1,136 to 1,406, 1,670 to 1,724, under the notch edge level, west of
+       the inner corner
+   * - NCO bank (``u_mixdec.u_ncos``)
+     - 787, 1,773, between the real sums and the phase history
    * - Butterfly datapath (``u_bfly.u_datapath``)
-     - 1,005, 1,678, south of the phase history, west of the inner corner
+     - 978, 1,531, south of the phase history, west of the inner corner
    * - Accumulator product (``u_xspec.u_product``)
-     - 828, 1,172, between the spectrum sums and the zoom banks
+     - 793, 1,401, between the spectrum sums and the zoom banks
+   * - NCO word history (``u_mixdec.u_words``)
+     - 838, 830, between the imaginary sums and zoom bank 2
    * - Unwrap (``u_unwrap``)
-     - 1,082, 827, centre
+     - 974, 544, just south of the lower macro row
    * - Phase stream FIFO (``u_phout``)
-     - 1,304, 275, at the south pins
-   * - AHB-Lite slave and bridge (``u_hostif``)
-     - 42 to 414, about 480, at the west pins
+     - 1,252, 207, at the south pins
+   * - AHB-Lite slave, bridge and registers (``u_hostif``)
+     - 27 to 519, 430 to 503, at the west pins
 
-The NCO bank and the block history of the NCO words (``u_mixdec.u_ncos``,
-``u_mixdec.u_words``) sit south of the centre, beside the unwrap unit that
-reads all 1,024 bits of the word history.
+The word history sits beside the unwrap unit, which reads all 1,024 of its
+bits.
 
 Pins
 ----
@@ -267,9 +272,9 @@ strap that crosses them, two or three of each net for a macro.
 The first estimate at placement fed every met5 strap along its whole
 length and took default switching, and gave 0.22% on ``VPWR``. Sign-off
 feeds each strap at its west end only and takes the switching of the
-testbench's workload. On the released layout (runs S3 to S7) it gives
-2.20% on ``VPWR`` and 1.76% on ``VGND``, with 101.7 mW at the typical
-corner, 68.4 mW of it in the SRAMs. These figures rest on the SRAM's
+testbench's workload. On the base's layout (run S20) it gives 2.20% on
+``VPWR`` and 1.77% on ``VGND``, with 101.1 mW at the typical corner,
+68.4 mW of it in the SRAMs. These figures rest on the SRAM's
 typical-only model and are estimates. They leave 0.8 point of the 3% limit
 to the levels above.
 
@@ -291,15 +296,15 @@ flop.
    * - Chains
      - Clock
      - Flops each
-   * - 0
-     - ``samp_clk``
-     - 1,453
-   * - 1 to 6
+   * - 0 and 3
      - ``samp_clk``
      - 1,454
+   * - 1, 2 and 4 to 6
+     - ``samp_clk``
+     - 1,455
    * - 7
      - ``fab_clk``
-     - 103
+     - 106
 
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree
 with no net over 20 loads. The port buffering skips inputs under case
@@ -620,7 +625,7 @@ north edge (2,363.68 um) and its notch edge (1,411.68 um) each lie above a
 ``VGND`` strap and below the next ``VPWR`` strap, 68.68 and 16.68 um above
 ``VGND``, so the grid generator adds no strap off the pitch and the band
 under the notch sees both nets. The width makes the standard cells with
-scan flops, the taps and the SRAMs fill 45.73% of the L core (45.9% with
+scan flops, the taps and the SRAMs fill 45.74% of the L core (45.9% with
 the spare islands). The die box of 5,343,750 um2 is under the ceiling of
 5,500,000 um2.
 

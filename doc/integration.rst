@@ -174,7 +174,9 @@ nothing but the supply straps. Its GDS holds filler and tap cells but no metal
 fill: the chip's fill and its density check must cover the block's area.
 The block's sign-off DRC runs without the kit's density rules; the kit's
 density deck, an upper bound over the whole die with no minimum, found
-nothing on the power recovery revision's GDS in the one run made (D1). The top must not route any signal over the
+nothing on earlier layouts of the power recovery revision (run D1) and the
+four-slot derivative (run D2), and has not been run on the present
+layouts. The top must not route any signal over the
 block, on any layer. On met5 the top may only continue its supply straps
 onto the block's straps at the same places. The LEF obstructs the rest of
 met5 over the block, and the space between the straps is not offered to
@@ -187,7 +189,7 @@ Clocks
 other. Each enters at its pin and drives a separate tree inside the block.
 The table gives the arrival of the rising edge at the register clock
 pins, measured from the clock pin, from the project's clock-tree report
-of each routed revision (``make clock-reports``, run E1).
+of each routed revision (``make clock-reports``, run S20).
 The report reads one corner a session, with the revision's own extraction
 at that corner, and gives late arrivals with the 5% derate of the
 constraints. The skew is the latest arrival minus the earliest. The SRAM
@@ -207,70 +209,70 @@ clock pins are not counted among the registers.
    * - base
      - ``samp_clk``
      - ss_100C_1v60
-     - 10,177
-     - 4.495
-     - 4.747
-     - 4.972
-     - 0.477
+     - 10,183
+     - 3.940
+     - 4.215
+     - 4.454
+     - 0.514
    * - base
      - ``samp_clk``
      - ff_n40C_1v95
-     - 10,177
+     - 10,183
+     - 1.457
+     - 1.538
+     - 1.609
+     - 0.152
+   * - base
+     - ``fab_clk``
+     - ss_100C_1v60
+     - 106
+     - 1.221
+     - 1.242
+     - 1.248
+     - 0.028
+   * - base
+     - ``fab_clk``
+     - ff_n40C_1v95
+     - 106
+     - 0.441
+     - 0.454
+     - 0.465
+     - 0.025
+   * - ECO
+     - ``samp_clk``
+     - ss_100C_1v60
+     - 10,183
+     - 3.938
+     - 4.211
+     - 4.450
+     - 0.512
+   * - ECO
+     - ``samp_clk``
+     - ff_n40C_1v95
+     - 10,183
+     - 1.456
+     - 1.537
      - 1.608
-     - 1.693
-     - 1.753
-     - 0.145
-   * - base
-     - ``fab_clk``
-     - ss_100C_1v60
-     - 103
-     - 1.452
-     - 1.465
-     - 1.478
-     - 0.026
-   * - base
-     - ``fab_clk``
-     - ff_n40C_1v95
-     - 103
-     - 0.521
-     - 0.529
-     - 0.535
-     - 0.014
-   * - ECO
-     - ``samp_clk``
-     - ss_100C_1v60
-     - 10,177
-     - 4.488
-     - 4.744
-     - 4.968
-     - 0.480
-   * - ECO
-     - ``samp_clk``
-     - ff_n40C_1v95
-     - 10,177
-     - 1.607
-     - 1.692
-     - 1.752
-     - 0.145
+     - 0.152
    * - ECO
      - ``fab_clk``
      - ss_100C_1v60
-     - 103
-     - 1.452
-     - 1.465
-     - 1.478
-     - 0.026
+     - 106
+     - 1.221
+     - 1.242
+     - 1.248
+     - 0.028
    * - ECO
      - ``fab_clk``
      - ff_n40C_1v95
-     - 103
-     - 0.521
-     - 0.529
-     - 0.535
-     - 0.014
+     - 106
+     - 0.441
+     - 0.454
+     - 0.465
+     - 0.025
 
 The ECO revision keeps the base clock tree. Its arrivals differ from the
-base's by at most 7 ps, through the loads of the resized cells near the
+base's by at most 4 ps, through the loads of the resized cells near the
 tree's leaves.
 
 The Liberty views are timed on the routed and extracted layout, and their
@@ -343,17 +345,17 @@ moment, and the top captures it then.
 In the written constraints of the views folder, each budget is set
 against the clock pin of one register of the block whose arrival lies at
 the mean (``-reference_pin``), so your timer takes the same reference.
-Sign-off's clock check gives the mean arrivals without derate: 4.592 ns at
-ss and 1.663 ns at ff for ``samp_clk``, 1.391 ns and 0.506 ns for
-``fab_clk`` (run E1, equal to the base's within 5 ps).
+Sign-off's clock check gives the mean arrivals without derate: 4.084 ns at
+ss and 1.514 ns at ff for ``samp_clk``, 1.178 ns and 0.433 ns for
+``fab_clk`` (run S20, equal to the ECO revision's within 3 ps).
 
 The top meets this when the registers on its side of each interface are
 clocked at the block's mean register arrival. When you build the chip's
 clock tree, give each clock pin of the block the mean insertion delay from
-the table above as the delay that lies behind the pin (4.747 ns at ss and
-1.693 ns at ff for ``samp_clk``, 1.465 ns and 0.529 ns for ``fab_clk``).
+the table above as the delay that lies behind the pin (4.215 ns at ss and
+1.538 ns at ff for ``samp_clk``, 1.242 ns and 0.454 ns for ``fab_clk``).
 The tree then balances your registers against the block's. The block keeps
-its port registers within 0.230 ns of the mean (sign-off run S2) and
+its port registers within 0.233 ns of the mean (sign-off run S20) and
 absorbs that spread in its part of the period.
 
 The block was timed with each input driven by a ``sky130_fd_sc_hd__buf_4``
@@ -410,17 +412,17 @@ All flops are scan flops, on eight chains. Chain ``i`` runs from
    * - Chains
      - Clock
      - Flops each
-   * - 0
-     - ``samp_clk``
-     - 1,453
-   * - 1 to 6
+   * - 0 and 3
      - ``samp_clk``
      - 1,454
+   * - 1, 2 and 4 to 6
+     - ``samp_clk``
+     - 1,455
    * - 7
      - ``fab_clk``
-     - 103
+     - 106
 
-A full load or unload takes 1,454 shift cycles. The flops of each chain,
+A full load or unload takes 1,455 shift cycles. The flops of each chain,
 from ``scan_in`` to ``scan_out``, are listed by instance name in
 ``scan_chains.txt`` in the build folder.
 
@@ -435,7 +437,7 @@ timing assumes both at 0.
 Power and IR drop
 -----------------
 
-Sign-off run S2 gave the figures below for the base revision. Power is
+Sign-off run S20 gave the figures below for the base revision. Power is
 taken at the typical corner (1.80 V), with the activity of the testbench's
 workload on the final netlist at the 12.207 ns sample period. The SRAMs
 have a typical-only Liberty view, and each SRAM is counted with the
@@ -449,13 +451,13 @@ drop therefore rest on the typical-only view and are estimates.
      - Value
      - Specification's limit
    * - Power
-     - 101.7 mW, 68.4 mW of it in the SRAMs (estimate)
+     - 101.1 mW, 68.4 mW of it in the SRAMs (estimate)
      -
    * - Static IR drop on ``VPWR``
-     - 2.20%, 39.7 mV (estimate)
+     - 2.20%, 39.6 mV (estimate)
      - 3%
    * - Static IR drop on ``VGND``
-     - 1.76% (estimate)
+     - 1.77% (estimate)
      - 3%
 
 The drop was computed with each net fed at one point on each met5 strap,
@@ -487,11 +489,11 @@ requires a setup slack of zero or more at ss.
 
 The other limits and the port budgets are the same in both revisions.
 
-The change resizes 48 drivers, 27 of which moved by up to 13 um when they
-were legalized, and adds 3 buffers. That is 51 changed instances of the
-base's 44,302 logic cells (0.12%). Counted as sign-off's goal counts them,
-added plus resized plus moved, it is 78 against the cap of 1,329, which
-is 3% of those cells (run E1).
+The change resizes 44 drivers, 22 of which moved by up to 8 um when they
+were legalized, and adds 1 buffer. That is 45 changed instances of the
+base's 43,846 logic cells (0.10%). Counted as sign-off's goal counts them,
+added plus resized plus moved, it is 67 against the cap of 1,315, which
+is 3% of those cells (run S20).
 
 .. list-table::
    :header-rows: 1
@@ -552,10 +554,11 @@ transition limit, with the same port budgets in ns.
 The grade's sample clock tree is built from the pin without the base's
 trunk, with a copy of each clock gate beside every group of up to 20 of its
 registers of the sample clock. The fabric clock's tree and gates are built
-as in the base. The sample clock reaches the registers about 0.7 ns sooner
-than in the base at ss, so when you build the chip's tree for the grade,
-balance it to the figures below, which belong to the part that is fitted. They come from the project's clock-tree report on the grade's
-routed layout, late arrivals with the 5% derate (run S6).
+as in the base. The sample clock reaches the registers about 0.30 ns later
+than in the base at ss and 0.09 ns later at ff, so when you build the
+chip's tree for the grade, balance it to the figures below, which belong
+to the part that is fitted. They come from the project's clock-tree report
+on the grade's routed layout, late arrivals with the 5% derate (run S20).
 
 .. list-table::
    :header-rows: 1
@@ -569,59 +572,60 @@ routed layout, late arrivals with the 5% derate (run S6).
      - Base mean (ns)
    * - ``samp_clk``
      - ss_100C_1v60
-     - 3.715
-     - 4.022
-     - 4.201
-     - 0.486
-     - 4.747
+     - 4.257
+     - 4.519
+     - 4.725
+     - 0.468
+     - 4.215
    * - ``samp_clk``
      - ff_n40C_1v95
-     - 1.371
-     - 1.477
-     - 1.530
-     - 0.159
-     - 1.693
+     - 1.548
+     - 1.629
+     - 1.698
+     - 0.151
+     - 1.538
    * - ``fab_clk``
      - ss_100C_1v60
-     - 1.479
-     - 1.498
-     - 1.522
-     - 0.044
-     - 1.465
+     - 1.469
+     - 1.477
+     - 1.482
+     - 0.013
+     - 1.242
    * - ``fab_clk``
      - ff_n40C_1v95
-     - 0.526
-     - 0.538
-     - 0.546
-     - 0.020
-     - 0.529
+     - 0.523
+     - 0.532
+     - 0.540
+     - 0.017
+     - 0.454
 
-Sign-off's clock check gives the mean arrivals without derate as 3.898 ns
-at ss and 1.455 ns at ff for ``samp_clk``, and 1.423 ns and 0.514 ns for
-``fab_clk`` (run S6). The grade keeps its port registers within 0.150 ns
+Sign-off's clock check gives the mean arrivals without derate as 4.429 ns
+at ss and 1.626 ns at ff for ``samp_clk``, and 1.406 ns and 0.510 ns for
+``fab_clk`` (run S20). The grade keeps its port registers within 0.206 ns
 of the mean at ss.
 
 The grade's port timing is signed off with your registers clocked at the
 grade's own mean arrival. If you fit the grade into a chip whose tree is
-balanced for the base, your registers on the sample clock are clocked
-about 0.69 ns later at ss and 0.21 ns later at ff, relative to the block's,
-than the grade's budgets assume, while the fabric clock moves by less than
-35 ps (sign-off's mean arrivals of the two runs). Shifting the grade's
-worst output hold at ff (+0.29 ns) by that amount leaves about +0.08 ns,
-and the worst input hold at ff (+0.050 ns on ``hwdata[23]``, a fabric
-input) about +0.04 ns. These are estimates from the reports, not a
-timing run, and the input setup of the sample ports under that shift was
-not measured, so balance the chip's tree to the part you fit.
+balanced for the base, your registers are clocked earlier, relative to the
+block's, than the grade's budgets assume: about 0.35 ns at ss and 0.11 ns
+at ff on the sample clock, and 0.23 ns and 0.08 ns on the fabric clock
+(sign-off's mean arrivals of the two runs). Output setup and input hold
+lose that amount. The grade's worst output setup at ss, +1.79 ns on
+``ph_data[41]``, would fall to about +1.45 ns. Its worst input hold at ff
+on the sample stream, +0.142 ns on ``s_axis_tdata[56]``, would fall to
+about +0.03 ns, and on the fabric inputs, +0.062 ns on ``hwdata[13]``, to
+about -0.015 ns, which fails. These are estimates from the reports, not a
+timing run, so balance the chip's tree to the part you fit.
 
 The port budgets stay 4.9 ns on the sample stream, 6.1 ns on the phase
 stream and 10 ns on AHB-Lite and ``irq``, measured from the mean clock
 arrival as for the base. At 10.172 ns the block's own share of the sample
 stream and phase stream paths falls to 5.27 ns and 4.07 ns, less the
-uncertainty, which the block meets with 2.14 ns to spare on its outputs at
+uncertainty, which the block meets with 1.79 ns to spare on its outputs at
 ss. The scan ports get a fifth of the period in functional mode,
 2.034 ns.
 
-Power and IR drop at 98.304 MHz, from sign-off run S6 at the typical corner
+Power and IR drop at 98.304 MHz, from sign-off run S20 at the typical corner
 on the workload run at 10.172 ns, count each SRAM at 4.8 mW, the 4 mW of
 the base scaled with the clock. Both rest on the SRAM's typical-only view
 and are estimates.
@@ -634,19 +638,19 @@ and are estimates.
      - Base
      - Specification's limit
    * - Power
-     - 125.4 mW (estimate)
-     - 101.7 mW (estimate)
+     - 125.2 mW (estimate)
+     - 101.1 mW (estimate)
      -
    * - Static IR drop on ``VPWR``
-     - 2.72%, 48.9 mV (estimate)
+     - 2.71%, 48.9 mV (estimate)
      - 2.20%
      - 3%
    * - Static IR drop on ``VGND``
-     - 2.19% (estimate)
-     - 1.76%
+     - 2.16% (estimate)
+     - 1.77%
      - 3%
 
-The drop leaves 0.28 points of the 3% on ``VPWR``, against 0.80 for the
+The drop leaves 0.29 points of the 3% on ``VPWR``, against 0.80 for the
 base. Feed the straps at both ends where you can.
 
 ``make fast-views`` writes the grade's views into
@@ -659,10 +663,12 @@ Power recovery revision
 The power recovery revision, ``hampi_pna_lp``, is a new layout of the
 base's function on the base's outline, with the base's pins, pin order and
 met5 straps. Each SRAM clock pin is driven through a clock gate of its
-own, so the block draws 69.6 mW at tt on the workload run against the
-base's 101.7 mW. It takes the ECO revision's limits (60 ps hold
+own, so the block draws 69.7 mW at tt on the workload run against the
+base's 101.1 mW. It takes the ECO revision's limits (60 ps hold
 uncertainty, 1.0 ns data transition) and the base's clocks and port
-budgets. The figures below are from run S13, the release 1.4 sign-off.
+budgets. The clock arrivals below come from the project's clock-tree
+report on each revision's layout, and the other figures from their
+sign-off runs in S20.
 
 .. list-table::
    :header-rows: 1
@@ -671,29 +677,29 @@ budgets. The figures below are from run S13, the release 1.4 sign-off.
      - Base
      - Power recovery
    * - Power at tt, workload run
-     - 101.7 mW
-     - 69.6 mW
+     - 101.1 mW
+     - 69.7 mW
    * - Setup slack at ss, sample clock
-     - +1.072 ns
-     - +0.649 ns
+     - +0.949 ns
+     - +0.119 ns
    * - Hold slack at ff, both modes
-     - +0.038 ns (40 ps)
-     - +0.038 ns (60 ps)
+     - +0.022 ns (40 ps)
+     - +0.044 ns (60 ps)
    * - Sample clock arrival at ss / ff, mean
-     - 4.747 / 1.693 ns
-     - 5.202 / 1.874 ns
+     - 4.215 / 1.538 ns
+     - 4.360 / 1.573 ns
    * - Fabric clock arrival at ss / ff, mean
-     - 1.465 / 0.529 ns
-     - 1.476 / 0.531 ns
+     - 1.242 / 0.454 ns
+     - 1.427 / 0.518 ns
    * - Static IR drop, worse rail
      - 2.20%
-     - 1.54%
+     - 1.53%
 
 The revision's LEF has the base's SIZE and the same pin names, shapes,
-layers and order; only the antenna figures inside 208 pins' sections
+layers and order; only the antenna figures inside 200 pins' sections
 differ, so take its own LEF into the chip's antenna check. Its clock
 arrivals differ from the base's, so time the top with its own Liberty
-views. The block carries 105 islands of spare cells for later metal
+views. The block carries 107 islands of spare cells for later metal
 changes.
 
 Compact derivative
@@ -706,9 +712,9 @@ sample stream and the sample clock enter, the host reaches it over
 AHB-Lite on the west edge, and the phase stream leaves on the south edge.
 Its function, registers, cycle counts and scan chains are the base's, and
 its limits are the second stepping's (60 ps of hold uncertainty, a 1.0 ns
-data transition limit). Its production layout holds 65 islands of spare
-cells on a 210 um grid, so that a later change costs metal masks alone;
-the first such change is the metal stepping below.
+data transition limit). Its production layout holds 66 islands of spare
+cells, 56 of them on a 210 um grid, so that a later change costs metal
+masks alone; the first such change is the metal stepping below.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -772,10 +778,10 @@ Clocks
 
 The sample clock tree is grown from its pin without a trunk, with a copy
 of each sample clock gate beside every group of up to 20 of its
-registers. The fabric clock tree is built as in the base. The 65 spare
-flops are sinks of the trees (64 on ``samp_clk``, one on ``fab_clk``).
+registers. The fabric clock tree is built as in the base. The 66 spare
+flops are sinks of the trees (65 on ``samp_clk``, one on ``fab_clk``).
 Arrivals from the project's clock-tree report on the routed production
-layout (run P1), late arrivals with the 5% derate, are as follows.
+layout, late arrivals with the 5% derate, are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -789,35 +795,36 @@ layout (run P1), late arrivals with the 5% derate, are as follows.
      - Base mean (ns)
    * - ``samp_clk``
      - ss_100C_1v60
-     - 3.623
-     - 3.916
-     - 4.132
-     - 0.509
-     - 4.747
+     - 3.783
+     - 4.027
+     - 4.151
+     - 0.368
+     - 4.215
    * - ``samp_clk``
      - ff_n40C_1v95
-     - 1.349
-     - 1.424
-     - 1.500
-     - 0.151
-     - 1.693
+     - 1.374
+     - 1.458
+     - 1.505
+     - 0.131
+     - 1.538
    * - ``fab_clk``
      - ss_100C_1v60
-     - 1.377
-     - 1.391
-     - 1.414
-     - 0.038
-     - 1.465
+     - 1.224
+     - 1.235
+     - 1.256
+     - 0.032
+     - 1.242
    * - ``fab_clk``
      - ff_n40C_1v95
-     - 0.492
-     - 0.507
-     - 0.525
-     - 0.033
-     - 0.529
+     - 0.437
+     - 0.449
+     - 0.456
+     - 0.019
+     - 0.454
 
-The metal stepping keeps this tree: its two new registers are spare flops
-that were sinks already, so these figures hold for it too.
+The metal stepping keeps this tree. Its two new registers are spare flops
+that were sinks already, and its arrivals differ from these by at most
+3 ps.
 
 When you build the chip's clock tree, give each clock pin of the derivative
 its own mean insertion delay from this table, as for the base.
@@ -851,7 +858,7 @@ SRAM's typical-only view and are estimates.
      - Specification's limit
    * - Power
      - 104.2 mW, 68.4 mW of it in the SRAMs (estimate)
-     - 101.7 mW (estimate)
+     - 101.1 mW (estimate)
      -
    * - Static IR drop on ``VPWR``
      - 1.61%, 28.9 mV (estimate)
@@ -859,7 +866,7 @@ SRAM's typical-only view and are estimates.
      - 3%
    * - Static IR drop on ``VGND``
      - 1.41% (estimate)
-     - 1.76%
+     - 1.77%
      - 3%
 
 The drop was computed with each strap fed at its west end only. The
@@ -916,10 +923,15 @@ paths listed below.
 Spare cells used
 ~~~~~~~~~~~~~~~~
 
-The change takes 32 of the production layout's 780 logic spares and 2 of
-its 65 spare flops, from ten islands (``runs/compact-m1-eco.rst``). The
-quarter test itself is eight gates in island 24, beside the unwrap unit's
-compare, which take three of the compare's inputs over:
+The change takes 34 of the production layout's 792 logic spares and 2 of
+its 66 spare flops (``runs/layouts-1.6.rst``). Its 22 gates and 2
+registers come from islands 0, 1, 4, 7, 24 and 25, and the 12 buffers on
+its long wires from islands 1, 4, 7, 13, 14, 15 and 25, nine islands in
+all. The quarter test itself is six gates in island 24, beside the unwrap
+unit's compare. They take three of the compare's inputs over: the
+``f[21]`` input of its test of the low bits, the ``f[22]`` input of the
+gate that joins ``f[22]`` to that test, and one input of its all-ones
+test of ``f[30:22]``.
 
 .. list-table::
    :header-rows: 1
@@ -931,20 +943,20 @@ compare, which take three of the compare's inputs over:
      - 2, the new registers ``LOCK_QUARTER`` and the block's threshold
      - 7, 25
    * - ``buf_2``
-     - 11, on wires over 250 um and at the new registers' outputs
-     - 1, 4, 7, 13, 14, 15, 25, 26
+     - 12, on wires over 250 um and at the new registers' outputs
+     - 1, 4, 7, 13, 14, 15, 25
    * - ``nand2_1``
      - 5
-     - 1, 24, 25
-   * - ``nor2_1``
-     - 4
      - 0, 1, 24
+   * - ``nor2_1``
+     - 5
+     - 0, 1, 24, 25
    * - ``inv_1``
-     - 6
-     - 0, 1, 4, 24
+     - 7
+     - 0, 1, 4, 24, 25
    * - ``xor2_1`` as inverter
-     - 2
-     - 1, 24
+     - 1
+     - 1
    * - ``o21ai_1``
      - 1
      - 24
@@ -955,17 +967,17 @@ compare, which take three of the compare's inputs over:
      - 2, the two registers' load muxes
      - 7, 25
 
-``LOCK_QUARTER`` is ``spare_7_sdfrtp_1_0`` in scan chain 4, ahead of
-``u_hostif.u_irq.irq_enable[0]``, and the threshold register is
+``LOCK_QUARTER`` is ``spare_7_sdfrtp_1_0`` in scan chain 3, ahead of
+``u_hostif.u_regs.lost_sticky``, and the threshold register is
 ``spare_25_sdfrtp_1_0`` in chain 2, ahead of
-``u_unwrap.estimate_freq[23]``. Chains 2 and 4 have 1,455 flops each, one
-more than in the production layout; the order of every chain is in
-``build/hampi_pna_compact_m1/scan_chains.txt``.
+``u_unwrap.estimate_freq[23]``. Chain 2 has 1,456 flops and chain 3 has
+1,455, one more each than in the production layout. The order of every
+chain is in ``build/hampi_pna_compact_m1/scan_chains.txt``.
 
 Nets and masks
 ~~~~~~~~~~~~~~
 
-The change routes 72 nets: 38 whose pins changed and 34 new ones, and
+The change routes 75 nets: 39 whose pins changed and 36 new ones, and
 removes two tie nets that lost every load. Every other net keeps its wires
 as they are in the production layout. A comparison of the two GDS files
 layer by layer gives the masks to cut again:
@@ -999,28 +1011,30 @@ flow's extraction of the stepping's layout:
      - Hold
    * - ``u_unwrap.lost``
      - the compare, from the frequency change
-     - +0.253 ns
-     - +0.312 ns
+     - +1.005 ns
+     - +0.350 ns
    * - ``u_hostif.u_bridge_samp.held_rdata[8]``
      - ``LOCK_QUARTER`` read-back, from ``held_addr``, under the
        crossing's bound
-     - +2.768 ns
-     - +0.793 ns
+     - +1.563 ns
+     - +0.801 ns
    * - ``u_hostif.u_ahb.hrdata[0]``
      - ``ID`` bit 0, from ``haddr``
-     - +3.719 ns
-     - +0.477 ns
+     - +3.578 ns
+     - +0.430 ns
    * - threshold register
      - its load, from ``est_nco``
-     - +4.919 ns
-     - +0.313 ns
+     - +5.193 ns
+     - +0.293 ns
    * - ``LOCK_QUARTER``
-     - its write, from ``held_wdata[8]``, under the crossing's bound
-     - +4.470 ns
-     - +0.442 ns
+     - its write, from ``held_addr``, under the crossing's bound
+     - +4.035 ns
+     - +0.476 ns
 
-The compare's path was +0.986 ns in the production layout. No pin of the
-change exceeds the 1.0 ns transition limit.
+The compare's path has +1.921 ns in the production layout, whose setup
+repair keeps slack at ``u_unwrap.lost`` for the change (see the back-end
+document, Production layout and metal stepping). No pin of the change
+exceeds the 1.0 ns transition limit.
 
 Spares left
 ~~~~~~~~~~~
@@ -1035,20 +1049,21 @@ Spares left
    * - West column's channels (x < 530 um)
      - 7
      - 7
-     - 71
+     - 69
    * - Spine
      - 44
      - 42
      - 509
    * - East column and strip (x > 1,227 um)
-     - 14
-     - 14
-     - 168
+     - 15
+     - 15
+     - 180
 
 Logic spares count every cell but the flops and tie cells. Island 24,
-beside the unwrap unit's compare, keeps 4 logic spares (both buffers
-among them), island 25 keeps 9, and islands 4, 7 and 14 have no buffer
-left.
+beside the unwrap unit's compare, keeps 6 logic spares (both buffers
+among them), island 25 keeps 8, and islands 4, 7, 13, 14 and 15 have no
+buffer left. Island 4's count includes ``spare_4_inv_1_0``, whose output
+the production layout's wires shut in, so a change can't use it.
 
 Four-slot derivative
 --------------------
@@ -1101,7 +1116,9 @@ order below. Bit 0 of a bus is its westernmost or southernmost pin.
      - x = 609.7 to 1,099.6
      - 10.0
 
-The figures below are from run F2, the derivative's whole sign-off run.
+The four-slot derivative's figures are from run S20, this release's
+sign-off, and its clock arrivals from the project's clock-tree report on
+the same layout, as are the power recovery revision's.
 
 .. list-table::
    :header-rows: 1
@@ -1110,23 +1127,23 @@ The figures below are from run F2, the derivative's whole sign-off run.
      - Power recovery
      - Four-slot
    * - Power at tt, workload run
-     - 69.6 mW
-     - 55.8 mW
+     - 69.7 mW
+     - 56.5 mW
    * - Setup slack at ss, sample clock
-     - +0.649 ns
-     - +1.171 ns
+     - +0.119 ns
+     - +0.803 ns
    * - Hold slack at ff, both modes (60 ps)
-     - +0.038 ns
-     - +0.056 ns
+     - +0.044 ns
+     - +0.045 ns
    * - Sample clock arrival at ss / ff, mean
-     - 5.202 / 1.874 ns
-     - 4.594 / 1.668 ns
+     - 4.360 / 1.573 ns
+     - 4.309 / 1.569 ns
    * - Fabric clock arrival at ss / ff, mean
-     - 1.476 / 0.531 ns
-     - 1.654 / 0.596 ns
+     - 1.427 / 0.518 ns
+     - 1.423 / 0.512 ns
    * - Static IR drop, worse rail
-     - 1.54%
-     - 1.21%
+     - 1.53%
+     - 1.22%
 
 Hand-off files
 --------------
@@ -1198,4 +1215,4 @@ leaves out the fill and tap cells.
    * - ``make lp-views``
      - the views folder of the power recovery revision
    * - ``make signoff``
-     - the six revisions from a clean checkout, and the sign-off of each
+     - the seven revisions from a clean checkout, and the sign-off of each

@@ -59,7 +59,7 @@ base                       +0.717 ns          +0.035 ns
 second stepping (ECO)      +0.721 ns (func)   +0.015 ns (60 ps)
 speed grade                +0.331 ns          +0.062 ns
 compact derivative         +1.067 ns          +0.032 ns
-metal stepping             +1.030 ns          +0.032 ns
+metal stepping             +1.005 ns          +0.032 ns
 power recovery             +0.811 ns          +0.059 ns
 four-slot derivative       +0.525 ns          +0.056 ns
 =========================  =================  ================
@@ -90,10 +90,12 @@ E8     E7, the all-ones input taken where its bit reaches the output   -0.156 ns
 E9     E8, ``f[22]`` tapped once through a spare buffer                -0.122 ns
 E10    E8, the join of the complement in two NOR2, the AOI21 back on   -0.323 ns
        the low bits' input
-E11    E10 on a production layout repaired to 0.95 ns of setup        +0.861 ns
+E11    E10 on a production layout repaired to 0.95 ns of setup         +0.861 ns
        uncertainty at ``u_unwrap.lost`` (0.6 ns above the clock's)
 E12    E11 on the production layout with the scan enable repair        +1.030 ns
        below, the join pair nearest the compare's output
+E13    E12, the ID bit also set where the slave loads ``ID`` as it     +1.005 ns
+       leaves reset (sign-off's equiv failed on ``hrdata[0]`` in E12)
 =====  ==============================================================  ==============
 
 In E6 the two AOI21 that the rewired pins need both wanted island 24,
@@ -109,11 +111,15 @@ setup slack in the flow's report is +1.067 ns with it. E6 also stopped once on a
 the production wires shut in (``spare_4_inv_1_0``, no access point),
 which the stage now leaves out.
 
-E12 is the stepping's layout: 20 patch gates and 2 registers, with 12
-spare buffers on long wires, 34 spare cells in all (32 logic, 2 flops)
-from nine islands, 72 nets routed, no cell added, removed, moved or
-resized, and 8 masks changed (``mcon`` to ``met4``). The compact
-derivative's production layout is E12's start.
+E13 is the stepping's layout: 22 patch gates and 2 registers, with 12
+spare buffers on long wires, 36 spare cells in all (34 logic, 2 flops),
+75 nets routed, no cell added, removed, moved or resized, and 8 masks
+changed (``mcon`` to ``met4``). The compact derivative's production
+layout is its start. In E12 the patch set bit 0 of ``ID`` only for an ID
+access in its address phase; the repaired slave also loads ``ID`` on the
+edge it leaves reset, so sign-off's equiv check failed on
+``u_hostif.u_ahb.hrdata[0]``, and E13 takes the routed net of that
+condition into the bit's load with two more spare gates.
 
 The compact derivative's scan enable pins
 -----------------------------------------

@@ -51,3 +51,7 @@ run,record,outline_um,stage,samp_wns_ns,tns_ns,hold_ns,global_route,drc,std_cell
 50,s4-layout.rst,"2,250 x 2,375 L",four-slot trial G: slow gates moved beside their clock drivers (not taken): final,0.875,0.00,0.066 (60 ps),no overflow,not run,not measured,5343750
 51,signoff-release-1.5.rst,"2,660 x 2,720 L / 1,960 x 2,390 / 2,250 x 2,375 L",release 1.5: signoff of four-slot / base / ECO / grade / compact / stepping / power recovery on 2ff382e (run S19),1.171 / 1.072 / 1.086 / 0.748 / 0.895 / 0.585 / 0.649,0.00 / 0.00 / 0.00 / 0.00 / 0.00 / 0.00 / 0.00,"0.056 / 0.038 / 0.018 / 0.050 / 0.035 / 0.035 / 0.038 (base 40 ps, the others 60 ps)",no overflow,0,not measured,5343750 / 7235200 / 4684400
 52,signoff-release-1.5.rst,"2,250 x 2,375 L","run D2: sign-off drc with the kit's density rules on the four-slot derivative's final GDS of S19",not run,not run,not run,not run,0,not measured,5343750
+53,layouts-1.6.rst,"1,960 x 2,390",metal stepping trials E5 to E13 on the new production layout (E13 taken): final,E6 -1.339 / E7 -0.451 / E8 -0.156 / E9 -0.122 / E10 -0.323 / E11 +0.861 / E12 +1.030 / E13 +1.005 (flow),0.00 (E11 to E13),0.032,changed nets only,E13 0,not measured,4684400
+54,signoff-release-1.6.rst,"2,660 x 2,720 L","power recovery first S20 layout (spare flops within 100 um joined): signoff, power 70.402 mW against 70.0 (failed goals)",1.120,0.00,0.048 (60 ps),no overflow,0,538820,7235200
+55,signoff-release-1.6.rst,"2,660 x 2,720 L / 1,960 x 2,390 / 2,250 x 2,375 L",release 1.6: signoff of base / ECO / grade / compact / stepping / power recovery / four-slot (run S20),0.949 / 0.955 / 0.519 / 1.272 / 1.270 / 0.119 / 0.803,0.00 / 0.00 / 0.00 / 0.00 / 0.00 / 0.00 / 0.00,"0.022 / 0.002 / 0.062 / 0.034 / 0.034 / 0.044 / 0.045 (base 40 ps, the others 60 ps)",no overflow,0,not measured,7235200 / 4684400 / 5343750
+56,signoff-release-1.6.rst,"2,660 x 2,720 L / 1,960 x 2,390 / 2,250 x 2,375 L","runs D3 / D4 / D5: sign-off drc with the kit's density rules on the four-slot, base and compact final GDS of S20",not run,not run,not run,not run,0,not measured,5343750 / 7235200 / 4684400
