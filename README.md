@@ -331,12 +331,12 @@ S4-5, open).
   owned data phase are not cleared in reset, so after power-up the slave
   may end one ERROR response with no transfer on edges 3 to 5; the
   four-state run drives the bus's `HREADY`, as the testbench's master
-  does.
+  does. Both are listed in `tb/pending`.
 - The same checker expects the first rise of `hreadyout` after a fabric
   reset on one fixed edge (4). A bridge transfer whose address phase is
   taken exactly on edge 4 is served and keeps `hreadyout` low until it
   ends, which the checker would flag, so no test starts one there; the
-  RTL's handling of it is not simulated.
+  RTL's handling of it is not simulated (listed in `tb/pending`).
 - The search distance run writes `CONFIG` from cycle 181 after block 2's
   first beat (173 at four slots), not the 174 of the fault report, since
   this bench's stimulus exposes NCO 0 there; its tone phases are its own,
