@@ -497,7 +497,7 @@ that fixed it in [runs/outline-freeze.rst](runs/outline-freeze.rst).
 | `make signoff` | a rebuild of the seven revisions from the committed files, the project's own checks on each (the abstract outline check among them), the whole sign-off run of each, two at a time, and the power by group and clock pin slew of the base, the power recovery revision and the four-slot derivative |
 | `make slots4` | synthesis and three bench runs at `TONE_SLOTS` = 4 |
 
-`.ci/run` on a clean clone of f0e7c55, the release 1.5 record, with nothing else running and an empty home passed in 17.3 minutes (1,035 s; flow chain 984 s, bench chain 1,034 s). On a clean clone of c041359, with the four-slot derivative's gate and select checks, passed with an empty home in 19.1 minutes (1,147 s; flow chain 1,113 s, bench chain 1,145 s) beside the builds of release run S18, and on ba37d82 in 17.5 minutes (1,050 s). On a clean clone of 1e221d5 it passed in 17.2 minutes (1,029 s) beside the builds of release run S16. On a clean clone of 5df23f0, with the power recovery revision's bench and gate check, it passed in 17.4 minutes (1,047 s) beside two other runs: the flow chain took 998 s and the bench chain 1,045 s. On a clean clone of 836fa76 with nothing else running it passed in 20.0 minutes (1,202 s). The same split on 5c45e9e took 19.6 minutes beside other jobs, against 38.5 minutes for the same targets run one after another ([runs/ci-time.rst](runs/ci-time.rst)).
+`.ci/run` on a clean clone of 14896fc, the release 1.6 record, with nothing else running and an empty home passed in 11.5 minutes (688 s; flow chain 593 s, bench chain 686 s), with the two new bench runs and the abstract outline self-test. On a clean clone of f0e7c55, the release 1.5 record, it passed in 17.3 minutes (1,035 s; flow chain 984 s, bench chain 1,034 s). On a clean clone of c041359, with the four-slot derivative's gate and select checks, passed with an empty home in 19.1 minutes (1,147 s; flow chain 1,113 s, bench chain 1,145 s) beside the builds of release run S18, and on ba37d82 in 17.5 minutes (1,050 s). On a clean clone of 1e221d5 it passed in 17.2 minutes (1,029 s) beside the builds of release run S16. On a clean clone of 5df23f0, with the power recovery revision's bench and gate check, it passed in 17.4 minutes (1,047 s) beside two other runs: the flow chain took 998 s and the bench chain 1,045 s. On a clean clone of 836fa76 with nothing else running it passed in 20.0 minutes (1,202 s). The same split on 5c45e9e took 19.6 minutes beside other jobs, against 38.5 minutes for the same targets run one after another ([runs/ci-time.rst](runs/ci-time.rst)).
 
 The flow needs the tools listed in [tools/README.rst](tools/README.rst),
 the sky130A PDK in `$PDK_ROOT`, OpenROAD, KLayout, Verilator, GNU patch and
