@@ -385,13 +385,14 @@ A start-up sequence is:
    rising edge of ``fab_clk`` after ``fab_rst_n`` rises or later, for
    example by waiting for ``hreadyout`` to rise or by counting 4 edges.
    Every later transfer is served. A transfer taken earlier ends with
-   ERROR on the fifth edge and is not performed, except an ``ID`` word
-   access, which ends OKAY.
+   ERROR on the fifth edge and is not performed, an ``ID`` access too.
 
-``hready`` must be the bus's HREADY, which is high on an idle bus. On a bus
-with this slave alone it stays low through the reset, so after power-up
-the slave can give one ERROR response with no transfer on the third to
-fifth edges, which a master with no data phase open ignores.
+The slave ends one ERROR response on the fifth edge after every fabric
+reset, from ``hresp`` high on the third edge, whether or not a transfer
+waits for it. ``hready`` may be the bus's HREADY or, on a bus with this
+slave alone, its own ``hreadyout``. Either way the response after the
+reset is the same whatever state the block powered up in, and a master
+with no data phase open ignores it.
 
 An access to any register but ``ID`` also needs the fabric side to have
 seen the sample domain leave reset, two to three cycles of ``fab_clk``

@@ -386,15 +386,20 @@ rises, through its reset synchronizer. ``s_axis_tready`` and ``ph_valid``
 stay low until then.
 
 Edges of ``fab_clk`` are counted from the first rising edge after
-``fab_rst_n`` rises (edge 1). ``hreadyout`` is low while ``fab_rst_n`` is
-low and rises on edge 4. A transfer whose address phase is on edge 4 or
-later is served normally. A transfer taken earlier, or left waiting when
-``fab_rst_n`` falls, ends with ERROR on edge 5, except an ``ID`` word
-access, which ends OKAY. A transfer taken before edge 4 is not performed,
-while a write left waiting may already have taken effect. On a bus with
-this slave alone, ``hready`` stays low through the reset, so after
-power-up the slave can give one ERROR response with no transfer on edges
-3 to 5, which a master with no data phase open ignores.
+``fab_rst_n`` rises (edge 1). After every fabric reset the slave gives one
+ERROR response, whatever it held before the reset: ``hresp`` rises on edge
+3 with ``hreadyout`` low, ``hreadyout`` rises on edge 4 with ``hresp``
+still high, and ``hresp`` falls on edge 5. ``hreadyout`` is low while
+``fab_rst_n`` is low. A transfer taken while ``fab_rst_n`` is low or on
+edges 1 to 3, or left waiting when ``fab_rst_n`` falls, ends with this
+ERROR on edge 5, an ``ID`` access too. It is not performed, while a write
+left waiting may already have taken effect. A transfer whose address phase
+is on edge 4 or later is served normally. One on edge 4 can only be taken
+while this slave owns no data phase, and it is answered on its own. The
+ERROR is seen by no master: on a bus with other slaves it is not routed
+while this slave owns no data phase, and on a bus with this slave alone
+``hready`` is low until edge 4, so no transfer is open there and the
+master ignores it.
 
 A sample-domain access also needs the fabric half to have seen the sample
 domain out of reset, two to three fabric cycles after the sample domain's

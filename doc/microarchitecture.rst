@@ -421,12 +421,13 @@ each into the other domain itself.
 
 The slave holds ``hreadyout`` low until the second ``fab_clk`` edge after
 its synchronized reset is released, which is edge 4 after the pin (see the
-interface description, Resets). Two flops without reset, set by a taken
-address phase and cleared by any edge with ``hready`` high, keep a data
-phase that the slave owns through the reset. A transfer kept so, or taken
-before the second edge, ends on the third, with ERROR or, for an ``ID``
-word access, OKAY. The bridge captures accesses only from the second edge
-on.
+interface description, Resets). The first edge after the release raises
+``hresp`` whatever the bus holds, so every fabric reset ends with one
+ERROR response on the third edge. A transfer taken in reset or before the
+second edge, or left waiting when the reset fell, gets that ERROR, and no
+register without reset decides it. A transfer addressed on the second
+edge replaces the ERROR with its own response. The bridge captures
+accesses only from the second edge on.
 
 .. list-table::
    :header-rows: 1

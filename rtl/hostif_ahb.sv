@@ -32,29 +32,17 @@ module hostif_ahb (
   assign id_access     = (haddr[15:2] == 14'd0);
   assign bridge_access = address_phase & word_size & ~id_access;
 
-  // Data phase owned by this slave
-  // hready is the bus's: it is low only while the owner of the data phase
-  // holds it. These two flops have no reset, so that a transfer taken while
-  // the slave is in reset, or waiting when it enters reset, is still known
-  // when the slave leaves it. A cycle with hready high clears them.
-  logic owned;
-  logic owned_id;
-
-  always_ff @(posedge fab_clk) begin
-    owned <= address_phase | (owned & ~hready);
-    if (address_phase)
-      owned_id <= word_size & id_access;
-  end
-
   // Leaving reset
-  // hreadyout is low in reset and on the first two edges after it. The
-  // first edge answers the transfer owned then, or taken on that edge: an
-  // ID access ends OKAY, any other with ERROR, since it was taken while the
-  // slave was still in reset. hreadyout rises on the second edge.
+  // hreadyout is low in reset and on the first edge with the synchronized
+  // reset released. That edge starts one ERROR response, whatever the bus
+  // holds, so that a transfer taken while the slave was in reset, or left
+  // waiting when it entered reset, ends with ERROR and is not performed.
+  // Nothing from before the reset decides the response. hreadyout rises on
+  // the next edge, the ERROR's second cycle, unless a transfer is addressed
+  // on that edge: this slave then owns no data phase, the ERROR is routed
+  // to no master, and the new transfer is answered on its own.
   logic out_of_reset;
   logic running;
-  logic leave_owned;
-  logic leave_id;
 
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
@@ -65,9 +53,6 @@ module hostif_ahb (
       running      <= out_of_reset;
     end
   end
-
-  assign leave_owned = address_phase | owned;
-  assign leave_id    = address_phase ? (word_size & id_access) : owned_id;
 
   // An access crosses the bridge only once the slave has left reset
   assign bridge_capture = bridge_access & bridge_ready & out_of_reset;
@@ -82,7 +67,7 @@ module hostif_ahb (
     end else begin
       bridge_launch <= bridge_capture;
       if (!out_of_reset) begin
-        hresp     <= leave_owned & ~leave_id;
+        hresp     <= 1'b1;
       end else if (address_phase) begin
         hreadyout <= word_size & id_access;
         hresp     <= ~word_size | (~id_access & ~bridge_ready);
@@ -102,9 +87,6 @@ module hostif_ahb (
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       hrdata <= '0;
-    end else if (!out_of_reset) begin
-      if (leave_owned & leave_id)
-        hrdata <= ID_VALUE;
     end else if (address_phase & word_size & id_access) begin
       hrdata <= ID_VALUE;
     end else if (bridge_ok) begin
