@@ -261,19 +261,22 @@ timed there.
        as they were, but for the write in flight, which may be old or new.
        Each is followed by an access addressed on the first fabric edge
        after the reset ends, or on the second when the reset ends in the
-       low half of a fabric cycle. An ``ID`` read there must end OKAY with
-       the ID. After a fabric reset every other step makes a ``CONFIG``
-       read or write instead, which is taken before edge 4 and so must end
-       with ERROR on edge 5. The ``CONFIG`` read after it must be served
-       and show the write not performed. Then both resets together, with
-       the same ``ID`` or ``CONFIG`` access right after them and a tone
-       write behind it that must be served, accesses during a sample
-       reset (``ID`` OKAY, others ERROR), a ``LOST`` clear and an
-       ``IRQ_STATUS`` clear followed by a fabric reset (a repeated write
-       would clear them again), each with ``irq`` high as the reset falls,
-       so that ``irq`` must fall with it and return on the fourth fabric
-       edge after the release. Finally the ``short`` case word for word
-       after both resets.
+       low half of a fabric cycle. After a sample reset this is an ``ID``
+       read, which must end OKAY with the ID. After a fabric reset it is an
+       ``ID`` read in every other step and a ``CONFIG`` read or write in
+       the rest, which is taken before edge 4 and so must end with ERROR
+       on edge 5. The ``CONFIG`` read after it must be served and show the
+       write not performed. Then both resets together, with the same
+       ``ID`` or ``CONFIG`` access right after them, which must end with
+       ERROR, and a tone write behind it that must be served, accesses
+       during a sample reset (``ID`` OKAY, others ERROR), a ``LOST`` clear
+       and an ``IRQ_STATUS`` clear followed by a fabric reset (a repeated
+       write would clear them again), each with ``irq`` high as the reset
+       falls, so that ``irq`` must fall with it and return on the fourth
+       fabric edge after the release. Finally both resets, an ``ID`` read
+       right after them that must end with ERROR, and the ``short`` case
+       word for word. The response after every fabric reset is judged as
+       described under `Response after a fabric reset`_.
      - LM-2, second review case 4
      - 2.4 s
    * - ``test=clockstop``
@@ -314,14 +317,16 @@ timed there.
        must have been served. Single transfers, each in a reset of its own:
        a ``CONFIG`` write of 0x10 addressed while ``fab_rst_n`` is low, and
        a ``CONFIG`` write of 8, an ``ID`` read and a ``CONFIG`` read
-       addressed on each of edges 1, 2 and 3. ``ID`` must end OKAY with the
-       ID, every other one with ERROR on edge 5, and ``CONFIG`` must keep
-       its value. Then a write of ``TONE_DUT[0]`` = 0x11 on edge 3 with a
-       ``CONFIG`` write of 7 right behind it. The tone write must end with
-       ERROR and leave the entry unchanged, the ``CONFIG`` write is taken
-       on edge 5 and must be served, and ``CONFIG`` must never read 0x11.
-       Last, a ``CONFIG`` write on edge 5, a ``CONFIG`` read on edge 6 and
-       an ``ID`` read on edge 5 without wait states are served normally.
+       addressed on each of edges 1, 2 and 3. Each must end with ERROR on
+       edge 5, and ``CONFIG`` must keep its value. Then a write of
+       ``TONE_DUT[0]`` = 0x11 on edge 3 with a ``CONFIG`` write of 7 right
+       behind it. The tone write must end with ERROR and leave the entry
+       unchanged, the ``CONFIG`` write is taken on edge 5 and must be
+       served, and ``CONFIG`` must never read 0x11. Last, a ``CONFIG``
+       write on edge 5, a ``CONFIG`` read on edge 6 and an ``ID`` read on
+       edge 5 without wait states are served normally. The response after
+       every fabric reset is judged as described under `Response after a
+       fabric reset`_.
      - AHB-Lite transfers around a fabric reset
      -
 
@@ -369,12 +374,54 @@ Checks in every run
   ``samp_clk`` edge and ``hreadyout`` on the fourth ``fab_clk`` edge after
   the pin rises. Each domain leaves reset on the second edge of its own
   clock. ``s_axis_tready`` is a register and follows on the next edge.
-  ``hreadyout`` stays low one more cycle, in which the slave answers a
-  transfer taken while it was in reset. ``irq`` passes two more flops and
+  ``hreadyout`` stays low one more cycle, the first cycle of the ERROR
+  response that ends every fabric reset. ``irq`` passes two more flops and
   returns on the fourth edge. A release in the same time step as an edge
   is not judged.
 * A phase word offered with ``ph_ready`` low stays until it is taken.
 * Every AHB-Lite transfer gets a response within 200 cycles.
+
+Response after a fabric reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After every fabric reset the slave gives exactly one ERROR response,
+whatever the bus holds. A transfer taken while ``fab_rst_n`` is low or on
+edges 1 to 3, an ``ID`` access too, or one left waiting when the reset
+fell, ends with it on edge 5 and is not performed (a write already
+crossing the bridge may have taken effect). From edge 5 on every transfer
+is served. ``test=resets`` and ``test=reset_transfers`` read ``hresp`` and
+``hreadyout`` as each edge after the release leaves them, at the next
+rising edge or as the next reset falls, and hold them to the following
+values. Both must also be low
+in the reset, from its second rising edge on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After edge
+     - ``hresp``
+     - ``hreadyout``
+   * - 1 and 2
+     - 0
+     - 0
+   * - 3
+     - 1
+     - 0
+   * - 4
+     - 1
+     - 1
+   * - 5
+     - 0
+     - 1
+
+A transfer addressed on edge 4 or 5 is answered on its own, so a reset
+with one is left unjudged, as is a release in the same time step as a
+clock edge. When the next reset falls before edge 5, the edges until then
+are judged. Each run prints its counts. At 12.207 ns ``test=resets``
+judges 31 resets to edge 5, four of them with no address phase from the
+fall of ``fab_rst_n`` to edge 5. ``test=reset_transfers`` judges 31, 22 of
+them with no address phase in that time and 6 cut short by the next
+reset, and leaves 3 unjudged.
 
 Figures
 ~~~~~~~
@@ -414,9 +461,7 @@ six runs on the grade's RTL with ``+period_ns=10.172``, and all pass, with
 the same block rate and transform window (runs G1, G4 and S6). The netlist runs of the sign-off command
 have not been made on a current netlist.
 
-The Verilator column gives the sign-off command's bench check, except for
-``test=resets``, ``test=search_distance`` and ``test=reset_transfers``,
-which were run in a Verilator build of the same files outside it. In the
+The Verilator column gives the sign-off command's bench check. In the
 project's simulator ``test=resets``, ``test=search_distance`` and
 ``test=reset_transfers`` also pass on the RTL of the speed grade (at
 10.172 ns), the power recovery revision, the metal stepping and the
@@ -454,7 +499,7 @@ four-slot derivative (with its own cases and ``+distance_start=173``).
      - pass
    * - ``test=lock_quarter``, ``test=lock_midblock`` (stepping)
      - pass
-     - not run
+     - pass
 
 Mutants
 ~~~~~~~
@@ -567,9 +612,10 @@ Not checked
 * No bridge transfer is addressed exactly on edge 4 after a fabric reset.
   Such a transfer is served, but it keeps ``hreadyout`` low until it ends,
   and the checker expects the first rise on edge 4.
-* The testbench's bus is ready when idle, so the single ERROR response
-  without a transfer that a bus with this slave alone can see after
-  power-up is not exercised.
+* The testbench's bus is ready when idle, so a bus whose ``HREADY`` is
+  this slave's own ``hreadyout`` is not modelled. The project's four-state
+  run and power-up check cover that bus after power-up (Project checks,
+  sections Four-state reset and Power-up from random start states).
 * Scan is not exercised. The four-slot design is run from the ``slots4``
   case by a separate build.
 
@@ -685,3 +731,10 @@ failures that the RTL itself shows (see ``tb/pending``) are not repeated here.
        ``test=resets`` ``write of 17 to 0004 in the second cycle after a
        fabric reset in cycle 2 of a read (step 23) taken on fabric edge 2
        ended OKAY``
+   * - response after a fabric reset, ``ID`` before edge 4
+     - ``hostif_ahb.sv`` of commit 901d0fe, which tracks the data phase
+       it owns through a fabric reset and answers ``ID`` from it
+     - ``test=reset_transfers``: 21 failures, first ``after fabric edge 3
+       of a reset hresp=0 hreadyout=0, expected hresp=1 hreadyout=0``, and
+       ``read of 0000 after a fabric reset taken on fabric edge 1 ended
+       OKAY with 48500100 on edge 5``. ``test=resets``: 50 failures.
