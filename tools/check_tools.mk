@@ -30,6 +30,14 @@ define check_sim
 	@grep -q '^$(1): PASS' $(2)/sim.log || { echo "$(1): FAIL"; exit 1; }
 endef
 
+# Simulator command for testbench $(3) with the instances of module $(2)
+# in two states, started from random values drawn from seed $(1). Their
+# own assertions are dropped, since they would judge the random state on
+# the first edges, before the reset synchronizers assert the internal
+# resets.
+CHECK_SIM_RANDOM_START = poppy sim --top $(3) --seed $(CHECK_SIM_SEED) --threads $(CHECK_THREADS) \
+    --two-state=random:$(1) --two-state-module $(2) --two-state-no-assert
+
 # Run one testbench on a planted fault. It passes only where the
 # simulator stops with an error and the log holds the expected message.
 define check_sim_fails
