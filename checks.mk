@@ -1,4 +1,4 @@
-# Project checks: equivalence, scan shift and four-state simulations
+# Project checks: equivalence, scan shift, four-state and power-up simulations
 
 CHECK_DIR := $(B)/checks
 CELL_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -7,9 +7,9 @@ SRAM_MODEL = $(SRAM_VIEWS)/verilog/$(SRAM_MACRO).v
 
 include tools/check_tools.mk
 
-.PHONY: equiv equiv-layout equiv-eco scan-sim four-state checks abstract-outline abstract-outline-test
+.PHONY: equiv equiv-layout equiv-eco scan-sim four-state power-up checks abstract-outline abstract-outline-test
 
-checks: equiv scan-sim four-state
+checks: equiv scan-sim four-state power-up
 
 # Netlist and chain polarity written from the placed database
 $(CHECK_DIR)/place.v $(CHECK_DIR)/scan_polarity.txt &: $(B)/place.odb checks/write_netlist.tcl
@@ -109,12 +109,35 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_OUT)/table/scan_chains.svh $(CHECK_DIR)/sram_mo
 	$(call check_sim,scan_shift_tb,$(SCAN_OUT),-DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify \
 	    +incdir+$(abspath $(SCAN_OUT)/table) $(CELL_MODELS) $(CHECK_DIR)/sram_model.v $(SCAN_NETLIST) checks/scan_shift_tb.sv)
 
-# Four-state run of the RTL from unknown flops and memories
+# Four-state runs of the RTL from unknown flops and memories, first on a
+# bus with other slaves, then with the slave alone on the bus
 FOUR_STATE_RTL ?= $(RTL)
+FOUR_STATE_FILES = tb/cells/sky130_fd_sc_hd__sdlclkp_1.sv $(CHECK_DIR)/sram_model.v $(FOUR_STATE_RTL) checks/four_state_tb.sv
 
 four-state: $(FOUR_STATE_RTL) $(CHECK_DIR)/sram_model.v checks/four_state_tb.sv
-	$(call check_sim,four_state_tb,$(CHECK_DIR)/four_state,tb/cells/sky130_fd_sc_hd__sdlclkp_1.sv \
-	    $(CHECK_DIR)/sram_model.v $(FOUR_STATE_RTL) checks/four_state_tb.sv +period_ns=$(SAMP_PERIOD_NS))
+	$(call check_sim,four_state_tb,$(CHECK_DIR)/four_state,$(FOUR_STATE_FILES) +period_ns=$(SAMP_PERIOD_NS))
+	$(call check_sim,four_state_tb,$(CHECK_DIR)/four_state_one_slave,$(FOUR_STATE_FILES) +period_ns=$(SAMP_PERIOD_NS) +one_slave)
+
+# Power-up from random start states: the four-state testbench's idle run
+# with the slave alone on the bus, the design in two states and its start
+# state drawn from each seed. Every seed must give the first seed's trace
+# of the control outputs and hrdata.
+POWER_UP_SEEDS ?= $(shell seq 1 16)
+POWER_UP_DIR := $(CHECK_DIR)/power_up
+
+power-up: $(FOUR_STATE_RTL) $(CHECK_DIR)/sram_model.v checks/four_state_tb.sv checks/compare_traces.py
+	@mkdir -p $(POWER_UP_DIR)
+	@echo "power_up: $(words $(POWER_UP_SEEDS)) random start states, logs in $(POWER_UP_DIR)"
+	@for seed in $(POWER_UP_SEEDS); do \
+	    run=$(POWER_UP_DIR)/seed$$seed; \
+	    rm -rf $$run; mkdir -p $$run; \
+	    ( cd $$run && $(call CHECK_SIM_RANDOM_START,$$seed,hampi_pna,four_state_tb) \
+	        $(abspath $(FOUR_STATE_FILES)) +period_ns=$(SAMP_PERIOD_NS) +one_slave +trace=trace.txt > sim.log 2>&1 ) \
+	        && grep -q '^four_state_tb: trace of [1-9][0-9]* samples' $$run/sim.log \
+	        || { tail -5 $$run/sim.log; echo "power_up: FAIL, the run of seed $$seed did not finish"; exit 1; }; \
+	    echo "power_up: seed $$seed: $$(grep '^four_state_tb: at power-up' $$run/sim.log | cut -d' ' -f4-)"; \
+	done
+	@$(PYTHON) checks/compare_traces.py $(foreach seed,$(POWER_UP_SEEDS),$(POWER_UP_DIR)/seed$(seed)/trace.txt)
 
 # The built abstract's obstructions against the layout's die outline, layer
 # by layer, and its pins clear of them. ABSTRACT_LAYOUT and ABSTRACT_VIEW

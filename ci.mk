@@ -24,7 +24,8 @@ HOLD_LIMIT_PCT ?= 8
 # leaves them to the sign-off run.
 CI_CHAINS := bench flow
 CI_CHAIN_bench := ci-bench fast-ci-bench
-CI_CHAIN_flow := ci-flow equiv fast-ci-flow fast-equiv compact-ci-flow compact-check-floorplan-faults compact-equiv \
+CI_CHAIN_flow := four-state power-up fast-four-state fast-power-up compact-m1-four-state compact-m1-power-up \
+    lp-four-state lp-power-up s4-four-state s4-power-up ci-flow equiv fast-ci-flow fast-equiv compact-ci-flow compact-check-floorplan-faults compact-equiv \
     compact-m1-ci-bench compact-m1-equiv lp-ci-bench lp-sram-gate-check lp-zoom-select-check \
     s4-sram-gate-check s4-zoom-select-check abstract-outline-test
 CI_LOGS := $(BUILD)/ci
@@ -95,7 +96,7 @@ signoff:
 	$(MAKE) compact-m1-final compact-m1-views compact-m1-clock-reports compact-m1-gds-layers || status=1; \
 	$(MAKE) lp-final lp-views lp-clock-reports || status=1; \
 	$(MAKE) s4-final s4-views s4-clock-reports || status=1; \
-	$(MAKE) check-floorplan equiv four-state hold-share eco-margin slots4 || status=1; \
+	$(MAKE) check-floorplan equiv four-state power-up hold-share eco-margin slots4 || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(B)/final.v || status=1; \
 	$(MAKE) abstract-outline || status=1; \
 	$(MAKE) check-floorplan CHECK_PLACED_DEF=$(E)/final.def || status=1; \
@@ -107,31 +108,31 @@ signoff:
 	$(MAKE) REVISION=$(FAST) check-floorplan || status=1; \
 	$(MAKE) REVISION=$(FAST) check-floorplan CHECK_PLACED_DEF=$(F)/final.def || status=1; \
 	$(MAKE) REVISION=$(FAST) equiv equiv-layout || status=1; \
-	$(MAKE) REVISION=$(FAST) four-state hold-share || status=1; \
+	$(MAKE) REVISION=$(FAST) four-state power-up hold-share || status=1; \
 	$(MAKE) REVISION=$(FAST) scan-sim SCAN_NETLIST=$(F)/final.v SCAN_OUT=$(F)/checks/scan_sim_final || status=1; \
 	$(MAKE) REVISION=$(FAST) abstract-outline || status=1; \
 	$(MAKE) REVISION=$(COMPACT) check-floorplan check-floorplan-faults || status=1; \
 	$(MAKE) REVISION=$(COMPACT) check-floorplan CHECK_PLACED_DEF=$(C)/final.def || status=1; \
 	$(MAKE) REVISION=$(COMPACT) equiv equiv-layout || status=1; \
-	$(MAKE) REVISION=$(COMPACT) four-state hold-share sram-read-paths scan-enable-slack || status=1; \
+	$(MAKE) REVISION=$(COMPACT) four-state power-up hold-share sram-read-paths scan-enable-slack || status=1; \
 	$(MAKE) REVISION=$(COMPACT) scan-sim SCAN_NETLIST=$(C)/final.v SCAN_POLARITY=$(C)/checks/final_scan_polarity.txt SCAN_OUT=$(C)/checks/scan_sim_final || status=1; \
 	$(MAKE) REVISION=$(COMPACT) synchronizer-hold || status=1; \
 	$(MAKE) REVISION=$(COMPACT) abstract-outline || status=1; \
 	$(MAKE) REVISION=$(COMPACT) check-floorplan CHECK_PLACED_DEF=$(M1)/final.def || status=1; \
-	$(MAKE) REVISION=$(COMPACT_M1) equiv four-state hold-share synchronizer-hold || status=1; \
+	$(MAKE) REVISION=$(COMPACT_M1) equiv four-state power-up hold-share synchronizer-hold || status=1; \
 	$(MAKE) REVISION=$(COMPACT_M1) scan-sim SCAN_NETLIST=$(M1)/checks/final.v SCAN_POLARITY=$(M1)/checks/final_scan_polarity.txt SCAN_OUT=$(M1)/checks/scan_sim_final || status=1; \
 	$(MAKE) REVISION=$(COMPACT_M1) abstract-outline || status=1; \
 	$(MAKE) REVISION=$(LP) check-floorplan || status=1; \
 	$(MAKE) REVISION=$(LP) check-floorplan CHECK_PLACED_DEF=$(L)/final.def || status=1; \
 	$(MAKE) REVISION=$(LP) equiv equiv-layout || status=1; \
-	$(MAKE) REVISION=$(LP) four-state hold-share sram-read-paths scan-enable-slack sram-gate-check zoom-select-check || status=1; \
+	$(MAKE) REVISION=$(LP) four-state power-up hold-share sram-read-paths scan-enable-slack sram-gate-check zoom-select-check || status=1; \
 	$(MAKE) REVISION=$(LP) scan-sim SCAN_NETLIST=$(L)/final.v SCAN_POLARITY=$(L)/checks/final_scan_polarity.txt SCAN_OUT=$(L)/checks/scan_sim_final || status=1; \
 	$(MAKE) REVISION=$(LP) synchronizer-hold abstract-compare || status=1; \
 	$(MAKE) REVISION=$(LP) abstract-outline || status=1; \
 	$(MAKE) REVISION=$(S4) check-floorplan check-outline-faults || status=1; \
 	$(MAKE) REVISION=$(S4) check-floorplan CHECK_PLACED_DEF=$(S)/final.def || status=1; \
 	$(MAKE) REVISION=$(S4) equiv equiv-layout || status=1; \
-	$(MAKE) REVISION=$(S4) four-state hold-share sram-read-paths scan-enable-slack sram-gate-check zoom-select-check || status=1; \
+	$(MAKE) REVISION=$(S4) four-state power-up hold-share sram-read-paths scan-enable-slack sram-gate-check zoom-select-check || status=1; \
 	$(MAKE) REVISION=$(S4) scan-sim SCAN_NETLIST=$(S)/final.v SCAN_POLARITY=$(S)/checks/final_scan_polarity.txt SCAN_OUT=$(S)/checks/scan_sim_final || status=1; \
 	$(MAKE) REVISION=$(S4) synchronizer-hold || status=1; \
 	$(MAKE) REVISION=$(S4) abstract-outline || status=1; \

@@ -25,20 +25,25 @@ module four_state_tb;
   logic hreadyout;
   logic hready;
   logic hresp;
-
-  // The bus's HREADY: the slave's own response while it holds the data
-  // phase, and high on an idle bus, as the bus's multiplexor gives it
-  logic data_phase = 1'b0;
-  assign hready = data_phase ? hreadyout : 1'b1;
   logic irq;
 
   // Take the revision's sample period from +period_ns, 12.207 ns unless given
   real samp_period = 12.207;
+  bit one_slave = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", samp_period));
-    $display("four_state_tb: sample clock at %.3f ns, fabric clock at %.3f ns", samp_period, FAB_PERIOD);
+    one_slave = $test$plusargs("one_slave");
+    $display("four_state_tb: sample clock at %.3f ns, fabric clock at %.3f ns, %s", samp_period, FAB_PERIOD,
+             one_slave ? "the slave alone on the bus" : "a bus with other slaves");
   end
+
+  // The bus's HREADY
+  // With other slaves on the bus, the multiplexor gives the slave's own
+  // response while it holds the data phase and high on an idle bus. With
+  // +one_slave the slave's hreadyout is the bus's HREADY at all times.
+  logic data_phase = 1'b0;
+  assign hready = (one_slave || data_phase) ? hreadyout : 1'b1;
 
   always #(samp_period / 2) samp_clk = ~samp_clk;
 
@@ -47,7 +52,7 @@ module four_state_tb;
     forever #(FAB_PERIOD / 2) fab_clk = ~fab_clk;
   end
 
-  // Idle inputs, functional mode, the slave alone on the bus
+  // Idle inputs, functional mode
   hampi_pna dut (
     .samp_clk      (samp_clk),
     .samp_rst_n    (samp_rst_n),
@@ -95,8 +100,44 @@ module four_state_tb;
     end
   endtask
 
-  always @(negedge samp_clk) watch("samp_clk");
-  always @(negedge fab_clk) watch("fab_clk");
+  // Count rising edges since each reset pin rose
+  int samp_edges = 0;
+  int fab_edges = 0;
+
+  always @(posedge samp_clk)
+    if (samp_rst_n === 1'b1)
+      samp_edges++;
+
+  always @(posedge fab_clk)
+    if (fab_rst_n === 1'b1)
+      fab_edges++;
+
+  // Trace the outputs over the idle window
+  // With +trace=FILE each falling edge of either clock writes one line, once
+  // that clock has risen since the release, so that runs from different
+  // start states can be compared line by line.
+  string trace_path = "";
+  int trace_file = 0;
+  int trace_lines = 0;
+  bit tracing = 1'b0;
+
+  task automatic trace(string clock, int edges);
+    if (tracing && trace_file != 0 && edges > 0) begin
+      $fdisplay(trace_file, "%.3f ns, %s falls, fab_clk edge %0d, samp_clk edge %0d: s_axis_tready=%b ph_valid=%b hreadyout=%b hresp=%b irq=%b hrdata=%h",
+                $realtime, clock, fab_edges, samp_edges, s_axis_tready, ph_valid, hreadyout, hresp, irq, hrdata);
+      trace_lines++;
+    end
+  endtask
+
+  always @(negedge samp_clk) begin
+    watch("samp_clk");
+    trace("samp_clk", samp_edges);
+  end
+
+  always @(negedge fab_clk) begin
+    watch("fab_clk");
+    trace("fab_clk", fab_edges);
+  end
 
   initial begin
     int waited;
@@ -105,16 +146,29 @@ module four_state_tb;
     $display("four_state_tb: at power-up s_axis_tready=%b ph_valid=%b hreadyout=%b hresp=%b irq=%b",
              s_axis_tready, ph_valid, hreadyout, hresp, irq);
 
+    // Open the trace
+    if ($value$plusargs("trace=%s", trace_path)) begin
+      trace_file = $fopen(trace_path, "w");
+      if (trace_file == 0)
+        $fatal(1, "four_state_tb: can't write the trace to %s", trace_path);
+    end
+
     // Hold both resets for longer than the minimum of 8 cycles of each clock
     repeat (RESET_FAB_CYCLES) @(posedge fab_clk);
     @(negedge fab_clk);
     samp_rst_n = 1'b1;
     fab_rst_n = 1'b1;
     checking = 1'b1;
+    tracing = 1'b1;
     $display("four_state_tb: resets released at %0t", $time);
 
     repeat (IDLE_SAMP_CYCLES) @(posedge samp_clk);
+    tracing = 1'b0;
     $display("four_state_tb: %0d idle cycles done, %0d samples checked", IDLE_SAMP_CYCLES, samples);
+    if (trace_file != 0) begin
+      $fclose(trace_file);
+      $display("four_state_tb: trace of %0d samples written to %s", trace_lines, trace_path);
+    end
 
     // Read CONFIG through the bridge to the sample domain
     @(negedge fab_clk);

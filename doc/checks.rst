@@ -1,14 +1,16 @@
 Project checks
 ==============
 
-Three checks of the project's own cover what the sign-off command does not:
+Four checks of the project's own cover what the sign-off command does not:
 a proof that the last netlist of the CI flow implements the RTL, a scan
-shift simulation through every chain, and a four-state simulation in which
-no control output is unknown after reset. Each is a make target in
-``checks.mk``, which the Makefile includes, and each builds what it needs
-through placement first. The tool commands behind them are in ``tools/``
-(``check_tools.mk``, ``check_equiv.sh`` and ``check_stages.tcl``), and
-``tools/README.rst`` says which tool runs each step.
+shift simulation through every chain, a four-state simulation in which no
+control output is unknown after reset, and a power-up simulation in which
+every random start state gives the same outputs after reset. Each is a
+make target in ``checks.mk``, which the Makefile includes, and each builds
+what it needs first (the proof and the scan shift through placement). The
+tool commands behind them are in ``tools/`` (``check_tools.mk``,
+``check_equiv.sh`` and ``check_stages.tcl``), and ``tools/README.rst`` says
+which tool runs each step.
 
 .. list-table::
    :header-rows: 1
@@ -28,13 +30,20 @@ through placement first. The tool commands behind them are in ``tools/``
      - under a minute
    * - ``make four-state``
      - RTL, or ``FOUR_STATE_RTL``
-     - no control output is unknown from the end of reset on
-     - seconds
+     - no control output is unknown from the end of reset on, on a bus
+       with other slaves and with the slave alone on the bus
+     - about a second
+   * - ``make power-up``
+     - RTL, or ``FOUR_STATE_RTL``
+     - 16 random start states give the same control outputs and
+       ``hrdata`` after reset, with the slave alone on the bus
+     - about 2 s
 
-``make checks`` runs all three. Every target stops with a non-zero exit on
+``make checks`` runs all four. Every target stops with a non-zero exit on
 a failure, on a missing input or report, and when a tool can't run. Set
 ``BUILD`` as for the flow, and ``CHECK_THREADS`` (4 unless given) to bound
-the threads of each tool. The outputs go to ``$(BUILD)/hampi_pna/checks``.
+the threads of each tool. The outputs go to ``$(BUILD)/hampi_pna/checks``,
+or to the ``checks`` folder of the revision's build.
 
 Placed netlist
 --------------
@@ -93,8 +102,8 @@ Speed grade
 Every check runs on the speed grade with the prefix ``fast-``, on its own
 RTL copy, netlists and DEF in ``build/hampi_pna_fast``. ``make signoff``
 runs the floorplan check on the grade's final DEF, the two-step proof, the
-four-state run on the grade's RTL, the hold-buffer share and the scan
-shift through every chain of its final netlist.
+four-state runs and the power-up check on the grade's RTL, the hold-buffer
+share and the scan shift through every chain of its final netlist.
 
 Compact derivative
 ------------------
@@ -104,10 +113,10 @@ on its netlists and DEF in ``build/hampi_pna_compact``. ``make signoff``
 runs the floorplan check on its placed and final DEFs, the floorplan
 faults (``make compact-check-floorplan-faults``: 14 bad copies of its
 placed DEF, each of which must fail on its own rule), the two-step proof,
-the four-state run, the hold-buffer share, the read paths
-(``make compact-sram-read-paths``, which fails on a read register more
-than 100 um from its SRAM read pin), the scan enable slack, and the scan
-shift of its final netlist against the polarity of its final layout.
+the four-state runs, the power-up check, the hold-buffer share, the read
+paths (``make compact-sram-read-paths``, which fails on a read register
+more than 100 um from its SRAM read pin), the scan enable slack, and the
+scan shift of its final netlist against the polarity of its final layout.
 
 The scan shift first failed on the derivative's final netlist, reading
 chain 1 as inverting, because the chain trace counted ``bufinv`` cells as
@@ -138,12 +147,12 @@ The checks run on the stepping with the prefix ``compact-m1-``, on its
 netlists in ``build/hampi_pna_compact_m1``. ``make signoff`` runs the
 floorplan check on its final DEF (with the derivative's settings), the
 proof of its synthesized netlist against its RTL (``make
-compact-m1-equiv``), the four-state run of its RTL, the hold-buffer share,
-the synchronizer hold, the scan shift of its final netlist through the
-chain order that the change wrote, and the layer-by-layer comparison of
-its GDS with the production layout's (``make compact-m1-gds-layers``),
-which fails if a library cell's placement or shapes, or any layer below
-``mcon``, changed. The final netlist rests on sign-off's equiv check
+compact-m1-equiv``), the four-state runs and the power-up check of its
+RTL, the hold-buffer share, the synchronizer hold, the scan shift of its
+final netlist through the chain order that the change wrote, and the
+layer-by-layer comparison of its GDS with the production layout's (``make
+compact-m1-gds-layers``), which fails if a library cell's placement or
+shapes, or any layer below ``mcon``, changed. The final netlist rests on sign-off's equiv check
 against the synthesized one: the project's proof of the final netlist
 against the RTL had no answer within its 30 minutes, as for the
 derivative's final netlist.
@@ -282,18 +291,67 @@ Four-state reset
 
 The testbench ``checks/four_state_tb.sv`` runs the RTL from unknown flops
 and memories with the project's clock gate model and a quiet copy of the
-SRAM model. Both resets are held for 10 fabric cycles (200 ns), which is
-longer than the specification's minimum, while the inputs are idle and
-``scan_en`` and ``scan_mode`` are 0. From the release on, it samples
+SRAM model. Both resets are held for 10 fabric cycles (the release comes
+at 203 ns), which is longer than the specification's minimum, while the
+inputs are idle, ``hsel`` is 0 and ``scan_en`` and ``scan_mode`` are 0.
+Both clocks run at their rated frequency (``+period_ns`` gives the
+revision's sample period). From the release on, it samples
 ``s_axis_tready``, ``ph_valid``, ``hreadyout``, ``hresp`` and ``irq`` at
 every falling edge of both clocks. After 400 idle sample clock cycles it
 reads ``CONFIG`` across the bridge and waits for the response. Any unknown
 sample, or a read that does not end within 100 fabric cycles, fails the
 run.
 
-The run does not check the data outputs (``ph_data``, ``hrdata``,
+``make four-state`` runs the testbench twice, and both runs must print
+``four_state_tb: PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bus
+     - Folder
+   * - first
+     - with other slaves: the bus's ``HREADY`` is the slave's
+       ``hreadyout`` while the slave holds a data phase, and high on an
+       idle bus
+     - ``checks/four_state``
+   * - second (``+one_slave``)
+     - the slave alone: ``HREADY`` is the slave's ``hreadyout`` at all
+       times, also in reset and at power-up
+     - ``checks/four_state_one_slave``
+
+The runs do not check the data outputs (``ph_data``, ``hrdata``,
 ``scan_out``), the behaviour of one reset alone, or the netlist. The
 testbench of the design covers the resets.
+
+Power-up from random start states
+---------------------------------
+
+``make power-up`` runs the same testbench with the slave alone on the bus
+16 times, with ``hampi_pna`` in two states and every flop, latch and
+memory of it started from random values drawn from the run's seed (1 to
+16, ``POWER_UP_SEEDS``). The simulator drops the design's own assertions in
+these runs, because they would judge the random state on the first clock
+edges, before the reset synchronizers assert the internal resets. With
+``+trace=FILE`` the testbench writes one line at each falling edge of
+either clock over the 400 idle sample clock cycles after the release
+(643 lines at 12.207 ns). Each line gives the time, the clock, the rising
+edges of both clocks since the release and the values of
+``s_axis_tready``, ``ph_valid``, ``hreadyout``, ``hresp``, ``irq`` and
+``hrdata``.
+
+Every run must finish, and ``checks/compare_traces.py`` then compares each
+trace with the first seed's, line by line. The check prints, for each seed,
+its start values of the control outputs and whether its trace matches.
+For a trace that differs, it prints the first differing line of both
+traces. It passes only when all 16 traces are alike
+(``traces: PASS, 16 traces of 643 samples alike``). The logs and traces are
+in ``checks/power_up/seedN``.
+
+To run either check on another RTL, give the file list in
+``FOUR_STATE_RTL``, for example with a changed copy of one file in place of
+its original.
 
 Abstract outline
 ----------------
@@ -372,4 +430,20 @@ Testing the checks
 
 Each check was seen to fail on a bad input: a netlist with one gate
 changed, a chain with one flop bypassed, and an RTL file with one reset
-removed. The commands and results are in the run records.
+removed. The commands and results are in the run records. The four-state
+run on the one-slave bus and the power-up check were seen to fail on an
+AHB-Lite slave (``hostif_ahb.sv`` of commit 901d0fe) that kept two flops
+without reset to track the data phase it owned through a fabric reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Failure printed
+   * - ``make four-state``, second run
+     - ``four_state_tb: FAIL, 641 unknown samples``, with ``hresp=x`` from
+       fabric edge 3 on (the first run passed)
+   * - ``make power-up``
+     - ``traces: FAIL, 5 of 15 traces differ from seed1: seed8 seed13
+       seed14 seed15 seed16``. Four of them raise ``hresp`` on fabric edge
+       3, and seed 15 loads the ID into ``hrdata``.
