@@ -13,6 +13,10 @@ source $eco_dir/eco_patch.tcl
 # The longest wire a patch cell or spare buffer drives
 set eco_buffer_reach 250.0
 
+# A released driver drives a patch pin further away than this through a
+# spare buffer, since the flow sized it for its own loads alone
+set eco_tap_reach 100.0
+
 # Nets with pins this close to a changed net's pins are held as fixed
 # shapes while the change is routed
 set eco_hold_margin 60.0
@@ -325,9 +329,12 @@ foreach {cell pin name} $eco_rewires {
 
 # Drive each long patch wire through spare buffers, island to island
 # along the way from the driver to the far pins, each hop within
-# eco_buffer_reach. A wire that taps a routed net takes its first buffer
-# in the island nearest that net's driver, so that the driver sees a short
-# wire only.
+# eco_buffer_reach where an island allows it and every hop nearer the
+# pins. A wire that taps a routed net takes its first buffer in the
+# island nearest that net's driver, or with none within reach, in the
+# nearest one on the way, so that the driver sees a short wire where the
+# islands allow it. Where no island lies nearer the pins, the last buffer
+# or the driver drives them directly.
 proc pin_place {iterm} {
     lassign [$iterm getAvgXY] found x y
     list $x $y
@@ -358,19 +365,21 @@ proc next_hop {point target reach tap} {
     set best ""
     foreach island [free_buffer_islands] {
         set place [dict get $island_place $island]
+        set near [expr {[distance $place $point] <= $reach}]
+        set ahead [expr {[distance $place $target] < [distance $point $target]}]
         if {$tap} {
-            set score [distance $place $point]
-        } elseif {[distance $place $point] <= $reach && [distance $place $target] < [distance $point $target]} {
+            if {!$near && !$ahead} continue
+            set score [expr {($near ? 0 : 1000000000) + [distance $place $point]}]
+        } elseif {!$ahead} {
+            continue
+        } elseif {$near} {
             set score [distance $place $target]
         } else {
-            set score [expr {1000000000 + [distance $place $point] + [distance $place $target]}]
+            set score [expr {1000000000 + [distance $place $point]}]
         }
         if {$best eq "" || $score < [lindex $best 0]} {
             set best [list $score $island]
         }
-    }
-    if {$best eq ""} {
-        error "eco: no free spare buffer"
     }
     lindex $best 1
 }
@@ -391,6 +400,7 @@ proc nearest_island {point} {
 # The far pins of a net are grouped by the island nearest them, each group
 # with its own buffers.
 set eco_flop_reach 50.0
+set tap_reach [ord::microns_to_dbu $eco_tap_reach]
 set reach [ord::microns_to_dbu $eco_buffer_reach]
 set flop_reach [ord::microns_to_dbu $eco_flop_reach]
 set far [dict create]
@@ -407,7 +417,7 @@ foreach entry $new_pins {
     }
     if {$driver eq "" || [$iterm getNet] ne $net} continue
     set length [distance [lindex $driver 0] [pin_place $iterm]]
-    if {$length > $reach || ([lindex $driver 2] && $length > $flop_reach)} {
+    if {$length > $reach || ([lindex $driver 2] && $length > $flop_reach) || (![lindex $driver 1] && $length > $tap_reach)} {
         dict lappend far [list [$net getName] [nearest_island [pin_place $iterm]]] [list [lrange $driver 0 1] $iterm]
     }
 }
@@ -431,6 +441,10 @@ dict for {group entries} $far {
     while {([distance $point $target] > $reach || ($stage == 0 && !$from_spare)) && $stage < 8} {
         incr stage
         set island [next_hop $point $target $reach [expr {$stage == 1 && !$from_spare}]]
+        if {$island eq ""} {
+            incr stage -1
+            break
+        }
         set buffer [take_buffer $island]
         set output [odb::dbNet_create $block eco_${name}_${destination}_buf$stage]
         join_pin $buffer A $source

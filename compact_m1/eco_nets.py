@@ -362,6 +362,11 @@ def stimulus(netlist, simulation, seed):
         changes.append(change)
         tracks[ncos[index]][index] = (estimates[index] - change) & 0xFFFFFFFF
     simulation.set_word(word("u_unwrap.estimate_freq", 32), estimates)
+
+    # Hold the compare's enable high, since synthesis may join it with the
+    # compare's last gate, and then only the lost register's input carries
+    # the compare
+    simulation.set(netlist.q("u_unwrap.step_compare"), [True] * PATTERNS)
     simulation.set_word(word("u_unwrap.nco", 4), ncos)
     for nco in range(16):
         simulation.set_word(word(f"u_unwrap.g_nco[{nco}].freq_q", 32), tracks[nco])
@@ -427,12 +432,14 @@ def layout_places(path):
 
 def chain_start(netlist, cell, pin):
     """The input pin at the head of the buffers and inverters that drive a
-    pin alone, with True where they do not invert."""
+    pin alone, with True where they do not invert. Antenna diodes on the
+    way are not loads."""
     polarity = True
     net = netlist.cells[cell][1][pin]
     while True:
         found = netlist.driver.get(net)
-        if found is None or len(netlist.loads[net]) != 1:
+        loads = [load for load in netlist.loads[net] if "__diode_" not in netlist.cells[load[0]][0]]
+        if found is None or len(loads) != 1:
             break
         master, pins = netlist.cells[found[0]]
         kind = re.search(r"__(buf|inv|clkbuf|clkinv)_\d+$", master)
@@ -615,6 +622,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--layout", help="DEF of the routed layout, to take the nearest of equal nets")
     parser.add_argument("--form", choices=["rewire", "band", "folded", "select"], default="rewire")
+    parser.add_argument("--id-leaving-reset", action="store_true",
+                        help="also set the ID bit where the slave loads ID as it leaves reset (the slave of release 1.6)")
     arguments = parser.parse_args()
 
     functions = liberty_functions(arguments.liberty)
@@ -720,17 +729,20 @@ def main():
                                          and addresses[i] == 1 for i in range(PATTERNS)], near=config_home)
     id_read = find("ID read", figures["id_cond"], near=id_home)
 
-    # The slave also loads ID as it leaves reset, for an ID access that it
-    # owned through the reset or that is taken on that edge: out of reset
-    # low, and the owned or new data phase an ID word access
-    held = {name: simulation.values[netlist.q(name)] for name in
-            ("u_hostif.u_ahb.owned", "u_hostif.u_ahb.owned_id", "u_hostif.u_ahb.out_of_reset")}
-    bit_of = lambda name, index: held[name] >> index & 1
-    leaving = find("ID as reset ends", [not bit_of("u_hostif.u_ahb.out_of_reset", i) and
-                                        (figures["id_cond"][i] or (not figures["address_phase"][i]
-                                                                   and bit_of("u_hostif.u_ahb.owned", i)
-                                                                   and bit_of("u_hostif.u_ahb.owned_id", i)))
-                                        for i in range(PATTERNS)], near=id_home)
+    # A slave that loads ID as it leaves reset, for an ID access that it
+    # owned through the reset or that is taken on that edge, needs that
+    # condition in the bit's load as well: out of reset low, and the owned
+    # or new data phase an ID word access
+    leaving = None
+    if arguments.id_leaving_reset:
+        held = {name: simulation.values[netlist.q(name)] for name in
+                ("u_hostif.u_ahb.owned", "u_hostif.u_ahb.owned_id", "u_hostif.u_ahb.out_of_reset")}
+        bit_of = lambda name, index: held[name] >> index & 1
+        leaving = find("ID as reset ends", [not bit_of("u_hostif.u_ahb.out_of_reset", i) and
+                                            (figures["id_cond"][i] or (not figures["address_phase"][i]
+                                                                       and bit_of("u_hostif.u_ahb.owned", i)
+                                                                       and bit_of("u_hostif.u_ahb.owned_id", i)))
+                                            for i in range(PATTERNS)], near=id_home)
     hr_ack = register("u_xspec.hr_ack", read_home)
     write_data = register("u_hostif.u_bridge_fab.held_wdata[8]", config_home)
 
@@ -803,7 +815,7 @@ def main():
                 widened = patch.gate("aoi21", ["quarter_threshold", band, patch.positive(half, threshold_home)], threshold_home)
                 lost = (widened, False)
             lost_next = patch.positive(lost, threshold_home) if half[1] else patch.negative(lost, threshold_home)
-    id_load = patch.any_of([id_read, leaving], id_home)
+    id_load = patch.any_of([id_read, leaving], id_home) if leaving else id_read
     if id_polarity:
         id_next = patch.any_of([id_load, (id_bit, True)], id_home)
     else:
