@@ -63,12 +63,18 @@ proc upsize_slow_drivers {rounds tag} {
             set driver [lindex [get_pins -quiet -of_objects [get_nets [lindex $entry 0]] -filter "direction == output"] 0]
             if {$driver eq ""} continue
             set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-            if {[$inst isDoNotTouch]} continue
+            set held [$inst isDoNotTouch]
+            if {$held && ![string match scan_enable_* [$inst getName]]} continue
             set bigger [next_drive [[$inst getMaster] getName]]
             if {$bigger eq ""} continue
             puts "$tag: [$inst getName] [[$inst getMaster] getName] to $bigger, [lindex $entry 0] at [format %.3f [lindex $entry 1]] ns"
             $inst setPlacementStatus PLACED
+
+            # Resize a scan enable tree buffer in place, since the repairs
+            # leave the held tree alone
+            $inst setDoNotTouch 0
             replace_cell [$inst getName] $bigger
+            $inst setDoNotTouch $held
             incr changed
         }
         if {$changed == 0} break
