@@ -21,7 +21,7 @@ lef = "build/hampi_pna_compact/sram_512x32.lef"
 
 [[timing.macro_pin]]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
-reason = "the SRAM Liberty's 0.04 ns transition limit on its address and mask pins is the end of its characterized range, which no cell meets; the pins are held to the SDC's 1.0 ns limit instead, with drivers in the spine of logic up to 967 um away, since no cell row is left beside the macro edges that face the core edge or the side channels; the slowest pin sees 0.694 ns at ss"
+reason = "the SRAM Liberty's 0.04 ns transition limit on its address and mask pins is the end of its characterized range, which no cell meets; the pins are held to the SDC's 1.0 ns limit instead, with drivers in the spine of logic up to 972 um away, since no cell row is left beside the macro edges that face the core edge or the side channels; the slowest pin sees 0.662 ns at ss"
 
 [[inserted]]
 hold = { scan_en = 0 }
