@@ -97,3 +97,7 @@ set setup_reserve {u_unwrap.lost 0.95}
 # Spare islands on a 210 um grid, and synchronizer pairs on one leaf
 set spare_island_pitch 210.0
 set place_synchronizer_pairs 1
+
+# Pairs that the later placement steps draw further apart than the
+# floorplan check's limit are put back together
+set synchronizer_pair_distance 15.0

@@ -66,6 +66,11 @@ if {$spare_island_pitch > 0 && $spare_reach_draw > 0} {
     draw_into_reach $spare_reach $spare_reach_draw
 }
 detailed_placement
+
+# Put back the synchronizer stages that the steps above pulled apart
+if {$place_synchronizer_pairs && [rejoin_synchronizers $synchronizer_pair_distance] > 0} {
+    detailed_placement
+}
 check_placement -verbose
 
 # Report timing at the slow corner with ideal clocks

@@ -38,6 +38,26 @@ proc place_synchronizers {} {
     }
 }
 
+# Put back beside its first stage every second stage that the later
+# placement steps moved further than the given distance between centres,
+# and return how many moved
+proc rejoin_synchronizers {distance} {
+    set moved 0
+    foreach pair [synchronizer_pairs] {
+        lassign $pair first second
+        set first_box [$first getBBox]
+        set second_box [$second getBBox]
+        set apart [ord::dbu_to_microns [expr {round(hypot(([$second_box xMin] + [$second_box xMax] - [$first_box xMin] - [$first_box xMax]) / 2.0,
+                                                     ([$second_box yMin] + [$second_box yMax] - [$first_box yMin] - [$first_box yMax]) / 2.0))}]]
+        if {$apart <= $distance} continue
+        $second setLocation [$first_box xMax] [$first_box yMin]
+        $second setPlacementStatus PLACED
+        puts "synchronizers: [$second getName] [format %.1f $apart] um from [$first getName], put back beside it"
+        incr moved
+    }
+    return $moved
+}
+
 proc clock_sinks {net} {
     set sinks 0
     foreach iterm [$net getITerms] {

@@ -5,6 +5,10 @@
 set spare_island_pitch 210.0
 set place_synchronizer_pairs 1
 
+# Pairs that the later placement steps draw further apart than the
+# floorplan check's limit are put back together
+set synchronizer_pair_distance 15.0
+
 # Islands for reach stand 10 um inside it, since the repairs after the
 # islands are laid out add cells up to 6 um beyond the margin of 5 um.
 # A tie cell that repair moves to its SRAM pin, an SRAM port's clock gate

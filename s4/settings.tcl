@@ -45,6 +45,10 @@ set row_cut_height $macro_halo
 # in the power recovery revision
 set spare_island_pitch 210.0
 set place_synchronizer_pairs 1
+
+# Pairs that the later placement steps draw further apart than the
+# floorplan check's limit are put back together
+set synchronizer_pair_distance 15.0
 set spare_reach_margin 10.0
 set spare_reach_draw 4.0
 
