@@ -21,7 +21,7 @@ lef = "build/hampi_pna_s4/sram_256x32.lef"
 
 [[timing.macro_pin]]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
-reason = "the SRAM Liberty's 0.04 ns transition limit on its address and mask pins is the end of its characterized range, which no cell meets; the pins are held to the SDC's 1.0 ns limit instead. No step of the flow places their drivers beside them: they stand up to 939 um from their pins, and the slowest pin sees 0.638 ns at ss"
+reason = "the SRAM Liberty's 0.04 ns transition limit on its address and mask pins is the end of its characterized range, which no cell meets; the pins are held to the SDC's 1.0 ns limit instead. No step of the flow places their drivers beside them: they stand up to 939 um from their pins, and the slowest pin sees 0.621 ns at ss"
 
 [[inserted]]
 hold = { scan_en = 0 }
