@@ -103,8 +103,15 @@ if {$route_slew_target > 0} {
         repair_timing -hold -hold_margin 0.0
     }
 
-    # Route the changed nets again, and give every cell its status back
+    # Draw the cells that the router's antenna repair added beyond spare
+    # reach into it, as the placement did
     set touched [changed_cells $start_cells route]
+    if {$spare_island_pitch > 0 && $spare_reach_draw > 0} {
+        source flow/spare_reach.tcl
+        set touched [concat $touched [draw_into_reach $spare_reach $spare_reach_draw]]
+    }
+
+    # Route the changed nets again, and give every cell its status back
     if {[llength $touched] > 0} {
         unroute_changed $start_cells $touched $build_dir/route_mend_congestion.rpt route
         detailed_route -output_drc $build_dir/route_drc.rpt -droute_time_limit $route_time_limit -or_seed $route_seed

@@ -45,7 +45,7 @@ proc draw_into_reach {reach margin} {
     }
 
     # Move the cells beyond reach
-    set moved 0
+    set moved {}
     set farthest 0.0
     foreach cell $logic {
         lassign $cell inst x y
@@ -64,11 +64,12 @@ proc draw_into_reach {reach margin} {
         set new_x [expr {$island_x + ($x - $island_x) * $share}]
         set new_y [expr {$island_y + ($y - $island_y) * $share}]
         set box [$inst getBBox]
+        $inst setPlacementStatus PLACED
         $inst setLocation [expr {[$box xMin] + [ord::microns_to_dbu [expr {$new_x - $x}]]}] \
             [expr {[$box yMin] + [ord::microns_to_dbu [expr {$new_y - $y}]]}]
-        $inst setPlacementStatus PLACED
         puts [format "spare_reach: %s moved from %.1f to %.1f um of an island" [$inst getName] $distance [expr {$reach - $margin}]]
-        incr moved
+        lappend moved $inst
     }
-    puts [format "spare_reach: %d cells moved into reach of %.0f um, the farthest from %.1f um" $moved $reach $farthest]
+    puts [format "spare_reach: %d cells moved into reach of %.0f um, the farthest from %.1f um" [llength $moved] $reach $farthest]
+    return $moved
 }
