@@ -55,3 +55,6 @@ run,record,outline_um,stage,samp_wns_ns,tns_ns,hold_ns,global_route,drc,std_cell
 54,signoff-release-1.6.rst,"2,660 x 2,720 L","power recovery first S20 layout (spare flops within 100 um joined): signoff, power 70.402 mW against 70.0 (failed goals)",1.120,0.00,0.048 (60 ps),no overflow,0,538820,7235200
 55,signoff-release-1.6.rst,"2,660 x 2,720 L / 1,960 x 2,390 / 2,250 x 2,375 L",release 1.6: signoff of base / ECO / grade / compact / stepping / power recovery / four-slot (run S20),0.949 / 0.955 / 0.519 / 1.272 / 1.270 / 0.119 / 0.803,0.00 / 0.00 / 0.00 / 0.00 / 0.00 / 0.00 / 0.00,"0.022 / 0.002 / 0.062 / 0.034 / 0.034 / 0.044 / 0.045 (base 40 ps, the others 60 ps)",no overflow,0,not measured,7235200 / 4684400 / 5343750
 56,signoff-release-1.6.rst,"2,660 x 2,720 L / 1,960 x 2,390 / 2,250 x 2,375 L","runs D3 / D4 / D5: sign-off drc with the kit's density rules on the four-slot, base and compact final GDS of S20",not run,not run,not run,not run,0,not measured,5343750 / 7235200 / 4684400
+57,layouts-1.7.rst,"1,960 x 2,390",metal stepping trials E14 to E19 on the new production layout (E19 taken): final,E14 stopped / E15 -2.492 / E16 -0.030 / E17 +0.018 / E18 +0.013 / E19 +0.019 (flow),0.00 (E17 to E19),0.040,changed nets only,E19 0,not measured,4684400
+58,layouts-1.7.rst,"2,250 x 2,375 L","four-slot first new layout: signoff electrical and slack only, 18 pins of one scan enable leaf over 1.0 ns (failed electrical)",1.463,0.00,0.042 (60 ps),no overflow,not run,not measured,5343750
+59,signoff-release-1.7.rst,"2,660 x 2,720 L / 1,960 x 2,390 / 2,250 x 2,375 L",release 1.7: signoff of base / ECO / grade / compact / stepping / power recovery / four-slot (run S21),1.216 / 1.226 / 0.565 / 0.940 / 0.274 / 1.343 / 0.879,0.00 / 0.00 / 0.00 / 0.00 / 0.00 / 0.00 / 0.00,"0.029 / 0.009 / 0.042 / 0.037 / 0.037 / 0.049 / 0.042 (base 40 ps, the others 60 ps)",no overflow,0,not measured,7235200 / 4684400 / 5343750
