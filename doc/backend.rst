@@ -204,12 +204,12 @@ base's and then set the two changed figures.
 
 The change may add, resize or move at most 3% of the base's standard-cell
 instances. The count is taken over the logic cells alone: the base holds
-456,383 instances, of which 366,949 are fill, 45,503 taps, 77 antenna
-diodes and 8 SRAMs, which leaves 43,846 logic cells and a cap of 1,315
+456,783 instances, of which 366,595 are fill, 45,503 taps, 119 antenna
+diodes and 8 SRAMs, which leaves 44,558 logic cells and a cap of 1,336
 instances. The revision's sign-off configuration holds a cap as a goal on
 ``cells_added + cells_resized + cells_moved``, so that a resized cell that
-also moved counts twice. The goal there is 1,329, 3% of the 44,302
-logic cells of an earlier layout of the base, and lies 14 above the cap of
+also moved counts twice. The goal there is 1,315, 3% of the 43,846
+logic cells of an earlier layout of the base, and lies 21 under the cap of
 this layout.
 
 The stage works in this order:
@@ -298,18 +298,18 @@ on each revision's own extraction, late arrivals with the 5% derate.
      - Mean insertion at ff
      - Spread at ff
    * - Base
-     - 4.215 ns
-     - 0.514 ns
-     - 1.538 ns
-     - 0.152 ns
+     - 4.384 ns
+     - 0.541 ns
+     - 1.593 ns
+     - 0.139 ns
    * - Speed grade
-     - 4.519 ns
-     - 0.468 ns
-     - 1.629 ns
-     - 0.151 ns
+     - 3.668 ns
+     - 0.426 ns
+     - 1.340 ns
+     - 0.127 ns
 
-The grade's sample clock reaches its registers 0.30 ns later than the
-base's at ss and 0.09 ns later at ff, with a spread 0.05 ns smaller at ss.
+The grade's sample clock reaches its registers 0.72 ns sooner than the
+base's at ss and 0.25 ns sooner at ff, with a spread 0.12 ns smaller at ss.
 The trials that led to the grade's tree, failed ones too, are in
 ``runs/fast-clock-tree.rst``. The routed spread is two to three times the
 tree builder's figure in every revision, because the builder balances on
@@ -359,25 +359,25 @@ extraction (late arrivals with the 5% derate), are as follows.
      - Speed grade, mean / spread
      - Compact, mean / spread
    * - ``samp_clk`` at ss
-     - 4.215 / 0.514 ns
-     - 4.519 / 0.468 ns
-     - 4.027 / 0.368 ns
+     - 4.384 / 0.541 ns
+     - 3.668 / 0.426 ns
+     - 3.536 / 0.531 ns
    * - ``samp_clk`` at ff
-     - 1.538 / 0.152 ns
-     - 1.629 / 0.151 ns
-     - 1.458 / 0.131 ns
+     - 1.593 / 0.139 ns
+     - 1.340 / 0.127 ns
+     - 1.282 / 0.160 ns
    * - ``fab_clk`` at ss
-     - 1.242 / 0.028 ns
-     - 1.477 / 0.013 ns
-     - 1.235 / 0.032 ns
+     - 1.270 / 0.042 ns
+     - 1.512 / 0.015 ns
+     - 1.380 / 0.038 ns
    * - ``fab_clk`` at ff
-     - 0.454 / 0.025 ns
-     - 0.532 / 0.017 ns
-     - 0.449 / 0.019 ns
+     - 0.460 / 0.023 ns
+     - 0.544 / 0.029 ns
+     - 0.500 / 0.021 ns
 
-At ss the derivative's sample clock reaches its registers 0.19 ns sooner
-than the base's and 0.49 ns sooner than the grade's, with the smallest
-spread of the three.
+At ss the derivative's sample clock reaches its registers 0.85 ns sooner
+than the base's and 0.13 ns sooner than the grade's, and its spread lies
+between theirs.
 
 Scan enable tree
 ~~~~~~~~~~~~~~~~
@@ -389,8 +389,8 @@ time. It gives the speed grade 16 levels at placement. The derivative
 therefore plans its own tree (``flow/scan_enable_tree.tcl``), right after
 that placement step:
 
-#. Take out the repair's tree, 896 cells in the production layout, and
-   keep its 10,425 scan enables.
+#. Take out the repair's tree, 903 cells in the production layout, and
+   keep its 10,423 scan enables.
 #. Cluster the scan enables by location into leaves of at most 18, each
    driven by a ``buf_4`` at its centre, and those buffers into branches of
    at most 6, each driven by a ``buf_8``, until one group is left.
@@ -406,7 +406,7 @@ tree is fixed. Each copy joins the nearest leaf with room, and the leaves
 take 18 loads to leave that room under the fanout limit of 20. The stage
 also moves each split gate to the centre of its first group, and a gate
 so moved leaves its planned leaf and joins the nearest leaf with room in
-the same way. The final tree drives 10,769 scan enables, 344 of them on
+the same way. The final tree drives 10,767 scan enables, 344 of them on
 the copies, and its widest net has 20 loads, the fanout limit.
 
 .. list-table::
@@ -416,19 +416,19 @@ the copies, and its widest net has 20 loads, the fanout limit.
      - Levels at placement
      - Levels in the final DEF
    * - Base
-     - 15
-     - 15
+     - 11
+     - 11
    * - Speed grade
      - 16
-     - 18
+     - 17
    * - Compact
      - 9
      - 9
 
 Levels are those that the floorplan check counts on ``scan_en``. On the
 routed production layout the worst transition at a scan enable pin is
-0.673 ns, and the worst shift-mode slack from ``scan_en`` is 31.602 ns for
-setup and 2.913 ns for hold at ss, and 36.981 ns and 1.047 ns at ff
+0.798 ns, and the worst shift-mode slack from ``scan_en`` is 31.889 ns for
+setup and 2.600 ns for hold at ss, and 37.087 ns and 0.947 ns at ff
 (``make compact-scan-enable-slack``).
 
 Repair
@@ -437,8 +437,8 @@ Repair
 The repairs run as in the base, at both corners and with the base's
 margins, under the derivative's constraints. Hold is therefore repaired at
 60 ps of uncertainty and transitions at 1.0 ns. On the final layout the
-flow's own timing gives a setup WNS of +1.067 ns and a hold WNS of
-+0.032 ns. The 734 hold buffers take 0.57% of the cell area. The read
+flow's own timing gives a setup WNS of +0.569 ns and a hold WNS of
++0.040 ns. The 878 hold buffers take 0.70% of the cell area. The read
 registers are placed before the repairs (see the floorplan document,
 Compact derivative), and 312 of the 320 read-data nets run straight from
 the SRAM pin into the register's input gate.
@@ -449,8 +449,8 @@ Production layout and metal stepping
 The derivative's production layout places spare islands after the first
 legalization (``flow/spare_cells.tcl``) and synchronizer pairs after the
 timing-driven placement (``flow/synchronizers.tcl``), as
-``runs/compact-production.rst`` describes. It holds 66 islands, 56 on the
-210 um grid and 10 added for logic cells out of reach, with 990 spare
+``runs/compact-production.rst`` describes. It holds 67 islands, 56 on the
+210 um grid and 11 added for logic cells out of reach, with 1,005 spare
 cells: 15 in each island, of which 12 are logic, one is an ``sdfrtp_1``
 and two are tie cells. The spares are held (``FIRM``; the layout tool
 takes no ``FIXED`` status on an instance) and ``dont_touch``, their tie
@@ -465,8 +465,8 @@ The setup repairs after the clock tree and after global routing work to
 clock's (``setup_reserve`` in ``compact/settings.tcl``). The metal
 stepping puts its spare gates between the released compare and that
 register, and a metal change can't resize the compare's own weak drivers,
-so the production layout holds the slack for it. Timed without the
-reserve on the layout's own extraction, the compare's path has +1.921 ns.
+so the production layout holds the slack for it. Sign-off times the
+compare's path on the production layout at +1.535 ns (run S21).
 
 The metal stepping's stage (``compact_m1/``) works on the routed
 production layout and changes only wiring:
@@ -482,7 +482,7 @@ production layout and changes only wiring:
    all-ones inputs the one whose bit reaches the output at the least
    depth. It then builds the patch as a netlist of NAND2, NOR2, inverter,
    AOI21, OAI21 and mux gates over those nets, joining the shallowest
-   inputs first. The patch is 22 gates and 2 registers, and takes over
+   inputs first. The patch is 19 gates and 2 registers, and takes over
    5 pins: the three compare inputs, the ``CONFIG`` read-back of bit 8
    and the ``ID`` bit.
 #. ``eco.tcl`` takes each gate's spare, nearest to the register it serves
@@ -490,13 +490,14 @@ production layout and changes only wiring:
    joins each new register's data, reset, scan enable and scan input, and
    stitches it into its chain. It leaves out ``spare_4_inv_1_0``, whose
    output the production layout's wires shut in. A patch wire over 250 um,
-   or one that a flop drives over more than 50 um, is driven through spare
-   buffers from island to island, and a wire that taps a routed net starts
-   at a buffer in the island nearest that net's driver. The stepping takes
-   12 buffers this way, and 36 spares in all (34 logic, 2 flops) from nine
-   islands. Stand-ins are tied at their unused inputs (an XOR as an
-   inverter, an OAI21 as a NOR2, an AOI21 as a NAND2). Tie nets that lose
-   every load are removed.
+   one that a flop drives over more than 50 um, or one that a released
+   driver drives over more than 100 um, is driven through spare buffers
+   from island to island, each hop nearer the far pins. A wire that taps a
+   routed net starts at a buffer in the island nearest that net's driver
+   where one lies within reach. The stepping takes 18 buffers this way,
+   and 39 spares in all (37 logic, 2 flops) from 14 islands. Stand-ins are
+   tied at their unused inputs (an XOR as an inverter, an OAI21 as a NOR2,
+   an AOI21 as a NAND2). Tie nets that lose every load are removed.
 #. Every signal net with pins within 60 um of a changed net's pins is made
    special, its wires fixed shapes; the changed nets are routed globally
    and in detail, with antennas cured by metal bridges alone.
@@ -510,10 +511,10 @@ The router otherwise moves routed neighbours to make way, ``dont_touch``
 or not: a first try rerouted 13 nets outside the change, two clock nets
 among them.
 
-The stepping routes 75 nets (39 whose pins changed and 36 new ones),
+The stepping routes 81 nets (42 whose pins changed and 39 new ones),
 adds, removes, moves or resizes no cell, and changes 8 masks, ``mcon`` to
-``met4``. Its setup WNS in the flow's final timing is +1.005 ns, on the
-compare's path.
+``met4``. Its setup WNS in the flow's final timing is +0.019 ns, on the
+compare's path, and sign-off gives that path +0.274 ns (run S21).
 
 Power recovery revision
 -----------------------
@@ -550,12 +551,12 @@ net that feeds a clock gate is not a leaf and takes none, since it is
 clocked about 1.2 ns ahead of the leaves. A joined leaf whose slew
 estimate passes the 0.21 ns aim gets the next larger buffer, and a flop
 whose leaf still misses the aim moves to the next nearest leaf. The other
-29 spare flops are sinks of the tree builder, as in the derivative.
+35 spare flops are sinks of the tree builder, as in the derivative.
 
 The tree builder hangs each clock gate high in the tree, where its
 subtree makes up the stages below, so a gate can share a long branch net
-with the next level's buffers: 54 of the 152 gate clock pins see over
-150 ps at tt on the routed layout, the worst 239.7 ps. The tree stage can give the slow gates
+with the next level's buffers: 58 of the 152 gate clock pins see over
+150 ps at tt on the routed layout (run S21), the worst 242.1 ps. The tree stage can give the slow gates
 a buffer of their own after the skew repair (``gate_clock_pin_mend``,
 ``flow/gate_clock_pins.tcl``): inline on their net, or, balanced, inline
 or beside their old driver wherever the register arrivals stay within

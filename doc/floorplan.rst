@@ -42,19 +42,19 @@ included. For a die of width ``W`` and height ``H`` with the notch corner at
    * - Eight SRAMs, 683.1 x 416.54 um each
      - 2,276,308
    * - Standard cells after the scan swap
-     - 459,597
+     - 459,826
    * - 45,503 taps
      - 56,933
    * - Total
-     - 2,792,838
+     - 2,793,067
    * - Core at W = 2,660 um, H = 2,720 um
      - 6,115,072
    * - Utilization
-     - 45.67%
+     - 45.68%
 
 The taps grow with the core, so the outline was solved with the tap count
 scaled by the row area. The cell area is that of the current netlist
-(35,586 cells from synthesis). The die is 60 um taller than wide for a
+(35,682 cells from synthesis). The die is 60 um taller than wide for a
 reason of the grid: the notch's inner edge must clear a whole pair of met5
 straps. With the core's notch edge between the VPWR strap at y = 1,665 um
 and the VGND strap at y = 1,755 um, the grid generator adds a met5 strap off the
@@ -170,24 +170,24 @@ the placed DEF.
    * - Unit
      - Median cell position
    * - Input FIFO (``u_mixdec.u_input``)
-     - 1,725, 1,724, at the notch edge
+     - 1,794, 1,727, at the notch edge
    * - Mixer and decimator (``u_mixdec.u_cmul``, ``u_decimator``)
-     - 1,136 to 1,406, 1,670 to 1,724, under the notch edge level, west of
+     - 1,175 to 1,353, 1,676 to 1,730, under the notch edge level, west of
        the inner corner
    * - NCO bank (``u_mixdec.u_ncos``)
-     - 787, 1,773, between the real sums and the phase history
+     - 794, 1,806, between the real sums and the phase history
    * - Butterfly datapath (``u_bfly.u_datapath``)
-     - 978, 1,531, south of the phase history, west of the inner corner
+     - 964, 1,561, south of the phase history, west of the inner corner
    * - Accumulator product (``u_xspec.u_product``)
-     - 793, 1,401, between the spectrum sums and the zoom banks
+     - 797, 1,397, between the spectrum sums and the zoom banks
    * - NCO word history (``u_mixdec.u_words``)
-     - 838, 830, between the imaginary sums and zoom bank 2
+     - 838, 778, between the imaginary sums and zoom bank 2
    * - Unwrap (``u_unwrap``)
-     - 974, 544, just south of the lower macro row
+     - 975, 533, just south of the lower macro row
    * - Phase stream FIFO (``u_phout``)
-     - 1,252, 207, at the south pins
+     - 1,253, 209, at the south pins
    * - AHB-Lite slave, bridge and registers (``u_hostif``)
-     - 27 to 519, 430 to 503, at the west pins
+     - 28 to 486, 411 to 525, at the west pins
 
 The word history sits beside the unwrap unit, which reads all 1,024 of its
 bits.
@@ -272,8 +272,8 @@ strap that crosses them, two or three of each net for a macro.
 The first estimate at placement fed every met5 strap along its whole
 length and took default switching, and gave 0.22% on ``VPWR``. Sign-off
 feeds each strap at its west end only and takes the switching of the
-testbench's workload. On the base's layout (run S20) it gives 2.20% on
-``VPWR`` and 1.77% on ``VGND``, with 101.1 mW at the typical corner,
+testbench's workload. On the base's layout (run S21) it gives 2.19% on
+``VPWR`` and 1.77% on ``VGND``, with 101.0 mW at the typical corner,
 68.4 mW of it in the SRAMs. These figures rest on the SRAM's
 typical-only model and are estimates. They leave 0.8 point of the 3% limit
 to the levels above.
@@ -304,7 +304,7 @@ flop.
      - 1,455
    * - 7
      - ``fab_clk``
-     - 106
+     - 104
 
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree
 with no net over 20 loads. The port buffering skips inputs under case
@@ -340,15 +340,15 @@ the floorplan DEF.
    * - Eight SRAMs
      - 2,276,308
    * - Standard cells after the scan swap, from the same netlist
-     - 458,853
+     - 459,826
    * - 20,868 taps
      - 26,110
    * - Total
-     - 2,761,270
+     - 2,762,244
    * - Core, 1,939.82 x 2,369.12 um
      - 4,595,666
    * - Utilization
-     - 60.08%
+     - 60.11%
 
 The die covers 4,684,400 um2, under the specification's 4,780,000 um2 and
 24.7% less than the base's L of 6,222,272 um2 (its 7,235,200 um2 bounding
@@ -550,15 +550,15 @@ and each a supply pin. Sign-off feeds every strap at its west end.
      - 1.36%
      - C5
    * - Sign-off, workload switching, 4 mW per SRAM
-     - 1.60%
-     - 1.41%
-     - S8
+     - 1.59%
+     - 1.40%
+     - S21
 
 The early estimate reads about 1.36 times low on the base, so the plan
-expected about 1.85% at sign-off. Sign-off reads less, 28.8 mV on
+expected about 1.85% at sign-off. Sign-off reads less, 28.6 mV on
 ``VPWR`` at zoom bank 0, and leaves 1.4 points of the 3% limit to the
-chip. The power at the typical corner on the workload is 104.0 mW, 68.4 mW
-of it in the SRAMs (run S8). These figures rest on the SRAM's typical-only
+chip. The power at the typical corner on the workload is 104.1 mW, 68.4 mW
+of it in the SRAMs (run S21). These figures rest on the SRAM's typical-only
 model and are estimates.
 
 Regions
@@ -601,13 +601,13 @@ the table gives the median cell positions in the placed DEF of run L4.
    * - Registers (``u_hostif.u_regs``)
      - 260, 1,195, between the spectrum sums
    * - Read registers (``p1_rdata`` and ``p0_rdata`` of each wrapper)
-     - at most 62.1 um from their read pins
+     - at most 65.0 um from their read pins
 
 ``make compact-sram-read-paths`` reports, for each macro's read port, the
 worst setup slack at ss on the routed layout's extraction and the farthest
-read register. On the layout of run L4, which run S8 signs off, the slack is 3.993 ns
-at the least (zoom bank 1), and the farthest register stands 62.1 um from
-its pin.
+read register. On the production layout, which run S21 signs off, the
+slack is 4.241 ns at the least (zoom bank 0), and the farthest register
+stands 65.0 um from its pin.
 
 Four-slot derivative
 --------------------
@@ -625,7 +625,7 @@ north edge (2,363.68 um) and its notch edge (1,411.68 um) each lie above a
 ``VGND`` strap and below the next ``VPWR`` strap, 68.68 and 16.68 um above
 ``VGND``, so the grid generator adds no strap off the pitch and the band
 under the notch sees both nets. The width makes the standard cells with
-scan flops, the taps and the SRAMs fill 45.74% of the L core (45.9% with
+scan flops, the taps and the SRAMs fill 45.75% of the L core (46.0% with
 the spare islands). The die box of 5,343,750 um2 is under the ceiling of
 5,500,000 um2.
 

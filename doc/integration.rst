@@ -189,7 +189,7 @@ Clocks
 other. Each enters at its pin and drives a separate tree inside the block.
 The table gives the arrival of the rising edge at the register clock
 pins, measured from the clock pin, from the project's clock-tree report
-of each routed revision (``make clock-reports``, run S20).
+of each routed revision (``make clock-reports``, run S21).
 The report reads one corner a session, with the revision's own extraction
 at that corner, and gives late arrivals with the 5% derate of the
 constraints. The skew is the latest arrival minus the earliest. The SRAM
@@ -210,70 +210,69 @@ clock pins are not counted among the registers.
      - ``samp_clk``
      - ss_100C_1v60
      - 10,183
-     - 3.940
-     - 4.215
-     - 4.454
-     - 0.514
+     - 4.082
+     - 4.384
+     - 4.623
+     - 0.541
    * - base
      - ``samp_clk``
      - ff_n40C_1v95
      - 10,183
-     - 1.457
-     - 1.538
-     - 1.609
-     - 0.152
+     - 1.515
+     - 1.593
+     - 1.654
+     - 0.139
    * - base
      - ``fab_clk``
      - ss_100C_1v60
-     - 106
-     - 1.221
-     - 1.242
+     - 104
      - 1.248
-     - 0.028
+     - 1.270
+     - 1.290
+     - 0.042
    * - base
      - ``fab_clk``
      - ff_n40C_1v95
-     - 106
-     - 0.441
-     - 0.454
-     - 0.465
-     - 0.025
+     - 104
+     - 0.451
+     - 0.460
+     - 0.474
+     - 0.023
    * - ECO
      - ``samp_clk``
      - ss_100C_1v60
      - 10,183
-     - 3.938
-     - 4.211
-     - 4.450
-     - 0.512
+     - 4.082
+     - 4.384
+     - 4.623
+     - 0.541
    * - ECO
      - ``samp_clk``
      - ff_n40C_1v95
      - 10,183
-     - 1.456
-     - 1.537
-     - 1.608
-     - 0.152
+     - 1.515
+     - 1.593
+     - 1.654
+     - 0.139
    * - ECO
      - ``fab_clk``
      - ss_100C_1v60
-     - 106
-     - 1.221
-     - 1.242
+     - 104
      - 1.248
-     - 0.028
+     - 1.270
+     - 1.290
+     - 0.042
    * - ECO
      - ``fab_clk``
      - ff_n40C_1v95
-     - 106
-     - 0.441
-     - 0.454
-     - 0.465
-     - 0.025
+     - 104
+     - 0.451
+     - 0.460
+     - 0.474
+     - 0.023
 
-The ECO revision keeps the base clock tree. Its arrivals differ from the
-base's by at most 4 ps, through the loads of the resized cells near the
-tree's leaves.
+The ECO revision keeps the base clock tree, and its arrivals in this
+report equal the base's to the picosecond.
 
 The Liberty views are timed on the routed and extracted layout, and their
 arcs count from the clock pin with the insertion delay inside them. Where
@@ -345,17 +344,17 @@ moment, and the top captures it then.
 In the written constraints of the views folder, each budget is set
 against the clock pin of one register of the block whose arrival lies at
 the mean (``-reference_pin``), so your timer takes the same reference.
-Sign-off's clock check gives the mean arrivals without derate: 4.084 ns at
-ss and 1.514 ns at ff for ``samp_clk``, 1.178 ns and 0.433 ns for
-``fab_clk`` (run S20, equal to the ECO revision's within 3 ps).
+Sign-off's clock check gives the mean arrivals without derate: 4.230 ns at
+ss and 1.561 ns at ff for ``samp_clk``, 1.209 ns and 0.442 ns for
+``fab_clk`` (run S21, equal to the ECO revision's within 1 ps).
 
 The top meets this when the registers on its side of each interface are
 clocked at the block's mean register arrival. When you build the chip's
 clock tree, give each clock pin of the block the mean insertion delay from
-the table above as the delay that lies behind the pin (4.215 ns at ss and
-1.538 ns at ff for ``samp_clk``, 1.242 ns and 0.454 ns for ``fab_clk``).
+the table above as the delay that lies behind the pin (4.384 ns at ss and
+1.593 ns at ff for ``samp_clk``, 1.270 ns and 0.460 ns for ``fab_clk``).
 The tree then balances your registers against the block's. The block keeps
-its port registers within 0.233 ns of the mean (sign-off run S20) and
+its port registers within 0.172 ns of the mean (sign-off run S21) and
 absorbs that spread in its part of the period.
 
 The block was timed with each input driven by a ``sky130_fd_sc_hd__buf_4``
@@ -421,7 +420,7 @@ All flops are scan flops, on eight chains. Chain ``i`` runs from
      - 1,455
    * - 7
      - ``fab_clk``
-     - 106
+     - 104
 
 A full load or unload takes 1,455 shift cycles. The flops of each chain,
 from ``scan_in`` to ``scan_out``, are listed by instance name in
@@ -438,7 +437,7 @@ timing assumes both at 0.
 Power and IR drop
 -----------------
 
-Sign-off run S20 gave the figures below for the base revision. Power is
+Sign-off run S21 gave the figures below for the base revision. Power is
 taken at the typical corner (1.80 V), with the activity of the testbench's
 workload on the final netlist at the 12.207 ns sample period. The SRAMs
 have a typical-only Liberty view, and each SRAM is counted with the
@@ -452,10 +451,10 @@ drop therefore rest on the typical-only view and are estimates.
      - Value
      - Specification's limit
    * - Power
-     - 101.1 mW, 68.4 mW of it in the SRAMs (estimate)
+     - 101.0 mW, 68.4 mW of it in the SRAMs (estimate)
      -
    * - Static IR drop on ``VPWR``
-     - 2.20%, 39.6 mV (estimate)
+     - 2.19%, 39.3 mV (estimate)
      - 3%
    * - Static IR drop on ``VGND``
      - 1.77% (estimate)
@@ -490,11 +489,12 @@ requires a setup slack of zero or more at ss.
 
 The other limits and the port budgets are the same in both revisions.
 
-The change resizes 44 drivers, 22 of which moved by up to 8 um when they
-were legalized, and adds 1 buffer. That is 45 changed instances of the
-base's 43,846 logic cells (0.10%). Counted as sign-off's goal counts them,
-added plus resized plus moved, it is 67 against the cap of 1,315, which
-is 3% of those cells (run S20).
+The change resizes 54 drivers, 22 of which moved by up to 5.6 um when they
+were legalized, and adds 1 antenna diode. That is 55 changed instances of
+the base's 44,558 logic cells (0.12%). Counted as sign-off's goal counts
+them, added plus resized plus moved, it is 77 against the cap of 1,336,
+which is 3% of those cells. Sign-off's own count leaves the diode out and
+gives 76 (run S21).
 
 .. list-table::
    :header-rows: 1
@@ -555,11 +555,11 @@ transition limit, with the same port budgets in ns.
 The grade's sample clock tree is built from the pin without the base's
 trunk, with a copy of each clock gate beside every group of up to 20 of its
 registers of the sample clock. The fabric clock's tree and gates are built
-as in the base. The sample clock reaches the registers about 0.30 ns later
-than in the base at ss and 0.09 ns later at ff, so when you build the
+as in the base. The sample clock reaches the registers about 0.72 ns sooner
+than in the base at ss and 0.25 ns sooner at ff, so when you build the
 chip's tree for the grade, balance it to the figures below, which belong
 to the part that is fitted. They come from the project's clock-tree report
-on the grade's routed layout, late arrivals with the 5% derate (run S20).
+on the grade's routed layout, late arrivals with the 5% derate (run S21).
 
 .. list-table::
    :header-rows: 1
@@ -573,60 +573,62 @@ on the grade's routed layout, late arrivals with the 5% derate (run S20).
      - Base mean (ns)
    * - ``samp_clk``
      - ss_100C_1v60
-     - 4.257
-     - 4.519
-     - 4.725
-     - 0.468
-     - 4.215
+     - 3.439
+     - 3.668
+     - 3.865
+     - 0.426
+     - 4.384
    * - ``samp_clk``
      - ff_n40C_1v95
-     - 1.548
-     - 1.629
-     - 1.698
-     - 0.151
-     - 1.538
+     - 1.260
+     - 1.340
+     - 1.387
+     - 0.127
+     - 1.593
    * - ``fab_clk``
      - ss_100C_1v60
-     - 1.469
-     - 1.477
-     - 1.482
-     - 0.013
-     - 1.242
+     - 1.505
+     - 1.512
+     - 1.520
+     - 0.015
+     - 1.270
    * - ``fab_clk``
      - ff_n40C_1v95
-     - 0.523
-     - 0.532
-     - 0.540
-     - 0.017
-     - 0.454
+     - 0.529
+     - 0.544
+     - 0.557
+     - 0.029
+     - 0.460
 
-Sign-off's clock check gives the mean arrivals without derate as 4.429 ns
-at ss and 1.626 ns at ff for ``samp_clk``, and 1.406 ns and 0.510 ns for
-``fab_clk`` (run S20). The grade keeps its port registers within 0.206 ns
+Sign-off's clock check gives the mean arrivals without derate as 3.552 ns
+at ss and 1.321 ns at ff for ``samp_clk``, and 1.432 ns and 0.519 ns for
+``fab_clk`` (run S21). The grade keeps its port registers within 0.117 ns
 of the mean at ss.
 
 The grade's port timing is signed off with your registers clocked at the
 grade's own mean arrival. If you fit the grade into a chip whose tree is
-balanced for the base, your registers are clocked earlier, relative to the
-block's, than the grade's budgets assume: about 0.35 ns at ss and 0.11 ns
-at ff on the sample clock, and 0.23 ns and 0.08 ns on the fabric clock
-(sign-off's mean arrivals of the two runs). Output setup and input hold
-lose that amount. The grade's worst output setup at ss, +1.79 ns on
-``ph_data[41]``, would fall to about +1.45 ns. Its worst input hold at ff
-on the sample stream, +0.142 ns on ``s_axis_tdata[56]``, would fall to
-about +0.03 ns, and on the fabric inputs, +0.062 ns on ``hwdata[13]``, to
-about -0.015 ns, which fails. These are estimates from the reports, not a
-timing run, so balance the chip's tree to the part you fit.
+balanced for the base, your registers on the sample clock are clocked
+later, relative to the block's, than the grade's budgets assume, by about
+0.68 ns at ss and 0.24 ns at ff. Your registers on the fabric clock are
+clocked earlier, by about 0.22 ns at ss and 0.08 ns at ff (sign-off's mean
+arrivals of the two runs). On the sample clock, output hold and input
+setup lose that amount. The grade's worst output hold there at ff,
++0.313 ns on ``ph_data[38]``, would fall to about +0.07 ns, and its worst
+input setup at ss, +1.36 ns from ``ph_ready``, to about +0.68 ns. On the
+fabric clock, output setup and input hold lose it. The worst input hold at
+ff, +0.042 ns on ``hwdata[4]``, would fall to about -0.035 ns, which fails.
+These are estimates from the reports, not a timing run, so balance the
+chip's tree to the part you fit.
 
 The port budgets stay 4.9 ns on the sample stream, 6.1 ns on the phase
 stream and 10 ns on AHB-Lite and ``irq``, measured from the mean clock
 arrival as for the base. At 10.172 ns the block's own share of the sample
 stream and phase stream paths falls to 5.27 ns and 4.07 ns, less the
-uncertainty, which the block meets with 1.79 ns to spare on its outputs at
+uncertainty, which the block meets with 2.13 ns to spare on its outputs at
 ss. The scan ports get a fifth of the period in functional mode,
 2.034 ns.
 
-Power and IR drop at 98.304 MHz, from sign-off run S20 at the typical corner
+Power and IR drop at 98.304 MHz, from sign-off run S21 at the typical corner
 on the workload run at 10.172 ns, count each SRAM at 4.8 mW, the 4 mW of
 the base scaled with the clock. Both rest on the SRAM's typical-only view
 and are estimates.
@@ -639,19 +641,19 @@ and are estimates.
      - Base
      - Specification's limit
    * - Power
-     - 125.2 mW (estimate)
-     - 101.1 mW (estimate)
+     - 125.3 mW (estimate)
+     - 101.0 mW (estimate)
      -
    * - Static IR drop on ``VPWR``
-     - 2.71%, 48.9 mV (estimate)
-     - 2.20%
+     - 2.69%, 48.5 mV (estimate)
+     - 2.19%
      - 3%
    * - Static IR drop on ``VGND``
-     - 2.16% (estimate)
+     - 2.20% (estimate)
      - 1.77%
      - 3%
 
-The drop leaves 0.29 points of the 3% on ``VPWR``, against 0.80 for the
+The drop leaves 0.31 points of the 3% on ``VPWR``, against 0.81 for the
 base. Feed the straps at both ends where you can.
 
 ``make fast-views`` writes the grade's views into
@@ -664,12 +666,12 @@ Power recovery revision
 The power recovery revision, ``hampi_pna_lp``, is a new layout of the
 base's function on the base's outline, with the base's pins, pin order and
 met5 straps. Each SRAM clock pin is driven through a clock gate of its
-own, so the block draws 69.7 mW at tt on the workload run against the
-base's 101.1 mW. It takes the ECO revision's limits (60 ps hold
+own, so the block draws 69.8 mW at tt on the workload run against the
+base's 101.0 mW. It takes the ECO revision's limits (60 ps hold
 uncertainty, 1.0 ns data transition) and the base's clocks and port
 budgets. The clock arrivals below come from the project's clock-tree
 report on each revision's layout, and the other figures from their
-sign-off runs in S20.
+sign-off runs in S21.
 
 .. list-table::
    :header-rows: 1
@@ -678,29 +680,29 @@ sign-off runs in S20.
      - Base
      - Power recovery
    * - Power at tt, workload run
-     - 101.1 mW
-     - 69.7 mW
+     - 101.0 mW
+     - 69.8 mW
    * - Setup slack at ss, sample clock
-     - +0.949 ns
-     - +0.119 ns
+     - +1.216 ns
+     - +1.343 ns
    * - Hold slack at ff, both modes
-     - +0.022 ns (40 ps)
-     - +0.044 ns (60 ps)
+     - +0.029 ns (40 ps)
+     - +0.049 ns (60 ps)
    * - Sample clock arrival at ss / ff, mean
-     - 4.215 / 1.538 ns
-     - 4.360 / 1.573 ns
+     - 4.384 / 1.593 ns
+     - 4.423 / 1.589 ns
    * - Fabric clock arrival at ss / ff, mean
-     - 1.242 / 0.454 ns
-     - 1.427 / 0.518 ns
+     - 1.270 / 0.460 ns
+     - 1.683 / 0.608 ns
    * - Static IR drop, worse rail
-     - 2.20%
+     - 2.19%
      - 1.53%
 
 The revision's LEF has the base's SIZE and the same pin names, shapes,
 layers and order; only the antenna figures inside 200 pins' sections
 differ, so take its own LEF into the chip's antenna check. Its clock
 arrivals differ from the base's, so time the top with its own Liberty
-views. The block carries 107 islands of spare cells for later metal
+views. The block carries 106 islands of spare cells for later metal
 changes.
 
 Compact derivative
@@ -713,7 +715,7 @@ sample stream and the sample clock enter, the host reaches it over
 AHB-Lite on the west edge, and the phase stream leaves on the south edge.
 Its function, registers, cycle counts and scan chains are the base's, and
 its limits are the second stepping's (60 ps of hold uncertainty, a 1.0 ns
-data transition limit). Its production layout holds 66 islands of spare
+data transition limit). Its production layout holds 67 islands of spare
 cells, 56 of them on a 210 um grid, so that a later change costs metal
 masks alone; the first such change is the metal stepping below.
 
@@ -779,8 +781,8 @@ Clocks
 
 The sample clock tree is grown from its pin without a trunk, with a copy
 of each sample clock gate beside every group of up to 20 of its
-registers. The fabric clock tree is built as in the base. The 66 spare
-flops are sinks of the trees (65 on ``samp_clk``, one on ``fab_clk``).
+registers. The fabric clock tree is built as in the base. The 67 spare
+flops are sinks of the trees (66 on ``samp_clk``, one on ``fab_clk``).
 Arrivals from the project's clock-tree report on the routed production
 layout, late arrivals with the 5% derate, are as follows.
 
@@ -796,36 +798,36 @@ layout, late arrivals with the 5% derate, are as follows.
      - Base mean (ns)
    * - ``samp_clk``
      - ss_100C_1v60
-     - 3.783
-     - 4.027
-     - 4.151
-     - 0.368
-     - 4.215
+     - 3.266
+     - 3.536
+     - 3.797
+     - 0.531
+     - 4.384
    * - ``samp_clk``
      - ff_n40C_1v95
-     - 1.374
-     - 1.458
-     - 1.505
-     - 0.131
-     - 1.538
+     - 1.197
+     - 1.282
+     - 1.357
+     - 0.160
+     - 1.593
    * - ``fab_clk``
      - ss_100C_1v60
-     - 1.224
-     - 1.235
-     - 1.256
-     - 0.032
-     - 1.242
+     - 1.365
+     - 1.380
+     - 1.403
+     - 0.038
+     - 1.270
    * - ``fab_clk``
      - ff_n40C_1v95
-     - 0.437
-     - 0.449
-     - 0.456
-     - 0.019
-     - 0.454
+     - 0.489
+     - 0.500
+     - 0.509
+     - 0.021
+     - 0.460
 
 The metal stepping keeps this tree. Its two new registers are spare flops
 that were sinks already, and its arrivals differ from these by at most
-3 ps.
+7 ps.
 
 When you build the chip's clock tree, give each clock pin of the derivative
 its own mean insertion delay from this table, as for the base.
@@ -838,15 +840,15 @@ on the phase stream, 10 ns on AHB-Lite and ``irq``, a fifth of the sample
 period on the scan ports in functional mode and 10 ns on every port in
 shift mode. They count from the derivative's own mean register clock
 arrival, as described for the base. Sign-off's clock check gives the mean
-arrivals without derate as 3.838 ns at ss and 1.421 ns at ff for
-``samp_clk``, and 1.310 ns and 0.479 ns for ``fab_clk``. The port
-registers lie within 0.137 ns of the mean on ``samp_clk`` and 0.021 ns on
-``fab_clk`` at ss in the functional mode (run P1).
+arrivals without derate as 3.451 ns at ss and 1.271 ns at ff for
+``samp_clk``, and 1.297 ns and 0.473 ns for ``fab_clk``. The port
+registers lie within 0.116 ns of the mean on ``samp_clk`` and 0.025 ns on
+``fab_clk`` at ss in the functional mode (run S21).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Sign-off of the production layout (run P1) gave the figures below, at the
+Sign-off of the production layout (run S21) gave the figures below, at the
 typical corner with the workload's activity and 4 mW counted in each SRAM. They rest on the
 SRAM's typical-only view and are estimates.
 
@@ -858,15 +860,15 @@ SRAM's typical-only view and are estimates.
      - Base
      - Specification's limit
    * - Power
-     - 104.2 mW, 68.4 mW of it in the SRAMs (estimate)
-     - 101.1 mW (estimate)
+     - 104.1 mW, 68.4 mW of it in the SRAMs (estimate)
+     - 101.0 mW (estimate)
      -
    * - Static IR drop on ``VPWR``
-     - 1.61%, 28.9 mV (estimate)
-     - 2.20%
+     - 1.59%, 28.6 mV (estimate)
+     - 2.19%
      - 3%
    * - Static IR drop on ``VGND``
-     - 1.41% (estimate)
+     - 1.40% (estimate)
      - 1.77%
      - 3%
 
@@ -924,15 +926,15 @@ paths listed below.
 Spare cells used
 ~~~~~~~~~~~~~~~~
 
-The change takes 34 of the production layout's 792 logic spares and 2 of
-its 66 spare flops (``runs/layouts-1.6.rst``). Its 22 gates and 2
-registers come from islands 0, 1, 4, 7, 24 and 25, and the 12 buffers on
-its long wires from islands 1, 4, 7, 13, 14, 15 and 25, nine islands in
-all. The quarter test itself is six gates in island 24, beside the unwrap
-unit's compare. They take three of the compare's inputs over: the
-``f[21]`` input of its test of the low bits, the ``f[22]`` input of the
-gate that joins ``f[22]`` to that test, and one input of its all-ones
-test of ``f[30:22]``.
+The change takes 37 of the production layout's 804 logic spares and 2 of
+its 67 spare flops (``runs/layouts-1.7.rst``). Its 19 gates and 2
+registers come from islands 0, 1, 4, 7, 24 and 25, and the 18 buffers on
+its long wires from islands 0, 1, 4, 7, 14, 15, 16, 25, 26, 27, 28, 29 and
+63, 14 islands in all. The quarter test itself is seven gates in island
+24, beside the unwrap unit's compare. They take three of the compare's
+inputs over: the ``f[21]`` input of its test of the low bits, the
+``f[22]`` input of the gate that joins ``f[22]`` to that test, and one
+input of its all-ones test of ``f[30:22]``.
 
 .. list-table::
    :header-rows: 1
@@ -944,20 +946,21 @@ test of ``f[30:22]``.
      - 2, the new registers ``LOCK_QUARTER`` and the block's threshold
      - 7, 25
    * - ``buf_2``
-     - 12, on wires over 250 um and at the new registers' outputs
-     - 1, 4, 7, 13, 14, 15, 25
+     - 18, on wires over 250 um, at the new registers' outputs and on
+       taps over 100 um from a released driver
+     - 0, 1, 4, 7, 14, 15, 16, 25, 26, 27, 28, 29, 63
    * - ``nand2_1``
      - 5
-     - 0, 1, 24
+     - 4, 24, 25
    * - ``nor2_1``
-     - 5
-     - 0, 1, 24, 25
+     - 4
+     - 0, 4, 24
    * - ``inv_1``
-     - 7
-     - 0, 1, 4, 24, 25
+     - 5
+     - 0, 1, 4, 24
    * - ``xor2_1`` as inverter
      - 1
-     - 1
+     - 4
    * - ``o21ai_1``
      - 1
      - 24
@@ -969,16 +972,16 @@ test of ``f[30:22]``.
      - 7, 25
 
 ``LOCK_QUARTER`` is ``spare_7_sdfrtp_1_0`` in scan chain 3, ahead of
-``u_hostif.u_regs.lost_sticky``, and the threshold register is
+``u_xspec.series[0]``, and the threshold register is
 ``spare_25_sdfrtp_1_0`` in chain 2, ahead of
-``u_unwrap.estimate_freq[23]``. Chain 2 has 1,456 flops and chain 3 has
+``u_unwrap.ramp_step[12]``. Chain 2 has 1,456 flops and chain 3 has
 1,455, one more each than in the production layout. The order of every
 chain is in ``build/hampi_pna_compact_m1/scan_chains.txt``.
 
 Nets and masks
 ~~~~~~~~~~~~~~
 
-The change routes 75 nets: 39 whose pins changed and 36 new ones, and
+The change routes 81 nets: 42 whose pins changed and 39 new ones, and
 removes two tie nets that lost every load. Every other net keeps its wires
 as they are in the production layout. A comparison of the two GDS files
 layer by layer gives the masks to cut again:
@@ -1000,8 +1003,8 @@ layer by layer gives the masks to cut again:
 Changed timing paths
 ~~~~~~~~~~~~~~~~~~~~
 
-Setup slack at ss and hold slack at ff in the functional mode, from the
-flow's extraction of the stepping's layout:
+Setup slack at ss and hold slack at ff in the functional mode, from
+sign-off's timing of the stepping's layout (run S21):
 
 .. list-table::
    :header-rows: 1
@@ -1012,30 +1015,30 @@ flow's extraction of the stepping's layout:
      - Hold
    * - ``u_unwrap.lost``
      - the compare, from the frequency change
-     - +1.005 ns
-     - +0.350 ns
+     - +0.274 ns
+     - +0.333 ns
    * - ``u_hostif.u_bridge_samp.held_rdata[8]``
      - ``LOCK_QUARTER`` read-back, from ``held_addr``, under the
        crossing's bound
-     - +1.563 ns
-     - +0.801 ns
+     - +1.338 ns
+     - +0.968 ns
    * - ``u_hostif.u_ahb.hrdata[0]``
      - ``ID`` bit 0, from ``haddr``
-     - +3.578 ns
-     - +0.430 ns
+     - +4.219 ns
+     - +0.352 ns
    * - threshold register
      - its load, from ``est_nco``
-     - +5.193 ns
-     - +0.293 ns
+     - +4.834 ns
+     - +0.436 ns
    * - ``LOCK_QUARTER``
      - its write, from ``held_addr``, under the crossing's bound
-     - +4.035 ns
-     - +0.476 ns
+     - +4.705 ns
+     - +0.467 ns
 
-The compare's path has +1.921 ns in the production layout, whose setup
-repair keeps slack at ``u_unwrap.lost`` for the change (see the back-end
-document, Production layout and metal stepping). No pin of the change
-exceeds the 1.0 ns transition limit.
+The compare's path has +1.535 ns in the production layout (run S21), whose
+setup repair keeps slack at ``u_unwrap.lost`` for the change (see the
+back-end document, Production layout and metal stepping). No pin of the
+change exceeds the 1.0 ns transition limit.
 
 Spares left
 ~~~~~~~~~~~
@@ -1050,19 +1053,19 @@ Spares left
    * - West column's channels (x < 530 um)
      - 7
      - 7
-     - 69
+     - 70
    * - Spine
-     - 44
-     - 42
-     - 509
+     - 47
+     - 45
+     - 541
    * - East column and strip (x > 1,227 um)
-     - 15
-     - 15
-     - 180
+     - 13
+     - 13
+     - 156
 
 Logic spares count every cell but the flops and tie cells. Island 24,
-beside the unwrap unit's compare, keeps 6 logic spares (both buffers
-among them), island 25 keeps 8, and islands 4, 7, 13, 14 and 15 have no
+beside the unwrap unit's compare, keeps 5 logic spares (both buffers
+among them), island 25 keeps 8, and islands 1, 4, 7, 14 and 25 have no
 buffer left. Island 4's count includes ``spare_4_inv_1_0``, whose output
 the production layout's wires shut in, so a change can't use it.
 
@@ -1076,7 +1079,7 @@ modes and port budgets are the base's, and its limits the ECO revision's
 (60 ps hold uncertainty, 1.0 ns data transition). ``ID`` reads
 0x4850_0200, and the register map is the base's with tone slots 4 to 7
 and sum indices 256 to 511 reading 0 (see the interface description,
-Four-slot derivative). It carries 79 islands of spare cells for metal
+Four-slot derivative). It carries 86 islands of spare cells for metal
 changes.
 
 The die is an L of 2,250 by 2,375 um, 5,343,750 um2 over its box, with
@@ -1117,7 +1120,7 @@ order below. Bit 0 of a bus is its westernmost or southernmost pin.
      - x = 609.7 to 1,099.6
      - 10.0
 
-The four-slot derivative's figures are from run S20, this release's
+The four-slot derivative's figures are from run S21, this release's
 sign-off, and its clock arrivals from the project's clock-tree report on
 the same layout, as are the power recovery revision's.
 
@@ -1128,23 +1131,23 @@ the same layout, as are the power recovery revision's.
      - Power recovery
      - Four-slot
    * - Power at tt, workload run
-     - 69.7 mW
-     - 56.5 mW
+     - 69.8 mW
+     - 55.5 mW
    * - Setup slack at ss, sample clock
-     - +0.119 ns
-     - +0.803 ns
+     - +1.343 ns
+     - +0.879 ns
    * - Hold slack at ff, both modes (60 ps)
-     - +0.044 ns
-     - +0.045 ns
+     - +0.049 ns
+     - +0.042 ns
    * - Sample clock arrival at ss / ff, mean
-     - 4.360 / 1.573 ns
-     - 4.309 / 1.569 ns
+     - 4.423 / 1.589 ns
+     - 4.114 / 1.500 ns
    * - Fabric clock arrival at ss / ff, mean
-     - 1.427 / 0.518 ns
-     - 1.423 / 0.512 ns
+     - 1.683 / 0.608 ns
+     - 1.408 / 0.507 ns
    * - Static IR drop, worse rail
      - 1.53%
-     - 1.22%
+     - 1.21%
 
 Hand-off files
 --------------
