@@ -391,7 +391,8 @@ reset, from ``hresp`` high on the third edge, whether or not a transfer
 waits for it. ``hready`` may be the bus's HREADY or, on a bus with this
 slave alone, its own ``hreadyout``. Either way the response after the
 reset is the same whatever state the block powered up in, and a master
-with no data phase open ignores it.
+whose data phase holds no transfer, or an IDLE transfer to this slave,
+ignores it.
 
 An access to any register but ``ID`` also needs the fabric side to have
 seen the sample domain leave reset, two to three cycles of ``fab_clk``

@@ -393,13 +393,19 @@ still high, and ``hresp`` falls on edge 5. ``hreadyout`` is low while
 ``fab_rst_n`` is low. A transfer taken while ``fab_rst_n`` is low or on
 edges 1 to 3, or left waiting when ``fab_rst_n`` falls, ends with this
 ERROR on edge 5, an ``ID`` access too. It is not performed, while a write
-left waiting may already have taken effect. A transfer whose address phase
-is on edge 4 or later is served normally. One on edge 4 can only be taken
-while this slave owns no data phase, and it is answered on its own. The
-ERROR is seen by no master: on a bus with other slaves it is not routed
-while this slave owns no data phase, and on a bus with this slave alone
-``hready`` is low until edge 4, so no transfer is open there and the
-master ignores it.
+left waiting may already have taken effect. A NONSEQ or SEQ transfer whose
+address phase is on edge 4 or later is served normally. One on edge 4 can
+only be taken while this slave is selected for no data phase, and it is
+answered on its own. An IDLE transfer to this slave whose data phase is
+open when ``fab_rst_n`` falls, or that is taken while ``fab_rst_n`` is low
+or on edges 1 to 4, also ends on edge 5 with ``hresp`` high, in place of
+the zero-wait OKAY of AHB-Lite, and the master ignores it; one taken on
+edge 5 or later gets the zero-wait OKAY. The slave holds nothing from
+before the reset that could tell such an IDLE from a transfer left
+waiting. Apart from these transfers, no master sees the ERROR: on a bus
+with other slaves it is not routed while this slave is selected for no
+data phase, and on a bus with this slave alone ``hready`` is low until
+edge 4, so no transfer is open there.
 
 A sample-domain access also needs the fabric half to have seen the sample
 domain out of reset, two to three fabric cycles after the sample domain's

@@ -425,9 +425,9 @@ interface description, Resets). The first edge after the release raises
 ``hresp`` whatever the bus holds, so every fabric reset ends with one
 ERROR response on the third edge. A transfer taken in reset or before the
 second edge, or left waiting when the reset fell, gets that ERROR, and no
-register without reset decides it. A transfer addressed on the second
-edge replaces the ERROR with its own response. The bridge captures
-accesses only from the second edge on.
+register without reset decides it. A NONSEQ or SEQ transfer addressed on
+the second edge replaces the ERROR with its own response. The bridge
+captures accesses only from the second edge on.
 
 .. list-table::
    :header-rows: 1

@@ -612,6 +612,10 @@ Not checked
 * No bridge transfer is addressed exactly on edge 4 after a fabric reset.
   Such a transfer is served, but it keeps ``hreadyout`` low until it ends,
   and the checker expects the first rise on edge 4.
+* No run parks the master on this slave with ``hsel`` high and IDLE
+  transfers through a fabric reset: the testbench's idle bus drives
+  ``hsel`` low. The ERROR that such an IDLE gets on edge 5 (interface
+  description, Resets) follows from the RTL and is not simulated.
 * The testbench's bus is ready when idle, so a bus whose ``HREADY`` is
   this slave's own ``hreadyout`` is not modelled. The project's four-state
   run and power-up check cover that bus after power-up (Project checks,

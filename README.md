@@ -345,6 +345,14 @@ S4-5, open).
   reset ends with one ERROR response on edge 5, whatever the bus held, so
   a transfer taken in reset ends with ERROR either way. Listed in
   `tb/pending`.
+- An IDLE transfer to this slave whose data phase is open when
+  `fab_rst_n` falls, or that is taken in the reset or on edges 1 to 4,
+  ends on edge 5 with `hresp` high, where AHB-Lite gives an IDLE a
+  zero-wait OKAY; a master ignores it, but a bus protocol monitor reports
+  an ERROR response to an IDLE. This is a limit of the reset window,
+  stated in the interface description (Resets) and the integration notes
+  (start-up); no run simulates it, as the testbench's idle bus drives
+  `hsel` low.
 - The same checker expects the first rise of `hreadyout` after a fabric
   reset on one fixed edge (4), and the ERROR that starts on edge 3 to end
   in its second cycle. A bridge transfer whose address phase is taken
